@@ -1,0 +1,389 @@
+Zone trigger engine interface
+=============================
+
+The engine takes the display-decimated sample stream of one channel, draws
+it onto a raster of ROWS rows by 1,024 columns, and tests every column
+against two zone bitmaps, A and B. This page gives what you see at the ports
+and in the registers, and the outcome wherever two requests can meet on one
+address or resource. The plan (``doc/plan.rst``) gives the pipeline, clocks
+and floorplan.
+
+ROWS is 128 in this build. Rows are numbered from 0. All counts and
+addresses are unsigned unless a field says otherwise.
+
+Top-level ports
+---------------
+
+Samples (clk_smp)
+~~~~~~~~~~~~~~~~~
+
+================ ===== =========================================================
+Port             Dir   Meaning
+================ ===== =========================================================
+smp_data[31:0]   in    Four 8-bit samples, sample k in bits 8k+7 to 8k. Sample 0
+                       is first in time.
+smp_valid        in    The four samples are valid this cycle. No backpressure.
+smp_start        in    With smp_valid, sample 0 is the first of a waveform.
+                       Ignored while smp_valid is low.
+================ ===== =========================================================
+
+Control (clk_cfg)
+~~~~~~~~~~~~~~~~~
+
+An AXI4-Lite slave with 16-bit byte addresses and 32-bit data: ``s_axi_awaddr[15:0]``,
+``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``,
+``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_bresp[1:0]``, ``s_axi_bvalid``,
+``s_axi_bready``, ``s_axi_araddr[15:0]``, ``s_axi_arvalid``, ``s_axi_arready``,
+``s_axi_rdata[31:0]``, ``s_axi_rresp[1:0]``, ``s_axi_rvalid`` and
+``s_axi_rready``. There is no PROT channel.
+
+Records (clk_disp)
+~~~~~~~~~~~~~~~~~~
+
+================ ===== =========================================================
+Port             Dir   Meaning
+================ ===== =========================================================
+rec_data[63:0]   out   Oldest violation record in the FIFO.
+rec_valid        out   rec_data holds a record.
+rec_ready        in    The record is taken on a clk_disp edge with both high.
+================ ===== =========================================================
+
+Zone event (clk_smp)
+~~~~~~~~~~~~~~~~~~~~
+
+``zone_event`` is high for one clk_smp cycle for each cycle in which at least
+one zone raises an event. It leaves a register.
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+================ ===== =========================================================
+Port             Dir   Meaning
+================ ===== =========================================================
+clk_smp          in    137.5 MHz core clock.
+clk_cfg          in    68.75 MHz, clk_smp divided by 2, rising edges aligned.
+clk_disp         in    100 MHz display clock, asynchronous to the others.
+clk_scan         in    25 MHz scan shift clock.
+rst_smp_n        in    Reset of the clk_smp domain, active low.
+rst_cfg_n        in    Reset of the clk_cfg domain, active low.
+rst_disp_n       in    Reset of the clk_disp domain, active low.
+scan_mode        in    1 selects clk_scan for every clock tree and holds every
+                       internal reset inactive. 0 in mission mode.
+scan_en          in    1 shifts the scan chains and enables every clock gate.
+scan_in[11:0]    in    Chain inputs. Bits 7 to 0 go to the lanes, two a lane
+                       (lane n takes bits 2n+1 and 2n).
+scan_out[11:0]   out   Chain outputs, in the same order.
+================ ===== =========================================================
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer on its own clock. Let R1 be the first rising edge of a domain's
+clock after its reset input rises. The domain's registers leave reset after
+edge R1+1, so the first transfer that a port of that domain accepts is the one
+sampled at edge R1+2. Every ready and valid output of the domain is low while
+the domain is in reset.
+
+Data path
+---------
+
+Mapping
+~~~~~~~
+
+For a sample value s, the row is ``floor(s * GAIN / 4096) + OFFSET``, clamped
+to 0 and ROWS-1. GAIN is unsigned with 12 fraction bits, OFFSET a signed
+number of rows.
+
+The phase is a 42-bit number, 10 integer and 32 fraction bits. The first
+sample of a waveform has phase 0, and each following sample has the phase of
+the one before plus the step. The step is STEP_FRAC times 2^-32, or exactly
+1.0 when STEP_INT is 1. A sample's column is the integer part of its phase.
+
+A waveform ends with the block after which the phase reaches 1,024, that is,
+the block whose last sample, plus one step, has a phase of 1,024 or more.
+Samples of that block whose own phase is 1,024 or more lie off the raster
+and are dropped. Blocks that follow, up to the next start, are ignored.
+
+A block with smp_start begins a new waveform if ENABLE is 1, and is ignored
+if it is 0. Either way it ends the waveform in progress, if any, which is
+then cut (see below). A block with smp_valid low is no sample. It does not
+advance the phase and leaves the waveform open.
+
+Column extent
+~~~~~~~~~~~~~
+
+Each column takes the rows of its own samples. Between two consecutive
+samples of a waveform, n and n+1, in columns c and c+1 with rows r0 and r1,
+the segment is split at the mean m = (r0 + r1) / 2. Column c takes the rows
+from r0 towards r1 up to m, and column c+1 the rows from r1 towards r0 up to
+m. Where m is not a whole row, each column rounds it towards its own sample:
+
+* r1 >= r0: column c takes [r0, floor(m)], column c+1 takes [ceil(m), r1].
+* r1 < r0: column c takes [ceil(m), r0], column c+1 takes [r1, floor(m)].
+
+Samples in one column add nothing beyond their own rows, since the segment
+between them lies within the range of their rows. A column's extent is the
+lowest and the highest row that it takes. Since the step is at most 1.0,
+every column from 0 to 1,023 holds at least one sample.
+
+A column is complete when the first sample of the next column arrives, so its
+extent is final with the block that holds that sample. Column 1,023 is
+complete with the waveform's last block. At most four columns complete in one
+block, and column 1,023 can be a fifth.
+
+Cut waveforms
+~~~~~~~~~~~~~
+
+A waveform is cut when a block with smp_start arrives before it has ended,
+or when software aborts it. Its open column, the one not yet complete, is
+dropped untested. Its completed columns are tested as usual, so a must-not
+violation found in them stands. A cut waveform gets no must verdict, so it
+never raises a must violation. It is counted in CNT_CUTS.
+
+Lane test
+~~~~~~~~~
+
+Column c is tested in lane c mod 4, at word c/4. For each zone, the lane
+returns whether any bit of the column's bitmap lies within the extent (hit),
+and the lowest and highest such rows (first and last). With no hit, first and
+last are 0.
+
+Rules, holdoff and events
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each zone has a rule:
+
+===== ================= ======================================================
+RULE  Name              Violation
+===== ================= ======================================================
+0, 3  off               none
+1     must intersect    a waveform that ends, not cut, with no hit column
+2     must not          the first hit column of a waveform
+===== ================= ======================================================
+
+A zone has at most one violation per waveform. A must-not violation is
+decided at the waveform's first hit column, and later hit columns of that
+waveform are not violations, whatever the holdoff did with the first. A must
+violation is decided with column 1,023.
+
+A violation raises an event unless the zone is in holdoff. When a zone raises
+an event at rule-stage cycle t, its violations at cycles t+1 to t+HOLDOFF are
+ignored: they raise no event, write no record and are not counted. A
+violation at cycle t+HOLDOFF+1 raises an event. HOLDOFF = 0 ignores nothing.
+Each zone has its own holdoff counter, which runs across waveforms.
+
+``zone_event`` is high exactly 14 clk_smp cycles after the edge that
+registers the block that completes the violating column (for a must
+violation, the waveform's last block). The delay is the same at every step,
+cut or not. Two zones violating in one cycle give one cycle of
+``zone_event``, and two records.
+
+Records
+~~~~~~~
+
+Each event writes one 64-bit record:
+
+======== ================================================================
+Bits     Field
+======== ================================================================
+9:0      column: the hit column (must not), or 1,023 (must)
+16:10    first hit row in that column (must not), else 0
+23:17    last hit row in that column (must not), else 0
+24       zone: 0 for A, 1 for B
+25       kind: 0 must not was hit, 1 must was missed
+31:26    0
+63:32    waveform number: waveforms begun since the clk_smp reset, the
+         first being 0, modulo 2^32
+======== ================================================================
+
+Records of one rule-stage cycle are queued zone A first. The queue holds four
+records and writes one a cycle into the FIFO, which holds 256. A record is
+dropped, and counted in CNT_DROPPED, when it falls due with the queue full,
+or when it leaves the queue while the FIFO's write side is held in reset.
+Records leave ``rec_data`` in the order in which they were queued.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses. A register write takes all 32
+bits and ignores WSTRB. A read of an unlisted address in 0x0000 to 0x7FFF
+returns 0, and a write there is ignored; both end OKAY.
+
+====== ============ ====== ===================================================
+Offset Name         Access Fields
+====== ============ ====== ===================================================
+0x0000 CTRL         rw     [0] ENABLE. [1] ABORT and [2] COMMIT are actions
+                           that read as 0.
+0x0004 STATUS       ro     [0] STOPPED, [1] ACTIVE, [2] COMMIT_BUSY,
+                           [3] SMP_RESET, [4] FIFO_RESET
+0x0008 INFO         ro     [7:0] ROWS, [15:8] version (1)
+0x0010 GAIN         rw     [15:0] gain, 12 fraction bits (reset 0x1000)
+0x0014 OFFSET       rw     [15:0] offset in rows, two's complement (reset 0)
+0x0018 STEP_FRAC    rw     [31:0] step fraction (reset 0)
+0x001C STEP_INT     rw     [0] step is 1.0 (reset 1)
+0x0020 RULE         rw     [1:0] zone A rule, [5:4] zone B rule (reset 0)
+0x0024 HOLDOFF_A    rw     [23:0] zone A holdoff in clk_smp cycles (reset 0)
+0x0028 HOLDOFF_B    rw     [23:0] zone B holdoff in clk_smp cycles (reset 0)
+0x0040 CNT_SAMPLES  ro     samples of tested waveforms that landed on the
+                           raster
+0x0044 CNT_COLUMNS  ro     columns tested
+0x0048 CNT_WAVES    ro     tested waveforms that ended, not cut
+0x004C CNT_CUTS     ro     tested waveforms that were cut
+0x0050 CNT_EVENTS   ro     cycles with zone_event high
+0x0054 CNT_DROPPED  ro     records dropped
+0x0060 CNT_CLEAR    wo     any write clears all six counters
+====== ============ ====== ===================================================
+
+Unlisted bits read as 0. The counters are 32 bits, wrap, and lie in the
+clk_smp domain. A clk_smp reset clears them, and they read 0 during it. A
+counter counts an item when it reaches the rule stage, except CNT_SAMPLES,
+which counts at the mapping stage.
+
+STATUS bits:
+
+* STOPPED: ENABLE is 0, no waveform is open and no column is in the
+  pipeline, and the clk_smp domain is out of reset. The zone window is open
+  only while STOPPED is 1.
+* ACTIVE: a tested waveform is open.
+* COMMIT_BUSY: a commit would be refused now (see Settings).
+* SMP_RESET: the clk_smp domain is in reset.
+* FIFO_RESET: the record FIFO's write side is held in reset.
+
+Settings
+~~~~~~~~
+
+GAIN, OFFSET, STEP_FRAC, STEP_INT, RULE, HOLDOFF_A and HOLDOFF_B are written
+to a holding set, which reads back as written and acts on nothing. Writing
+CTRL with COMMIT set commits the holding set. A whole waveform, at every
+stage, uses the set that was in force when its start marker was registered.
+
+The engine keeps two banks. The start marker of a waveform selects the bank,
+and carries the choice along the pipeline, so that a commit never changes a
+waveform in flight. A commit is taken, or refused, at one clk_smp edge S
+between the W handshake and the rise of BVALID:
+
+* It is refused with SLVERR, and changes nothing (ENABLE included), if the
+  spare bank is still used by a waveform in the pipeline (for 16 clk_smp
+  cycles after a waveform has taken a new set), or if a start marker that
+  was registered at the input stage at edge S-1 takes a committed set that
+  was waiting at edge S. Software can retry.
+* Otherwise the set is copied into the spare bank and BRESP is OKAY. Every
+  waveform whose start marker is registered at the input stage at edge S or
+  later uses it, and every earlier one the set before it.
+
+Reset gives the values in the table. After a clk_smp reset, the engine reloads
+the last committed set, so a clk_smp reset keeps the configuration. A clk_cfg
+reset returns the holding and committed sets to their reset values. The banks
+keep what they hold until the next commit, or until a clk_smp reset reloads
+them.
+
+Enable and abort
+~~~~~~~~~~~~~~~~
+
+With ENABLE set, testing begins at the next start marker. Clearing ENABLE lets
+the waveform in progress run to its end, and no new waveform begins. A start
+marker that arrives meanwhile cuts the waveform. Writing CTRL with ENABLE 0
+and ABORT 1 cuts the waveform in progress at once, so the engine stops even
+when samples have ceased. ABORT with ENABLE 1 has no effect. STOPPED rises
+once the pipeline has drained.
+
+Zone window
+~~~~~~~~~~~
+
+Addresses 0x8000 to 0xFFFF hold the zone bitmaps. For an offset o = address -
+0x8000, o[14:5] is the column, o[4] the zone (0 for A), and o[3:2] a group of
+32 rows: bit i of the word is row 32 * o[3:2] + i. A set bit marks the row as
+part of the zone. Writes honour WSTRB. Bits of rows at or above ROWS are
+stored and never tested. The bitmaps are not reset, and keep their contents
+through every reset.
+
+A zone access while STOPPED is 0 ends at once with SLVERR and no effect. A
+zone access that is under way when the clk_smp domain enters reset ends with
+SLVERR, and its effect on the bitmap is undefined.
+
+Transactions and their order
+----------------------------
+
+The slave serves one transaction at a time. AW and W may arrive in either
+order, and a write starts once both have. When a read and a write are both
+waiting, the write goes first, so a read of the word being written returns
+the new data. A write's effect is complete before its BVALID rises.
+
+============================================ ================================
+Case                                         Outcome
+============================================ ================================
+Zone access while running                    SLVERR at once, no effect
+Zone write and read of one word, waiting     write first; read returns new
+together                                     data
+Setting written as a start passes            no effect on any waveform until
+                                             the commit
+Commit as a start passes                     the start uses the old set, or
+                                             the commit is refused
+Two zones violating in one cycle             one zone_event cycle, records A
+                                             then B
+Four columns violating in one cycle          one violation, at the lowest
+                                             column
+Holdoff expiring with a violation            the violation at t+HOLDOFF+1
+                                             raises an event
+Record due with the queue full               dropped and counted
+FIFO full                                    queue fills, then drops
+FIFO empty                                   rec_valid low
+rst_smp_n alone, mid-traffic                 pipeline, open waveform, holdoff,
+                                             queue and counters are cleared;
+                                             the FIFO empties and rec_valid
+                                             falls at once; configuration
+                                             and bitmaps kept
+rst_cfg_n alone, mid-traffic                 AXI interface and settings reset;
+                                             ENABLE falls, so the waveform in
+                                             progress runs to its end; a
+                                             transaction in flight gets no
+                                             response
+rst_disp_n alone, mid-traffic                the FIFO empties; records are
+                                             dropped and counted until the
+                                             write side leaves reset
+Sample block at edge R1+2 after rst_smp_n    accepted, tested if ENABLE is 1
+AXI request at edge R1+2 after rst_cfg_n     accepted normally
+rec_ready at edge R1+2 after rst_disp_n      no effect, the FIFO is empty
+============================================ ================================
+
+Either reset of the record FIFO empties it. Each is synchronized into the other
+domain, where it clears that side's pointer and synchronizer stages. The read
+side holds rec_valid low until it leaves reset, and the write side drops
+records until it leaves reset.
+
+Lane partition ports
+--------------------
+
+Every lane input except clocks, reset and scan is registered just inside the
+lane, and every output leaves a register.
+
+================== ===== =====================================================
+Port               Dir   Meaning
+================== ===== =====================================================
+clk_smp            in    clock (the top's clk_smp tree, or clk_scan in shift)
+rst_smp_n          in    reset, active low, synchronized at the top
+req_valid          in    a column request
+req_addr[7:0]      in    word, column / 4
+req_row_min[6:0]   in    lowest row of the extent
+req_row_max[6:0]   in    highest row of the extent
+res_valid          out   result of the request registered four cycles before
+res_a_hit          out   zone A has a row within the extent
+res_a_first[6:0]   out   lowest such row
+res_a_last[6:0]    out   highest such row
+res_b_hit          out   the same for zone B
+res_b_first[6:0]   out
+res_b_last[6:0]    out
+zone_valid         in    a zone access (never with req_valid)
+zone_write         in    1 write, 0 read
+zone_addr[10:0]    in    {word[7:0], zone, row[6], row[5]}
+zone_wdata[31:0]   in    write data, bit i for row 32 * zone_addr[1:0] + i
+zone_wstrb[3:0]    in    byte enables of a write
+zone_rvalid        out   read data of the read registered four cycles before
+zone_rdata[31:0]   out
+scan_en            in    shift enable, and test enable of the clock gates
+scan_in[1:0]       in    chain inputs
+scan_out[1:0]      out   chain outputs
+================== ===== =====================================================
+
+A request registered at lane edge L is read from the macros at L+1, its data
+registered at L+2, encoded at L+3, and its result leaves at L+4. A zone
+access follows the same timing, so a read that follows a write to the same
+word returns the new data.
