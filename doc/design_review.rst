@@ -1,0 +1,103 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each finding below is a
+concrete case that the first plan failed, with the change that answers it
+and the test or run that covers it. Bench runs are named by their plusargs
+(``test=NAME``) in ``tb/zone_trigger_tb.sv``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 8 30 30 20
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 1
+     - high
+     - At step 0.25, 4,096 samples end at phase 1,023.75. If a waveform ended only when the phase passed column 1,023, that column would stay open until the next start, a must verdict would never come in single-shot, and zone accesses would wait forever.
+     - A waveform ends with the block after which the phase reaches 1,024. Column 1,023 completes with that block and is issued a cycle later on lane 3, which is then always free. Every other column waits a cycle at edge 12, so the latency stays 14.
+     - ``test=fill``: raster-filling waveforms back to back and single-shot, event at 14 cycles
+   * - 2
+     - high
+     - Step 0.75, start after three blocks: old column 8 is open while the start block completes new columns 0 and 1, so columns 8 and 0 need lane 0 in one cycle.
+     - A start that cuts a waveform drops its open column untested and counts the cut.
+     - ``test=cuts``: cuts at every column mod 4, every column of the new waveform checked
+   * - 3
+     - high
+     - A zone write issued when the front of the pipeline is idle meets a late column of the ending waveform at the macro; a zone read never returns while waveforms run back to back; rule settings copied at the start change the verdict of the waveform still in the rule stage.
+     - Zone accesses are taken only while the engine is stopped (STOPPED), and otherwise end at once with SLVERR. Settings are committed into one of two banks, and each waveform carries its bank down the pipeline.
+     - ``test=control``: SLVERR while running, stop, edit, restart, a rule change between two waveforms
+   * - 4
+     - medium
+     - Both zones must-not, overlapping at column 300: two records are due in one cycle and the FIFO port writes one, so a record is lost uncounted.
+     - A four-entry queue ahead of the FIFO's write port. A record that finds it full is dropped and counted.
+     - ``test=queue``: both zones broken in one column, queue full, drops counted
+   * - 5
+     - medium
+     - With 16 fraction bits, a step of 1/300 rounds so that the waveform ends at phase 1,021.87 and columns 1,022 and 1,023 are never tested.
+     - A 42-bit phase with 32 fraction bits.
+     - ``test=fine``: 300 and 1,000 samples per column, column 1,023 reached where the model reaches it
+   * - 6
+     - high
+     - Record FIFO with write pointer 40 and read pointer 37: a clk_smp reset alone clears the write pointer, the read side sees 475 entries and offers stale records.
+     - Either reset empties the whole FIFO. Each is synchronized into the other domain and clears both pointers and their synchronizer stages. Records are dropped and counted until the write side leaves reset.
+     - ``test=reset_smp``, ``test=reset_cfg`` and ``test=reset_disp``: each reset alone in mid-traffic with unequal, nonzero pointers, then an access in the first cycle after it
+   * - 7
+     - high
+     - At step 1/16 a column spans four blocks, so counting from the block of the hit gives 17 cycles, and thousands at the smallest step.
+     - Latency is counted from the block that completes the violating column, which makes it the same at every step.
+     - ``test=latency``: steps 1.0, 0.5, 0.25, 0.125 and the smallest step that the run time allows
+   * - 8
+     - high
+     - With four N-oriented macros stacked in an 840 um lane, about 267 nets must pass two 27.76 um side channels that hold about 137 tracks.
+     - The macros are turned a quarter into two facing pairs with a vertical band of logic between each pair.
+     - Trial lane placement through global routing, and a DRC run on the turned macros, recorded in ``runs/``
+   * - 9
+     - medium
+     - The stacked floorplan gives a 3,490 x 1,520 um die, 2.3:1 against about 2:1.
+     - The turned floorplan gives lanes of about 780 um and a die of about 2:1.
+     - Outline derivation in the plan, held by the floorplan check in CI
+   * - 10
+     - medium
+     - In shift, clk_scan enters ahead of three trees planned at 3.2, 3.2 and 1.5 ns, so its registers spread by 1.7 ns, beyond the 0.6 ns skew limit.
+     - All trees are built to the same planned arrival of 3.2 ns.
+     - The skew check in both modes at every corner (not built yet)
+
+A further observation, that ``zone_event`` could not meet its 4.0 ns output
+budget behind a 3.2 ns clock arrival, needs no change. Port budgets count
+from the mean clock arrival at the registers.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 8 30 30 20
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 11
+     - high
+     - Gain changes from 1 to 2 and offset from 0 to -64 in two writes with a start between them, so a sample of 60 maps to 120 instead of 60 or 56. If each stage loaded its own settings at the start marker, a gain written at edge 3 and a rule at edge 9 would also mix in one waveform.
+     - Settings are written to a holding set and act only when committed. The commit fills the spare bank, and the next start marker selects it for every stage of its waveform.
+     - ``test=control``: two settings written with a start between them, a commit raced against starts, a refused commit retried
+   * - 12
+     - high
+     - Samples cease at column 500. Clearing ENABLE stops the engine only at the end of the waveform, which never comes, so STOPPED never rises and every zone access fails.
+     - Writing CTRL with ENABLE 0 and ABORT 1 cuts the waveform in progress at once, so the engine stops once the pipeline drains.
+     - ``test=control``: abort with samples ceased, STOPPED reached, zone window opened
+   * - 13
+     - high
+     - A must zone in column 40, and a start that cuts the waveform while column 40 is open: the column is dropped and the cut waveform gets a false must violation. Its event would also come after the next start, far beyond 14 cycles.
+     - A cut waveform gets no must verdict. Its must-not violations in completed columns stand. The latency rule then never waits for a cut.
+     - ``test=cuts``: cut waveform through a must zone, no violation; must-not hits before the cut stand

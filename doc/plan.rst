@@ -1,0 +1,233 @@
+Zone trigger engine plan
+========================
+
+The zone trigger engine tests the displayed waveform of one channel against
+two drawn zones, A and B, and raises ``zone_event`` when a zone's rule is
+broken. It takes four 8-bit samples in every clk_smp cycle (550 MS/s at
+137.5 MHz), draws them onto a raster of ROWS rows by 1,024 columns, and tests
+up to four completed columns a cycle against the zone bitmaps. The bitmaps
+are held in sixteen 256x64 SRAMs spread over four lane partitions. Violation
+records go to two 256x32 two-port SRAMs that the display processor reads on
+its own clock. The design is built in IHP SG13G2 as one top level,
+``zone_trigger``, with four placements (``u_lane0`` to ``u_lane3``) of one
+hardened partition, ``zone_lane``.
+
+You find the ports, registers and the behaviour that software and the
+neighbouring blocks see in ``doc/interface.rst``. This page covers the
+pipeline, the clocks, the floorplan and the power grid, and how the design
+is verified.
+
+Units
+-----
+
+========================= ========== ==========================================
+Unit                      Level      Work
+========================= ========== ==========================================
+sample_input              top        registers the sample block at the pins
+sample_map                top        row of each sample, 42-bit phase, column
+column_split              top        segment midpoints, column runs of a block
+column_extent             top        open-column accumulator, completed columns
+request_crossbar          top        column c to lane c mod 4, word c / 4
+zone_lane                 partition  four 256x64 SRAMs, mask, hit, first, last
+result_align              top        lane results, alignment of column 1,023
+zone_rule                 top        column-order merge, rules, holdoff, event
+record_queue              top        four records ahead of the FIFO
+record_fifo               top        256 records across to clk_disp
+control_regs              top        AXI4-Lite registers on clk_cfg
+setting_banks             top        two setting banks, commit
+zone_access               top        zone window into the lanes
+event_counters            top        the six counters
+========================= ========== ==========================================
+
+Pipeline and latency
+--------------------
+
+The latency is counted from the edge that registers the sample block that
+completes the violating column to the edge that drives ``zone_event``. A
+column's extent is final only with that block, because the block holds the
+first sample of the next column, or ends the waveform. For a must rule the
+block is the waveform's last. The latency is 14 clk_smp cycles for every
+event, at every step.
+
+==== ========= ======= =================================================
+Edge Stage     Level   Work
+==== ========= ======= =================================================
+0    input     top     sample block registered at the pins
+1    map 1     top     gain products, phase of each sample
+2    map 2     top     offset, clamp, column of each sample
+3    split     top     segment midpoints, column runs within the block
+4    extent    top     open-column accumulator, completed columns
+5    request   top     crossbar, one request register beside each lane
+6    lane in   lane    request registered inside the lane boundary
+7    read      lane    macros capture the address
+8    data      lane    macro outputs registered beside each macro
+9    encode    lane    mask, per-macro hit, first and last
+10   lane out  lane    zone combine, result register at the boundary
+11   result    top     result register beside each lane
+12   align     top     results wait a cycle, except column 1,023
+13   rule      top     column-order merge, rules, holdoff
+14   event     top     ``zone_event`` register beside the east pin
+==== ========= ======= =================================================
+
+Column 1,023 completes with the waveform's last block together with up to
+four other columns, one of which is in lane 3. It is therefore issued in the
+next cycle, when lane 3 is always free, because the first block of a new
+waveform completes at most columns 0 to 2. Every other column waits one
+cycle at edge 12, so that each rule-stage cycle holds exactly one block's
+columns and every event keeps the same latency.
+
+The open column is held in a one-cycle accumulator at edge 4, because the
+next block can continue it. This is the tightest loop of the design. The
+split stage prepares each sample's contribution and the column runs of the
+block, so that edge 4 only merges.
+
+The lane registers every input just inside its boundary and drives every
+output from a register, so the four placements see the same boundary timing
+whatever their distance from the crossbar. If a stage must be given up for
+timing, the request register beside each lane is the one to drop.
+
+Settings
+~~~~~~~~
+
+Each waveform is handled with one set of settings at every stage. Software
+writes a holding set and commits it. The commit copies it into the spare one
+of two banks in the clk_smp domain, and the start marker of the next
+waveform selects that bank and carries the choice down the pipeline. The
+bank that the previous waveform used stays untouched for 16 cycles after the
+switch, which covers the 14-cycle pipeline and the late column 1,023, so a
+commit in that window is refused and software retries.
+
+Clocks
+------
+
+============ ========= ==================================== =========
+Clock        Period    Source                               Group
+============ ========= ==================================== =========
+clk_smp      7.272 ns  chip clock generator                 core
+clk_cfg      14.544 ns clk_smp divided by 2, edges aligned  core
+clk_disp     10.0 ns   display processor                    display
+clk_scan     40.0 ns   test pin, shift only                 test
+============ ========= ==================================== =========
+
+The specification's clk_cfg period is 14.545 ns at most. The constraints use
+14.544 ns, exactly twice clk_smp, because the timer would otherwise see the
+two clocks drift apart by 1 ps a cycle and time the crossings against edges
+a picosecond apart.
+
+Setup uncertainty is 3% of each period (0.22, 0.44, 0.30 and 1.20 ns), and
+hold uncertainty 50 ps. On-chip variation is 5% early and late on cells and
+nets. clk_smp and clk_cfg are timed together. clk_disp is asynchronous to
+both, and only the record FIFO crosses, by Gray-coded pointers and two-stage
+synchronizers. The lanes take only clk_smp.
+
+In ``shift`` mode, ``scan_mode`` selects clk_scan at a clock multiplexer
+ahead of each functional clock tree, and ``scan_en`` is 1. Each scan chain
+stays within one functional tree. There are two chains in each lane and four
+in the top (two on clk_smp, one on clk_cfg and one on clk_disp), twelve in
+all. The lane chains pass through the top unchanged.
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+The top's clk_smp is distributed in two levels, as the article "Optimizing
+clock tree distribution in SoCs with multiple clock sinks" describes in its
+sections "1st level clock tree" and "Top level clock planning". A balanced trunk
+runs from the clk_smp multiplexer at the south centre, along the strip below
+the lanes, to each lane's clock pin at the middle of its south edge, and to
+three leaf points in the top strip. Local trees then reach the registers at
+each level. The top's leaf trees are padded to the arrival at the lane
+registers, so that paths across a lane boundary see only unscheduled skew.
+clk_cfg and clk_disp are built to the same arrival, so that clk_scan, which
+enters ahead of all three trees in ``shift``, reaches every register within
+the skew limit.
+
+==================================================== ==================
+Budget (slow corner, routed)                         Figure
+==================================================== ==================
+Multiplexer and trunk to a lane clock pin            about 1.6 ns, equal
+                                                     within 50 ps
+Lane pin to lane registers                           about 1.6 ns
+Unscheduled registers of every tree                  3.2 ns
+Skew within a group                                  at most 0.6 ns
+Any clk_smp sink, scheduled offsets included         at most 5.1 ns
+==================================================== ==================
+
+Scheduled offsets
+~~~~~~~~~~~~~~~~~
+
+An offset is a group's mean arrival minus the mean arrival of the
+unscheduled registers of its clock, at the slow corner in the routed
+database. Each is at most 1.5 ns and must lie within 150 ps of plan.
+
+========================= ========= ======== ===============================
+Group                     Level     Offset   Reason
+========================= ========= ======== ===============================
+A_CLK of the lane macros  zone_lane -0.7 ns  The macro's clock-to-output is
+                                             5.2 ns at the slow corner,
+                                             which leaves about 1 ns on the
+                                             read path to the data
+                                             registers. The address path
+                                             from the lane input register
+                                             has more than 3 ns to spare.
+========================= ========= ======== ===============================
+
+One partition master serves all four placements, so its offsets are set
+inside the lane against its own clock pin, and the trunk delivers the same
+arrival to every lane pin. Scan chains run from later to earlier offset
+groups, with a lock-up latch where a chain must pass from an earlier group
+to a later one.
+
+Floorplan
+---------
+
+Utilization is standard-cell area plus macro area over the area that the
+level places them in: the lane's core, and at the top the core less the lane
+outlines. The starting figures are 52% in the lane and 54% at the top.
+
+No signal can cross a lane macro below Metal5, since Metal1 to Metal3 are
+blocked over its whole area and its own supply stripes fill Metal4. Every
+macro's pins must therefore face a band of logic. In each lane the four
+macros are turned a quarter, each 118.78 um wide and 784.48 um tall with its
+pins on a long side, and form two facing pairs across the north of the lane.
+Zone A's pair faces one vertical band of about 130 um, and zone B's pair
+another. Each band holds its pair's data registers, masks and encoders, and
+opens south into the lane's main region, which holds the boundary registers,
+the zone combine and the rest of the logic. Lane pins are on the south edge
+only.
+
+The lane is about 780 um wide, which the four turned macros and two bands
+set. Its height follows from the synthesized cell area at 52%, and the
+floorplan script prints the derivation. The die is a rectangle of about 2:1
+with the four lanes in a row along the north, 30 um channels between them,
+and a strip south of them for the top's own logic. In that strip, the input
+registers sit by the sample pins, the mapping and extent pipeline west of
+centre, the crossbar at the centre, and the request and result registers of
+each lane under that lane's pins. The trigger is east of centre, the record
+SRAMs and their read logic in the south-east by the record pins, and the
+``zone_event`` register by the east pin.
+
+On the south edge, from west to east, are the sample pins, the clocks,
+resets and test pins, the AXI4-Lite pins and the record pins, each interface
+in its neighbour's port order. ``zone_event`` is on the east edge.
+
+Power
+-----
+
+The lane grid is on Metal5 and TopMetal1, with its supply pins on TopMetal1.
+Once a macro is turned, its Metal4 VDD, VDDARRAY and VSS stripes run east to
+west, and TopMetal1 straps that cross them reach them through via stacks.
+Lane signals stay on Metal1 to Metal5. The top routes signals up to
+TopMetal1, and its TopMetal2 straps, the chip's power, join the lanes'
+TopMetal1 pins and its own TopMetal1 and Metal5 straps. The static drop
+limit of 3% per rail is shared equally, 1.5% in the lane and 1.5% at the
+top, because the two drops add.
+
+Verification
+------------
+
+The reference model (``model/zone_model.py``) computes, from the settings,
+the bitmaps and the sample stream, every lane result, event, record and
+counter. ``model/make_cases.py`` writes the stimulus and the expected results
+into ``tests/cases/``, and the top-level testbench plays them and compares
+at the ports. The lane is tested where it stands, as ``dut.u_lane0`` to
+``dut.u_lane3``.
