@@ -11,9 +11,13 @@ module column_split (
     input  wire [27:0] split_rows,
     input  wire [27:0] split_left,
     input  wire [27:0] split_right,
-    input  wire [3:0]  split_rising,
     input  wire [3:0]  split_keep,
-    input  wire [3:0]  split_turn,
+    input  wire [3:0]  split_tail,
+    input  wire [7:0]  split_offset,
+    input  wire [3:0]  split_min_right,
+    input  wire [2:0]  split_min_left,
+    input  wire [3:0]  split_max_right,
+    input  wire [2:0]  split_max_left,
     input  wire [9:0]  split_column,
     output reg         extent_valid,
     output reg         extent_start,
@@ -49,9 +53,9 @@ module column_split (
 
     // Extend each sample's row by the halves next to it
     genvar k;
-    wire [3:0]  turn_after = {1'b0, split_turn[3:1]};
-    wire [3:0]  rising_after = {1'b0, split_rising[3:1]};
     wire [27:0] left_after = {7'd0, split_left[27:7]};
+    wire [3:0]  min_left = {1'b0, split_min_left};
+    wire [3:0]  max_left = {1'b0, split_max_left};
     wire [27:0] own_min;
     wire [27:0] own_max;
 
@@ -60,21 +64,16 @@ module column_split (
             wire [6:0] row = split_rows[7*k+6:7*k];
             wire [6:0] right = split_right[7*k+6:7*k];
             wire [6:0] left = left_after[7*k+6:7*k];
-            wire [6:0] enter_low = (split_turn[k] & split_rising[k]) ? right : row;
-            wire [6:0] enter_high = (split_turn[k] & ~split_rising[k]) ? right : row;
-            wire [6:0] leave_low = (turn_after[k] & ~rising_after[k]) ? left : row;
-            wire [6:0] leave_high = (turn_after[k] & rising_after[k]) ? left : row;
-            assign own_min[7*k+6:7*k] = lower(enter_low, leave_low);
-            assign own_max[7*k+6:7*k] = higher(enter_high, leave_high);
+            assign own_min[7*k+6:7*k] = split_min_right[k] ? right : (min_left[k] ? left : row);
+            assign own_max[7*k+6:7*k] = split_max_right[k] ? right : (max_left[k] ? left : row);
         end
     endgenerate
 
     // Number the columns of the block from the open one
-    wire        offset0 = split_turn[0];
-    wire [1:0]  offset1 = {1'b0, split_turn[0]} + {1'b0, split_turn[1]};
-    wire [1:0]  offset2 = offset1 + {1'b0, split_turn[2]};
-    wire [2:0]  offset3 = {1'b0, offset2} + {2'b00, split_turn[3]};
-    wire [3:0]  no_turn_after = {1'b1, ~split_turn[3], ~(split_turn[3] | split_turn[2]), ~(split_turn[3] | split_turn[2] | split_turn[1])};
+    wire        offset0 = split_offset[0];
+    wire [1:0]  offset1 = split_offset[2:1];
+    wire [1:0]  offset2 = split_offset[4:3];
+    wire [2:0]  offset3 = split_offset[7:5];
 
     // Merge the samples of each column slot
     wire [27:0] slot_min;
@@ -104,13 +103,13 @@ module column_split (
     endgenerate
 
     // Give the open column only its half of the first segment when the block turns at once
-    assign slot_min[6:0] = split_turn[0] ? split_left[6:0] : sample_min[6:0];
-    assign slot_max[6:0] = split_turn[0] ? split_left[6:0] : sample_max[6:0];
+    assign slot_min[6:0] = offset0 ? split_left[6:0] : sample_min[6:0];
+    assign slot_max[6:0] = offset0 ? split_left[6:0] : sample_max[6:0];
     assign slot_min[27:7] = sample_min[27:7];
     assign slot_max[27:7] = sample_max[27:7];
 
     // Merge the samples after the last turn
-    wire [3:0]  tail_member = split_keep & no_turn_after;
+    wire [3:0]  tail_member = split_tail;
     wire [6:0]  tail_min0 = tail_member[0] ? own_min[6:0] : 7'h7f;
     wire [6:0]  tail_min1 = tail_member[1] ? own_min[13:7] : 7'h7f;
     wire [6:0]  tail_min2 = tail_member[2] ? own_min[20:14] : 7'h7f;

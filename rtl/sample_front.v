@@ -11,12 +11,12 @@ module sample_front #(
     input  wire        enable,
     input  wire        abort,
     input  wire        bank_next,
-    input  wire [15:0] bank0_gain,
-    input  wire [15:0] bank1_gain,
-    input  wire [15:0] bank0_offset,
-    input  wire [15:0] bank1_offset,
+    input  wire [15:0] start_gain,
+    input  wire [15:0] start_offset,
     input  wire [32:0] bank0_step,
     input  wire [32:0] bank1_step,
+    input  wire [33:0] bank0_step3,
+    input  wire [33:0] bank1_step3,
     output wire        start_taken,
     output wire [2:0]  samples_added,
     output wire        wave_open,
@@ -71,44 +71,52 @@ module sample_front #(
     wire [27:0] split_rows;
     wire [27:0] split_left;
     wire [27:0] split_right;
-    wire [3:0]  split_rising;
     wire [3:0]  split_keep;
-    wire [3:0]  split_turn;
+    wire [3:0]  split_tail;
+    wire [7:0]  split_offset;
+    wire [3:0]  split_min_right;
+    wire [2:0]  split_min_left;
+    wire [3:0]  split_max_right;
+    wire [2:0]  split_max_left;
     wire [9:0]  split_column;
 
     sample_map #(
         .ROWS (ROWS)
     ) u_map (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .scan_en      (scan_en),
-        .block_data   (block_data),
-        .block_marker (block_marker),
-        .block_valid  (block_valid),
-        .block_start  (block_start),
-        .block_cut    (block_cut),
-        .bank_next    (bank_next),
-        .bank0_gain   (bank0_gain),
-        .bank1_gain   (bank1_gain),
-        .bank0_offset (bank0_offset),
-        .bank1_offset (bank1_offset),
-        .bank0_step   (bank0_step),
-        .bank1_step   (bank1_step),
-        .wave_end     (wave_end),
-        .wave_live    (wave_live),
-        .map_busy     (map_busy),
-        .split_valid  (split_valid),
-        .split_start  (split_start),
-        .split_cut    (split_cut),
-        .split_last   (split_last),
-        .split_bank   (split_bank),
-        .split_rows   (split_rows),
-        .split_left   (split_left),
-        .split_right  (split_right),
-        .split_rising (split_rising),
-        .split_keep   (split_keep),
-        .split_turn   (split_turn),
-        .split_column (split_column)
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .scan_en         (scan_en),
+        .block_data      (block_data),
+        .block_marker    (block_marker),
+        .block_valid     (block_valid),
+        .block_start     (block_start),
+        .block_cut       (block_cut),
+        .bank_next       (bank_next),
+        .start_gain      (start_gain),
+        .start_offset    (start_offset),
+        .bank0_step      (bank0_step),
+        .bank1_step      (bank1_step),
+        .bank0_step3     (bank0_step3),
+        .bank1_step3     (bank1_step3),
+        .wave_end        (wave_end),
+        .wave_live       (wave_live),
+        .map_busy        (map_busy),
+        .split_valid     (split_valid),
+        .split_start     (split_start),
+        .split_cut       (split_cut),
+        .split_last      (split_last),
+        .split_bank      (split_bank),
+        .split_rows      (split_rows),
+        .split_left      (split_left),
+        .split_right     (split_right),
+        .split_keep      (split_keep),
+        .split_tail      (split_tail),
+        .split_offset    (split_offset),
+        .split_min_right (split_min_right),
+        .split_min_left  (split_min_left),
+        .split_max_right (split_max_right),
+        .split_max_left  (split_max_left),
+        .split_column    (split_column)
     );
 
     // Edge 3
@@ -136,9 +144,13 @@ module sample_front #(
         .split_rows      (split_rows),
         .split_left      (split_left),
         .split_right     (split_right),
-        .split_rising    (split_rising),
         .split_keep      (split_keep),
-        .split_turn      (split_turn),
+        .split_tail      (split_tail),
+        .split_offset    (split_offset),
+        .split_min_right (split_min_right),
+        .split_min_left  (split_min_left),
+        .split_max_right (split_max_right),
+        .split_max_left  (split_max_left),
         .split_column    (split_column),
         .extent_valid    (extent_valid),
         .extent_start    (extent_start),

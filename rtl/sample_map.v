@@ -11,12 +11,12 @@ module sample_map #(
     input  wire        block_start,
     input  wire        block_cut,
     input  wire        bank_next,
-    input  wire [15:0] bank0_gain,
-    input  wire [15:0] bank1_gain,
-    input  wire [15:0] bank0_offset,
-    input  wire [15:0] bank1_offset,
+    input  wire [15:0] start_gain,
+    input  wire [15:0] start_offset,
     input  wire [32:0] bank0_step,
     input  wire [32:0] bank1_step,
+    input  wire [33:0] bank0_step3,
+    input  wire [33:0] bank1_step3,
     output wire        wave_end,
     output wire        wave_live,
     output wire        map_busy,
@@ -28,9 +28,13 @@ module sample_map #(
     output reg  [27:0] split_rows,
     output reg  [27:0] split_left,
     output reg  [27:0] split_right,
-    output reg  [3:0]  split_rising,
     output reg  [3:0]  split_keep,
-    output reg  [3:0]  split_turn,
+    output reg  [3:0]  split_tail,
+    output reg  [7:0]  split_offset,
+    output reg  [3:0]  split_min_right,
+    output reg  [2:0]  split_min_left,
+    output reg  [3:0]  split_max_right,
+    output reg  [2:0]  split_max_left,
     output reg  [9:0]  split_column
 );
 
@@ -43,13 +47,18 @@ module sample_map #(
     reg  [67:0] map_row_sum;
     reg  [32:0] step_single;
     reg  [33:0] step_triple;
+    reg  [15:0] wave_gain;
+    reg  [15:0] wave_offset;
     wire        product_clock;
     wire        setting_clock;
 
-    // Select the settings of the block's waveform
-    wire        block_bank = block_marker ? bank_next : map_bank;
-    wire [15:0] gain = block_bank ? bank1_gain : bank0_gain;
-    wire [15:0] offset = block_bank ? bank1_offset : bank0_offset;
+    // Select the steps of a waveform that starts in this block
+    wire [32:0] start_step = bank_next ? bank1_step : bank0_step;
+    wire [33:0] start_step3 = bank_next ? bank1_step3 : bank0_step3;
+
+    // Take the gain and offset of later blocks from the waveform's own registers
+    wire [15:0] gain = block_marker ? start_gain : wave_gain;
+    wire [15:0] offset = block_marker ? start_offset : wave_offset;
     wire [28:0] offset_scaled = {offset[15], offset, 12'd0};
 
     // Scale the offset by 4096 so that product and offset form one sum
@@ -69,10 +78,8 @@ module sample_map #(
         map_row_sum <= {row_full3[28:12], row_full2[28:12], row_full1[28:12], row_full0[28:12]};
     end
 
-    // Load the step at a start, a whole column when STEP_INT is set
-    wire [32:0] step_field = bank_next ? bank1_step : bank0_step;
-    wire [32:0] step_value = step_field[32] ? 33'h100000000 : {1'b0, step_field[31:0]};
-    wire [33:0] step_value_triple = {1'b0, step_value} + {step_value, 1'b0};
+    // Load the settings at a start, the step a whole column when STEP_INT is set
+    wire [32:0] step_value = start_step[32] ? 33'h100000000 : {1'b0, start_step[31:0]};
 
     clock_gate u_setting_gate (
         .clk         (clk),
@@ -83,7 +90,9 @@ module sample_map #(
 
     always @(posedge setting_clock) begin
         step_single <= step_value;
-        step_triple <= step_value_triple;
+        step_triple <= start_step3;
+        wave_gain <= start_gain;
+        wave_offset <= start_offset;
     end
 
     always @(posedge clk or negedge rst_n) begin
@@ -107,6 +116,7 @@ module sample_map #(
     // Edge 2: phase and column of each sample
 
     reg  [42:2] phase_base;
+    reg  [42:2] phase_ahead;
     reg  [9:0]  column_last;
     reg  [6:0]  previous_row;
     reg         live;
@@ -117,12 +127,14 @@ module sample_map #(
     wire [42:0] sum1 = base + {10'd0, step_single};
     wire [42:0] sum2 = base + {9'd0, step_single, 1'b0};
     wire [42:0] sum3 = base + {9'd0, step_triple};
-    wire [42:2] sum4 = phase_base + {8'd0, step_single};
     wire [10:0] column0 = map_start ? 11'd0 : phase_base[42:32];
     wire [10:0] column1 = map_start ? {10'd0, step_single[32]} : sum1[42:32];
     wire [10:0] column2 = map_start ? {9'd0, step_single[32:31]} : sum2[42:32];
     wire [10:0] column3 = map_start ? {9'd0, step_triple[33:32]} : sum3[42:32];
-    wire [42:2] phase_next = map_start ? {8'd0, step_single} : sum4;
+
+    // Hold the base after the next one as well, so that the end test reads a register
+    wire [42:2] phase_next = map_start ? {8'd0, step_single} : phase_ahead;
+    wire [42:2] ahead_next = map_start ? {7'd0, step_single, 1'b0} : phase_ahead + {8'd0, step_single};
 
     // Keep samples of a live waveform that lie on the raster
     wire        block_live = map_valid & (map_start | live);
@@ -135,6 +147,15 @@ module sample_map #(
     assign turn[1] = keep[1] & (column1[0] ^ column0[0]);
     assign turn[2] = keep[2] & (column2[0] ^ column1[0]);
     assign turn[3] = keep[3] & (column3[0] ^ column2[0]);
+
+    // Number each sample's column from the open one
+    wire        offset0 = turn[0];
+    wire [1:0]  offset1 = {1'b0, turn[0]} + {1'b0, turn[1]};
+    wire [1:0]  offset2 = offset1 + {1'b0, turn[2]};
+    wire [2:0]  offset3 = {1'b0, offset2} + {2'b00, turn[3]};
+
+    // Mark the samples after the last turn
+    wire [3:0]  tail = keep & {1'b1, ~turn[3], ~(turn[3] | turn[2]), ~(turn[3] | turn[2] | turn[1])};
 
     // Clamp the rows
     localparam [6:0] ROW_LAST = ROWS[6:0] - 7'd1;
@@ -177,6 +198,33 @@ module sample_map #(
         end
     endgenerate
 
+    // Choose each sample's lowest and highest row among its own and the midpoints beside it.
+    // Both midpoints lie on one side of the row only at a peak or a valley, where the one towards
+    // the farther neighbour row wins, so the neighbour rows are compared in place of the midpoints.
+    wire [3:0]  enter_low = turn & rising;
+    wire [3:0]  enter_high = turn & ~rising;
+    wire [2:0]  leave_low = turn[3:1] & ~rising[3:1];
+    wire [2:0]  leave_high = turn[3:1] & rising[3:1];
+    wire [2:0]  right_first;
+    wire [3:0]  min_right;
+    wire [2:0]  min_left;
+    wire [3:0]  max_right;
+    wire [2:0]  max_left;
+
+    genvar j;
+    generate
+        for (j = 0; j < 3; j = j + 1) begin : side
+            assign right_first[j] = earlier_rows[7*j+6:7*j] <= row[7*j+13:7*j+7];
+            assign min_right[j] = enter_low[j] & ~(leave_low[j] & ~right_first[j]);
+            assign min_left[j] = leave_low[j] & ~(enter_low[j] & right_first[j]);
+            assign max_right[j] = enter_high[j] & ~(leave_high[j] & right_first[j]);
+            assign max_left[j] = leave_high[j] & ~(enter_high[j] & ~right_first[j]);
+        end
+    endgenerate
+
+    assign min_right[3] = enter_low[3];
+    assign max_right[3] = enter_high[3];
+
     clock_gate u_sample_gate (
         .clk         (clk),
         .enable      (block_live),
@@ -186,14 +234,19 @@ module sample_map #(
 
     always @(posedge sample_clock) begin
         phase_base <= phase_next;
+        phase_ahead <= ahead_next;
         column_last <= column3[9:0];
         previous_row <= row[27:21];
         split_rows <= row;
         split_left <= left_value;
         split_right <= right_value;
-        split_rising <= rising;
         split_keep <= keep;
-        split_turn <= turn;
+        split_tail <= tail;
+        split_offset <= {offset3, offset2, offset1, offset0};
+        split_min_right <= min_right;
+        split_min_left <= min_left;
+        split_max_right <= max_right;
+        split_max_left <= max_left;
         split_column <= map_start ? 10'd0 : column_last;
     end
 

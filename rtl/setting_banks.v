@@ -28,12 +28,12 @@ module setting_banks (
     output reg         abort,
     output reg         commit_busy,
 
-    output wire [15:0] bank0_gain,
-    output wire [15:0] bank1_gain,
-    output wire [15:0] bank0_offset,
-    output wire [15:0] bank1_offset,
+    output reg  [15:0] start_gain,
+    output reg  [15:0] start_offset,
     output wire [32:0] bank0_step,
     output wire [32:0] bank1_step,
+    output reg  [33:0] bank0_step3,
+    output reg  [33:0] bank1_step3,
     output wire [5:0]  bank0_rule,
     output wire [5:0]  bank1_rule,
     output wire [23:0] bank0_holdoff_a,
@@ -168,19 +168,58 @@ module setting_banks (
     );
 
     // Reload bank 0 from the committed set after reset
+    wire [118:0] load_set = loaded ? holding_set : committed_set;
+
+    // Keep three times the step in each bank, a whole column when STEP_INT is set, so that no
+    // adder follows the front's bank choice
+    wire [32:0] load_step = loaded ? holding_step : committed_step;
+    wire [32:0] load_step_whole = load_step[32] ? 33'h100000000 : {1'b0, load_step[31:0]};
+    wire [33:0] load_step3 = {1'b0, load_step_whole} + {load_step_whole, 1'b0};
+
     always @(posedge bank0_clk) begin
-        if (!loaded) begin
-            bank0 <= committed_set;
-        end else begin
-            bank0 <= holding_set;
-        end
+        bank0 <= load_set;
+        bank0_step3 <= load_step3;
     end
 
     always @(posedge bank1_clk) begin
         bank1 <= holding_set;
+        bank1_step3 <= load_step3;
     end
+
+    wire [15:0] bank0_gain;
+    wire [15:0] bank1_gain;
+    wire [15:0] bank0_offset;
+    wire [15:0] bank1_offset;
 
     assign {bank0_gain, bank0_offset, bank0_step, bank0_rule, bank0_holdoff_a, bank0_holdoff_b} = bank0;
     assign {bank1_gain, bank1_offset, bank1_step, bank1_rule, bank1_holdoff_a, bank1_holdoff_b} = bank1;
+
+    // Hold the gain and offset of bank_next's bank in registers of their own, written at the
+    // edges that write that bank or change bank_next, so that the front's products start
+    // from a register
+    wire start_clk;
+
+    clock_gate u_gate_start (
+        .clk         (clk),
+        .enable      (~loaded | take | flip),
+        .test_enable (scan_en),
+        .gclk        (start_clk)
+    );
+
+    always @(posedge start_clk) begin
+        if (!loaded) begin
+            start_gain <= committed_gain;
+            start_offset <= committed_offset;
+        end else if (take) begin
+            start_gain <= holding_gain;
+            start_offset <= holding_offset;
+        end else if (active) begin
+            start_gain <= bank0_gain;
+            start_offset <= bank0_offset;
+        end else begin
+            start_gain <= bank1_gain;
+            start_offset <= bank1_offset;
+        end
+    end
 
 endmodule

@@ -137,12 +137,12 @@ module zone_trigger #(
     wire [23:0] committed_holdoff_a;
     wire [23:0] committed_holdoff_b;
 
-    wire [15:0] bank0_gain;
-    wire [15:0] bank1_gain;
-    wire [15:0] bank0_offset;
-    wire [15:0] bank1_offset;
+    wire [15:0] start_gain;
+    wire [15:0] start_offset;
     wire [32:0] bank0_step;
     wire [32:0] bank1_step;
+    wire [33:0] bank0_step3;
+    wire [33:0] bank1_step3;
     wire [5:0]  bank0_rule;
     wire [5:0]  bank1_rule;
     wire [23:0] bank0_holdoff_a;
@@ -302,12 +302,12 @@ module zone_trigger #(
         .bank_next           (bank_next),
         .abort               (abort),
         .commit_busy         (commit_busy),
-        .bank0_gain          (bank0_gain),
-        .bank1_gain          (bank1_gain),
-        .bank0_offset        (bank0_offset),
-        .bank1_offset        (bank1_offset),
+        .start_gain          (start_gain),
+        .start_offset        (start_offset),
         .bank0_step          (bank0_step),
         .bank1_step          (bank1_step),
+        .bank0_step3         (bank0_step3),
+        .bank1_step3         (bank1_step3),
         .bank0_rule          (bank0_rule),
         .bank1_rule          (bank1_rule),
         .bank0_holdoff_a     (bank0_holdoff_a),
@@ -377,12 +377,12 @@ module zone_trigger #(
         .enable           (enable),
         .abort            (abort),
         .bank_next        (bank_next),
-        .bank0_gain       (bank0_gain),
-        .bank1_gain       (bank1_gain),
-        .bank0_offset     (bank0_offset),
-        .bank1_offset     (bank1_offset),
+        .start_gain       (start_gain),
+        .start_offset     (start_offset),
         .bank0_step       (bank0_step),
         .bank1_step       (bank1_step),
+        .bank0_step3      (bank0_step3),
+        .bank1_step3      (bank1_step3),
         .start_taken      (start_taken),
         .samples_added    (samples_added),
         .wave_open        (wave_open),
