@@ -29,6 +29,19 @@ LANE_SRAM_LEF := $(PLATFORM_DIR)/lef/$(LANE_SRAM).lef
 LANE_SRAM_LIB := $(KIT_VIEWS)/sg13g2_sram/lib/$(LANE_SRAM)_slow_1p08V_125C.lib
 LANE_SRAM_GDS := $(PLATFORM_DIR)/gds/$(LANE_SRAM).gds
 
+# The platform has no views of the record SRAM, so they come from the kit
+TOP_SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
+TOP_SRAM_LEF := $(KIT_VIEWS)/sg13g2_sram/lef/$(TOP_SRAM).lef
+TOP_SRAM_LIB := $(KIT_VIEWS)/sg13g2_sram/lib/$(TOP_SRAM)_slow_1p08V_125C.lib
+
+# Corners of the partition views
+CELL_LIB_slow := $(CELL_LIB)
+CELL_LIB_typ := $(KIT_VIEWS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CELL_LIB_fast := $(KIT_VIEWS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+LANE_SRAM_LIB_slow := $(LANE_SRAM_LIB)
+LANE_SRAM_LIB_typ := $(KIT_VIEWS)/sg13g2_sram/lib/$(LANE_SRAM)_typ_1p20V_25C.lib
+LANE_SRAM_LIB_fast := $(KIT_VIEWS)/sg13g2_sram/lib/$(LANE_SRAM)_fast_1p32V_m55C.lib
+
 # Synthesis: gatesyn runs tools/synth.tcl, which takes its settings from the environment
 SYNTHESIZE = $(GATESYN) tools/synth.tcl
 
