@@ -1,0 +1,218 @@
+# Zone trigger floorplan
+source flow/common.tcl
+source flow/zone_trigger/setup.tcl
+
+flow_read_views
+read_verilog $level_dir/synth.v
+link_design $::env(DESIGN)
+flow_read_constraints
+flow_progress "netlist linked"
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc snap {value step} {
+    expr {ceil($value / $step - 1e-9) * $step}
+}
+
+# Find the lanes by name and check that they share one master
+set lanes {}
+foreach name $lane_names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $lane_master} {
+        error "floorplan: no $lane_master instance $name"
+    }
+    lappend lanes $inst
+}
+set lane_count [llength $lanes]
+set lane_width [expr {double([[[lindex $lanes 0] getMaster] getWidth]) / $dbu}]
+set lane_height [expr {double([[[lindex $lanes 0] getMaster] getHeight]) / $dbu}]
+
+# Find the record SRAMs, the low half first, since its bits leave on the western record pins
+set srams {}
+foreach inst [flow_macros] {
+    if {[[$inst getMaster] getName] eq $sram_master} {
+        lappend srams [list [string match *low* [$inst getName]] $inst]
+    }
+}
+set srams [lmap pair [lsort -decreasing -index 0 $srams] { lindex $pair 1 }]
+if {[llength $srams] != 2} {
+    error "floorplan: [llength $srams] instances of $sram_master, 2 expected"
+}
+set sram_width [expr {double([[[lindex $srams 0] getMaster] getWidth]) / $dbu}]
+set sram_height [expr {double([[[lindex $srams 0] getMaster] getHeight]) / $dbu}]
+
+# Set the core width by the row of lanes, with channels on the site grid
+set channel [snap $lane_channel $site_width]
+set core_width [expr {$lane_count * $lane_width + ($lane_count - 1) * $channel}]
+
+# Size the core height so that cells and SRAMs fill the target share of the core less the lanes
+lassign [flow_areas] cell_area macro_area
+set lane_area [expr {$lane_count * $lane_width * $lane_height}]
+set sram_area [expr {$macro_area - $lane_area}]
+set free_area [expr {($cell_area + $sram_area) / $target_utilization}]
+set core_area [expr {$lane_area + $free_area}]
+set core_height [snap [expr {$core_area / $core_width}] $row_height]
+puts [format "outline: cells %.0f um2 + SRAMs %.0f um2 = %.0f um2, at %.0f%% a free area of %.0f um2" \
+    $cell_area $sram_area [expr {$cell_area + $sram_area}] [expr {100 * $target_utilization}] $free_area]
+puts [format "outline: core %.0f um2 = %d lanes of %.2f x %.2f um (%.0f um2) + %.0f um2 free" \
+    $core_area $lane_count $lane_width $lane_height $lane_area $free_area]
+puts [format "outline: core width %.2f um = %d x %.2f lanes + %d x %.2f channels" \
+    $core_width $lane_count $lane_width [expr {$lane_count - 1}] $channel]
+puts [format "outline: core height %.2f um = %.0f um2 / %.2f um, in rows of %.2f um, a strip of %.2f um under the lanes" \
+    $core_height $core_area $core_width $row_height [expr {$core_height - $lane_height}]]
+set least_height [snap [expr {$lane_height + $sram_height + 3 * $macro_halo + 10 * $row_height}] $row_height]
+if {$core_height < $least_height} {
+    puts [format "outline: core height raised to %.2f um to fit the SRAMs and ten rows under the lanes" $least_height]
+    set core_height $least_height
+}
+
+set die_width [expr {$core_width + 2 * $die_margin_x}]
+set die_height [expr {$core_height + 2 * $die_margin_y}]
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $die_margin_x $die_margin_y [expr {$die_margin_x + $core_width}] [expr {$die_margin_y + $core_height}]]
+puts [format "outline: die %.2f x %.2f um, core %.2f x %.2f um, aspect ratio %.2f:1" \
+    $die_width $die_height $core_width $core_height [expr {$die_width / $die_height}]]
+
+# Lay tracks on the cells' grid on the signal layers
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# Place the lanes in a row along the north edge, channels between them
+set core_left $die_margin_x
+set core_right [expr {$die_margin_x + $core_width}]
+set core_bottom $die_margin_y
+set lane_y [expr {$die_margin_y + $core_height - $lane_height}]
+set x $core_left
+foreach inst $lanes {
+    $inst setOrient $lane_orient
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($lane_y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    puts [format "macro %s at %.2f %.2f %s" [$inst getName] $x $lane_y $lane_orient]
+    set x [expr {$x + $lane_width + $channel}]
+}
+
+# Place the record SRAMs in the south-east, mirrored so that their pins face north to the logic. A
+# halo's width of core under them is left free for the record pins' wires.
+set sram_y [expr {$core_bottom + $macro_halo}]
+set x [expr {$core_right - 2 * $sram_width - $sram_gap}]
+set x [expr {floor($x / $site_width) * $site_width}]
+foreach inst $srams {
+    $inst setOrient MX
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($sram_y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    puts [format "macro %s at %.2f %.2f MX, pins north" [$inst getName] $x $sram_y]
+    set x [expr {$x + $sram_width + $sram_gap}]
+}
+set sram_left [expr {$core_right - 2 * $sram_width - $sram_gap}]
+set sram_top [expr {$sram_y + $sram_height}]
+
+# Keep rows a halo clear of the lanes and SRAMs
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+flow_progress "macros placed"
+
+# Keep cells out of the channels between the lanes, whose rows lie far from every pin, but leave
+# them to repair's buffers
+set channel_top [expr {$die_margin_y + $core_height}]
+for {set index 1} {$index < $lane_count} {incr index} {
+    set x2 [expr {$core_left + $index * ($lane_width + $channel)}]
+    create_blockage -region [list [expr {$x2 - $channel}] $lane_y $x2 $channel_top] -soft
+}
+
+# Expand port names to their bits in index order
+proc port_bits {names} {
+    set all [lmap bterm [[ord::get_db_block] getBTerms] { $bterm getName }]
+    set bits {}
+    foreach name $names {
+        set found [lsearch -all -inline -exact $all $name]
+        lappend found {*}[lsort -dictionary [lsearch -all -inline -glob $all "$name\\\[*"]]
+        if {![llength $found]} {
+            error "floorplan: no port $name"
+        }
+        lappend bits {*}$found
+    }
+    return $bits
+}
+
+# Place bits on the south edge from x1 at a given step, on the routing grid, and return the end
+proc place_south {bits x1 step} {
+    set x $x1
+    foreach bit $bits {
+        set track [expr {round($x / 0.48) * 0.48}]
+        place_pin -pin_name $bit -layer $::south_pin_layer -location [list $track 0.5] -pin_size $::south_pin_size \
+            -force_to_die_boundary
+        set x [expr {$x + $step}]
+    }
+    return $x
+}
+
+# Place the sample pins under the west half of lane 0, where the input registers go
+set bits [port_bits $pins_samples]
+set first [expr {$core_left + $lane_width / 4}]
+place_south $bits $first [expr {$lane_width / 2 / [llength $bits]}]
+
+# Place the clocks, resets and test pins around the middle, where the clock multiplexers go
+set middle [expr {$die_width / 2}]
+set bits [port_bits $pins_test]
+set end [place_south $bits [expr {$middle - [llength $bits] * $pin_pitch / 2}] $pin_pitch]
+
+# Place the control pins between them and the SRAMs, and the record pins under the SRAMs, whose
+# wires pass over them on Metal5 and TopMetal1
+set bits [port_bits $pins_control]
+set first [expr {$end + 20.0}]
+place_south $bits $first [expr {min($pin_pitch, ($sram_left - 10.0 - $first) / [llength $bits])}]
+set bits [port_bits $pins_records]
+place_south $bits $sram_left [expr {($core_right - 20.0 - $sram_left) / [llength $bits]}]
+
+# Place zone_event on the east edge, halfway between the SRAMs and the lanes
+set east_y [expr {round(($sram_top + $lane_y) / 2 / 0.42) * 0.42}]
+foreach bit [port_bits $pins_east] {
+    place_pin -pin_name $bit -layer $east_pin_layer -location [list [expr {$die_width - 0.5}] $east_y] \
+        -pin_size $east_pin_size -force_to_die_boundary
+}
+flow_progress "pins placed"
+
+# Swap the flops for their scan twins before the grid goes in
+source $flow_dir/scan_swap.tcl
+
+# Hold each lane's request and result registers in the strip under the west half of the lane,
+# where its request and result pins are. Other cells may enter the regions. The swap makes new
+# instances, so the regions take their members after it.
+set band_bottom [expr {$sram_top + $macro_halo}]
+set index 0
+foreach inst $lanes {
+    set left [expr {double([lindex [$inst getLocation] 0]) / $dbu}]
+    set region [odb::dbRegion_create $block lane${index}_registers]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($band_bottom * $dbu)}] \
+        [expr {round(($left + $lane_width / 2) * $dbu)}] [expr {round($lane_y * $dbu)}]
+    set prefixes [lmap prefix $lane_register_prefixes { format $prefix $index }]
+    set members 0
+    foreach cell [$block getInsts] {
+        set name [string map {\\ {}} [$cell getName]]
+        foreach prefix $prefixes {
+            if {[string equal -length [string length $prefix] $prefix $name]} {
+                $region addInst $cell
+                incr members
+            }
+        }
+    }
+    puts [format "region lane%d_registers: %d registers in %.2f %.2f %.2f %.2f" $index $members \
+        $left $band_bottom [expr {$left + $lane_width / 2}] $lane_y]
+    if {!$members} {
+        error "floorplan: no registers of lane $index"
+    }
+    incr index
+}
+
+# Lay the power grid
+source $flow_dir/zone_trigger/power.tcl
+flow_progress "grid built"
+
+top_report_utilization floorplan
+flow_report_area floorplan
+flow_save floorplan 1

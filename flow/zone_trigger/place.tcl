@@ -1,0 +1,80 @@
+# Zone trigger placement
+source flow/common.tcl
+source flow/zone_trigger/setup.tcl
+flow_open floorplan
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers
+
+# Drop the netlist's buffers, which repair puts back where placement needs them
+remove_buffers
+
+# Place once by wire length, to stitch the chains by location
+global_placement -density $place_density
+flow_progress "first global placement"
+source $flow_dir/scan_stitch.tcl
+flow_progress "chains stitched"
+
+# Check that each chain starts on the clock tree that the constraints give its bit
+set block [ord::get_db_block]
+foreach {input mux} $scan_trees {
+    set roots {}
+    foreach iterm [[[$block findBTerm $input] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            lappend roots [clock_root [[[$iterm getInst] findITerm CLK] getNet]]
+        }
+    }
+    if {[llength $roots] != 1 || ![string match "cell $mux*" [lindex $roots 0]]} {
+        error "scan: $input starts on $roots, not on the tree of $mux"
+    }
+    puts "scan: $input starts on the tree of $mux"
+}
+
+# Buffer the ports and place again with timing
+buffer_ports
+global_placement -timing_driven -incremental -density $place_density
+flow_progress "timing-driven global placement"
+
+# Repair slew, load and fanout, scan_en's tree among them, then setup with ideal clocks
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+flow_progress "repaired"
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+flow_report_timing place
+top_report_utilization place
+flow_report_area place
+
+# Report the depth and fanout of scan_en's tree of buffers and inverters
+set nets [list [[$block findBTerm $scan_enable] getNet]]
+set depth 0
+set buffers 0
+set widest 0
+while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            incr loads
+            set inst [$iterm getInst]
+            if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+                incr buffers
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set widest [expr {max($widest, $loads)}]
+    }
+    set nets $next
+    incr depth
+}
+puts "scan_en: $buffers buffers and inverters in $depth levels, at most $widest loads on a net"
+flow_save place 1
