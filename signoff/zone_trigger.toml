@@ -46,3 +46,6 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement"
+
+[[macro]]
+name = "zone_lane"

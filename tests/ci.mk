@@ -1,0 +1,91 @@
+# Continuous integration
+CI := $(BUILD)/ci
+include tools/eqcheck.mk
+
+CI_STEPS := lane-function top-function lane-place lane-equivalence lane-early top-early lane-floorplan \
+  place-cases floorplan-cases
+
+# Lane settings for the checks, which read the placed lane from outside its build folder
+CI_LANE_ENV = DESIGN=zone_lane LEVEL_DIR=$(LANE) SDC_FILE=$(LANE_SDC) \
+  MACRO_LEFS="$(LANE_SRAM_LEF)" MACRO_LIBS="$(LANE_SRAM_LIB)"
+
+.PHONY: ci place-cases floorplan-cases $(addprefix ci-,$(CI_STEPS))
+
+# Run every step even after a failure, and count the steps
+ci:
+	@mkdir -p $(CI); passed=0; failed=0; failures=""; number=0; started=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	  number=$$((number + 1)); begin=$$(date +%s); \
+	  echo "ci: step $$number of $(words $(CI_STEPS)), $$step"; \
+	  if $(MAKE) --no-print-directory ci-$$step; then \
+	    passed=$$((passed + 1)); echo "ci: $$step passed in $$(($$(date +%s) - begin)) s"; \
+	  else \
+	    failed=$$((failed + 1)); failures="$$failures $$step"; echo "ci: $$step FAILED in $$(($$(date +%s) - begin)) s"; \
+	  fi; \
+	done; \
+	echo "ci: finished in $$(($$(date +%s) - started)) s"; \
+	[ -z "$$failures" ] || echo "ci: failed steps:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Sign-off of both levels' sources and benches
+ci-lane-function:
+	$(SIGNOFF) run signoff/zone_lane.toml --only lock,design,bench -j $(THREADS) --out $(CI)/zone_lane.function
+
+ci-top-function:
+	$(SIGNOFF) run signoff/zone_trigger.toml --only lock,design,bench -j $(THREADS) --out $(CI)/zone_trigger.function
+
+# Place the lane and check its constraints in both modes, its macros and its supply pins
+ci-lane-place: lane-place
+	@mkdir -p $(CI); status=0; for mode in func shift; do \
+	  SIGNOFF_MODE=$$mode $(CI_LANE_ENV) $(PNR) -log $(CI)/check_place.$$mode.log flow/check_place.tcl > /dev/null || status=1; \
+	  grep '^check_place\|^Error' $(CI)/check_place.$$mode.log; \
+	done; exit $$status
+
+ci-lane-equivalence: lane-equivalence
+
+# Sign-off of the constraints before routing, the lane on its placement and the top on its netlist
+ci-lane-early: lane-place
+	$(SIGNOFF) run signoff/zone_lane.toml --early $(LANE)/place.def -j $(THREADS) --out $(CI)/zone_lane.early
+
+ci-top-early: top-synth
+	$(SIGNOFF) run signoff/zone_trigger.toml --early $(BUILD)/zone_trigger/synth.v -j $(THREADS) --out $(CI)/zone_trigger.early
+
+# Hold the placed lane to the floorplan and scan plan
+ci-lane-floorplan: lane-place
+	@mkdir -p $(CI); FLOORPLAN_DEF=$(LANE)/place.def $(CI_LANE_ENV) $(PNR) -log $(CI)/check_floorplan.log tests/check_floorplan.tcl > /dev/null; \
+	  status=$$?; grep '^floorplan\|^Error' $(CI)/check_floorplan.log; exit $$status
+
+# Run a check on each damaged copy of the placed lane, which must fail it. A case's name begins with the
+# check that must fail, up to its first underscore.
+define expect_failure
+	@[ -n "$(strip $(2))" ] || { echo "$(1): no cases found"; exit 1; }
+	@mkdir -p $(CI)/cases; status=0; for file in $(2); do \
+	  name=$$(basename $$file); name=$${name%.*}; check=$${name%%_*}; dir=$(CI)/cases/$(1)_$$name; \
+	  rm -rf $$dir && mkdir -p $$dir; level=$(LANE); sdc=$(LANE_SDC); \
+	  case $$file in \
+	    *.sdc) sdc=$$file ;; \
+	    *) level=$$dir; \
+	       CASE_FILE=$$file CASE_DIR=$$dir $(CI_LANE_ENV) $(PNR) -log $$dir/make_case.log tests/make_case.tcl > /dev/null \
+	         || { tail -5 $$dir/make_case.log; echo "$(1) case $$name: could not be made"; status=1; continue; } ;; \
+	  esac; \
+	  if FLOORPLAN_DEF=$$level/place.def SIGNOFF_MODE=func $(CI_LANE_ENV) LEVEL_DIR=$$level SDC_FILE=$$sdc \
+	    $(PNR) -log $$dir/check.log $(3) > /dev/null; then \
+	    echo "$(1) case $$name: passed the check, which it must fail"; status=1; \
+	  elif grep -q "^$(1): FAIL $$check" $$dir/check.log; then \
+	    echo "$(1) case $$name: failed as it must"; grep "^$(1): FAIL [a-z]" $$dir/check.log | sed 's/^/  /'; \
+	  else \
+	    tail -5 $$dir/check.log; echo "$(1) case $$name: failed, but not in its check $$check"; status=1; \
+	  fi; \
+	done; exit $$status
+endef
+
+place-cases: lane-place
+	$(call expect_failure,check_place,$(wildcard tests/cases/place/*.sdc tests/cases/place/*.tcl),flow/check_place.tcl)
+
+floorplan-cases: lane-place
+	$(call expect_failure,floorplan,$(wildcard tests/cases/floorplan/*.tcl),tests/check_floorplan.tcl)
+
+ci-place-cases: place-cases
+
+ci-floorplan-cases: floorplan-cases
