@@ -49,9 +49,33 @@
   "active": "low",
   "sync": false
  },
- "bench": null,
+ "bench": {
+  "top": "zone_trigger_tb",
+  "files": [
+   "tb/zone_trigger_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 30,
+  "plusargs": [
+   "+test=workload",
+   "+test=fill",
+   "+test=latency",
+   "+test=cuts",
+   "+test=control",
+   "+test=queue",
+   "+test=fine",
+   "+test=reset_smp",
+   "+test=reset_cfg",
+   "+test=reset_disp",
+   "+test=random +seed=1",
+   "+test=random +seed=2"
+  ]
+ },
  "spec": "doc/interface.rst",
- "model": null,
+ "model": "model/zone_model.py",
  "macros": [
   "RM_IHPSG13_2P_256x32_c2_bm_bist",
   "RM_IHPSG13_1P_256x64_c2_bm_bist",
@@ -64,12 +88,21 @@
    "constraints/zone_trigger.sdc"
   ]
  },
- "goal": {
-  "figure": "area",
-  "claimed": null
- },
+ "goal": null,
  "lineage": {
   "kind": "own",
   "documents": []
- }
+ },
+ "more_resets": [
+  {
+   "port": "rst_cfg_n",
+   "active": "low",
+   "sync": false
+  },
+  {
+   "port": "rst_disp_n",
+   "active": "low",
+   "sync": false
+  }
+ ]
 }

@@ -195,7 +195,9 @@ Bits     Field
 ======== ================================================================
 
 Records of one rule-stage cycle are queued zone A first. The queue holds four
-records and writes one a cycle into the FIFO, which holds 256. A record is
+records and writes one a cycle into the FIFO. The FIFO holds 258 records:
+256 in its SRAMs and two in its read stage, which fetches ahead so that
+``rec_data`` is ready with ``rec_valid``. A record is
 dropped, and counted in CNT_DROPPED, when it falls due with the queue full,
 or when it leaves the queue while the FIFO's write side is held in reset.
 Records leave ``rec_data`` in the order in which they were queued.
