@@ -51,7 +51,18 @@
   "seconds": 30,
   "instance": "dut.u_lane0",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=fill",
+   "+test=latency",
+   "+test=cuts",
+   "+test=control",
+   "+test=queue",
+   "+test=fine",
+   "+test=reset_smp",
+   "+test=reset_cfg",
+   "+test=reset_disp",
+   "+test=random +seed=1",
+   "+test=random +seed=2"
   ]
  },
  "spec": "doc/interface.rst",

@@ -42,6 +42,11 @@
    "port": "clk_disp",
    "period_ns": 10.0,
    "target_ns": 10.0
+  },
+  {
+   "port": "clk_scan",
+   "period_ns": 40.0,
+   "target_ns": 40.0
   }
  ],
  "reset": {

@@ -248,7 +248,8 @@ def write_case(name, scenario, model):
     event_words.append(quad(0xFFFFFFFF, 0, 0))
     records = list(model.records)
     budget += 8 * len(records)
-    meta = [len(records), len(events), budget, scenario.seed & 0xFFFFFFFF, int(scenario.random_ready)]
+    meta = [len(records), len(events), budget, scenario.seed & 0xFFFFFFFF, int(scenario.random_ready),
+            int(scenario.scan_check)]
     files = {
         "ops.hex": hex_words(ops, 256),
         "stream.hex": hex_words(stream, 128),
@@ -389,7 +390,29 @@ def case_latency():
     cycle = b.stream(0, words)
     b.close(cycle + 100, "latency at step 2^-18")
     b.read_counters()
+    must_zones(b)
     return b.finish()
+
+
+def must_zones(b):
+    # Miss both must zones, then hit each only in columns that the last block completes,
+    # through column 1,023 and through an earlier column of that block
+    b.configure(Settings(rule=0x11))
+    shapes = (
+        {},
+        {1021: 120, 1023: 0},
+        {1021: 0, 1023: 120},
+        {},
+        {1022: 120, 1020: 0},
+        {300: 120},
+        {700: 0},
+    )
+    cycle = 0
+    for shape in shapes:
+        cycle = b.stream(cycle, pack(waveform(ONE, lambda k, c, shape=shape: shape.get(c, 40))))
+        cycle = b.idle(cycle, 6)
+    b.close(cycle + 100, "must zones decided by the last block")
+    b.read_counters()
 
 
 def case_cuts():
@@ -447,7 +470,74 @@ def case_cuts():
     cycle = b.stream(cycle, pack(waveform(ONE, lambda k, c: 125 if c == 9 else 40)))
     b.close(cycle + 100, "cut waveforms through a must zone")
     b.read_counters()
+    row_sweep(b)
     return b.finish()
+
+
+def set_columns(b, columns):
+    # Write whole bitmap columns, each given as {(zone, column): bits}
+    for (zone, column), bits in sorted(columns.items()):
+        for group in range(4):
+            b.write(zone_address(column, zone, group), (bits >> (32 * group)) & 0xFFFFFFFF)
+        b.bitmaps[zone][column] = bits
+
+
+def sweep_wave(column, low, high):
+    # Give the tested column the extent low to high at step 0.5, with every other column on one row
+    samples = []
+    for c in range(10):
+        if c < column:
+            samples += [low, low]
+        elif c == column:
+            samples += [low, high]
+        else:
+            samples += [high, high]
+    return pack(samples)
+
+
+def row_sweep(b):
+    # Hit one column of each lane with extents that begin and end on every row, first on full
+    # columns and then on random ones. Each waveform is cut by the next start once the column is
+    # complete, and the gaps keep the records within the slowest reader's pace.
+    rng = b.rng
+    half = frac(0.5)
+    spans = [(r, r) for r in range(ROWS)]
+    spans += [(r, r + 9) for r in range(ROWS - 9)]
+    spans += [(r, ROWS - 1 - r) for r in range(ROWS // 2)]
+    for phase in range(8):
+        lane = phase % 4
+        column = 4 + lane
+        if phase < 4:
+            bitmap_a = bitmap_b = ALL_ROWS
+            tests = spans
+        else:
+            bitmap_a = sum(1 << r for r in range(ROWS) if rng.random() < 0.3)
+            bitmap_b = sum(1 << r for r in range(ROWS) if rng.random() < 0.15)
+            tests = []
+            for _ in range(96):
+                low = rng.randrange(ROWS)
+                tests.append((low, min(ROWS - 1, low + rng.randrange(24))))
+        # Stop, then load the column of this lane
+        b.write(CTRL, CTRL_ABORT)
+        b.poll_stopped()
+        columns = {}
+        for zone, bits in ((0, bitmap_a), (1, bitmap_b)):
+            for c in range(12):
+                columns[(zone, c)] = bits if c == column else 0
+        set_columns(b, columns)
+        if phase == 0:
+            b.configure(Settings(step_int=0, step_frac=half, rule=0x22))
+        else:
+            b.write(CTRL, CTRL_ENABLE)
+        cycle = 0
+        for low, high in tests:
+            cycle = b.stream(cycle, sweep_wave(column, low, high))
+            cycle = b.idle(cycle, 19)
+        b.close(cycle + 120, f"row sweep in lane {lane}")
+        b.read_counters()
+    b.write(CTRL, CTRL_ABORT)
+    b.poll_stopped()
+    b.read_counters()
 
 
 def case_control():
@@ -548,7 +638,52 @@ def case_control():
     b.close(cycle + 200, "cut by an ignored start")
     b.write(CNT_CLEAR, 0)
     b.read_counters()
+    bank_turns(b)
     return b.finish()
+
+
+def commit_during(b, start, settings):
+    # Write the holding set and commit it while a waveform runs
+    at = start
+    for addr, value in ((GAIN, settings.gain), (OFFSET, settings.offset),
+                        (STEP_FRAC, settings.step_frac), (STEP_INT, settings.step_int),
+                        (RULE, settings.rule), (HOLDOFF_A, settings.holdoff_a),
+                        (HOLDOFF_B, settings.holdoff_b)):
+        b.at(at, "write", addr, value)
+        at += 44
+    b.at(at, "write", CTRL, CTRL_ENABLE | CTRL_COMMIT, note="commit while the bank in use runs")
+
+
+def bank_turns(b):
+    # Commit each new set while the third waveform on the set before runs. The commit must land
+    # in the spare bank, so the waveform in flight keeps its step and rules.
+    first = Settings(rule=0x12)
+    second = Settings(step_int=0, step_frac=frac(0.5), rule=0x21, offset=4)
+    third = Settings(rule=0x22, holdoff_a=40, gain=0x0C00)
+    b.configure(first)
+    shapes = (
+        {150: 120, 800: 0},
+        {40: 120},
+        {900: 120, 950: 0},
+        {600: 0},
+        {100: 120, 1000: 0},
+        {20: 0, 980: 120},
+        {500: 120, 510: 160, 700: 0},
+        {30: 0, 31: 160},
+    )
+    sets = (first, first, first, second, second, second, third, third)
+    cycle = 0
+    for index, (shape, settings) in enumerate(zip(shapes, sets)):
+        start = cycle
+        step = settings.step()
+        cycle = b.stream(cycle, pack(waveform(step, lambda k, c, shape=shape: shape.get(c, 40))))
+        if index == 2:
+            commit_during(b, start - 220, second)
+        elif index == 5:
+            commit_during(b, start + 30, third)
+        cycle = b.idle(cycle, 5)
+    b.close(cycle + 100, "commits while the bank in use runs")
+    b.read_counters()
 
 
 def case_queue():
@@ -670,6 +805,7 @@ def case_reset_smp():
 
 def case_reset_cfg():
     b = Builder("reset_cfg", 19)
+    b.scenario.scan_check = True
     b.zones(uniform(rows(100, 127)), uniform(rows(0, 4)), 128, 128)
     # Leave records written and partly read
     b.configure(Settings(gain=0x1800, offset=0xFFFB, rule=0x22))
@@ -729,12 +865,13 @@ def random_bitmap(rng, density):
     bitmap = []
     for c in range(COLUMNS):
         bits = 0
+        # Join up to three runs of rows, then flip a few single rows
         if rng.random() < density:
-            low = rng.randrange(ROWS)
-            high = min(ROWS - 1, low + rng.randrange(20))
-            bits = rows(low, high)
-            for _ in range(rng.randrange(3)):
-                bits &= ~(1 << rng.randrange(ROWS))
+            for _ in range(rng.randrange(1, 4)):
+                low = rng.randrange(ROWS)
+                bits |= rows(low, min(ROWS - 1, low + rng.randrange(24)))
+            for _ in range(rng.randrange(4)):
+                bits ^= 1 << rng.randrange(ROWS)
         bitmap.append(bits)
     return bitmap
 

@@ -208,6 +208,7 @@ class Scenario:
     seed: int = 0
     segments: list = field(default_factory=list)
     random_ready: bool = False
+    scan_check: bool = False
 
 
 @dataclass

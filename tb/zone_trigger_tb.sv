@@ -14,6 +14,8 @@ module zone_trigger_tb;
   localparam longint ASAP_TIMEOUT = 800;
   localparam longint LATE_START = 8;
   localparam longint DEFAULT_LATENCY = 40;
+  localparam real SCAN_HALF_NS = 20.0;
+  localparam int SCAN_LIMIT = 40;
 
   localparam int OP_WRITE = 1;
   localparam int OP_READ = 2;
@@ -40,6 +42,10 @@ module zone_trigger_tb;
   localparam int STREAM_END = 15;
 
   localparam logic [31:0] ASAP = 32'hFFFF_FFFF;
+  localparam logic [15:0] STATUS_ADDR = 16'h0004;
+  localparam logic [15:0] INFO_ADDR = 16'h0008;
+  localparam logic [15:0] GAIN_ADDR = 16'h0010;
+  localparam logic [15:0] ZONE_CHECK_ADDR = 16'h8000;
 
   // Ports
   logic clk_smp = 1'b0;
@@ -136,10 +142,16 @@ module zone_trigger_tb;
   longint budget;
   logic [31:0] random_state;
   bit random_ready;
+  bit scan_check;
 
   // Shared state
   longint cycle = 0;
   bit reset_seen = 1'b0;
+  bit startup_done = 1'b0;
+  longint startup_cycles = STARTUP_CYCLES;
+  bit clocks_held = 1'b0;
+  bit scan_clock_on = 1'b0;
+  bit disp_phase = 1'b0;
   int errors = 0;
   int seg_count = 0;
   longint seg_base [MAX_SEGMENTS];
@@ -196,6 +208,7 @@ module zone_trigger_tb;
     budget = longint'(meta[2]);
     random_state = meta[3] | 32'h1;
     random_ready = meta[4][0];
+    scan_check = meta[5][0];
     if (budget == 0) begin
       $display("BENCH FAIL");
       $error("case %s could not be read", folder);
@@ -212,8 +225,8 @@ module zone_trigger_tb;
     forever begin
       #(period_ns / 2.0);
       cycle = cycle + 1;
-      clk_smp = 1'b1;
-      clk_cfg = cycle[0];
+      clk_smp = !clocks_held;
+      clk_cfg = cycle[0] && !clocks_held;
       #(period_ns / 2.0);
       clk_smp = 1'b0;
     end
@@ -225,9 +238,140 @@ module zone_trigger_tb;
     #3.3;
     forever begin
       #5.0;
-      clk_disp = ~clk_disp;
+      disp_phase = ~disp_phase;
+      clk_disp = disp_phase && !clocks_held;
     end
   end
+
+  // Toggle clk_scan only while the scan check runs
+  initial begin
+    wait (loaded);
+    forever begin
+      wait (scan_clock_on);
+      while (scan_clock_on) begin
+        #(SCAN_HALF_NS);
+        clk_scan = 1'b1;
+        #(SCAN_HALF_NS);
+        clk_scan = 1'b0;
+      end
+    end
+  end
+
+  // Assert every reset at a falling clk_smp edge, then release them in turn
+  task automatic reset_all(input int hold_cycles);
+    @(negedge clk_smp);
+    rst_smp_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    rst_disp_n = 1'b0;
+    repeat (hold_cycles) @(negedge clk_smp);
+    rst_cfg_n = 1'b1;
+    @(negedge clk_smp);
+    rst_smp_n = 1'b1;
+    @(negedge clk_smp);
+    rst_disp_n = 1'b1;
+  endtask
+
+  // Run one AXI write or read on clk_scan, driving after a rising edge and sampling at the falling one
+  task automatic scan_transfer(input bit is_write, input logic [15:0] addr, input logic [31:0] data,
+                               output logic [1:0] resp, output logic [31:0] rdata, output bit done);
+    bit address_done;
+    bit data_done;
+    bit address_take;
+    bit data_take;
+    bit response_take;
+    string kind;
+    if (is_write) kind = "write";
+    else kind = "read";
+    done = 1'b0;
+    resp = 2'b11;
+    rdata = '0;
+    address_done = 1'b0;
+    data_done = !is_write;
+    s_axi_awaddr = addr;
+    s_axi_araddr = addr;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = is_write;
+    s_axi_wvalid = is_write;
+    s_axi_arvalid = !is_write;
+    s_axi_bready = is_write;
+    s_axi_rready = !is_write;
+    expect_b = is_write;
+    expect_r = !is_write;
+    for (int edges = 0; edges < SCAN_LIMIT && !done; edges++) begin
+      @(negedge clk_scan);
+      address_take = is_write ? s_axi_awvalid && s_axi_awready : s_axi_arvalid && s_axi_arready;
+      data_take = s_axi_wvalid && s_axi_wready;
+      response_take = is_write ? s_axi_bvalid : s_axi_rvalid;
+      if (response_take && !(address_done && data_done)) fail("response on clk_scan before the request was taken");
+      if (response_take) begin
+        resp = is_write ? s_axi_bresp : s_axi_rresp;
+        rdata = s_axi_rdata;
+      end
+      @(posedge clk_scan);
+      #1.0;
+      if (address_take) begin
+        address_done = 1'b1;
+        s_axi_awvalid = 1'b0;
+        s_axi_arvalid = 1'b0;
+      end
+      if (data_take) begin
+        data_done = 1'b1;
+        s_axi_wvalid = 1'b0;
+      end
+      if (response_take) done = 1'b1;
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    expect_b = 1'b0;
+    expect_r = 1'b0;
+    if (!done) fail($sformatf("no AXI response on clk_scan to the %s of %h after %0d edges", kind, addr, SCAN_LIMIT));
+  endtask
+
+  task automatic scan_expect(input bit is_write, input logic [15:0] addr, input logic [31:0] data,
+                             input logic [31:0] expected, input logic [31:0] mask);
+    logic [1:0] resp;
+    logic [31:0] rdata;
+    bit done;
+    scan_transfer(is_write, addr, data, resp, rdata, done);
+    if (done && resp !== 2'b00)
+      fail($sformatf("scan mode access of %h (write %0d) ended with response %0d", addr, is_write, resp));
+    else if (done && !is_write && (rdata & mask) !== (expected & mask))
+      fail($sformatf("scan mode read of %h gave %h, expected %h under mask %h", addr, rdata, expected, mask));
+  endtask
+
+  // Stop the functional clocks and run the clk_cfg domain and the zone window on clk_scan in
+  // capture mode. The switch is made with every clock input low, so no tree sees an extra edge.
+  /* verilator lint_off ZERODLY */
+  task automatic check_scan_clock();
+    $display("[cycle %0d] scan mode check on clk_scan", cycle);
+    @(negedge clk_smp);
+    clocks_held = 1'b1;
+    #(2.0 * period_ns + 10.0);
+    scan_en = 1'b0;
+    scan_mode = 1'b1;
+    #(SCAN_HALF_NS);
+    scan_clock_on = 1'b1;
+    @(posedge clk_scan);
+    #1.0;
+    scan_expect(1'b1, GAIN_ADDR, 32'h0000_2345, 32'h0, 32'h0);
+    scan_expect(1'b0, GAIN_ADDR, 32'h0, 32'h0000_2345, 32'hFFFF_FFFF);
+    scan_expect(1'b0, INFO_ADDR, 32'h0, 32'h0000_0180, 32'hFFFF_FFFF);
+    scan_expect(1'b0, STATUS_ADDR, 32'h0, 32'h0000_0001, 32'h0000_0009);
+    scan_expect(1'b1, ZONE_CHECK_ADDR, 32'hC3A5_5A3C, 32'h0, 32'h0);
+    scan_expect(1'b0, ZONE_CHECK_ADDR, 32'h0, 32'hC3A5_5A3C, 32'hFFFF_FFFF);
+    @(negedge clk_scan);
+    scan_clock_on = 1'b0;
+    #(4.0 * SCAN_HALF_NS);
+    scan_mode = 1'b0;
+    #(SCAN_HALF_NS);
+    clocks_held = 1'b0;
+    $display("[cycle %0d] scan mode check done", cycle);
+  endtask
+  /* verilator lint_on ZERODLY */
 
   // Let the reset synchronizers fill with ones first, so that asserting each reset gives their
   // outputs a falling edge from any start state, then release the resets in turn
@@ -245,6 +389,14 @@ module zone_trigger_tb;
     rst_smp_n = 1'b1;
     @(negedge clk_smp);
     rst_disp_n = 1'b1;
+    // Scan mode holds every internal reset inactive, so reset again once it has fallen
+    if (scan_check) begin
+      while (cycle < 24) @(negedge clk_smp);
+      check_scan_clock();
+      reset_all(4);
+      startup_cycles = cycle + STARTUP_CYCLES;
+    end
+    startup_done = 1'b1;
   end
 
   // Stop a run that overruns its budget
@@ -372,7 +524,7 @@ module zone_trigger_tb;
   // Check for stray responses, and for ready and valid low in clk_cfg reset
   always @(negedge clk_smp) begin
     if (loaded && clk_cfg == 1'b0) begin
-      if (cycle > STARTUP_CYCLES && cfg_edges >= 2 && rst_cfg_n) begin
+      if (startup_done && cycle > startup_cycles && cfg_edges >= 2 && rst_cfg_n) begin
         if (s_axi_bvalid && !expect_b) fail("BVALID with no write outstanding");
         if (s_axi_rvalid && !expect_r) fail("RVALID with no read outstanding");
       end
@@ -432,7 +584,7 @@ module zone_trigger_tb;
     int tries;
     wait (loaded);
     to_drive();
-    while (cycle < STARTUP_CYCLES) to_drive();
+    while (!startup_done || cycle < startup_cycles) to_drive();
     index = 0;
     seg_open = 1'b0;
     seg_index = -1;
@@ -679,7 +831,8 @@ module zone_trigger_tb;
           default: record_ready = 1'b0;
         endcase
       end
-      if (!rst_disp_n) record_ready = 1'b0;
+      // Take nothing before the first reset has acted, since the FIFO may start in any state
+      if (!reset_seen || !rst_disp_n) record_ready = 1'b0;
       rec_ready = record_ready;
       if (record_ready && record_valid_now) begin
         if (record_index >= record_total)
@@ -700,7 +853,7 @@ module zone_trigger_tb;
   bit event_due;
 
   always @(negedge clk_smp) begin
-    if (loaded && cycle > STARTUP_CYCLES) begin
+    if (loaded && startup_done && cycle > startup_cycles) begin
       event_due = 1'b0;
       while (event_index < event_total) begin
         event_expected = events[event_index];
