@@ -15,11 +15,13 @@ TOP := $(BUILD)/zone_trigger
 TOP_FLOW := flow/common.tcl flow/zone_trigger/setup.tcl $(TOP_SDC)
 
 .PHONY: all lane lane-synth lane-floorplan lane-place lane-trial lane-picture lane-drc lane-early lane-views
+.PHONY: lane-clock lane-route lane-final lane-gds lane-signoff
 .PHONY: top top-synth top-floorplan top-place top-picture clean FORCE
+.PHONY: top-clock top-repair top-groute top-route top-final top-gds top-final-picture
 
 all: lane top
 
-lane: lane-place lane-picture lane-views
+lane: lane-place lane-picture lane-gds lane-views
 
 lane-synth: $(LANE)/synth.v
 lane-floorplan: $(LANE)/floorplan.odb
@@ -30,12 +32,27 @@ lane-drc: $(LANE)/drc/summary.txt
 lane-early: $(LANE)/place.def
 	$(EARLY) signoff/zone_lane.toml --early $(LANE)/place.def
 lane-views: $(LANE_VIEWS)
+lane-clock: $(LANE)/clock.odb
+lane-route: $(LANE)/route.odb
+lane-final: $(LANE)/final.odb
+lane-gds: $(LANE)/final.gds
+
+# Sign the routed lane off in full, from its files in BUILD
+lane-signoff: $(LANE)/final.gds
+	$(SIGNOFF) run signoff/zone_lane.toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/zone_lane
 
 top: top-place top-picture
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-place: $(TOP)/place.odb
 top-picture: $(TOP)/place.png
+top-clock: $(TOP)/clock.odb
+top-repair: $(TOP)/repair.odb
+top-groute: $(TOP)/groute.odb
+top-route: $(TOP)/route.odb
+top-final: $(TOP)/final.odb
+top-gds: $(TOP)/final.gds
+top-final-picture: $(TOP)/final.png
 
 # Stage settings for the lane
 $(LANE)/%: export DESIGN := zone_lane
@@ -44,6 +61,7 @@ $(LANE)/%: export SDC_FILE := $(LANE_SDC)
 $(LANE)/%: export MACRO_LEFS := $(LANE_SRAM_LEF)
 $(LANE)/%: export MACRO_LIBS := $(LANE_SRAM_LIB)
 $(LANE)/%: export BLACK_BOXES :=
+$(LANE)/%: export FAST_LIBS := $(CELL_LIB_fast) $(LANE_SRAM_LIB_fast)
 
 # Stage settings for the top, with the lane as a black box
 $(TOP)/%: export DESIGN := zone_trigger
@@ -52,6 +70,7 @@ $(TOP)/%: export SDC_FILE := $(TOP_SDC)
 $(TOP)/%: export MACRO_LEFS := $(TOP_SRAM_LEF) $(LANE)/zone_lane.lef
 $(TOP)/%: export MACRO_LIBS := $(TOP_SRAM_LIB) $(LANE)/zone_lane_slow.lib
 $(TOP)/%: export BLACK_BOXES := zone_lane
+$(TOP)/%: export FAST_LIBS := $(CELL_LIB_fast) $(TOP_SRAM_LIB_fast) $(LANE)/zone_lane_fast.lib
 
 # Run a stage script of flow/ with its log under the target's build folder
 define pnr_stage
@@ -98,6 +117,37 @@ $(LANE)/groute.odb $(LANE)/groute.def &: $(LANE)/groute.inputs
 	@grep -A9 "Final congestion report" $(LANE)/logs/groute.log | grep "^Layer\|^Total"
 	@grep "^timing" $(LANE)/logs/groute.log
 
+# Build the register tree and the macros' early branch, and repair setup and hold at both corners
+$(LANE)/clock.inputs: $(LANE)/place.odb $(LANE_FLOW) flow/zone_lane/corners.tcl flow/zone_lane/clock.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(LANE)/clock.odb: $(LANE)/clock.inputs
+	$(call pnr_stage,clock,flow/zone_lane/clock.tcl)
+	@grep "^tree\|^offset\|^hold\|^timing clock \|^area" $(LANE)/logs/clock.log
+
+# Route globally, repair, protect against antennas and route in detail
+$(LANE)/route.inputs: $(LANE)/clock.odb $(LANE_FLOW) flow/zone_lane/corners.tcl flow/zone_lane/route_final.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(LANE)/route.odb: $(LANE)/route.inputs
+	$(call pnr_stage,route,flow/zone_lane/route_final.tcl)
+	@grep "^antenna\|^route\|^timing groute" $(LANE)/logs/route.log
+
+# Fill, check, save the final database and time its extracted wires
+$(LANE)/final.inputs: $(LANE)/route.odb $(LANE_FLOW) flow/zone_lane/corners.tcl flow/zone_lane/finish.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(LANE)/final.odb $(LANE)/final.def $(LANE)/final.v $(LANE)/final.spef &: $(LANE)/final.inputs
+	$(call pnr_stage,final,flow/zone_lane/finish.tcl)
+	@grep "^timing final \|^tree\|^offset\|^hold\|^checks\|^area" $(LANE)/logs/final.log
+
+# Stream the final lane with its cells and macros
+$(LANE)/final.gds: $(LANE)/final.def flow/stream_gds.py
+	$(STREAM) -rd def=$< -rd out=$@ -rd lefs="$(TECH_LEF) $(CELL_LEF) $(LANE_SRAM_LEF)" -rd map=$(PLATFORM_DIR)/sg13g2.map \
+	  -rd cell_gds="$(CELL_GDS)" -rd macro_gds="$(LANE_SRAM_GDS)" > $(LANE)/logs/final_stream.log 2>&1 \
+	  || { tail -5 $(LANE)/logs/final_stream.log; exit 1; }
+	@grep "^stream" $(LANE)/logs/final_stream.log
+
 # Draw the placed lane
 $(LANE)/place.png: $(LANE)/place.def flow/picture.tcl
 	$(PICTURE) -log $(LANE)/logs/picture.log flow/picture.tcl > /dev/null
@@ -107,8 +157,8 @@ $(LANE)/place.png: $(LANE)/place.def flow/picture.tcl
 $(LANE)/views.sdc: $(LANE_SDC)
 	grep -v '^set_driving_cell' $< > $@
 
-# Write the lane's abstract and one timing view a corner, each corner in a session of its own
-$(LANE)/views.inputs: $(LANE)/place.odb $(LANE)/views.sdc flow/common.tcl flow/zone_lane/abstract.tcl FORCE
+# Write the lane's abstract and one timing view a corner from the routed lane, each corner in a session of its own
+$(LANE)/views.inputs: $(LANE)/final.odb $(LANE)/final.spef $(LANE)/views.sdc flow/common.tcl flow/zone_lane/abstract.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 define lane_view
@@ -152,6 +202,61 @@ $(TOP)/place.odb $(TOP)/place.def &: $(TOP)/place.inputs
 $(TOP)/place.png: $(TOP)/place.def flow/picture.tcl
 	$(PICTURE) -log $(TOP)/logs/picture.log flow/picture.tcl > /dev/null
 
+# Build the clk_smp trunk to the lane pins and leaf points, the leaf trees and the clk_cfg and clk_disp
+# trees, each padded to the arrival at the lane registers that the lane's views give
+TOP_BACK := $(TOP_FLOW) flow/zone_trigger/corners.tcl $(LANE_VIEWS) $(TOP_SRAM_LIB_fast)
+
+$(TOP)/clock.inputs: $(TOP)/place.odb $(TOP_BACK) flow/zone_trigger/clock.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(TOP)/clock.odb $(TOP)/clock.def &: $(TOP)/clock.inputs
+	$(call pnr_stage,clock,flow/zone_trigger/clock.tcl)
+	@grep "^tree: lane\|^tree: round 2\|^arrivals clock: lane\|^utilization" $(TOP)/logs/clock.log
+
+# Repair setup and hold at both corners after the tree, and hold in shift
+$(TOP)/repair.inputs: $(TOP)/clock.odb $(TOP_BACK) flow/zone_trigger/repair.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(TOP)/repair.odb $(TOP)/repair.def &: $(TOP)/repair.inputs
+	$(call pnr_stage,repair,flow/zone_trigger/repair.tcl)
+	@grep "^repair\|^timing repair\|^hold\|^utilization" $(TOP)/logs/repair.log
+
+# Put the antenna diodes beside the lanes and route globally
+$(TOP)/groute.inputs: $(TOP)/repair.odb $(TOP_BACK) flow/zone_trigger/groute.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(TOP)/groute.odb $(TOP)/groute.def &: $(TOP)/groute.inputs
+	$(call pnr_stage,groute,flow/zone_trigger/groute.tcl)
+	@grep -A12 "Final congestion report" $(TOP)/logs/groute.log | grep "^Layer\|^Total"
+	@grep "^antenna\|^timing groute\|^arrivals groute: lane" $(TOP)/logs/groute.log
+
+# Route in detail, and repair setup and hold on the extracted wires
+$(TOP)/route.inputs: $(TOP)/groute.odb $(TOP_BACK) flow/zone_trigger/route.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(TOP)/route.odb $(TOP)/route.def &: $(TOP)/route.inputs
+	$(call pnr_stage,route,flow/zone_trigger/route.tcl)
+	@grep "^route" $(TOP)/logs/route.log
+
+# Fill, check, time the extracted wires and write the final views
+$(TOP)/final.inputs: $(TOP)/route.odb $(TOP_BACK) flow/zone_trigger/finish.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/final.inputs
+	$(call pnr_stage,final,flow/zone_trigger/finish.tcl)
+	@grep "^checks\|^timing final\|^arrivals final: lane\|^utilization" $(TOP)/logs/final.log
+
+# Stream the final top with the layouts of its cells, record SRAMs and lanes
+$(TOP)/final.gds: $(TOP)/final.def flow/stream_gds.py $(LANE)/final.gds
+	$(STREAM) -rd def=$< -rd out=$@ -rd lefs="$(TECH_LEF) $(CELL_LEF) $(TOP_SRAM_LEF) $(LANE)/zone_lane.lef" \
+	  -rd map=$(PLATFORM_DIR)/sg13g2.map -rd cell_gds="$(CELL_GDS)" -rd macro_gds="$(TOP_SRAM_GDS) $(LANE)/final.gds" \
+	  > $(TOP)/logs/final_stream.log 2>&1 || { tail -5 $(TOP)/logs/final_stream.log; exit 1; }
+	@grep "^stream" $(TOP)/logs/final_stream.log
+
+# Draw the routed top
+$(TOP)/final.png: $(TOP)/final.def flow/zone_trigger/picture.tcl
+	$(PICTURE) -log $(TOP)/logs/final_picture.log flow/zone_trigger/picture.tcl > /dev/null
+
 # Stream the filled trial with its cells and macros, and run the kit's rule deck on it
 $(LANE)/groute.gds: $(LANE)/groute.def flow/stream_gds.py
 	$(STREAM) -rd def=$< -rd out=$@ -rd lefs="$(TECH_LEF) $(CELL_LEF) $(LANE_SRAM_LEF)" -rd map=$(PLATFORM_DIR)/sg13g2.map \
@@ -170,5 +275,6 @@ clean:
 FORCE:
 
 -include tests/ci.mk
+-include tests/checks.mk
 
 .DELETE_ON_ERROR:

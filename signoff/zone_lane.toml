@@ -13,10 +13,6 @@ gds = "$build/zone_lane/final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
-# The top's record SRAM, which the top's testbench instantiates around the lane
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
 # The record SRAMs of the top, which the top's bench holds around the lane
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -1,8 +1,14 @@
 include = "signoff/zone_trigger.limits.toml"
 design = "designs/zone_trigger.json"
 
+# The build folder, which make passes as -D build=BUILD
+[vars]
+build = "build"
+
 [files]
-synth = "build/zone_trigger/synth.v"
+synth = "$build/zone_trigger/synth.v"
+def = "$build/zone_trigger/final.def"
+gds = "$build/zone_trigger/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -47,5 +53,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement"
 
+# The routed lane, by its abstract, its layout and one timing view a corner
 [[macro]]
 name = "zone_lane"
+lef = "$build/zone_lane/zone_lane.lef"
+gds = "$build/zone_lane/final.gds"
+lib = { slow = "$build/zone_lane/zone_lane_slow.lib", typical = "$build/zone_lane/zone_lane_typ.lib", fast = "$build/zone_lane/zone_lane_fast.lib" }

@@ -2,14 +2,17 @@
 source flow/common.tcl
 set corner $::env(CORNER)
 
-# Read one corner alone, so that each view keeps its own clock-to-output
+# Read one corner alone, so that each view keeps its own clock-to-output. The constraints are read
+# with the tree built, so that the clock is propagated and the port budgets follow its mean arrival.
 flow_read_views
-read_db $level_dir/place.odb
+read_db $level_dir/final.odb
+set ::clock_tree_built 1
 flow_read_constraints
-estimate_parasitics -placement
-flow_progress "opened place at the $corner corner"
+set_propagated_clock [all_clocks]
+read_spef $level_dir/final.spef
+flow_progress "opened final at the $corner corner"
 
-# Write the timing view. The clocks are ideal until the lane has its tree.
+# Write the timing view, with the tree's delays from the extracted wires
 write_timing_model -library_name zone_lane_$corner -cell_name zone_lane $level_dir/zone_lane_$corner.lib
 flow_progress "wrote zone_lane_$corner.lib"
 
