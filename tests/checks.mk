@@ -1,0 +1,212 @@
+# Project checks beyond sign-off
+include tools/checks.mk
+
+CHECKS := $(BUILD)/checks
+CHECK_CASES := $(CHECKS)/cases
+CHECK_PYTHON ?= python3
+CHECK_TIMEOUT ?= 1800
+
+# Each check reads the latest of these stages that a level has, once these targets have built them.
+# The lane's trial route is left out, since it comes before the tree.
+LANE_CHECK_STAGES ?= final route clock place
+TOP_CHECK_STAGES ?= final route groute repair clock place
+CHECK_DATABASES ?= lane-final top-place
+
+# A net with more register clock pins than this shows that a level has no clock tree yet
+TREE_FANOUT ?= 32
+
+# Sign-off reports that hold each level's static drop
+LANE_SIGNOFF_REPORT ?= $(BUILD)/signoff/zone_lane/report.json
+TOP_SIGNOFF_REPORT ?= $(BUILD)/signoff/zone_trigger/report.json
+
+# Kit views of the checks
+TOP_SRAM_LIB_slow ?= $(TOP_SRAM_LIB)
+TOP_SRAM_LIB_typ ?= $(KIT_VIEWS)/sg13g2_sram/lib/$(TOP_SRAM)_typ_1p20V_25C.lib
+TOP_SRAM_LIB_fast ?= $(KIT_VIEWS)/sg13g2_sram/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib
+SRAM_MODELS := $(addprefix $(KIT_VIEWS)/sg13g2_sram/verilog/,$(LANE_SRAM).v RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(TOP_SRAM).v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+CELL_MODELS := $(CHECKS)/cell_models.v
+
+CHECK_LANE_ENV = DESIGN=zone_lane LEVEL_DIR=$(LANE) SDC_FILE=$(LANE_SDC) CHECK_STAGES="$(LANE_CHECK_STAGES)" \
+  MACRO_LEFS="$(LANE_SRAM_LEF)" MACRO_LIBS="$(LANE_SRAM_LIB)"
+CHECK_TOP_ENV = DESIGN=zone_trigger LEVEL_DIR=$(TOP) SDC_FILE=$(TOP_SDC) CHECK_STAGES="$(TOP_CHECK_STAGES)" \
+  MACRO_LEFS="$(TOP_SRAM_LEF) $(LANE)/zone_lane.lef" MACRO_LIBS="$(TOP_SRAM_LIB) $(LANE)/zone_lane_slow.lib"
+
+CHECK_NAMES := scan reset flat-timing insertion skew schedule hold utilization ir
+CHECK_CASE_NAMES := scan-cut scan-swap reset-lost path-late clock-late hold-heavy utilization-dense ir-over
+
+.PHONY: checks check-cases checks-export $(addprefix check-,$(CHECK_NAMES)) $(addprefix case-,$(CHECK_CASE_NAMES))
+
+# Run each target even after a failure, and count them
+define run_all
+	@passed=0; failed=0; failures=""; \
+	for target in $(1); do \
+	  echo "$(2): $$target"; \
+	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$target"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "$(2): failed:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+endef
+
+checks:
+	$(call run_all,$(addprefix check-,$(CHECK_NAMES)),checks)
+
+check-cases:
+	$(call run_all,$(addprefix case-,$(CHECK_CASE_NAMES)),check-cases)
+
+# Export a level's latest database as a netlist with its parasitics: level environment, folder, and a case
+# that damages the copy
+define export_level
+	@mkdir -p $(2)
+	@$(1) EXPORT_DIR=$(2) TREE_FANOUT=$(TREE_FANOUT) $(if $(3),CASE_FILE=$(3)) \
+	  timeout $(CHECK_TIMEOUT) $(PNR) -log $(2)/export.log tests/export_level.tcl > /dev/null || { tail -20 $(2)/export.log; exit 1; }
+	@grep -h '^export:\|^case:' $(2)/export.log
+endef
+
+checks-export: $(CHECK_DATABASES)
+	$(call export_level,$(CHECK_LANE_ENV),$(CHECKS)/zone_lane)
+	$(call export_level,$(CHECK_TOP_ENV),$(CHECKS)/zone_trigger)
+
+$(CELL_MODELS): tests/cell_models.py $(CELL_LIB)
+	@mkdir -p $(@D)
+	$(CHECK_PYTHON) tests/cell_models.py $@ $(CELL_LIB)
+
+# Run a check on a bad input, which must fail with the given line: check, case, log and command
+define check_fails
+	@mkdir -p $(dir $(3)); echo "$(1): bad input $(2)"; \
+	if $(4) > $(3) 2>&1; then cat $(3); echo "$(1) case $(2): passed the check, which it must fail"; exit 1; fi; \
+	if grep -q '$(strip $(5))' $(3); then grep -h '$(strip $(5))' $(3) | head -6; echo "$(1) case $(2): failed as it must"; \
+	else tail -8 $(3); echo "$(1) case $(2): failed, but not with the line '$(strip $(5))'"; exit 1; fi
+endef
+
+# Scan shift through every chain of the lane and of the top with its four lanes
+SCAN_SHIFT = SCAN_SIMULATE="$(SIMULATE)" $(CHECK_PYTHON) tests/scan_shift.py --timeout $(CHECK_TIMEOUT) \
+  --models $(CELL_MODELS) $(SRAM_MODELS) --lane-log $(LANE)/logs/place.log --top-log $(TOP)/logs/place.log
+
+check-scan: checks-export $(CELL_MODELS)
+	@status=0; \
+	$(SCAN_SHIFT) --work $(CHECKS)/scan/zone_lane --lane-netlist $(CHECKS)/zone_lane/netlist.v || status=1; \
+	$(SCAN_SHIFT) --top --work $(CHECKS)/scan/zone_trigger --lane-netlist $(CHECKS)/zone_lane/netlist.v \
+	  --top-netlist $(CHECKS)/zone_trigger/netlist.v || status=1; \
+	exit $$status
+
+case-scan-cut: checks-export $(CELL_MODELS)
+	$(call export_level,$(CHECK_LANE_ENV),$(CHECK_CASES)/scan_cut/zone_lane,tests/cases/checks/scan_cut_lane.tcl)
+	$(call check_fails,check-scan,scan_cut_lane,$(CHECK_CASES)/scan_cut/check.log,\
+	  $(SCAN_SHIFT) --work $(CHECK_CASES)/scan_cut/scan --lane-netlist $(CHECK_CASES)/scan_cut/zone_lane/netlist.v,\
+	  ^scan_shift: chain [0-9]*: FAIL)
+
+case-scan-swap: checks-export $(CELL_MODELS)
+	$(call export_level,$(CHECK_TOP_ENV),$(CHECK_CASES)/scan_swap/zone_trigger,tests/cases/checks/scan_swap_top.tcl)
+	$(call check_fails,check-scan,scan_swap_top,$(CHECK_CASES)/scan_swap/check.log,\
+	  $(SCAN_SHIFT) --top --work $(CHECK_CASES)/scan_swap/scan --lane-netlist $(CHECKS)/zone_lane/netlist.v \
+	  --top-netlist $(CHECK_CASES)/scan_swap/zone_trigger/netlist.v,^scan_shift: chain [0-9]*: FAIL)
+
+# Four-state simulation of the RTL top after reset
+CHECK_RTL := $(sort $(LANE_RTL) $(TOP_RTL))
+
+define reset_outputs
+	timeout $(CHECK_TIMEOUT) $(SIMULATE) $(CELL_MODELS) $(SRAM_MODELS) $(1) tests/reset_outputs_tb.sv \
+	  --top reset_outputs_tb > $(2) 2>&1; status=$$?; grep -h '^reset_outputs:' $(2); \
+	  [ $$status -eq 0 ] && grep -q '^reset_outputs: PASS' $(2)
+endef
+
+check-reset: $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/reset && $(call reset_outputs,$(CHECK_RTL),$(CHECKS)/reset/simulation.log)
+
+case-reset-lost: $(CELL_MODELS)
+	@mkdir -p $(CHECK_CASES)/reset_lost
+	sed -f tests/cases/checks/reset_lost_control_regs.sed rtl/control_regs.v > $(CHECK_CASES)/reset_lost/control_regs.v
+	@! cmp -s rtl/control_regs.v $(CHECK_CASES)/reset_lost/control_regs.v || { echo "case-reset-lost: the RTL was not changed"; exit 1; }
+	$(call check_fails,check-reset,reset_lost_control_regs,$(CHECK_CASES)/reset_lost/check.log,\
+	  { $(call reset_outputs,$(filter-out rtl/control_regs.v,$(CHECK_RTL)) $(CHECK_CASES)/reset_lost/control_regs.v,\
+	  $(CHECK_CASES)/reset_lost/simulation.log); },^reset_outputs: s_axi.* unknown)
+
+# Flat sessions of both levels: script, mode, corner, and the folders of the exports
+define flat_session
+	{ log=$(CHECKS)/logs/$(basename $(notdir $(1)))_$(2)_$(3)$(if $(5),_$(notdir $(5))).log; \
+	  SIGNOFF_MODE=$(2) CORNER=$(3) LANE_EXPORT=$(or $(4),$(CHECKS)/zone_lane) TOP_EXPORT=$(or $(5),$(CHECKS)/zone_trigger) \
+	  REPORT_DIR=$(CHECKS)/reports TOP_SDC=$(TOP_SDC) CORNER_LIBS="$(CELL_LIB_$(3)) $(LANE_SRAM_LIB_$(3)) $(TOP_SRAM_LIB_$(3))" \
+	  timeout $(CHECK_TIMEOUT) $(PNR) -log $$log $(1) > /dev/null; code=$$?; \
+	  grep -h '^[a-z_]*: \|^\[ *[0-9.]* s\]\|^Error' $$log; [ $$code -eq 0 ] && grep -q ': PASS' $$log; }
+endef
+
+$(CHECKS)/logs $(CHECKS)/reports:
+	mkdir -p $@
+
+check-flat-timing: checks-export | $(CHECKS)/logs $(CHECKS)/reports
+	@status=0; $(foreach mode,func shift,$(foreach corner,slow fast,\
+	  $(call flat_session,tests/flat_timing.tcl,$(mode),$(corner)) || status=1;)) exit $$status
+
+check-insertion: checks-export | $(CHECKS)/logs $(CHECKS)/reports
+	@$(call flat_session,tests/clock_insertion.tcl,func,slow)
+
+check-skew: checks-export | $(CHECKS)/logs $(CHECKS)/reports
+	@status=0; $(foreach mode,func shift,$(foreach corner,slow typ fast,\
+	  $(call flat_session,tests/clock_skew.tcl,$(mode),$(corner)) || status=1;)) exit $$status
+
+check-schedule: checks-export | $(CHECKS)/logs $(CHECKS)/reports
+	@$(call flat_session,tests/skew_schedule.tcl,func,slow)
+
+case-path-late: checks-export | $(CHECKS)/logs $(CHECKS)/reports
+	$(call export_level,$(CHECK_TOP_ENV),$(CHECK_CASES)/path_late,tests/cases/checks/path_late_top.tcl)
+	$(call check_fails,check-flat-timing,path_late_top,$(CHECK_CASES)/path_late.log,\
+	  $(call flat_session,tests/flat_timing.tcl,func,slow,,$(CHECK_CASES)/path_late),^flat_timing: FAIL func slow: worst setup)
+
+# One late lane clock must fail the insertion, skew and schedule checks
+case-clock-late: checks-export | $(CHECKS)/logs $(CHECKS)/reports
+	$(call export_level,$(CHECK_TOP_ENV),$(CHECK_CASES)/clock_late,tests/cases/checks/clock_late_top.tcl)
+	$(call check_fails,check-insertion,clock_late_top,$(CHECK_CASES)/clock_late_insertion.log,\
+	  $(call flat_session,tests/clock_insertion.tcl,func,slow,,$(CHECK_CASES)/clock_late),^clock_insertion: FAIL insertion)
+	$(call check_fails,check-skew,clock_late_top,$(CHECK_CASES)/clock_late_skew.log,\
+	  $(call flat_session,tests/clock_skew.tcl,func,slow,,$(CHECK_CASES)/clock_late),^clock_skew: FAIL func slow core: skew)
+	$(call check_fails,check-schedule,clock_late_top,$(CHECK_CASES)/clock_late_schedule.log,\
+	  $(call flat_session,tests/skew_schedule.tcl,func,slow,,$(CHECK_CASES)/clock_late),^skew_schedule: FAIL u_lane2 offset)
+
+# Hold buffer area and utilization of each level: script, level environment, export folder and more settings
+define level_session
+	{ log=$(CHECKS)/logs/$(basename $(notdir $(1)))_$(notdir $(3))$(4).log; \
+	  $(2) EXPORT_DIR=$(3) $(5) timeout $(CHECK_TIMEOUT) $(PNR) -log $$log $(1) > /dev/null; code=$$?; \
+	  grep -h '^[a-z_]*: \|^Error' $$log; [ $$code -eq 0 ] && grep -q ': PASS' $$log; }
+endef
+
+check-hold: checks-export | $(CHECKS)/logs
+	@status=0; \
+	$(call level_session,tests/hold_buffers.tcl,$(CHECK_LANE_ENV),$(CHECKS)/zone_lane) || status=1; \
+	$(call level_session,tests/hold_buffers.tcl,$(CHECK_TOP_ENV),$(CHECKS)/zone_trigger) || status=1; \
+	exit $$status
+
+case-hold-heavy: checks-export | $(CHECKS)/logs
+	$(call check_fails,check-hold,hold_heavy_lane,$(CHECK_CASES)/hold_heavy.log,\
+	  $(call level_session,tests/hold_buffers.tcl,$(CHECK_LANE_ENV),$(CHECKS)/zone_lane,_case,\
+	  CASE_FILE=tests/cases/checks/hold_heavy_lane.tcl),^hold_buffers: FAIL zone_lane: hold buffers are)
+
+# The latest stage's figure is printed beside the floorplan's, which the plan sets
+check-utilization: checks-export | $(CHECKS)/logs
+	@status=0; \
+	$(call level_session,tests/utilization.tcl,$(CHECK_LANE_ENV),$(CHECKS)/zone_lane,_latest,\
+	  UTILIZATION_STAGE=latest PLANNED_UTILIZATION=52) || true; \
+	$(call level_session,tests/utilization.tcl,$(CHECK_LANE_ENV),$(CHECKS)/zone_lane,,\
+	  UTILIZATION_STAGE=floorplan PLANNED_UTILIZATION=52) || status=1; \
+	$(call level_session,tests/utilization.tcl,$(CHECK_TOP_ENV),$(CHECKS)/zone_trigger,_latest,\
+	  UTILIZATION_STAGE=latest PLANNED_UTILIZATION=54) || true; \
+	$(call level_session,tests/utilization.tcl,$(CHECK_TOP_ENV),$(CHECKS)/zone_trigger,,\
+	  UTILIZATION_STAGE=floorplan PLANNED_UTILIZATION=54) || status=1; \
+	exit $$status
+
+case-utilization-dense: checks-export | $(CHECKS)/logs
+	$(call check_fails,check-utilization,utilization_dense_lane,$(CHECK_CASES)/utilization_dense.log,\
+	  $(call level_session,tests/utilization.tcl,$(CHECK_LANE_ENV),$(CHECKS)/zone_lane,_case,\
+	  UTILIZATION_STAGE=floorplan PLANNED_UTILIZATION=52 CASE_FILE=tests/cases/checks/utilization_dense_lane.tcl),\
+	  ^utilization: FAIL zone_lane starts at)
+
+# Static drop of both levels from their sign-off reports
+check-ir:
+	@$(CHECK_PYTHON) tests/ir_drop.py $(LANE_SIGNOFF_REPORT) $(TOP_SIGNOFF_REPORT)
+
+case-ir-over:
+	$(call check_fails,check-ir,ir_over,$(CHECK_CASES)/ir_over.log,\
+	  $(CHECK_PYTHON) tests/ir_drop.py tests/cases/checks/ir_over/zone_lane.json tests/cases/checks/ir_over/zone_trigger.json,\
+	  ^ir_drop: FAIL)
