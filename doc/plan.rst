@@ -195,20 +195,55 @@ opens south into the lane's main region, which holds the boundary registers,
 the zone combine and the rest of the logic. Lane pins are on the south edge
 only.
 
-The lane is about 780 um wide, which the four turned macros and two bands
-set. Its height follows from the synthesized cell area at 52%, and the
-floorplan script prints the derivation. The die is a rectangle of about 2:1
-with the four lanes in a row along the north, 30 um channels between them,
-and a strip south of them for the top's own logic. In that strip, the input
-registers sit by the sample pins, the mapping and extent pipeline west of
-centre, the crossbar at the centre, and the request and result registers of
-each lane under that lane's pins. The trigger is east of centre, the record
-SRAMs and their read logic in the south-east by the record pins, and the
-``zone_event`` register by the east pin.
+The die is a rectangle with the four lanes in a row along the north, 30 um
+channels between them, and a strip south of them for the top's own logic.
+In that strip, the input registers sit by the sample pins, the mapping and
+extent pipeline west of centre, the crossbar at the centre, and the request
+and result registers of each lane under that lane's pins. The trigger is
+east of centre, the record SRAMs and their read logic in the south-east by
+the record pins, and the ``zone_event`` register by the east pin.
+
+Outline
+~~~~~~~
+
+The outline was fixed at RTL freeze from the synthesized area of each
+level, before the scan flops are swapped in. The lane's width is set by the
+four turned macros, two bands of 140 um and the 5 um keep-outs beside them
+(the bands are 10 um wider than first planned, because rows narrower than a
+keep-out could not be reached). Heights are whole rows of 3.78 um.
+
+============================== ============================= ==============================
+Figure                         Lane                          Top
+============================== ============================= ==============================
+Synthesized cells              2,346 logic cells, 42,716 um2 12,001 logic cells, 230,256 um2
+Macros                         4 x 93,180 um2 = 372,722 um2  2 x 96,267 um2 = 192,533 um2
+Area to place at 52% / 54%     798,920 um2                   782,944 um2 besides the lanes
+Core width                     775.20 um                     3,229.92 um = 4 lanes + 3 x 30.24 um
+Core height                    1,031.94 um                   1,262.52 um, a strip of 215.46 um
+Die                            784.80 x 1,047.06 um          3,239.52 x 1,277.64 um (2.54:1)
+============================== ============================= ==============================
+
+Two figures differ from the first plan. The lane holds 2,346 logic cells
+against the 12,000 planned, because its work is four memories, their data
+registers and encoders, and ROWS, which only sets the top's clamp, cannot
+move it. The top's own count, 12,001, meets its plan at ROWS = 128. The
+small lanes make the lanes 1,047 um tall rather than 1,410 um, so the die
+at the planned utilizations is 2.54:1 against the requirement's "about 2:1".
+The die is not padded to reach 2:1.
 
 On the south edge, from west to east, are the sample pins, the clocks,
 resets and test pins, the AXI4-Lite pins and the record pins, each interface
 in its neighbour's port order. ``zone_event`` is on the east edge.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that fixed the outlines (its message says
+so). Both levels were then routed and signed off from it, and the runs called
+for no change to it: the two faults that the first sign-off runs found were
+in the testbench and in the flow. A later change to the RTL needs a reason
+from a report, a review or a failing test, and the floorplan scripts warn
+when the netlist asks for another outline.
 
 Power
 -----

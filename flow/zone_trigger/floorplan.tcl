@@ -67,6 +67,13 @@ if {$core_height < $least_height} {
     set core_height $least_height
 }
 
+# Keep the outline fixed at RTL freeze, and say when the netlist asks for another
+if {abs($core_height - $frozen_core_height) > 0.005} {
+    puts [format "outline: WARNING the netlist asks for a core height of %.2f um, the outline stays at %.2f um" \
+        $core_height $frozen_core_height]
+}
+set core_height $frozen_core_height
+
 set die_width [expr {$core_width + 2 * $die_margin_x}]
 set die_height [expr {$core_height + 2 * $die_margin_y}]
 initialize_floorplan -site $site \

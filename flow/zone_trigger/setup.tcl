@@ -9,6 +9,10 @@ set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set sram_gap 10.0
 set macro_halo 5.0
 set target_utilization 0.54
+
+# Core height fixed at RTL freeze: four lanes and 782,944 um2 at 54% over a core 3,229.92 um wide, in whole rows
+set frozen_core_height 1262.52
+
 set die_margin_x 4.80
 set die_margin_y 7.56
 set site CoreSite
