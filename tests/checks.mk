@@ -10,7 +10,7 @@ CHECK_TIMEOUT ?= 1800
 # The lane's trial route is left out, since it comes before the tree.
 LANE_CHECK_STAGES ?= final route clock place
 TOP_CHECK_STAGES ?= final route groute repair clock place
-CHECK_DATABASES ?= lane-final top-place
+CHECK_DATABASES ?= lane-final top-final
 
 # A net with more register clock pins than this shows that a level has no clock tree yet
 TREE_FANOUT ?= 32
