@@ -68,7 +68,7 @@ First review
      - medium
      - In shift, clk_scan enters ahead of three trees planned at 3.2, 3.2 and 1.5 ns, so its registers spread by 1.7 ns, beyond the 0.6 ns skew limit.
      - All trees are built to the same planned arrival of 3.2 ns.
-     - The skew check in both modes at every corner (not built yet)
+     - ``make check-skew``, in both modes at every corner: the core group meets 0.6 ns, the clk_disp group does not yet (listed in ``signoff/pending``)
 
 A further observation, that ``zone_event`` could not meet its 4.0 ns output
 budget behind a 3.2 ns clock arrival, needs no change. Port budgets count
