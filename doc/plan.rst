@@ -203,6 +203,14 @@ and result registers of each lane under that lane's pins. The trigger is
 east of centre, the record SRAMs and their read logic in the south-east by
 the record pins, and the ``zone_event`` register by the east pin.
 
+.. image:: zone_lane.png
+   :width: 300
+   :alt: The routed lane
+
+The routed lane: zone A's pair of macros on the west, zone B's on the east,
+each around its band of data registers and encoders, and the boundary
+logic in the south. Wires reach across the inner macros on Metal5.
+
 Outline
 ~~~~~~~
 

@@ -28,12 +28,12 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Sign-off of both levels' sources, benches and mutants
+# Sign-off of both levels' sources, benches, coverage and mutants
 ci-lane-function:
-	$(SIGNOFF) run signoff/zone_lane.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI)/zone_lane.function
+	$(SIGNOFF) run signoff/zone_lane.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/zone_lane.function
 
 ci-top-function:
-	$(SIGNOFF) run signoff/zone_trigger.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI)/zone_trigger.function
+	$(SIGNOFF) run signoff/zone_trigger.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/zone_trigger.function
 
 # Place the lane and check its constraints in both modes, its macros and its supply pins
 ci-lane-place: lane-place
