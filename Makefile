@@ -196,14 +196,15 @@ $(TOP)/place.inputs: $(TOP)/floorplan.odb $(TOP_FLOW) flow/zone_trigger/place.tc
 
 $(TOP)/place.odb $(TOP)/place.def &: $(TOP)/place.inputs
 	$(call pnr_stage,place,flow/zone_trigger/place.tcl)
-	@grep "^timing\|^area\|^utilization\|^chain\|^scan_en" $(TOP)/logs/place.log
+	@grep "^timing\|^area\|^utilization\|^chain\|^scan_en\|^record" $(TOP)/logs/place.log
 
 # Draw the placed top
 $(TOP)/place.png: $(TOP)/place.def flow/picture.tcl
 	$(PICTURE) -log $(TOP)/logs/picture.log flow/picture.tcl > /dev/null
 
-# Build the clk_smp trunk to the lane pins and leaf points, the leaf trees and the clk_cfg and clk_disp
-# trees, each padded to the arrival at the lane registers that the lane's views give
+# Build the clk_smp trunk to the lane pins and leaf points, the clk_disp trunk to its sinks, the leaf
+# trees and the clk_cfg and clk_disp trees, each padded to the arrival at the lane registers that the
+# lane's views give
 TOP_BACK := $(TOP_FLOW) flow/zone_trigger/corners.tcl $(LANE_VIEWS) $(TOP_SRAM_LIB_fast)
 
 $(TOP)/clock.inputs: $(TOP)/place.odb $(TOP_BACK) flow/zone_trigger/clock.tcl FORCE
@@ -211,7 +212,7 @@ $(TOP)/clock.inputs: $(TOP)/place.odb $(TOP_BACK) flow/zone_trigger/clock.tcl FO
 
 $(TOP)/clock.odb $(TOP)/clock.def &: $(TOP)/clock.inputs
 	$(call pnr_stage,clock,flow/zone_trigger/clock.tcl)
-	@grep "^tree: lane\|^tree: round 2\|^arrivals clock: lane\|^utilization" $(TOP)/logs/clock.log
+	@grep "^trunk: clk_disp\|^tree: lane\|^tree: round 2\|^arrivals clock: lane\|^utilization" $(TOP)/logs/clock.log
 
 # Repair setup and hold at both corners after the tree, and hold in shift
 $(TOP)/repair.inputs: $(TOP)/clock.odb $(TOP_BACK) flow/zone_trigger/repair.tcl FORCE
@@ -278,3 +279,9 @@ FORCE:
 -include tests/checks.mk
 
 .DELETE_ON_ERROR:
+
+# Draw the routed top for the README, which commits the picture
+.PHONY: picture
+picture: $(TOP)/final.def flow/readme_picture.tcl
+	PICTURE_FILE=doc/zone_trigger.png DESIGN=zone_trigger LEVEL_DIR=$(TOP) MACRO_LEFS="$(TOP_SRAM_LEF) $(LANE)/zone_lane.lef" \
+	  $(PICTURE) -log $(TOP)/logs/readme_picture.log flow/readme_picture.tcl > /dev/null

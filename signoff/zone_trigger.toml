@@ -1,6 +1,9 @@
 include = "signoff/zone_trigger.limits.toml"
 design = "designs/zone_trigger.json"
 
+# clk_cfg is clk_smp divided by two at the generator, with rising edges aligned
+related_clocks = [["clk_smp", "clk_cfg"]]
+
 # The build folder, which make passes as -D build=BUILD
 [vars]
 build = "build"
@@ -52,6 +55,26 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_trigger_back.u_record_fifo.read_gray", "u_trigger_back.u_record_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers, each bit into a two-stage synchronizer on the other side's clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_smp_n", "rst_cfg_n", "rst_disp_n"]
+reason = "reset ports, asserted asynchronously and released through two-stage synchronizers on their own clocks"
+
+[[allow]]
+what = "constant_output"
+names = ["rec_data[26]", "rec_data[27]", "rec_data[28]", "rec_data[29]", "rec_data[30]", "rec_data[31]"]
+reason = "bits 31:26 of a record are 0 by the record format"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers sit at word addresses, so the byte offset of an address is not decoded"
 
 # The routed lane, by its abstract, its layout and one timing view a corner
 [[macro]]

@@ -29,6 +29,12 @@ set lane_step [expr {([lindex [dict values $lane_pins] end] - [lindex [dict valu
 puts [format "trunk: lane clock pins at x %s um, y %.2f um, centre %.2f um, step %.2f um" \
     [join [lmap x [dict values $lane_pins] { format %.2f $x }] " "] $lane_bottom $centre $lane_step]
 
+# Return the middle of a cell's foot in um
+proc location_of_mux {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {double([$box yMin]) / $::dbu}]
+}
+
 # Return the row at x clear of the lanes' halo, nth from the top or, when negative, from the bottom
 proc row_at {x nth} {
     set rows {}
@@ -52,11 +58,12 @@ proc place_fixed {inst x row} {
     $inst setPlacementStatus FIRM
 }
 
-# Add a fixed buffer driven by a net, and return the new net that it drives
+# Add a fixed buffer driven by a net, and return the new net that it drives. The cell takes the net's
+# name with a _buffer suffix, since a netlist cannot hold a cell and a net of one name.
 set trunk_nets [list $mux_net]
 set trunk_cells {}
 proc trunk_buffer {name master input x row} {
-    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] ${name}_buffer]
     set output [odb::dbNet_create $::block $name]
     $output setSigType CLOCK
     [$inst findITerm A] connect $input
@@ -146,7 +153,72 @@ foreach net $trunk_nets {
 }
 set_net_routing -layers Metal4-TopMetal1 [get_nets [lmap net $trunk_nets { $net getName }]]
 
-# Legalize the cells around the fixed trunk
+# Lead clk_disp from its multiplexer to the middle of its sinks, which lie by the record SRAMs far
+# east of it, through buffers at most 300 um apart on Metal4 and above. A tree that the builder
+# starts at the multiplexer drives these long wires from small buffers on the lower layers, and
+# arrives far later once routed than the placement estimate shows.
+set disp_mux [$block findInst u_clk_disp_mux.u_cell]
+set disp_net [[$disp_mux findITerm X] getNet]
+set disp_loads {}
+set xs {}
+set ys {}
+foreach iterm [$disp_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        continue
+    }
+    lappend disp_loads $iterm
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+}
+foreach iterm $disp_loads {
+    $iterm disconnect
+}
+lassign [location_of_mux $disp_mux] mux_x mux_y
+set sink_x [expr {double([tcl::mathop::+ {*}$xs]) / [llength $xs] / $dbu}]
+set sink_y [expr {double([tcl::mathop::+ {*}$ys]) / [llength $ys] / $dbu}]
+set run [expr {abs($sink_y - $mux_y) + abs($sink_x - $mux_x)}]
+set stages [expr {max(2, int(ceil($run / 300.0)) + 1)}]
+set net $disp_net
+set disp_nets [list $disp_net]
+for {set stage 0} {$stage < $stages} {incr stage} {
+    set along [expr {$run * $stage / ($stages - 1)}]
+    set rise [expr {abs($sink_y - $mux_y)}]
+    if {$along <= $rise} {
+        set x $mux_x
+        set y [expr {$mux_y + ($sink_y > $mux_y ? $along : -$along)}]
+    } else {
+        set x [expr {$mux_x + ($sink_x > $mux_x ? 1 : -1) * ($along - $rise)}]
+        set y $sink_y
+    }
+    set name [expr {$stage == $stages - 1 ? "clk_disp_tap" : "clk_disp_trunk_$stage"}]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_cell] ${name}_buffer]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $output
+    set width [[$inst getMaster] getWidth]
+    $inst setLocation [expr {round(([micron $x] - $width / 2.0) / $site_step) * $site_step}] [micron $y]
+    $inst setPlacementStatus PLACED
+    lappend trunk_cells $inst
+    set net $output
+    if {$stage < $stages - 1} {
+        lappend disp_nets $output
+    }
+}
+set disp_tap $net
+foreach iterm $disp_loads {
+    $iterm connect $disp_tap
+}
+global_connect
+puts [format "trunk: clk_disp from %.2f %.2f to %d sinks around %.2f %.2f in %d buffers" \
+    $mux_x $mux_y [llength $disp_loads] $sink_x $sink_y $stages]
+foreach net $disp_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+set_net_routing -layers Metal4-TopMetal1 [get_nets [lmap net $disp_nets { $net getName }]]
+
+# Legalize the cells around the fixed trunk and the clk_disp buffers
 detailed_placement
 flow_progress "trunk built"
 
@@ -169,9 +241,8 @@ set roots [dict create]
 dict for {group net} $taps {
     dict set roots $group [list clk_smp $net]
 }
-foreach clock {clk_cfg clk_disp} {
-    dict set roots $clock [list $clock [[[$block findInst u_${clock}_mux.u_cell] findITerm X] getNet]]
-}
+dict set roots clk_cfg [list clk_cfg [[[$block findInst u_clk_cfg_mux.u_cell] findITerm X] getNet]]
+dict set roots clk_disp [list clk_disp $disp_tap]
 set gated {}
 dict for {group root} $roots {
     lappend gated {*}[lmap net [gated_nets [lindex $root 1]] { $net getName }]
@@ -214,7 +285,7 @@ proc pad_step {points cell} {
     foreach point $points {
         lassign $point option object location
         insert_buffer -buffer_cell $cell $option $object -location $location \
-            -buffer_name clock_pad_$::pad_count -net_name clock_pad_$::pad_count
+            -buffer_name clock_pad_$::pad_count -net_name clock_pad_net_$::pad_count
         incr ::pad_count
     }
     estimate_parasitics -placement
@@ -255,8 +326,8 @@ proc location_of {inst {dx 0.0}} {
 # moved upstream.
 set pad_points [dict create]
 foreach lane [dict keys $lanes] {
-    set driver [$block findInst clk_smp_trunk_$lane]
-    dict lappend pad_points lanes [list -load_pins [get_pins clk_smp_trunk_$lane/A] [location_of $driver -14.0]]
+    set driver [$block findInst clk_smp_trunk_${lane}_buffer]
+    dict lappend pad_points lanes [list -load_pins [get_pins clk_smp_trunk_${lane}_buffer/A] [location_of $driver -14.0]]
 }
 foreach group [dict keys $roots] {
     set net [lindex [dict get $roots $group] 1]
@@ -268,7 +339,7 @@ foreach group [dict keys $roots] {
             lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
         }
     }
-    if {[dict exists $taps $group]} {
+    if {[dict exists $taps $group] || $group eq "clk_disp"} {
         set loads [list "[$driver getName]/A"]
     }
     dict lappend pad_points $group [list -load_pins [get_pins $loads] [location_of $driver 14.0]]

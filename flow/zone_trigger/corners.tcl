@@ -140,7 +140,7 @@ proc top_clock_groups {} {
     set block [ord::get_db_block]
     set groups [dict create]
     foreach group {west centre east} {
-        dict set groups $group [list clk_smp [[[$block findInst clk_smp_leaf_$group] findITerm X] getNet]]
+        dict set groups $group [list clk_smp [[[$block findInst clk_smp_leaf_${group}_buffer] findITerm X] getNet]]
     }
     foreach clock {clk_cfg clk_disp} {
         dict set groups $clock [list $clock [[[$block findInst u_${clock}_mux.u_cell] findITerm X] getNet]]

@@ -23,6 +23,19 @@ set antennas [check_antennas -report_file $level_dir/reports/final.antenna.rpt]
 set faults [check_wiring]
 puts "checks final: $violations routing violations, $antennas antenna violations, $faults wiring faults"
 
+# Count the cells that share a name with a net, which a netlist cannot hold
+set net_names [dict create]
+foreach net [[ord::get_db_block] getNets] {
+    dict set net_names [$net getName] 1
+}
+set shared {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $net_names [$inst getName]]} {
+        lappend shared [$inst getName]
+    }
+}
+puts "checks final: [llength $shared] cells named as nets [lrange $shared 0 4]"
+
 # Extract the routed wires and time both corners
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 top_report_timing final

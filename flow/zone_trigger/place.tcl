@@ -11,11 +11,60 @@ remove_buffers
 # Place once by wire length, to stitch the chains by location
 global_placement -density $place_density
 flow_progress "first global placement"
+
+# Fix the record FIFO's output register over the record SRAMs' read pins, each bit above its pin and
+# alternate bits a row apart. Placed freely, it leans to the record pins under the SRAMs, and the
+# wire from a read pin grows past the 64 fF that the pin may drive.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site_step [expr {round($site_width * $dbu)}]
+set fixed 0
+foreach sram [flow_macros] {
+    if {[[$sram getMaster] getName] ne $sram_master} {
+        continue
+    }
+    set band_bottom [expr {[[$sram getBBox] yMax] + round($macro_halo * $dbu)}]
+    foreach pin [$sram getITerms] {
+        if {![regexp {^B_DOUT\[(\d+)\]$} [[$pin getMTerm] getName] -> bit] || [$pin getNet] eq "NULL"} {
+            continue
+        }
+        set register ""
+        foreach load [[$pin getNet] getITerms] {
+            if {[[$load getMTerm] getName] eq "D" && [string match sg13g2_sdf* [[[$load getInst] getMaster] getName]]} {
+                set register [$load getInst]
+            }
+        }
+        if {$register eq ""} {
+            continue
+        }
+        set box [$pin getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set rows {}
+        foreach row [$block getRows] {
+            set row_box [$row getBBox]
+            if {[$row_box yMin] >= $band_bottom && [$row_box xMin] <= $x && [$row_box xMax] >= $x} {
+                lappend rows [list [$row_box yMin] [$row getOrient] [$row_box xMin] [$row_box xMax]]
+            }
+        }
+        lassign [lindex [lsort -integer -index 0 $rows] [expr {$bit % 2}]] y orient row_left row_right
+        set width [[$register getMaster] getWidth]
+        set left [expr {$row_left + round(($x - $width / 2.0 - $row_left) / $site_step) * $site_step}]
+        set left [expr {max($row_left, min($left, $row_right - $width))}]
+        $register setOrient $orient
+        $register setLocation $left $y
+        $register setPlacementStatus FIRM
+        incr fixed
+    }
+}
+if {!$fixed} {
+    error "record: no output registers on the record SRAMs' read pins"
+}
+puts "record: $fixed output registers fixed over the SRAMs' read pins"
+
 source $flow_dir/scan_stitch.tcl
 flow_progress "chains stitched"
 
 # Check that each chain starts on the clock tree that the constraints give its bit
-set block [ord::get_db_block]
 foreach {input mux} $scan_trees {
     set roots {}
     foreach iterm [[[$block findBTerm $input] getNet] getITerms] {
