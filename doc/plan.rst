@@ -141,16 +141,29 @@ clk_cfg and clk_disp are built to the same arrival, so that clk_scan, which
 enters ahead of all three trees in ``shift``, reaches every register within
 the skew limit.
 
-==================================================== ==================
-Budget (slow corner, routed)                         Figure
-==================================================== ==================
-Multiplexer and trunk to a lane clock pin            about 1.6 ns, equal
-                                                     within 50 ps
-Lane pin to lane registers                           about 1.6 ns
-Unscheduled registers of every tree                  3.2 ns
-Skew within a group                                  at most 0.6 ns
-Any clk_smp sink, scheduled offsets included         at most 5.1 ns
-==================================================== ==================
+clk_disp has a short trunk of its own, four buffers from its multiplexer to
+the middle of its sinks in the south-east, because a tree built from the
+multiplexer alone arrived 0.45 ns after the clk_smp groups. The trunk
+buffers are placed by script, and the trunk wires are double width and
+double spacing.
+
+The budgets were planned with lanes of 12,000 cells. The lanes came out at
+2,400 cells, so both halves of the path to a lane register are shorter than
+planned, and every tree is built to the lanes' arrival instead of 3.2 ns.
+
+========================================== ================ ===================
+Budget (slow corner, routed)               Plan             Routed
+========================================== ================ ===================
+Multiplexer and trunk to a lane clock pin  about 1.6 ns,    1.03 to 1.05 ns
+                                           equal within
+                                           50 ps
+Lane pin to lane registers                 about 1.6 ns     0.92 to 0.96 ns
+Unscheduled registers of every tree        3.2 ns           1.97 to 2.26 ns
+Skew within a group                        at most 0.6 ns   see ``make
+                                                            check-skew``
+Any clk_smp sink, offsets included         at most 5.1 ns   see ``make
+                                                            check-insertion``
+========================================== ================ ===================
 
 Scheduled offsets
 ~~~~~~~~~~~~~~~~~

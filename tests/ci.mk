@@ -48,7 +48,7 @@ ci-lane-equivalence: lane-equivalence
 ci-lane-early: lane-place
 	$(SIGNOFF) run signoff/zone_lane.toml --early $(LANE)/place.def -j $(THREADS) --out $(CI)/zone_lane.early
 
-ci-top-early: top-synth
+ci-top-early: top-synth lane-views
 	$(SIGNOFF) run signoff/zone_trigger.toml --early $(BUILD)/zone_trigger/synth.v -j $(THREADS) --out $(CI)/zone_trigger.early
 
 # Hold the placed lane to the floorplan and scan plan
