@@ -16,6 +16,7 @@ area. Each record gives the paths or report lines behind its row.
    lane routed, lane, sign-off (PASS), 0.945, 0.000, 0.123, 0, 0, "64,083", lane-route.rst
    top routed, top, sign-off (FAIL), 0.395, 0.000, 0.007, 0, 0, "339,410", top-route.rst
    top fixed, top, "sign-off of logic, timing, layout", 0.745, 0.000, 0.091, 56 [2], 0, "343,928", top-fix.rst
+   top signed off, top, sign-off (PASS), 0.745, 0.000, 0.091, 56 [2], 0, "343,930", top-fix.rst
 
 [1] No marker outside the kit macros; the 4,096 ``metal1_pin_Offgrid``
 markers inside them come from the kit's SRAM layout.

@@ -83,3 +83,17 @@ check::
     setup func slow 0.745 ns, fast 2.462 ns; shift slow 6.510 ns, fast 6.979 ns
     hold  func slow 0.446 ns, fast 0.091 ns; shift slow 0.446 ns, fast 0.091 ns
     electrical 19 of 19; clocks 16 of 16: latency 2.253 ns, skew 0.277 ns, slew 76.9 ps
+
+A full run of the sign-off command on this layout, after the lane's own run
+had passed on the same GDS, then ended ``SIGNOFF PASS zone_trigger: 30
+passed`` (``runs/reports/zone_trigger.signoff.txt``), with the top's rule
+deck run without its extra rules, as at a release of over 10,000 cells::
+
+    figures: power_mw=6.2063 period_ns=7.272 setup_slack_ns=0.74491 hold_slack_ns=0.090575
+    ir_drop_pct: lane 0.021, top 0.052
+
+The project's own checks on it passed scan shift, reset, flat timing in
+both modes at both corners, insertion delay (2.278 ns), the skew schedule,
+hold buffers and the summed drop (0.07%), and still fail the clk_disp
+group's skew (0.969 ns at the slow corner, from the record SRAMs' early
+read clock) and the top's starting utilization (58.8%).
