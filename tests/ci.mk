@@ -1,6 +1,6 @@
 # Continuous integration
 CI := $(BUILD)/ci
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 CI_STEPS := lane-function top-function lane-place lane-equivalence lane-early top-early lane-floorplan \
   place-cases floorplan-cases
