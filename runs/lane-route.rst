@@ -54,3 +54,20 @@ then passed from every start, and 27 of 30 lane mutants were caught::
     figures: setup_slack_ns=0.94518 hold_slack_ns=0.12304 power_mw=0.51358
     FAIL  gatesim      0 of 2 items passed  (before the bench change)
     FAIL  mutants      9 of 30 caught       (before the bench change)
+
+Surviving mutants
+-----------------
+
+Both bars are met, and these survivors are left with no test yet:
+
+* lane, ``zone_rdata`` never reset: the top reads it only after a zone
+  read, so no port shows its reset value.
+* lane, ``read_select[2:1] == 2'd3`` stuck at 0 in the data-register load,
+  and bit 6 of the write mask constant in ``sram_wmask``: the zone-window
+  runs do not yet write single bytes of every macro half and read back the
+  neighbours.
+* top, the second stage of the FIFO write-reset synchronizer in the record
+  queue never reset: it differs only in the cycle after a reset is
+  asserted, where the model keeps records away.
+* top, ``output_data[52]`` stuck at 0: a bit of the waveform number that
+  2^26 waveforms would reach.
