@@ -24,3 +24,10 @@ ir_drop_pct = 1.5
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# Outline fixed at RTL freeze: standard cells after the scan swap plus the four macros, about
+# 423,000 um2, at a starting utilization of 52% (51% to 53%), with the die margins
+[[goal]]
+figure = "die_area_um2"
+min = 820000
+max = 852000

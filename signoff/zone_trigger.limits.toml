@@ -71,3 +71,11 @@ min = 4.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 14
+
+# Outline fixed at RTL freeze: four lane outlines at 51% to 53%, and the top's own standard cells
+# after the scan swap plus its two SRAMs, about 465,000 um2, at a starting utilization of 54%
+# (53% to 55%) of the core less the lane outlines, with the die margins
+[[goal]]
+figure = "die_area_um2"
+min = 4185000
+max = 4350000
