@@ -29,8 +29,8 @@ set_timing_derate -late -net_delay 1.05
 if {$mode eq "shift"} {
     # The top holds scan_en high for the whole shift
     set_case_analysis 1 [get_ports scan_en]
-    # The top holds every synchronized reset inactive in scan
-    set_case_analysis 0 [get_ports rst_smp_n]
+    # The top's reset synchronizer drives rst_smp_n high, inactive, while scan_mode is set
+    set_case_analysis 1 [get_ports rst_smp_n]
 }
 
 # Drivers and loads of the placements' neighbours
