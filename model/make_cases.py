@@ -92,12 +92,14 @@ class Builder:
         self.write(CTRL, CTRL_ABORT)
         self.poll_stopped()
 
-    def read_counters(self, figures=None):
+    def read_counters(self, figures=None, ignore=()):
         for addr in (CNT_SAMPLES, CNT_COLUMNS, CNT_WAVES, CNT_CUTS, CNT_EVENTS, CNT_DROPPED):
             extra = {}
             if figures and addr in figures:
                 name, den = figures[addr]
                 extra = {"figure": FIGURES[name], "figure_den": den}
+            if addr in ignore:
+                extra["ignore"] = 0xFFFFFFFF
             self.read(addr, **extra)
 
     def configure(self, settings, enable=True, commit=True):
@@ -249,7 +251,7 @@ def write_case(name, scenario, model):
     records = list(model.records)
     budget += 8 * len(records)
     meta = [len(records), len(events), budget, scenario.seed & 0xFFFFFFFF, int(scenario.random_ready),
-            int(scenario.scan_check)]
+            int(scenario.scan_check), int(scenario.flag_check), int(scenario.commit_check)]
     files = {
         "ops.hex": hex_words(ops, 256),
         "stream.hex": hex_words(stream, 128),
@@ -327,8 +329,37 @@ def case_workload():
     return b.finish()
 
 
+def byte_lanes(b):
+    # Write each byte of both halves of every lane macro alone, and read back the word written and
+    # the other half of its macro word after each write. Bit 6 of the data is the complement of the
+    # other half's bit 6, so that a mask bit that leaks into that half changes it.
+    words = (0x96, 0x3C, 0xC3, 0x69)
+    contents = {}
+    for lane in range(4):
+        column = 4 * words[lane] + lane
+        for zone in (0, 1):
+            for group in range(4):
+                contents[(column, zone, group)] = b.rng.getrandbits(32)
+                b.write(zone_address(column, zone, group), contents[(column, zone, group)])
+    for key in list(contents):
+        column, zone, group = key
+        neighbour = (column, zone, group ^ 1)
+        for byte in range(4):
+            data = ~contents[key] & 0xFFFFFFFF
+            data = (data & ~0x40) | (~contents[neighbour] & 0x40)
+            mask = 0xFF << (8 * byte)
+            b.write(zone_address(*key), data, strb=1 << byte)
+            contents[key] = (contents[key] & ~mask) | (data & mask)
+            b.read(zone_address(*key))
+            b.read(zone_address(*neighbour))
+    # Read every word again, to catch a write that reached another macro or lane
+    for key in contents:
+        b.read(zone_address(*key))
+
+
 def case_fill():
     b = Builder("fill", 12)
+    byte_lanes(b)
     # Fill the raster at step 0.25, back to back
     zone_a = [ALL_ROWS if c == 1023 else 0 for c in range(COLUMNS)]
     zone_b = uniform(rows(120, 127))
@@ -542,6 +573,7 @@ def row_sweep(b):
 
 def case_control():
     b = Builder("control", 15)
+    b.scenario.commit_check = True
     # Run once on the reset settings
     b.write(CTRL, CTRL_ENABLE)
     cycle = b.stream(0, pack(waveform(ONE, lambda k, c: 30 + c % 50)))
@@ -775,6 +807,7 @@ def pattern_wave(spike_column, level=30, top=120):
 
 def case_reset_smp():
     b = Builder("reset_smp", 18)
+    b.scenario.flag_check = True
     b.zones(uniform(rows(100, 127)), uniform(rows(0, 4)), 128, 128)
     # Leave records written and partly read
     b.configure(Settings(gain=0x0800, offset=3, rule=0x22, holdoff_a=2000))
@@ -800,6 +833,18 @@ def case_reset_smp():
     b.read_counters()
     b.read(GAIN)
     b.read(STATUS)
+    # Change the holding set and abort without a commit. The clk_smp reset must reload the
+    # committed set, which breaks both rules.
+    b.write(RULE, 0)
+    b.write(GAIN, 0x1000)
+    b.stop()
+    b.ctl(20, "smp_reset")
+    b.ctl(60, "smp_release")
+    b.at(100, "write", CTRL, CTRL_ENABLE)
+    cycle = b.stream(200, pattern_wave(30, level=60, top=250))
+    # Stay past zone A's holdoff of 2,000 cycles
+    b.close(cycle + 2100, "clk_smp reset after an abort")
+    b.read_counters()
     return b.finish()
 
 
@@ -857,6 +902,27 @@ def case_reset_disp():
     b.ctl(release + 10, "drain_on")
     b.close(cycle + 150, "clk_disp reset in mid-traffic")
     b.read_counters()
+    b.read(STATUS)
+    # Let a record leave the queue in every cycle around the next reset, so that one is offered in
+    # the first cycle after the write side enters reset. None of them may reach the record port.
+    # CNT_DROPPED goes unchecked here, since it may or may not count the records of the first cycles.
+    b.ctl(0, "drain_off")
+    cycle = 10
+    for _ in range(16):
+        cycle = b.stream(cycle, pack([120, 30, 30, 30]))
+    # Records leave the queue 14 cycles after their blocks, so the reset falls in mid-stream
+    reset_at = 10 + 14 + 8
+    b.ctl(reset_at, "disp_reset")
+    b.at(reset_at + 60, "read", STATUS)
+    release = reset_at + 200
+    b.ctl(release, "disp_release")
+    # Read only the records queued after the release
+    cycle = release + 60
+    for _ in range(4):
+        cycle = b.stream(cycle, pack([120, 30, 30, 30]))
+    b.ctl(cycle + 40, "drain_on")
+    b.close(cycle + 200, "record offered as the write side enters reset")
+    b.read_counters(ignore=(CNT_DROPPED,))
     b.read(STATUS)
     return b.finish()
 

@@ -209,6 +209,8 @@ class Scenario:
     segments: list = field(default_factory=list)
     random_ready: bool = False
     scan_check: bool = False
+    flag_check: bool = False
+    commit_check: bool = False
 
 
 @dataclass
@@ -277,6 +279,7 @@ class Model:
         self.accept_from = FAR_PAST
         self.disp_reset = False
         self.disp_reset_edges = []
+        self.drops_unsure = []
         self.queue = deque()
         self.queue_uncertain = False
         self.unread = deque()
@@ -449,13 +452,14 @@ class Model:
     # Record queue and FIFO
 
     def write_side_reset(self, time):
+        # Returns None for a record that is lost whether or not it is counted
         if self.smp_reset:
             return True
         if time <= self.smp_reset_end + SMP_RELEASE_MARGIN:
             raise ModelError(f"record leaves the queue at {time - self.base}, too close to a clk_smp reset")
         for assert_time, release_time in self.disp_reset_edges:
             if assert_time <= time <= assert_time + MARGIN:
-                raise ModelError(f"record leaves the queue at {time}, too close to a clk_disp reset")
+                return None
             if release_time is not None and release_time <= time <= release_time + MARGIN:
                 raise ModelError(f"record leaves the queue at {time}, too close to a clk_disp release")
         return self.disp_reset
@@ -486,7 +490,15 @@ class Model:
     def queue_cycle(self, time):
         # Write the oldest record first, then queue the records due this cycle
         if self.queue:
-            if self.write_side_reset(time):
+            in_reset = self.write_side_reset(time)
+            if in_reset is None:
+                # The queue learns of a clk_disp reset through a synchronizer, so a record that leaves
+                # it just after the reset is asserted goes into the emptied FIFO or is dropped. It
+                # never reaches the record port, and CNT_DROPPED may or may not count it.
+                self.queue.popleft()
+                if not self.drops_unsure or self.drops_unsure[-1][1] is not None:
+                    self.drops_unsure.append([time, None])
+            elif in_reset:
                 self.queue.popleft()
                 self.count(time, "dropped")
             else:
@@ -509,6 +521,13 @@ class Model:
         if self.in_read:
             raise ModelError(f"FIFO reset at {time} while records may still be unread")
         self.unread.clear()
+
+    def drops_unsure_at(self, time):
+        return any(start <= time and (end is None or time < end) for start, end in self.drops_unsure)
+
+    def settle_drops(self, time):
+        if self.drops_unsure and self.drops_unsure[-1][1] is None:
+            self.drops_unsure[-1][1] = time
 
     def set_drain(self, time, kind, amount=0):
         if kind == "off":
@@ -600,6 +619,7 @@ class Model:
             for name in self.counters:
                 self.counters[name] = 0
                 self.logs[name].set(time, 0)
+            self.settle_drops(time)
             return OKAY
         return OKAY
 
@@ -680,6 +700,7 @@ class Model:
                 else:
                     if self.counters_dirty:
                         raise ModelError("counter read in setup right after an abort without a poll")
+                    self.check_drops(reg, time, op)
                     op.rdata = self.counters[COUNTERS[reg]]
                 op.rmask = 0xFFFFFFFF & ~op.ignore
             else:
@@ -689,6 +710,10 @@ class Model:
             return
         op.rdata, op.rmask = self.read_register(reg)
         op.rmask &= ~op.ignore
+
+    def check_drops(self, reg, time, op):
+        if reg == CNT_DROPPED and op.ignore != 0xFFFFFFFF and self.drops_unsure_at(time):
+            raise ModelError(f"CNT_DROPPED read at {time} after a record that it may not count ({op.note})")
 
     def where(self, time):
         index, rel = self.segment_of(time)
@@ -718,6 +743,7 @@ class Model:
                     log = self.logs[COUNTERS[reg]]
                     if not log.stable(low - MARGIN, high + MARGIN):
                         raise ModelError(f"counter {reg:#x} read at {self.where(low)} races a count ({op.note})")
+                    self.check_drops(reg, low, op)
                     op.rdata = log.value_at(low)
                 op.rmask = 0xFFFFFFFF & ~op.ignore
             elif kind == "clear":
@@ -836,6 +862,7 @@ class Model:
             for name in self.counters:
                 self.counters[name] = 0
                 self.logs[name].set(time, 0)
+            self.settle_drops(time)
         elif kind == "smp_release":
             self.smp_reset = False
             self.smp_reset_end = time + 2

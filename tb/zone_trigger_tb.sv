@@ -16,6 +16,12 @@ module zone_trigger_tb;
   localparam longint DEFAULT_LATENCY = 40;
   localparam real SCAN_HALF_NS = 20.0;
   localparam int SCAN_LIMIT = 40;
+  localparam int FLAG_OFFSETS = 16;
+  localparam int FLAG_LEAD = 8;
+  localparam int FLAG_SETTLE = 12;
+  localparam int COMMIT_OFFSETS = 24;
+  localparam int COMMIT_SETTLE = 40;
+  localparam int COMMIT_EVENT_WAIT = 30;
 
   localparam int OP_WRITE = 1;
   localparam int OP_READ = 2;
@@ -42,9 +48,14 @@ module zone_trigger_tb;
   localparam int STREAM_END = 15;
 
   localparam logic [31:0] ASAP = 32'hFFFF_FFFF;
+  localparam logic [15:0] CTRL_ADDR = 16'h0000;
   localparam logic [15:0] STATUS_ADDR = 16'h0004;
   localparam logic [15:0] INFO_ADDR = 16'h0008;
   localparam logic [15:0] GAIN_ADDR = 16'h0010;
+  localparam logic [15:0] RULE_ADDR = 16'h0020;
+  localparam logic [31:0] ENABLE_COMMIT = 32'h5;
+  // Row 120 in column 0 and row 30 in column 1, which gives column 0 the rows 75 to 120
+  localparam logic [31:0] HIT_BLOCK = {8'd30, 8'd30, 8'd30, 8'd120};
   localparam logic [15:0] ZONE_CHECK_ADDR = 16'h8000;
 
   // Ports
@@ -143,6 +154,8 @@ module zone_trigger_tb;
   logic [31:0] random_state;
   bit random_ready;
   bit scan_check;
+  bit flag_check;
+  bit commit_check;
 
   // Shared state
   longint cycle = 0;
@@ -209,6 +222,8 @@ module zone_trigger_tb;
     random_state = meta[3] | 32'h1;
     random_ready = meta[4][0];
     scan_check = meta[5][0];
+    flag_check = meta[6][0];
+    commit_check = meta[7][0];
     if (budget == 0) begin
       $display("BENCH FAIL");
       $error("case %s could not be read", folder);
@@ -373,6 +388,126 @@ module zone_trigger_tb;
   endtask
   /* verilator lint_on ZERODLY */
 
+  // Assert a clk_smp reset at each of a range of offsets around a STATUS read. That reset also holds
+  // the FIFO's write side, so no read may show SMP_RESET without FIFO_RESET.
+  task automatic check_reset_flags();
+    logic [1:0] bresp;
+    logic [1:0] rresp;
+    logic [31:0] rdata;
+    longint b_edge;
+    longint r_edge;
+    longint accept_edge;
+    bit aborted;
+    int in_reset;
+    $display("[cycle %0d] reset flag check over %0d offsets", cycle, FLAG_OFFSETS);
+    in_reset = 0;
+    for (int offset = 0; offset < FLAG_OFFSETS; offset++) begin
+      to_drive();
+      fork
+        begin
+          repeat (FLAG_LEAD) @(negedge clk_smp);
+          to_drive();
+          transact(1'b0, 1'b1, 16'h0, 32'h0, 4'h0, 0, 0, STATUS_ADDR, cycle + ASAP_TIMEOUT,
+                   bresp, rresp, rdata, b_edge, r_edge, aborted, accept_edge);
+        end
+        begin
+          repeat (offset) @(negedge clk_smp);
+          #(period_ns / 4.0);
+          rst_smp_n = 1'b0;
+        end
+      join
+      if (rresp !== 2'b00)
+        fail($sformatf("STATUS read at reset offset %0d ended with RRESP %0d", offset, rresp));
+      else if (rdata[4:3] == 2'b01)
+        fail($sformatf("STATUS %h at reset offset %0d shows SMP_RESET without FIFO_RESET", rdata, offset));
+      if (rresp === 2'b00 && rdata[3]) in_reset++;
+      @(negedge clk_smp);
+      #(period_ns / 4.0);
+      rst_smp_n = 1'b1;
+      repeat (FLAG_SETTLE) @(negedge clk_smp);
+    end
+    if (in_reset == 0) fail("no STATUS read of the reset flag check fell inside the reset");
+    $display("[cycle %0d] reset flag check done, %0d of %0d reads inside the reset", cycle, in_reset, FLAG_OFFSETS);
+  endtask
+
+  // Drive one sample block between two falling clk_smp edges, which the stream driver, idle before
+  // the first segment, clears at the second
+  /* verilator lint_off ZERODLY */
+  task automatic drive_block(input logic [31:0] data);
+    @(negedge clk_smp);
+    #(period_ns / 4.0);
+    smp_data = data;
+    smp_valid = 1'b1;
+    smp_start = 1'b1;
+  endtask
+  /* verilator lint_on ZERODLY */
+
+  task automatic write_register(input logic [15:0] addr, input logic [31:0] data, output logic [1:0] bresp);
+    logic [1:0] rresp;
+    logic [31:0] rdata;
+    longint b_edge;
+    longint r_edge;
+    longint accept_edge;
+    bit aborted;
+    to_drive();
+    transact(1'b1, 1'b0, addr, data, 4'hF, 0, 0, 16'h0, cycle + ASAP_TIMEOUT,
+             bresp, rresp, rdata, b_edge, r_edge, aborted, accept_edge);
+  endtask
+
+  // Commit at each offset from a waveform that takes a new set, across the end of its busy window.
+  // The committed set breaks zone A's rule, and the set in force leaves it off, so the next
+  // waveform raises zone_event exactly when the commit ended OKAY. The records go nowhere, since
+  // clk_disp stays in reset.
+  task automatic check_commit_edge();
+    logic [1:0] bresp;
+    int taken;
+    int refused;
+    bit raised;
+    $display("[cycle %0d] commit edge check over %0d offsets", cycle, COMMIT_OFFSETS);
+    rst_disp_n = 1'b0;
+    for (int column = 0; column < 4; column++) begin
+      for (int group = 0; group < 4; group++) begin
+        write_register(ZONE_CHECK_ADDR | 16'(column << 5) | 16'(group << 2), column == 0 ? 32'hFFFF_FFFF : 32'h0, bresp);
+        if (bresp !== 2'b00) fail($sformatf("zone write of column %0d ended with BRESP %0d", column, bresp));
+      end
+    end
+    taken = 0;
+    refused = 0;
+    for (int offset = 0; offset < COMMIT_OFFSETS; offset++) begin
+      // Commit the set with zone A off, and let a waveform take it
+      repeat (COMMIT_SETTLE) @(negedge clk_smp);
+      write_register(RULE_ADDR, 32'h0, bresp);
+      write_register(CTRL_ADDR, ENABLE_COMMIT, bresp);
+      if (bresp !== 2'b00) fail($sformatf("commit at offset %0d, outside any busy window, ended with BRESP %0d", offset, bresp));
+      write_register(RULE_ADDR, 32'h2, bresp);
+      repeat (offset % 2) @(negedge clk_smp);
+      drive_block(HIT_BLOCK);
+
+      // Commit zone A's must-not rule at this offset
+      repeat (offset) @(negedge clk_smp);
+      write_register(CTRL_ADDR, ENABLE_COMMIT, bresp);
+      if (bresp === 2'b00) taken++;
+      else if (bresp === 2'b10) refused++;
+      else fail($sformatf("commit at offset %0d ended with BRESP %0d", offset, bresp));
+
+      // Start a waveform that hits zone A in column 0 and watch zone_event
+      repeat (COMMIT_SETTLE) @(negedge clk_smp);
+      drive_block(HIT_BLOCK);
+      raised = 1'b0;
+      repeat (COMMIT_EVENT_WAIT) begin
+        @(negedge clk_smp);
+        if (zone_event === 1'b1) raised = 1'b1;
+      end
+      if (raised && bresp !== 2'b00)
+        fail($sformatf("commit at offset %0d ended with BRESP %0d, and the next waveform raised zone_event", offset, bresp));
+      else if (!raised && bresp === 2'b00)
+        fail($sformatf("commit at offset %0d ended OKAY, and the next waveform raised no zone_event", offset));
+    end
+    if (taken == 0 || refused == 0)
+      fail($sformatf("the commit edge check did not cross the busy window: %0d taken, %0d refused", taken, refused));
+    $display("[cycle %0d] commit edge check done, %0d commits taken and %0d refused", cycle, taken, refused);
+  endtask
+
   // Let the reset synchronizers fill with ones first, so that asserting each reset gives their
   // outputs a falling edge from any start state, then release the resets in turn
   initial begin
@@ -393,6 +528,18 @@ module zone_trigger_tb;
     if (scan_check) begin
       while (cycle < 24) @(negedge clk_smp);
       check_scan_clock();
+      reset_all(4);
+      startup_cycles = cycle + STARTUP_CYCLES;
+    end
+    if (flag_check) begin
+      while (cycle < 24) @(negedge clk_smp);
+      check_reset_flags();
+      startup_cycles = cycle + STARTUP_CYCLES;
+    end
+    // The commit check leaves settings, counters and records behind, so reset again after it
+    if (commit_check) begin
+      while (cycle < 24) @(negedge clk_smp);
+      check_commit_edge();
       reset_all(4);
       startup_cycles = cycle + STARTUP_CYCLES;
     end

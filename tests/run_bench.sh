@@ -3,10 +3,12 @@
 set -u
 
 root="$(cd "$(dirname "$0")/.." && pwd)"
-build="${BENCH_BUILD:-/var/cache/zte-work/bench/build}"
+build="${BENCH_BUILD:-$root/build/bench}"
 period="${PERIOD_NS:-7.272}"
 jobs="${BENCH_JOBS:-4}"
 
+# Entries that begin with + are runs of the main bench. wave_number is a bench of its own, because
+# it writes the waveform counter inside the design, which the bench that sign-off runs may not do.
 runs=(
   "+test=workload"
   "+test=fill"
@@ -20,6 +22,7 @@ runs=(
   "+test=reset_disp"
   "+test=random +seed=1"
   "+test=random +seed=2"
+  "wave_number"
 )
 if [ "$#" -gt 0 ]; then
   runs=("$@")
@@ -35,28 +38,57 @@ if [ "${#rtl[@]}" -eq 0 ]; then
   exit 1
 fi
 
-# Build once
+# Find the benches that the runs need
+need_main=0
+need_wave=0
+for entry in "${runs[@]}"; do
+  case "$entry" in
+    +*) need_main=1 ;;
+    wave_number) need_wave=1 ;;
+    *)
+      echo "unknown run $entry"
+      echo "0 passed, ${#runs[@]} failed"
+      exit 1
+      ;;
+  esac
+done
+
+# Build each bench once. build/ may be a link to a folder that does not exist yet, so make its target.
+build="$(readlink -m "$build")"
 mkdir -p "$build"
-echo "building bench in $build"
-if ! verilator --binary --timing -Wno-fatal -j "$jobs" --top-module zone_trigger_tb \
-    --Mdir "$build/obj" -o zone_trigger_tb \
-    tb/models/sram_models.v tb/models/cell_models.v "${rtl[@]}" tb/zone_trigger_tb.sv \
-    > "$build/build.log" 2>&1; then
-  tail -n 30 "$build/build.log"
-  echo "0 passed, ${#runs[@]} failed"
-  exit 1
-fi
+
+build_bench() {
+  local top="$1" source="$2"
+  echo "building $top in $build"
+  if ! verilator --binary --timing -Wno-fatal -j "$jobs" --top-module "$top" \
+      --Mdir "$build/$top" -o "$top" \
+      tb/models/sram_models.v tb/models/cell_models.v "${rtl[@]}" "$source" \
+      > "$build/$top.build.log" 2>&1; then
+    tail -n 30 "$build/$top.build.log"
+    echo "0 passed, ${#runs[@]} failed"
+    exit 1
+  fi
+}
+
+[ "$need_main" -eq 0 ] || build_bench zone_trigger_tb tb/zone_trigger_tb.sv
+[ "$need_wave" -eq 0 ] || build_bench wave_number_tb tests/wave_number_tb.sv
 
 # Run each entry from the project root
 passed=0
 failed=0
 total_start=$(date +%s.%N)
 for entry in "${runs[@]}"; do
-  name="$(echo "$entry" | sed 's/^+//; s/ +/,/g')"
+  if [ "$entry" = "wave_number" ]; then
+    name="$entry"
+    command=("$build/wave_number_tb/wave_number_tb")
+  else
+    name="$(echo "$entry" | sed 's/^+//; s/ +/,/g')"
+    # shellcheck disable=SC2206
+    command=("$build/zone_trigger_tb/zone_trigger_tb" $entry "+period_ns=$period")
+  fi
   log="$build/${name//[^A-Za-z0-9_,=]/_}.log"
   start=$(date +%s.%N)
-  # shellcheck disable=SC2086
-  "$build/obj/zone_trigger_tb" $entry "+period_ns=$period" > "$log" 2>&1
+  "${command[@]}" > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   # Verilator's own closing lines begin with a dash
