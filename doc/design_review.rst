@@ -101,3 +101,21 @@ Second review
      - A must zone in column 40, and a start that cuts the waveform while column 40 is open: the column is dropped and the cut waveform gets a false must violation. Its event would also come after the next start, far beyond 14 cycles.
      - A cut waveform gets no must verdict. Its must-not violations in completed columns stand. The latency rule then never waits for a cut.
      - ``test=cuts``: cut waveform through a must zone, no violation; must-not hits before the cut stand
+
+Found by the mutation tests
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 8 30 30 20
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 14
+     - low
+     - ``rst_disp_n`` falls while one record a cycle leaves the queue. The write side sees the reset two clk_smp edges later, so the records of those two cycles are written into the FIFO, emptied with it and not counted in CNT_DROPPED, which the interface did not say.
+     - The interface now states it. The loss is bounded to two records at a display reset, which software already treats as a break in the record stream, so the RTL is left as frozen.
+     - ``test=reset_disp``: records offered at the assertion, none delivered, only records queued after the release delivered

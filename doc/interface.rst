@@ -349,7 +349,10 @@ rec_ready at edge R1+2 after rst_disp_n      no effect, the FIFO is empty
 Either reset of the record FIFO empties it. Each is synchronized into the other
 domain, where it clears that side's pointer and synchronizer stages. The read
 side holds rec_valid low until it leaves reset, and the write side drops
-records until it leaves reset.
+records until it leaves reset. The write side sees ``rst_disp_n`` two clk_smp
+edges after it is asserted, so a record that leaves the queue in those two
+cycles is written into the FIFO and emptied with it, and is not counted in
+CNT_DROPPED.
 
 Lane partition ports
 --------------------
