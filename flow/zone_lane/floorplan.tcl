@@ -8,6 +8,9 @@ link_design $::env(DESIGN)
 flow_read_constraints
 flow_progress "netlist linked"
 
+# Swap the flops for their scan twins first, so that the outline counts their area
+source $flow_dir/scan_swap.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -28,11 +31,22 @@ set master [[lindex $macros 0] getMaster]
 set macro_width [expr {double([$master getHeight]) / $dbu}]
 set macro_height [expr {double([$master getWidth]) / $dbu}]
 
-# Add up the width from west to east: side gap, pair A around its band, middle gap, pair B around its band, side gap
 proc snap {value step} {
     expr {ceil($value / $step - 1e-9) * $step}
 }
-set core_width [snap [expr {2 * $side_gap + $middle_gap + 4 * $macro_width + 2 * $band_width}] $site_width]
+
+# Lay the macros out from west to east: side gap, pair A around its band, middle gap, pair B around
+# its band, side gap
+set slots {}
+set x [expr {$die_margin_x + $side_gap}]
+foreach side $macro_pin_sides band [concat {*}[lmap width $band_widths { list $width {} }]] {
+    set x [snap $x $site_width]
+    lappend slots $x
+    set x [expr {$x + $macro_width + ($side eq "east" ? $band : $middle_gap)}]
+}
+set core_width [snap [expr {[lindex $slots end] + $macro_width + $side_gap - $die_margin_x}] $site_width]
+set bands [list [expr {[lindex $slots 1] - [lindex $slots 0] - $macro_width}] \
+    [expr {[lindex $slots 3] - [lindex $slots 2] - $macro_width}]]
 
 # Size the core height so that cells and macros fill the target share of it
 lassign [flow_areas] cell_area macro_area
@@ -41,8 +55,8 @@ set core_height [snap [expr {$core_area / $core_width}] $row_height]
 set least_height [snap [expr {$macro_height + 2 * $macro_halo + 10 * $row_height}] $row_height]
 puts [format "outline: cells %.0f um2 + macros %.0f um2 = %.0f um2, at %.0f%% a core of %.0f um2" \
     $cell_area $macro_area [expr {$cell_area + $macro_area}] [expr {100 * $target_utilization}] $core_area]
-puts [format "outline: core width %.2f um = 2 x %.1f side + %.1f middle + 4 x %.2f macros + 2 x %.1f bands" \
-    $core_width $side_gap $middle_gap $macro_width $band_width]
+puts [format "outline: core width %.2f um, macros %.2f um wide at x %s um, bands %s um" $core_width $macro_width \
+    [join [lmap slot $slots { format %.2f $slot }] " "] [join [lmap band $bands { format %.2f $band }] " "]]
 puts [format "outline: core height %.2f um = %.0f um2 / %.2f um, in rows of %.2f um" \
     $core_height $core_area $core_width $row_height]
 if {$core_height < $least_height} {
@@ -74,24 +88,37 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 # Place the macros along the north edge, pairs facing their bands
 set core_top [expr {$die_margin_y + $core_height}]
 set macro_y [expr {$core_top - $macro_height}]
-set x [expr {$die_margin_x + $side_gap}]
-set slots {}
-foreach inst $macros side $macro_pin_sides {
+foreach inst $macros side $macro_pin_sides x $slots {
     # R90 puts the pins of the macro's south edge on the east, MXR90 on the west
     set orient [expr {$side eq "east" ? "R90" : "MXR90"}]
-    set x [snap $x $site_width]
     $inst setOrient $orient
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($macro_y * $dbu)}]
     $inst setPlacementStatus FIRM
     puts [format "macro %s at %.2f %.2f %s, pins %s" [$inst getName] $x $macro_y $orient $side]
-    lappend slots $x
-    set x [expr {$x + $macro_width + ($side eq "east" ? $band_width : $middle_gap)}]
 }
 
 # Keep rows a halo clear of the macros. The side and middle gaps are one and two halos wide, so no
 # row is left where nothing could reach a cell.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 flow_progress "macros placed"
+
+# Hold the zone read register under the middle pair of macros, between the two bands. Its word
+# comes from all four macros, and in a band it draws the other band's read data down that band.
+set region [odb::dbRegion_create $block zone_read]
+$region setRegionType INCLUSIVE
+set zone_x1 [lindex $slots 1]
+set zone_x2 [expr {[lindex $slots 2] + $macro_width}]
+odb::dbBox_create $region [expr {round($zone_x1 * $dbu)}] [expr {round(($macro_y - 80.0) * $dbu)}] \
+    [expr {round($zone_x2 * $dbu)}] [expr {round(($macro_y - $macro_halo) * $dbu)}]
+set members 0
+foreach inst [$block getInsts] {
+    if {[string match {encode_zone_data*} [$inst getName]]} {
+        $region addInst $inst
+        incr members
+    }
+}
+puts [format "region zone_read: %d registers in %.2f %.2f %.2f %.2f" $members $zone_x1 [expr {$macro_y - 80.0}] \
+    $zone_x2 [expr {$macro_y - $macro_halo}]]
 
 # Place the pins on the south edge, each interface in port order, clock and reset at the middle
 proc port_bits {names} {
@@ -122,9 +149,6 @@ place_row [port_bits $pins_west] [expr {$die_margin_x + $side_gap}] [expr {$midd
 place_row [port_bits $pins_middle] [expr {$middle - 6}] [expr {$middle + 6}]
 place_row [port_bits $pins_east] [expr {$middle + 6}] [expr {$die_width - $die_margin_x - $side_gap}]
 flow_progress "pins placed"
-
-# Swap the flops for their scan twins before the grid goes in
-source $flow_dir/scan_swap.tcl
 
 # Lay the power grid
 source $flow_dir/zone_lane/power.tcl

@@ -14,9 +14,11 @@ flow_progress "first global placement"
 source $flow_dir/scan_stitch.tcl
 flow_progress "chains stitched"
 
-# Buffer the ports and place again with timing
+# Buffer the ports and place again with timing, spreading the cells where the global routes would
+# crowd, as low in zone B's band
 buffer_ports
-global_placement -timing_driven -incremental -density $place_density
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+global_placement -timing_driven -routability_driven -incremental -density $place_density
 flow_progress "timing-driven global placement"
 
 # Repair slew, load and fanout, scan_en's tree among them, then setup with ideal clocks

@@ -28,11 +28,9 @@ detailed_placement
 check_placement -verbose
 puts "antenna: $diodes diodes at the input pins"
 
-# Route globally with less capacity on the crowded lower layers
+# Route globally with the trial's room kept for the detailed router
 set_routing_layers -signal $signal_layers
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 global_route -congestion_report_file $level_dir/reports/route.congestion.rpt
 flow_progress "global route"
 

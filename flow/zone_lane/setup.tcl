@@ -4,10 +4,11 @@
 set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set target_utilization 0.52
 
-# Core height fixed at RTL freeze: 798,920 um2 at 52% over a core 775.20 um wide, in whole rows
-set frozen_core_height 1031.94
+# Core height fixed at RTL freeze: 813,603 um2 at 52% over a core 706.56 um wide, in whole rows
+set frozen_core_height 1152.90
 
-set band_width 140.0
+# Bands of zone A's and zone B's pairs
+set band_widths {105.0 105.0}
 set macro_halo 5.0
 set side_gap $macro_halo
 set middle_gap [expr {2 * $macro_halo}]
