@@ -202,14 +202,17 @@ blocked over its whole area and its own supply stripes fill Metal4. Every
 macro's pins must therefore face a band of logic. In each lane the four
 macros are turned a quarter, each 118.78 um wide and 784.48 um tall with its
 pins on a long side, and form two facing pairs across the north of the lane.
-Zone A's pair faces one vertical band of about 130 um, and zone B's pair
+Zone A's pair faces one vertical band of 105 um, and zone B's pair
 another. Each band holds its pair's data registers, masks and encoders, and
 opens south into the lane's main region, which holds the boundary registers,
-the zone combine and the rest of the logic. Lane pins are on the south edge
-only.
+the zone combine and the rest of the logic. The zone read register, whose
+word comes from all four macros, is held under the inner pair, between the
+bands. Lane pins are on the south edge only.
 
-The die is a rectangle with the four lanes in a row along the north, 30 um
-channels between them, and a strip south of them for the top's own logic.
+The die is a rectangle with the four lanes in a row along the north, channels
+of 29.76 um between them, and a strip south of them for the top's own logic.
+The channels have no rows, because no wire needs to cross them and cells
+placed there draw wires into their mouths.
 In that strip, the input registers sit by the sample pins, the mapping and
 extent pipeline west of centre, the crossbar at the centre, and the request
 and result registers of each lane under that lane's pins. The trigger is
@@ -227,34 +230,46 @@ logic in the south. Wires reach across the inner macros on Metal5.
 Outline
 ~~~~~~~
 
-The outline was fixed at RTL freeze from the synthesized area of each
-level, before the scan flops are swapped in. The lane's width is set by the
-four turned macros, two bands of 140 um and the 5 um keep-outs beside them
-(the bands are 10 um wider than first planned, because rows narrower than a
-keep-out could not be reached). Heights are whole rows of 3.78 um.
+The outline was fixed at RTL freeze from each level's netlist after the scan
+swap, so that the scan flops' extra area is counted. The lane's width is set
+by the four turned macros, two bands of 105 um and the 5 um keep-outs
+beside them, each macro on the site grid. Its height then gives 52% over the core. The top's width is
+set by the row of four lanes and three channels of 29.76 um (30 um rounded
+down to the site grid), and its height gives 54% over the core less the lane
+outlines. Heights are whole rows of 3.78 um, and the die adds margins of
+4.80 um east and west and 7.56 um north and south.
 
-============================== ============================= ==============================
-Figure                         Lane                          Top
-============================== ============================= ==============================
-Synthesized cells              2,346 logic cells, 42,716 um2 12,001 logic cells, 230,256 um2
-Macros                         4 x 93,180 um2 = 372,722 um2  2 x 96,267 um2 = 192,533 um2
-Area to place at 52% / 54%     798,920 um2                   782,944 um2 besides the lanes
-Core width                     775.20 um                     3,229.92 um = 4 lanes + 3 x 30.24 um
-Core height                    1,031.94 um                   1,262.52 um, a strip of 215.46 um
-Die                            784.80 x 1,047.06 um          3,239.52 x 1,277.64 um (2.54:1)
-============================== ============================= ==============================
+============================== ============================== ===============================
+Figure                         Lane                           Top
+============================== ============================== ===============================
+Standard cells after the swap  2,346 logic cells, 50,351 um2  11,985 logic cells, 272,612 um2
+Macros                         4 x 93,180 um2 = 372,722 um2   2 x 96,267 um2 = 192,533 um2
+Area to place at 52% / 54%     813,603 um2                    861,380 um2 besides the lanes
+Core width                     706.56 um                      2,953.92 um = 4 lanes + 3 x 29.76 um
+Core height                    1,152.90 um                    1,425.06 um, a strip of 257.04 um
+Starting utilization           51.9%                          53.9%
+Die                            716.16 x 1,168.02 um           2,963.52 x 1,440.18 um
+Die area                       836,489 um2                    4,268,004 um2
+============================== ============================== ===============================
 
-Two figures differ from the first plan. The lane holds 2,346 logic cells
-against the 12,000 planned, because its work is four memories, their data
+The accepted band of the die's aspect ratio is 1.8 to 2.2:1 with the long
+edge south, and the die is 2.06:1. The lane holds 2,346 logic cells against
+the 12,000 first planned, because its work is four memories, their data
 registers and encoders, and ROWS, which only sets the top's clamp, cannot
-move it. The top's own count, 12,001, meets its plan at ROWS = 128. The
-small lanes make the lanes 1,047 um tall rather than 1,410 um, so the die
-at the planned utilizations is 2.54:1 against the requirement's "about 2:1".
-The die is not padded to reach 2:1.
+move it. The small lanes are therefore made narrow and tall, with bands as
+narrow as their pins and wires allow, rather than padded. The bands were
+narrowed from 140 um to 105 um once the band's contents were counted (the
+run record of the outline has the figures).
 
 On the south edge, from west to east, are the sample pins, the clocks,
 resets and test pins, the AXI4-Lite pins and the record pins, each interface
-in its neighbour's port order. ``zone_event`` is on the east edge.
+in its neighbour's port order. ``zone_event`` is on the east edge. The record
+SRAMs fill the south-east corner, so the record and AXI4-Lite pins lie west
+of them, the record pins 50 um clear of their corner, and no wire has to
+cross an SRAM. The test pins then sit just west of the AXI4-Lite pins. Each
+SRAM's pin edge is set just above a boundary of the global router's 7.2 um
+gcells, and the west edge of the western one just short of one, since a
+gcell that such an edge cuts keeps too few tracks for the wires past it.
 
 RTL freeze
 ----------

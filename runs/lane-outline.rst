@@ -83,12 +83,12 @@ Outlines
 ========================= ======================== ===========================
 Figure                    Before                   After
 ========================= ======================== ===========================
-Lane die                  784.80 x 1,047.06 um     714.72 x 1,171.80 um
-Lane die area             821,733 um2              837,511 um2
+Lane die                  784.80 x 1,047.06 um     716.16 x 1,168.02 um
+Lane die area             821,733 um2              836,489 um2
 Lane start                52.9%                    51.9%
-Top die                   3,239.52 x 1,277.64 um   2,957.76 x 1,443.96 um
-Top die area              4,138,940 um2            4,270,887 um2
-Aspect ratio              2.54:1                   2.05:1
+Top die                   3,239.52 x 1,277.64 um   2,963.52 x 1,440.18 um
+Top die area              4,138,940 um2            4,268,004 um2
+Aspect ratio              2.54:1                   2.06:1
 Top start                 58.8%                    53.9%
 Channels                  30.24 um                 29.76 um
 ========================= ======================== ===========================

@@ -8,6 +8,9 @@ link_design $::env(DESIGN)
 flow_read_constraints
 flow_progress "netlist linked"
 
+# Swap the flops for their scan twins first, so that the outline counts their area
+source $flow_dir/scan_swap.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -42,8 +45,8 @@ if {[llength $srams] != 2} {
 set sram_width [expr {double([[[lindex $srams 0] getMaster] getWidth]) / $dbu}]
 set sram_height [expr {double([[[lindex $srams 0] getMaster] getHeight]) / $dbu}]
 
-# Set the core width by the row of lanes, with channels on the site grid
-set channel [snap $lane_channel $site_width]
+# Set the core width by the row of lanes, with channels rounded down to the site grid
+set channel [expr {floor($lane_channel / $site_width + 1e-9) * $site_width}]
 set core_width [expr {$lane_count * $lane_width + ($lane_count - 1) * $channel}]
 
 # Size the core height so that cells and SRAMs fill the target share of the core less the lanes
@@ -103,33 +106,6 @@ foreach inst $lanes {
     set x [expr {$x + $lane_width + $channel}]
 }
 
-# Place the record SRAMs in the south-east, mirrored so that their pins face north to the logic. A
-# halo's width of core under them is left free for the record pins' wires.
-set sram_y [expr {$core_bottom + $macro_halo}]
-set x [expr {$core_right - 2 * $sram_width - $sram_gap}]
-set x [expr {floor($x / $site_width) * $site_width}]
-foreach inst $srams {
-    $inst setOrient MX
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($sram_y * $dbu)}]
-    $inst setPlacementStatus FIRM
-    puts [format "macro %s at %.2f %.2f MX, pins north" [$inst getName] $x $sram_y]
-    set x [expr {$x + $sram_width + $sram_gap}]
-}
-set sram_left [expr {$core_right - 2 * $sram_width - $sram_gap}]
-set sram_top [expr {$sram_y + $sram_height}]
-
-# Keep rows a halo clear of the lanes and SRAMs
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
-flow_progress "macros placed"
-
-# Keep cells out of the channels between the lanes, whose rows lie far from every pin, but leave
-# them to repair's buffers
-set channel_top [expr {$die_margin_y + $core_height}]
-for {set index 1} {$index < $lane_count} {incr index} {
-    set x2 [expr {$core_left + $index * ($lane_width + $channel)}]
-    create_blockage -region [list [expr {$x2 - $channel}] $lane_y $x2 $channel_top] -soft
-}
-
 # Expand port names to their bits in index order
 proc port_bits {names} {
     set all [lmap bterm [[ord::get_db_block] getBTerms] { $bterm getName }]
@@ -144,6 +120,46 @@ proc port_bits {names} {
     }
     return $bits
 }
+
+# Place the record SRAMs in the south-east corner, mirrored so that their pins face north to the
+# logic. Their pin edge is put just above a global-routing gcell boundary, and their west edge just
+# short of one, since a gcell cut by the edge keeps too few tracks for the pins and the wires that
+# pass the corner.
+set gcell 7.2
+set pin_edge [expr {ceil(($core_bottom + $macro_halo + $sram_height) / $gcell) * $gcell + 2 * $site_width}]
+set sram_y [expr {$pin_edge - $sram_height}]
+set sram_left [expr {$core_right - 2 * $sram_width - $sram_gap}]
+set sram_left [expr {floor(($sram_left + 2 * $site_width) / $gcell) * $gcell - 2 * $site_width}]
+set x $sram_left
+foreach inst $srams {
+    $inst setOrient MX
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($sram_y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    puts [format "macro %s at %.2f %.2f MX, pins north" [$inst getName] $x $sram_y]
+    set x [expr {$x + $sram_width + $sram_gap}]
+}
+set sram_top [expr {$sram_y + $sram_height}]
+
+# Keep rows a halo clear of the lanes and SRAMs
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+flow_progress "macros placed"
+
+# Remove the rows of the channels between the lanes. No wire crosses a channel, and cells that
+# spill into one from the crowded strip over the SRAMs draw wires into its mouth, where global
+# routing then overflows.
+set removed 0
+for {set index 1} {$index < $lane_count} {incr index} {
+    set x2 [expr {round(($core_left + $index * ($lane_width + $channel)) * $dbu)}]
+    set x1 [expr {$x2 - round($channel * $dbu)}]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] >= $x1 && [$box xMax] <= $x2} {
+            odb::dbRow_destroy $row
+            incr removed
+        }
+    }
+}
+puts "floorplan: $removed rows removed from the channels"
 
 # Place bits on the south edge from x1 at a given step, on the routing grid, and return the end
 proc place_south {bits x1 step} {
@@ -162,18 +178,22 @@ set bits [port_bits $pins_samples]
 set first [expr {$core_left + $lane_width / 4}]
 place_south $bits $first [expr {$lane_width / 2 / [llength $bits]}]
 
-# Place the clocks, resets and test pins around the middle, where the clock multiplexers go
+# Place the record pins and west of them the control pins at the pin pitch, west of the SRAMs, so
+# that no wire has to cross the SRAMs, and the clocks, resets and test pins around the middle, or
+# just west of the control pins where those reach past the middle. The record pins keep 50 um from
+# the SRAMs, so that their wires turn south clear of the SRAMs' corner, where the pins of the low
+# bits and their tie cells crowd Metal2.
 set middle [expr {$die_width / 2}]
-set bits [port_bits $pins_test]
-set end [place_south $bits [expr {$middle - [llength $bits] * $pin_pitch / 2}] $pin_pitch]
-
-# Place the control pins between them and the SRAMs, and the record pins under the SRAMs, whose
-# wires pass over them on Metal5 and TopMetal1
-set bits [port_bits $pins_control]
-set first [expr {$end + 20.0}]
-place_south $bits $first [expr {min($pin_pitch, ($sram_left - 10.0 - $first) / [llength $bits])}]
-set bits [port_bits $pins_records]
-place_south $bits $sram_left [expr {($core_right - 20.0 - $sram_left) / [llength $bits]}]
+set record_bits [port_bits $pins_records]
+set record_first [expr {$sram_left - 50.0 - [llength $record_bits] * $pin_pitch}]
+place_south $record_bits $record_first $pin_pitch
+set control_bits [port_bits $pins_control]
+set control_first [expr {$record_first - 20.0 - [llength $control_bits] * $pin_pitch}]
+place_south $control_bits $control_first $pin_pitch
+set test_bits [port_bits $pins_test]
+set test_first [expr {min($middle - [llength $test_bits] * $pin_pitch / 2, \
+    $control_first - 20.0 - [llength $test_bits] * $pin_pitch)}]
+place_south $test_bits $test_first $pin_pitch
 
 # Place zone_event on the east edge, halfway between the SRAMs and the lanes
 set east_y [expr {round(($sram_top + $lane_y) / 2 / 0.42) * 0.42}]
@@ -183,12 +203,8 @@ foreach bit [port_bits $pins_east] {
 }
 flow_progress "pins placed"
 
-# Swap the flops for their scan twins before the grid goes in
-source $flow_dir/scan_swap.tcl
-
 # Hold each lane's request and result registers in the strip under the west half of the lane,
-# where its request and result pins are. Other cells may enter the regions. The swap makes new
-# instances, so the regions take their members after it.
+# where its request and result pins are. Other cells may enter the regions.
 set band_bottom [expr {$sram_top + $macro_halo}]
 set index 0
 foreach inst $lanes {

@@ -13,8 +13,8 @@ set dbu [$block getDbUnitsPerMicron]
 # lane clock nets are kept as built, so they are opened for the diode alone.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
-proc add_diode {net x y} {
-    set diode [odb::dbInst_create $::block $::diode_master lane_antenna_$::diodes]
+proc add_diode {net x y {prefix lane_antenna}} {
+    set diode [odb::dbInst_create $::block $::diode_master ${prefix}_$::diodes]
     incr ::diodes
     set kept [$net isDoNotTouch]
     $net setDoNotTouch 0
@@ -43,13 +43,24 @@ foreach name $lane_names {
         }
     }
 }
+set lane_diodes $diodes
+
+# Put a diode beside each input pin of the top, since the wire from a pin to its buffer can run far
+# on the upper layers
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set box [$bterm getBBox]
+    add_diode [$bterm getNet] [expr {[$box xMin] / double($dbu)}] [expr {round(($die_margin_y + $macro_halo) * $dbu)}] \
+        input_antenna
+}
 global_connect
 detailed_placement
 check_placement -verbose
-puts "antenna: $diodes diodes beside the lanes' pins and the gates that they drive"
+puts "antenna: $lane_diodes diodes beside the lanes' pins and the gates that they drive, [expr {$diodes - $lane_diodes}] beside the top's input pins"
 
-# Route globally with some room kept on the lower layers for the detailed router
-set layer_adjustments {Metal2 0.3 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
+# Route globally
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }

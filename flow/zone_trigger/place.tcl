@@ -78,9 +78,13 @@ foreach {input mux} $scan_trees {
     puts "scan: $input starts on the tree of $mux"
 }
 
-# Buffer the ports and place again with timing
+# Buffer the ports and place again with timing, spreading the cells where the global routes would
+# crowd, as around the record FIFO's pointers between the SRAMs
 buffer_ports
-global_placement -timing_driven -incremental -density $place_density
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_placement -timing_driven -routability_driven -incremental -density $place_density
 flow_progress "timing-driven global placement"
 
 # Repair slew, load and fanout, scan_en's tree among them, then setup with ideal clocks

@@ -10,8 +10,8 @@ set sram_gap 10.0
 set macro_halo 5.0
 set target_utilization 0.54
 
-# Core height fixed at RTL freeze: four lanes and 782,944 um2 at 54% over a core 3,229.92 um wide, in whole rows
-set frozen_core_height 1262.52
+# Core height fixed at RTL freeze: four lanes and 861,380 um2 at 54% over a core 2,953.92 um wide, in whole rows
+set frozen_core_height 1425.06
 
 set die_margin_x 4.80
 set die_margin_y 7.56
@@ -38,11 +38,12 @@ set east_pin_layer Metal3
 set east_pin_size {1.00 0.30}
 set pin_pitch 2.40
 
-# Signal layers
+# Signal layers, with some room kept on Metal2, the pin layer, for the detailed router
 set signal_layers Metal2-TopMetal1
+set layer_adjustments {Metal2 0.3 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
 
 # Placement, with each lane's request and result registers under that lane's pins
-set place_density 0.75
+set place_density 0.65
 set lane_register_prefixes {u_sample_front.u_crossbar.lane[%d]. u_trigger_back.u_result_align.result_lane[%d].}
 
 # Scan chains of the top, in the order that the stitch builds them: the trees sorted by the name of
