@@ -222,6 +222,78 @@ set_net_routing -layers Metal4-TopMetal1 [get_nets [lmap net $disp_nets { $net g
 detailed_placement
 flow_progress "trunk built"
 
+# Split the sinks of each clock gate into clusters at most 250 um across, halving the longer side,
+# and give each further cluster its own copy of the gate at its middle. A gate whose registers lie
+# far apart drives long tree nets, which the sign-off extraction reads slower than the flow's, and
+# fast-corner hold then fails behind them.
+set cluster_span 250.0
+proc split_cluster {points} {
+    set xs [lmap point $points { lindex $point 1 }]
+    set ys [lmap point $points { lindex $point 2 }]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$dx + $dy <= $::cluster_span || [llength $points] < 2} {
+        return [list $points]
+    }
+    set sorted [lsort -real -index [expr {$dx >= $dy ? 1 : 2}] $points]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_cluster [lrange $sorted 0 [expr {$half - 1}]]] [split_cluster [lrange $sorted $half end]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+        lappend gates [$inst getName]
+    }
+}
+set copies 0
+foreach name $gates {
+    set gate [$block findInst $name]
+    set gated [[$gate findITerm GCLK] getNet]
+    set points {}
+    foreach iterm [$gated getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend points [list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        }
+    }
+    if {![llength $points]} {
+        continue
+    }
+    set clusters [split_cluster $points]
+    set index 0
+    foreach cluster $clusters {
+        if {$index == 0} {
+            set inst $gate
+        } else {
+            set inst [odb::dbInst_create $block [$gate getMaster] ${name}_copy$index]
+            foreach pin {CLK GATE SCE} {
+                [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block ${name}_gclk_copy$index]
+            $net setSigType CLOCK
+            [$inst findITerm GCLK] connect $net
+            foreach point $cluster {
+                [lindex $point 0] disconnect
+                [lindex $point 0] connect $net
+            }
+            incr copies
+        }
+        set x [expr {[tcl::mathop::+ {*}[lmap point $cluster { lindex $point 1 }]] / [llength $cluster]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $cluster { lindex $point 2 }]] / [llength $cluster]}]
+        $inst setLocation [expr {round($x / $site_width) * $site_step}] [expr {round($y * $dbu)}]
+        $inst setPlacementStatus PLACED
+        incr index
+    }
+    if {[llength $clusters] > 1} {
+        puts [format "gates: %s split into %d clusters of %s sinks" $name [llength $clusters] \
+            [join [lmap cluster $clusters { llength $cluster }] /]]
+    }
+}
+global_connect
+detailed_placement
+puts "gates: [llength $gates] clock gates, $copies copies added"
+
 # Collect the output nets of the clock gates behind a net
 proc gated_nets {net} {
     set found {}
@@ -319,6 +391,26 @@ proc pad_delay {points measure target} {
 proc location_of {inst {dx 0.0}} {
     lassign [$inst getLocation] x y
     list [expr {double($x) / $::dbu + $dx}] [expr {double($y) / $::dbu}]
+}
+
+# Delay each SRAM clock pin to the mean arrival of its group's registers. The tree builder drives
+# the record SRAMs' pins from near its root, up to 1 ns ahead of the registers behind the clock
+# gates, and their read and write paths have time to spare.
+dict for {group root} $roots {
+    lassign $root clock net
+    set sinks [clock_sinks $net]
+    set registers [lindex [group_arrivals $sinks $clock slow] 0]
+    foreach iterm $sinks {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $lane_master} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+        set point [list -load_pins [get_pins $pin] [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 8.0}]]]
+        lassign [pad_delay [list $point] [list clock_arrival $iterm $clock slow] $registers] mean added
+        puts [format "tree: %s padded by %d cells to %.3f ns, its registers at %.3f ns" $pin $added $mean $registers]
+    }
 }
 
 # Pad the four lane branches alike ahead of their drivers, where the lanes' own insertion falls short

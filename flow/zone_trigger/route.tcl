@@ -11,11 +11,9 @@ detailed_route -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 \
     -output_drc $level_dir/reports/route.drc.rpt -verbose 1
 flow_progress "detailed route"
 
-# Repair setup and hold on the extracted wires, routing each round again. Hold keeps 0.15 ns in
-# hand, since sign-off's extraction has put fast-corner hold up to 0.16 ns below this one's where
-# a long clock wire leads to the capturing register.
+# Repair setup and hold on the extracted wires, routing each round again
 set extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
-set hold_margin 0.15
+set hold_margin 0.1
 set before [lindex [flow_areas] 0]
 repair_routed_timing -setup_margin 0.1 -hold_margin $hold_margin -extract_args $extract_args
 flow_progress "timing repaired on the routed wires"
