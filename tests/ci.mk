@@ -1,9 +1,10 @@
 # Continuous integration
 CI := $(BUILD)/ci
 include tools/equivalence.mk
+include tests/ci_top.mk
 
 CI_STEPS := lane-function top-function lane-place lane-equivalence lane-early top-early lane-floorplan \
-  place-cases floorplan-cases
+  place-cases floorplan-cases top-floorplan top-floorplan-cases
 
 # Lane settings for the checks, which read the placed lane from outside its build folder
 CI_LANE_ENV = DESIGN=zone_lane LEVEL_DIR=$(LANE) SDC_FILE=$(LANE_SDC) \
