@@ -58,16 +58,27 @@ then passed from every start, and 27 of 30 lane mutants were caught::
 Surviving mutants
 -----------------
 
-Both bars are met, and these survivors are left with no test yet:
+The survivors of the first runs (lane 27 of 30 in the full draw and 18 of
+20 in the control draw, top 28 of 30 and 18 of 20) got better tests: byte
+writes to each byte of both halves of every lane macro with the other half
+read back (fill run), STATUS read across a clk_smp reset (reset_smp), an
+abort followed by a clk_smp reset (reset_smp), commits swept across the end
+of the busy window (control), and a record offered as ``rst_disp_n`` falls
+(reset_disp). The sign-off command's mutation check (version 1.6d, ``--only
+design,bench,mutants``) then caught lane 29 of 30 and 18 of 20, and top 29
+of 30 and 20 of 20. These survive, and no port shows them:
 
-* lane, ``zone_rdata`` never reset: the top reads it only after a zone
-  read, so no port shows its reset value.
-* lane, ``read_select[2:1] == 2'd3`` stuck at 0 in the data-register load,
-  and bit 6 of the write mask constant in ``sram_wmask``: the zone-window
-  runs do not yet write single bytes of every macro half and read back the
-  neighbours.
-* top, the second stage of the FIFO write-reset synchronizer in the record
-  queue never reset: it differs only in the cycle after a reset is
-  asserted, where the model keeps records away.
+* lane, ``zone_rdata`` never reset: it loads on the edge that raises
+  ``zone_rvalid``, and the top reads it only then. The interface gives it
+  no reset value.
+* lane, ``read_req_valid`` and ``zone_valid_in`` never reset (control
+  draw): the lane's reset always spans a clock edge, which reloads both from
+  inputs already in reset, and every register they feed is held in reset
+  until then. The only other effect is one macro read at address 0 during
+  reset, which is read again before a data register loads it.
 * top, ``output_data[52]`` stuck at 0: a bit of the waveform number that
-  2^26 waveforms would reach.
+  2^26 waveforms (about 67 million cycles) reach. The bench that sign-off
+  runs may not write inside the design, so ``tests/wave_number_tb.sv``,
+  run by ``tests/run_bench.sh``, preloads the waveform counter just below
+  bit 26 and just below the wrap and checks the records: it catches a copy
+  of this mutant made by hand, but sign-off does not count it.
