@@ -292,3 +292,4 @@ picture: $(TOP)/final.def flow/readme_picture.tcl
 record:
 	$(PYTHON_EXE) tests/record_figures.py $(BUILD)/signoff/zone_lane/report.json $(BUILD)/signoff/zone_trigger/report.json \
 	  runs/signoff.csv
+-include handoff.mk

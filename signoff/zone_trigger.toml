@@ -81,6 +81,7 @@ reason = "registers sit at word addresses, so the byte offset of an address is n
 name = "zone_lane"
 lef = "$build/zone_lane/zone_lane.lef"
 gds = "$build/zone_lane/final.gds"
+report = "$build/signoff/zone_lane/report.json"
 lib = { slow = "$build/zone_lane/zone_lane_slow.lib", typical = "$build/zone_lane/zone_lane_typ.lib", fast = "$build/zone_lane/zone_lane_fast.lib" }
 
 # The top holds over 10,000 cells, so its rule deck runs without the extra rules, as at a release

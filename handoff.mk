@@ -1,0 +1,197 @@
+# Hand-off, sign-off and the tables of the routed levels
+
+HANDOFF := $(BUILD)/handoff
+LANE_HANDOFF := $(HANDOFF)/zone_lane
+TOP_HANDOFF := $(HANDOFF)/zone_trigger
+MODES := func shift
+
+# Kit views of the record SRAMs at every corner
+TOP_SRAM_LIB_slow ?= $(TOP_SRAM_LIB)
+TOP_SRAM_LIB_typ ?= $(KIT_VIEWS)/sg13g2_sram/lib/$(TOP_SRAM)_typ_1p20V_25C.lib
+
+# The flow's extraction rules hold one corner, so every timing corner reads the nominal wires. A
+# corner of its own is one more name in RC_CORNERS with its rules, and RC_slow or RC_fast set to it.
+RC_CORNERS ?= nominal
+RC_RULES_nominal ?= $(PLATFORM_DIR)/rcx_patterns.rules
+RC_slow ?= nominal
+RC_typ ?= nominal
+RC_fast ?= nominal
+
+LANE_SPEFS := $(foreach rc,$(RC_CORNERS),$(LANE_HANDOFF)/zone_lane_$(rc).spef)
+TOP_SPEFS := $(foreach rc,$(RC_CORNERS),$(TOP_HANDOFF)/zone_trigger_$(rc).spef)
+TOP_VIEWS := $(TOP)/zone_trigger.lef $(TOP)/zone_trigger_slow.lib $(TOP)/zone_trigger_typ.lib $(TOP)/zone_trigger_fast.lib
+
+.PHONY: handoff top-views signoff skew-table hold-report
+
+# Level settings of the hand-off sessions, as in the stages
+$(LANE_HANDOFF)/%: export DESIGN := zone_lane
+$(LANE_HANDOFF)/%: export LEVEL_DIR := $(LANE)
+$(LANE_HANDOFF)/%: export SDC_FILE := $(LANE_SDC)
+$(LANE_HANDOFF)/%: export MACRO_LEFS := $(LANE_SRAM_LEF)
+$(LANE_HANDOFF)/%: export MACRO_LIBS := $(LANE_SRAM_LIB)
+$(LANE_HANDOFF)/%: export FAST_LIBS := $(CELL_LIB_fast) $(LANE_SRAM_LIB_fast)
+
+$(TOP_HANDOFF)/%: export DESIGN := zone_trigger
+$(TOP_HANDOFF)/%: export LEVEL_DIR := $(TOP)
+$(TOP_HANDOFF)/%: export SDC_FILE := $(TOP_SDC)
+$(TOP_HANDOFF)/%: export MACRO_LEFS := $(TOP_SRAM_LEF) $(LANE)/zone_lane.lef
+$(TOP_HANDOFF)/%: export MACRO_LIBS := $(TOP_SRAM_LIB) $(LANE)/zone_lane_slow.lib
+$(TOP_HANDOFF)/%: export FAST_LIBS := $(CELL_LIB_fast) $(TOP_SRAM_LIB_fast) $(LANE)/zone_lane_fast.lib
+
+# Extract each routed level at each corner of the rules
+$(LANE_HANDOFF)/spef.inputs: $(LANE)/final.odb flow/common.tcl flow/extract.tcl $(foreach rc,$(RC_CORNERS),$(RC_RULES_$(rc))) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(RC_CORNERS))
+
+$(LANE_HANDOFF)/zone_lane_%.spef: $(LANE_HANDOFF)/spef.inputs
+	SPEF_FILE=$@ RC_RULES=$(RC_RULES_$*) $(call pnr_stage,spef_$*,flow/extract.tcl)
+	@grep -h "\] extracted\|\] wrote" $(@D)/logs/spef_$*.log
+
+$(TOP_HANDOFF)/spef.inputs: $(TOP)/final.odb $(LANE_VIEWS) flow/common.tcl flow/extract.tcl \
+  $(foreach rc,$(RC_CORNERS),$(RC_RULES_$(rc))) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(RC_CORNERS))
+
+$(TOP_HANDOFF)/zone_trigger_%.spef: $(TOP_HANDOFF)/spef.inputs
+	SPEF_FILE=$@ RC_RULES=$(RC_RULES_$*) $(call pnr_stage,spef_$*,flow/extract.tcl)
+	@grep -h "\] extracted\|\] wrote" $(@D)/logs/spef_$*.log
+
+# Write each mode's constraints as read behind the routed tree, at the slow and fast corners' wires
+$(LANE_HANDOFF)/sdc.inputs: $(LANE)/final.odb $(LANE_SPEFS) $(LANE_SDC) flow/common.tcl flow/export_sdc.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(LANE_HANDOFF)/zone_lane_%.sdc: $(LANE_HANDOFF)/sdc.inputs
+	SIGNOFF_MODE=$* EXPORT_SDC=$@ SLOW_SPEF=$(LANE_HANDOFF)/zone_lane_$(RC_slow).spef \
+	  FAST_SPEF=$(LANE_HANDOFF)/zone_lane_$(RC_fast).spef $(call pnr_stage,sdc_$*,flow/export_sdc.tcl)
+	@grep -h "\] wrote" $(@D)/logs/sdc_$*.log
+
+$(TOP_HANDOFF)/sdc.inputs: $(TOP)/final.odb $(TOP_SPEFS) $(LANE_VIEWS) $(TOP_SDC) flow/common.tcl flow/export_sdc.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(TOP_HANDOFF)/zone_trigger_%.sdc: $(TOP_HANDOFF)/sdc.inputs
+	SIGNOFF_MODE=$* EXPORT_SDC=$@ SLOW_SPEF=$(TOP_HANDOFF)/zone_trigger_$(RC_slow).spef \
+	  FAST_SPEF=$(TOP_HANDOFF)/zone_trigger_$(RC_fast).spef $(call pnr_stage,sdc_$*,flow/export_sdc.tcl)
+	@grep -h "\] wrote" $(@D)/logs/sdc_$*.log
+
+# Leave the neighbours' driver out of the top's views too, since the timing model would count it into
+# every arc
+$(TOP)/views.sdc: $(TOP_SDC)
+	grep -v '^set_driving_cell' $< > $@
+
+# Write the top's abstract and one timing view a corner, each corner in a session of its own with the
+# lanes' view of that corner
+$(TOP)/views.inputs: $(TOP)/final.odb $(TOP_SPEFS) $(TOP)/views.sdc $(LANE_VIEWS) flow/common.tcl \
+  flow/zone_trigger/abstract.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+define top_view
+	CORNER=$(1) CELL_LIB=$(CELL_LIB_$(1)) MACRO_LIBS="$(TOP_SRAM_LIB_$(1)) $(LANE)/zone_lane_$(1).lib" \
+	  SDC_FILE=$(TOP)/views.sdc SPEF_FILE=$(TOP_HANDOFF)/zone_trigger_$(RC_$(1)).spef \
+	  $(call pnr_stage,views_$(1),flow/zone_trigger/abstract.tcl)
+	@grep -h "\] wrote" $(TOP)/logs/views_$(1).log
+endef
+
+$(TOP)/zone_trigger_slow.lib $(TOP)/zone_trigger.lef &: $(TOP)/views.inputs
+	$(call top_view,slow)
+
+$(TOP)/zone_trigger_%.lib: $(TOP)/views.inputs
+	$(call top_view,$*)
+
+top-views: $(TOP_VIEWS)
+
+# Copy the routed database, layout, netlist and views of each level
+LANE_COPIES := $(addprefix $(LANE_HANDOFF)/,final.odb final.gds final.v $(notdir $(LANE_VIEWS)))
+TOP_COPIES := $(addprefix $(TOP_HANDOFF)/,final.odb final.gds final.v $(notdir $(TOP_VIEWS)))
+
+$(LANE_COPIES): $(LANE_HANDOFF)/%: $(LANE)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(TOP_COPIES): $(TOP_HANDOFF)/%: $(TOP)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+HANDOFF_FILES := $(LANE_COPIES) $(LANE_SPEFS) $(foreach mode,$(MODES),$(LANE_HANDOFF)/zone_lane_$(mode).sdc) \
+  $(TOP_COPIES) $(TOP_SPEFS) $(foreach mode,$(MODES),$(TOP_HANDOFF)/zone_trigger_$(mode).sdc)
+
+handoff: $(HANDOFF_FILES)
+	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF)"
+	@cd $(HANDOFF) && ls -l $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES)) | awk '{ printf "%14d  %s\n", $$5, $$9 }'
+
+# Build both levels, sign them off one after the other, run the project's checks, and list every
+# verdict. The top's levels check reads the lane's run, so the lane goes first.
+SIGNOFF_LEVELS := zone_lane zone_trigger
+
+signoff: $(LANE)/final.gds $(LANE_VIEWS) $(TOP)/final.gds
+	@mkdir -p $(BUILD)/signoff
+	@failed=0; passed=0; summary=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  echo "signoff: $$level, log $(BUILD)/signoff/$$level.log"; \
+	  $(SIGNOFF) run signoff/$$level.toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/$$level \
+	    > $(BUILD)/signoff/$$level.log 2>&1; \
+	  code=$$?; \
+	  grep '^FAIL\|^ERROR' $(BUILD)/signoff/$$level.log; \
+	  verdict=$$(grep '^SIGNOFF ' $(BUILD)/signoff/$$level.log | tail -1); \
+	  [ -n "$$verdict" ] || verdict="no verdict (exit $$code)"; \
+	  echo "$$verdict"; \
+	  case "$$verdict" in "SIGNOFF PASS"*) passed=$$((passed + 1));; *) failed=$$((failed + 1));; esac; \
+	  summary="$$summary$$(printf '%-24s %s' $$level "$$verdict")\n"; \
+	done; \
+	echo "signoff: project checks, log $(BUILD)/signoff/checks.log"; \
+	$(MAKE) --no-print-directory checks > $(BUILD)/signoff/checks.log 2>&1; \
+	count=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/signoff/checks.log | tail -1); \
+	failures=$$(sed -n 's/^checks: failed://p' $(BUILD)/signoff/checks.log | tail -1); \
+	for check in $(addprefix check-,$(CHECK_NAMES)); do \
+	  if [ -z "$$count" ]; then result="not run to the end"; \
+	  elif echo " $$failures " | grep -q " $$check "; then result=FAIL; else result=pass; fi; \
+	  [ "$$result" = pass ] && passed=$$((passed + 1)) || failed=$$((failed + 1)); \
+	  summary="$$summary$$(printf '%-24s %s' $$check "$$result")\n"; \
+	done; \
+	echo "signoff: results"; \
+	printf "%b" "$$summary"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Skew schedule table: each mode and corner of the lane alone and of the top with its four lanes in a
+# session of its own, then the document
+SKEW_TABLE := $(BUILD)/skew_table
+SKEW_CORNERS := slow fast
+
+define skew_session
+	{ SIGNOFF_MODE=$(2) CORNER=$(3) TABLE_LEVEL=$(1) TABLE_FILE=$(SKEW_TABLE)/$(1)_$(2)_$(3).txt \
+	  LANE_EXPORT=$(CHECKS)/zone_lane TOP_EXPORT=$(CHECKS)/zone_trigger LANE_SDC=$(LANE_SDC) TOP_SDC=$(TOP_SDC) \
+	  REPORT_DIR=$(SKEW_TABLE) CORNER_LIBS="$(CELL_LIB_$(3)) $(LANE_SRAM_LIB_$(3)) $(TOP_SRAM_LIB_$(3))" \
+	  timeout $(CHECK_TIMEOUT) $(PNR) -log $(SKEW_TABLE)/logs/$(1)_$(2)_$(3).log tests/skew_table.tcl > /dev/null \
+	  || { tail -5 $(SKEW_TABLE)/logs/$(1)_$(2)_$(3).log; exit 1; }; \
+	  grep -h '^skew_table: ' $(SKEW_TABLE)/logs/$(1)_$(2)_$(3).log; }
+endef
+
+skew-table: checks-export
+	@rm -rf $(SKEW_TABLE) && mkdir -p $(SKEW_TABLE)/logs
+	@$(foreach level,zone_lane zone_trigger,$(foreach mode,$(MODES),$(foreach corner,$(SKEW_CORNERS),\
+	  $(call skew_session,$(level),$(mode),$(corner)) &&))) true
+	$(CHECK_PYTHON) tests/skew_table.py --results $(SKEW_TABLE) --lane-export $(CHECKS)/zone_lane \
+	  --top-export $(CHECKS)/zone_trigger --out doc/skew_schedule.rst
+
+# Hold cells of each level, timed at each mode and corner in a session of its own on the hand-off's
+# wires, then the document
+HOLD_REPORT := $(BUILD)/hold_report
+
+define hold_session
+	{ SIGNOFF_MODE=$(3) CORNER=$(4) CELL_LIB=$(CELL_LIB_$(4)) MACRO_LIBS="$(strip $(5))" SPEF_FILE=$(strip $(6)) \
+	  TABLE_FILE=$(HOLD_REPORT)/$(1)_$(3)_$(4).txt $(2) \
+	  timeout $(CHECK_TIMEOUT) $(PNR) -log $(HOLD_REPORT)/logs/$(1)_$(3)_$(4).log tests/hold_report.tcl > /dev/null \
+	  || { tail -5 $(HOLD_REPORT)/logs/$(1)_$(3)_$(4).log; exit 1; }; \
+	  grep -h '^hold_report: ' $(HOLD_REPORT)/logs/$(1)_$(3)_$(4).log; }
+endef
+
+HOLD_LANE_ENV = DESIGN=zone_lane LEVEL_DIR=$(LANE) SDC_FILE=$(LANE_SDC) MACRO_LEFS="$(LANE_SRAM_LEF)"
+HOLD_TOP_ENV = DESIGN=zone_trigger LEVEL_DIR=$(TOP) SDC_FILE=$(TOP_SDC) MACRO_LEFS="$(TOP_SRAM_LEF) $(LANE)/zone_lane.lef"
+
+hold-report: $(LANE)/place.def $(TOP)/place.def $(LANE_VIEWS) $(LANE_SPEFS) $(TOP_SPEFS)
+	@rm -rf $(HOLD_REPORT) && mkdir -p $(HOLD_REPORT)/logs
+	@$(foreach mode,$(MODES),$(foreach corner,slow fast,\
+	  $(call hold_session,zone_lane,$(HOLD_LANE_ENV),$(mode),$(corner),$(LANE_SRAM_LIB_$(corner)),\
+	    $(LANE_HANDOFF)/zone_lane_$(RC_$(corner)).spef) && \
+	  $(call hold_session,zone_trigger,$(HOLD_TOP_ENV),$(mode),$(corner),$(TOP_SRAM_LIB_$(corner)) $(LANE)/zone_lane_$(corner).lib,\
+	    $(TOP_HANDOFF)/zone_trigger_$(RC_$(corner)).spef) &&)) true
+	$(CHECK_PYTHON) tests/hold_report.py --results $(HOLD_REPORT) --lane-logs $(LANE)/logs --top-logs $(TOP)/logs \
+	  --out doc/hold_buffers.rst
