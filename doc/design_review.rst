@@ -102,8 +102,8 @@ Second review
      - A cut waveform gets no must verdict. Its must-not violations in completed columns stand. The latency rule then never waits for a cut.
      - ``test=cuts``: cut waveform through a must zone, no violation; must-not hits before the cut stand
 
-Found by the mutation tests
----------------------------
+Found by the mutation tests and the integration notes
+-----------------------------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -119,3 +119,8 @@ Found by the mutation tests
      - ``rst_disp_n`` falls while one record a cycle leaves the queue. The write side sees the reset two clk_smp edges later, so the records of those two cycles are written into the FIFO, emptied with it and not counted in CNT_DROPPED, which the interface did not say.
      - The interface now states it. The loss is bounded to two records at a display reset, which software already treats as a break in the record stream, so the RTL is left as frozen.
      - ``test=reset_disp``: records offered at the assertion, none delivered, only records queued after the release delivered
+   * - 15
+     - low
+     - The top instantiates a reset synchronizer for ``rst_disp_n`` whose output drives nothing. The display reset acts only through the record FIFO's two synchronizers, which take ``rst_smp_n`` and ``rst_disp_n`` together, and synthesis removes the unused one.
+     - None in the frozen RTL, since no cell is built from it. The next RTL change removes the instance.
+     - the integration notes give the reset order that the FIFO's synchronizers need

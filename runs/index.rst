@@ -17,8 +17,14 @@ area. Each record gives the paths or report lines behind its row.
    top routed, top, sign-off (FAIL), 0.395, 0.000, 0.007, 0, 0, "339,410", top-route.rst
    top fixed, top, "sign-off of logic, timing, layout", 0.745, 0.000, 0.091, 56 [2], 0, "343,928", top-fix.rst
    top signed off, top, sign-off (PASS), 0.745, 0.000, 0.091, 56 [2], 0, "343,930", top-fix.rst
+   lane outline, lane, global route, 0.000, 0.000, -0.468, 2 [3], n/a, "60,318", lane-outline.rst
+   lane narrowed, lane, sign-off (FAIL: record), 1.020, 0.000, 0.091, 3 [3], 0, "64,830", lane-outline.rst
+   top closed, top, sign-off (FAIL: record), 0.283, 0.000, 0.097, 4 [3], 0, "348,265", top-closure.rst
 
 [1] No marker outside the kit macros; the 4,096 ``metal1_pin_Offgrid``
 markers inside them come from the kit's SRAM layout.
 
 [2] Global-route overflow, which detailed routing cleared to no violation.
+
+[3] Gcell edges one track over the adjusted capacity, all with free
+tracks; detailed routing left no violation.

@@ -1,0 +1,934 @@
+Zone trigger engine integration
+===============================
+
+The zone trigger engine is delivered as one hard block, ``zone_trigger``, in
+IHP SG13G2. Four placements (``u_lane0`` to ``u_lane3``) of one hardened
+lane partition, ``zone_lane``, stand along its north edge, and the top's own
+logic and its two record SRAMs fill the strip south of them. The ports and
+their behaviour are given in *Zone trigger engine interface*, and the
+pipeline, clocks and floorplan are derived in *Zone trigger engine plan*.
+
+Every figure here comes from the build of commit 6d9f5f4, and the run that
+made it is named beside it. Refresh the figures from the release run before
+you rely on them.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 28 28 24
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Core origin (um)
+   * - zone_trigger
+     - 2,963.52 x 1,440.18
+     - 2,953.92 x 1,425.06
+     - 4.80, 7.56
+   * - zone_lane
+     - 716.16 x 1,168.02
+     - 706.56 x 1,152.90
+     - 4.80, 7.56
+
+The die is 2.06:1 with its long edge south, and its origin is the
+south-west corner. The lanes stand in a row against the north edge of the
+core, 29.76 um apart, and the top's logic fills the 257.04 um strip
+below them. The outlines come from the floorplan stage of each level and
+agree with the final DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 30 16 10
+
+   * - Instance
+     - Master
+     - Origin x, y (um)
+     - Orientation
+   * - ``u_lane0``
+     - zone_lane
+     - 4.80, 264.60
+     - R0
+   * - ``u_lane1``
+     - zone_lane
+     - 750.72, 264.60
+     - R0
+   * - ``u_lane2``
+     - zone_lane
+     - 1,496.64, 264.60
+     - R0
+   * - ``u_lane3``
+     - zone_lane
+     - 2,242.56, 264.60
+     - R0
+   * - ``u_trigger_back.u_record_fifo.u_sram_low.u_macro``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 1,539.84, 15.19
+     - MX
+   * - ``u_trigger_back.u_record_fifo.u_sram_high.u_macro``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 2,252.67, 15.19
+     - MX
+
+The top routes its signals on Metal2 to TopMetal1 and lays its supply
+straps on TopMetal2 over the whole core, so plan no chip routing over the
+block. The lanes route on Metal2 to Metal5, with their supply pins on
+TopMetal1.
+
+Pins
+----
+
+Every signal pin except ``zone_event`` lies on the south edge, on Metal2,
+0.30 um wide and 1.00 um deep from the die edge. The x given is the pin's
+centre. Each interface keeps its port order from west to east, and each bus
+runs from bit 0 in the west. The figures are from the top's final DEF.
+
+South edge
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 6 24 14
+
+   * - Interface
+     - Port
+     - Dir
+     - x (um)
+     - Pitch (um)
+   * - Samples (clk_smp)
+     - ``smp_data[31:0]``
+     - in
+     - 183.84 to 510.24
+     - 10.08, 10.56
+   * -
+     - ``smp_valid``
+     - in
+     - 520.80
+     -
+   * -
+     - ``smp_start``
+     - in
+     - 531.36
+     -
+   * - Clocks, resets and test
+     - ``clk_smp``
+     - in
+     - 938.40
+     -
+   * -
+     - ``clk_cfg``
+     - in
+     - 940.80
+     -
+   * -
+     - ``clk_disp``
+     - in
+     - 943.20
+     -
+   * -
+     - ``clk_scan``
+     - in
+     - 945.60
+     -
+   * -
+     - ``rst_smp_n``
+     - in
+     - 948.00
+     -
+   * -
+     - ``rst_cfg_n``
+     - in
+     - 950.40
+     -
+   * -
+     - ``rst_disp_n``
+     - in
+     - 952.80
+     -
+   * -
+     - ``scan_mode``
+     - in
+     - 955.20
+     -
+   * -
+     - ``scan_en``
+     - in
+     - 957.60
+     -
+   * -
+     - ``scan_in[11:0]``
+     - in
+     - 960.00 to 986.40
+     - 2.40
+   * -
+     - ``scan_out[11:0]``
+     - out
+     - 988.80 to 1,015.20
+     - 2.40
+   * - Control, AXI4-Lite (clk_cfg)
+     - ``s_axi_awaddr[15:0]``
+     - in
+     - 1,037.76 to 1,073.76
+     - 2.40
+   * -
+     - ``s_axi_awvalid``
+     - in
+     - 1,076.16
+     -
+   * -
+     - ``s_axi_awready``
+     - out
+     - 1,078.56
+     -
+   * -
+     - ``s_axi_wdata[31:0]``
+     - in
+     - 1,080.96 to 1,155.36
+     - 2.40
+   * -
+     - ``s_axi_wstrb[3:0]``
+     - in
+     - 1,157.76 to 1,164.96
+     - 2.40
+   * -
+     - ``s_axi_wvalid``
+     - in
+     - 1,167.36
+     -
+   * -
+     - ``s_axi_wready``
+     - out
+     - 1,169.76
+     -
+   * -
+     - ``s_axi_bresp[1:0]``
+     - out
+     - 1,172.16 to 1,174.56
+     - 2.40
+   * -
+     - ``s_axi_bvalid``
+     - out
+     - 1,176.96
+     -
+   * -
+     - ``s_axi_bready``
+     - in
+     - 1,179.36
+     -
+   * -
+     - ``s_axi_araddr[15:0]``
+     - in
+     - 1,181.76 to 1,217.76
+     - 2.40
+   * -
+     - ``s_axi_arvalid``
+     - in
+     - 1,220.16
+     -
+   * -
+     - ``s_axi_arready``
+     - out
+     - 1,222.56
+     -
+   * -
+     - ``s_axi_rdata[31:0]``
+     - out
+     - 1,224.96 to 1,299.36
+     - 2.40
+   * -
+     - ``s_axi_rresp[1:0]``
+     - out
+     - 1,301.76 to 1,304.16
+     - 2.40
+   * -
+     - ``s_axi_rvalid``
+     - out
+     - 1,306.56
+     -
+   * -
+     - ``s_axi_rready``
+     - in
+     - 1,308.96
+     -
+   * - Records (clk_disp)
+     - ``rec_data[63:0]``
+     - out
+     - 1,331.52 to 1,482.72
+     - 2.40
+   * -
+     - ``rec_valid``
+     - out
+     - 1,485.12
+     -
+   * -
+     - ``rec_ready``
+     - in
+     - 1,487.52
+     -
+
+The sample pins are spread under the middle half of ``u_lane0``, where
+their input registers stand, at steps of 10.08 and 10.56 um on the 0.48 um track
+grid. The record pins end about 50 um west of the record SRAMs, so that
+their wires turn south clear of them.
+
+East edge
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 12 30 30
+
+   * - Port
+     - Dir
+     - Layer
+     - x (um)
+     - y (um)
+   * - ``zone_event``
+     - out
+     - Metal3
+     - 2,962.52 to 2,963.52
+     - 208.17 to 208.47
+
+``zone_event`` is a Metal3 pin 1.00 um deep from the east edge and 0.30 um
+tall, halfway between the top of the record SRAMs and the bottom of the
+lanes. Its register stands beside it. The supply pins are given under
+`Power`_.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 18 40 16
+
+   * - Clock (port)
+     - Period (ns)
+     - Rising, falling edge (ns)
+     - Relation
+     - Setup uncertainty (ns)
+   * - clk_smp
+     - 7.272
+     - 0, 3.636
+     - core clock, 137.5 MHz
+     - 0.22
+   * - clk_cfg
+     - 14.544
+     - 0, 7.272
+     - clk_smp divided by 2, rising edges aligned
+     - 0.44
+   * - clk_disp
+     - 10.0
+     - 0, 5.0
+     - asynchronous to the others
+     - 0.30
+   * - clk_scan
+     - 40.0
+     - 0, 20.0
+     - shift mode only
+     - 1.20
+
+Hold uncertainty is 50 ps on every clock, and every path is derated by 5%
+early and late on cells and nets. The specification allows clk_cfg a period
+of up to 14.545 ns. The constraints use exactly twice clk_smp's period, so
+that the timer keeps the rising edges of the two clocks aligned.
+
+The constraints create each clock at its port with no source latency, so
+every figure here assumes an ideal edge at every clock port at time 0. You
+must deliver clk_smp and clk_cfg with their rising edges aligned at the two
+ports, because the paths between the two domains are timed as synchronous,
+with no skew between the ports beyond the uncertainty above. clk_disp may
+have any phase, since only the record FIFO crosses to it, through
+Gray-coded pointers and two-stage synchronizers.
+
+In shift mode, ``scan_mode`` at 1 selects clk_scan at a clock multiplexer
+ahead of each functional tree (``u_clk_smp_mux``, ``u_clk_cfg_mux`` and
+``u_clk_disp_mux``), so clk_scan reaches every register of the block, the
+lanes included, through the trees below.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+clk_smp runs from its multiplexer at the south centre through a balanced
+trunk to the clock pin of each lane and to three leaf taps for the top's own
+registers. The top's trees, clk_cfg's and clk_disp's included, are padded to
+the arrival at the lane registers. The table gives the delay from the port
+to the clock pins at the slow corner (1.08 V, 125 C), midway between early
+and late, on extracted wires. It is the arrivals report of the top's final
+stage (``make top-final``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 10 12 26
+
+   * - Group
+     - Clock
+     - Sinks
+     - Mean (ns)
+     - Range (ns)
+   * - Lane clock pins
+     - clk_smp
+     - 4
+     - 1.216
+     - 1.207 to 1.227
+   * - Lane SRAMs, earliest, by the lane view
+     - clk_smp
+     - 4
+     - 1.386
+     - 1.377 to 1.398
+   * - Lane registers, latest, by the lane view
+     - clk_smp
+     - 4
+     - 2.158
+     - 2.148 to 2.170
+   * - Top registers, west
+     - clk_smp
+     - 1,135
+     - 2.169
+     - 2.105 to 2.222
+   * - Top registers, centre
+     - clk_smp
+     - 949
+     - 2.157
+     - 2.116 to 2.246
+   * - Top registers, east
+     - clk_smp
+     - 390
+     - 2.173
+     - 2.109 to 2.340
+   * - Record SRAMs, write port
+     - clk_smp
+     - 2
+     -
+     - 2.211 and 2.216
+   * - Top registers
+     - clk_cfg
+     - 352
+     - 2.278
+     - 2.238 to 2.304
+   * - Top registers
+     - clk_disp
+     - 98
+     - 2.264
+     - 2.236 to 2.296
+   * - Record SRAMs, read port
+     - clk_disp
+     - 2
+     -
+     - 2.186 and 2.332
+
+The lane rows add the lane's own insertion, from the lane's slow timing
+view, to the arrival at each lane's clock pin. The four lane pins are
+within 19.7 ps of each other. The lane SRAMs are clocked about 0.7 ns ahead
+of the lane registers on purpose, as the plan's section *Scheduled offsets*
+explains.
+
+The sign-off of the top gives the mean arrival at the top's own registers at
+each corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Clock
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - clk_smp
+     - 2.245
+     - 1.435
+     - 0.971
+   * - clk_cfg
+     - 2.299
+     - 1.445
+     - 0.961
+   * - clk_disp
+     - 2.364
+     - 1.523
+     - 1.050
+   * - clk_scan, shift mode
+     - 2.809
+     - 1.754
+     - 1.162
+
+The flat timing of both levels (``make check-insertion``) puts the latest
+arrival of any of the 4,596 clk_smp sinks at 2.479 ns, with the 5% late
+derate, against a limit of 5.1 ns. In shift mode, ``make check-skew`` finds
+clk_scan at 2.558 to 2.956 ns on all 5,032 sinks at the slow corner.
+
+Port budgets
+------------
+
+The constraints time every port against the mean arrival of its clock at the
+block's own registers, not against the edge at the clock port. The delays
+below count from the edge at the register nearest that mean, which comes
+about 2.2 ns after the edge at the port at the slow corner and about
+1.0 ns after it at the fast corner (sign-off of the top). The registers at
+the ports lie within 0.05 ns of that mean at every corner in mission mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 21 21
+
+   * - Ports
+     - Clock
+     - Input max, min (ns)
+     - Output max, min (ns)
+   * - ``smp_data``, ``smp_valid``, ``smp_start``
+     - clk_smp
+     - 2.9, 0.0
+     -
+   * - ``zone_event``
+     - clk_smp
+     -
+     - 4.0, 0.0
+   * - ``s_axi_*``
+     - clk_cfg
+     - 6.5, 0.0
+     - 6.5, 0.0
+   * - ``rec_ready``
+     - clk_disp
+     - 5.0, 0.0
+     -
+   * - ``rec_data``, ``rec_valid``
+     - clk_disp
+     -
+     - 5.0, 0.0
+   * - ``scan_in``, ``scan_out`` bits 9 to 0, mission mode
+     - clk_smp
+     - 3.636, 0.0
+     - 3.636, 0.0
+   * - ``scan_in``, ``scan_out`` bit 10, mission mode
+     - clk_cfg
+     - 7.272, 0.0
+     - 7.272, 0.0
+   * - ``scan_in``, ``scan_out`` bit 11, mission mode
+     - clk_disp
+     - 5.0, 0.0
+     - 5.0, 0.0
+   * - the scan and functional data ports, shift mode
+     - clk_scan
+     - 20.0, 0.0
+     - 20.0, 0.0
+
+An input's maximum is the latest time at which your logic may present the
+data at the pin, and the block keeps the rest of the period for its path to
+the input register. An output's maximum is the time that your logic needs
+from the pin to its capturing register, so the block delivers within the
+period less that figure. The minimums are 0, so your inputs must hold until
+the edge reaches the block's registers, and the block's outputs may change
+right after that edge.
+
+Clock your registers at these ports in step with the block's registers,
+with a tree that arrives about as late as the insertion delay above. If they
+are clocked at the port's edge instead, each input gains that delay for
+setup and loses it for hold, and each output loses it for setup. Check those
+paths flat at chip level.
+
+Each input is driven in the constraints by an ``sg13g2_buf_4``, and each
+output drives 10 fF, or 50 fF on ``zone_event``, whose taker is expected
+farther away. The reset ports carry no input delay. Their paths to the
+synchronizers' clear pins are bounded at 7.272 ns and have no hold check.
+
+Timing views
+~~~~~~~~~~~~
+
+``make handoff`` writes the views for the chip into ``build/handoff/``, in
+one folder for each level. The layout is the GDS of the top's final stage
+(``make top-gds``), merged with the lanes' and the kit SRAMs' layouts, on
+which the sign-off ran.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Level
+     - View
+     - Corners or modes
+   * - zone_trigger
+     - abstract (LEF)
+     - one
+   * - zone_trigger
+     - Liberty timing model
+     - slow, typical, fast
+   * - zone_trigger
+     - SPEF
+     - slow (max RC), typical, fast (min RC)
+   * - zone_trigger
+     - constraints (SDC)
+     - func, shift
+   * - zone_lane
+     - abstract (LEF) and Liberty timing model
+     - one abstract; slow, typical, fast
+
+The corners are the kit's: slow at 1.08 V and 125 C, typical at 1.20 V and
+25 C, fast at 1.32 V and -40 C. The SRAMs' fast views are at -55 C, because
+the kit has none at -40 C. The kit's extraction rules are nominal only, so
+the slow and fast parasitics take their capacitance 1.12 and 0.88 times.
+
+Each lane view was written in a session of its own corner, from
+constraints without the neighbours' driving cell, which the timing model
+would otherwise count into every arc. The top was placed, clocked and
+repaired against the lane's slow and fast views, and signed off with all
+three. Setup below is at the slow corner and hold at the worst corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 18 30
+
+   * - Timing
+     - Setup slack (ns)
+     - Hold slack (ns)
+     - Run
+   * - Top, mission mode
+     - 0.283
+     - 0.097
+     - sign-off of the top
+   * - Top, shift mode
+     - 6.505
+     - 0.097
+     - sign-off of the top
+   * - Lane, mission mode
+     - 1.020
+     - 0.091
+     - sign-off of the lane
+   * - Lane, shift mode
+     - 13.727
+     - 0.091
+     - sign-off of the lane
+   * - Both levels flat, mission mode
+     - 0.744
+     - 0.102
+     - ``make check-flat-timing``
+   * - Both levels flat, shift mode
+     - 6.508
+     - 0.102
+     - ``make check-flat-timing``
+
+The sign-off extracts the wires afresh. Its worst setup path, the enable of
+a clock gate in the record queue (from ``write_full`` of the record FIFO),
+reads 0.283 ns there. The flow's own extraction, which the flat check also
+reads, gives the same path 0.85 ns in the report of the top's final stage.
+
+Resets
+------
+
+Each reset port is asserted asynchronously and released through a two-stage
+synchronizer on its domain's clock, behind the clock multiplexer. Let R1 be
+the first rising edge of the domain's clock after the port rises. The
+domain's registers leave reset after edge R1+1, and the first transfer that
+its ports accept is the one sampled at edge R1+2. Every ready and valid
+output of a domain is low while the domain is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Port
+     - Synchronizer and clock
+     - Clears
+   * - ``rst_smp_n``
+     - ``u_rst_smp`` on clk_smp
+     - the clk_smp domain of the top and of the four lanes, whose own ``rst_smp_n`` it drives
+   * - ``rst_cfg_n``
+     - ``u_rst_cfg`` on clk_cfg
+     - the AXI4-Lite slave and the holding and committed settings
+   * - ``rst_smp_n`` and ``rst_disp_n`` together
+     - ``u_rst_fifo_wr`` on clk_smp and ``u_rst_fifo_rd`` on clk_disp, each fed by the two ports ANDed
+     - the record FIFO's write and read sides
+
+Either ``rst_smp_n`` or ``rst_disp_n`` therefore empties the record FIFO.
+While ``scan_mode`` is 1, every synchronized reset is held inactive, so that
+shift reaches every flop. Keep ``scan_mode`` at 0 in mission mode, and keep
+the clocks running while you release the resets, since no domain leaves
+reset without its clock's edges.
+
+The interface requires no order of release. It gives the outcome of each
+reset alone, in mid-traffic too, and a clk_smp reset keeps the configuration
+and the zone bitmaps. Use this order at power-on:
+
+1. Assert all three resets together.
+2. Release ``rst_smp_n`` and ``rst_disp_n``, together or in either order.
+3. Release ``rst_cfg_n`` with them or after them.
+4. From software, wait until STATUS shows SMP_RESET and FIFO_RESET at 0 and
+   STOPPED at 1 before you load the zone bitmaps, commit settings or set
+   ENABLE.
+
+Note that SMP_RESET and FIFO_RESET pass through synchronizers of the clk_cfg
+domain, which leave reset at 0, so a read in the first clk_cfg cycles after
+``rst_cfg_n`` is released can show them at 0 too early. STOPPED is a clk_smp
+register that is 0 throughout a clk_smp reset, so wait for it as well.
+
+If ``rst_cfg_n`` is released first, software can reach the registers while
+the other domains are still in reset. A zone access then ends with SLVERR,
+since the zone window is open only while STOPPED is 1, and a commit is
+refused with SLVERR. If ENABLE is set before the FIFO's write side leaves
+reset, every record that falls due is dropped and counted in CNT_DROPPED.
+The write side sees ``rst_disp_n`` two clk_smp edges after it is asserted,
+so a record that leaves the queue in those two cycles is written into the
+FIFO and emptied with it, and is not counted.
+
+Scan
+----
+
+The block has twelve scan chains, two in each lane and four in the top.
+Each chain stays within one functional clock tree, and the lane chains pass
+through the top unchanged. The chains were stitched by location after the
+first global placement. Neither level has a lock-up latch, because no chain
+passes between registers that are clocked apart. The lane SRAMs, which are
+clocked early, are on no chain. The lengths are from the
+stitch lines of each level's placement log.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 44 12 16
+
+   * - Chain (scan_in, scan_out bit)
+     - Level
+     - Clock tree
+     - Flops
+     - Lock-up latches
+   * - 0
+     - ``u_lane0``
+     - lane chain 0, on clk_smp from the top's trunk
+     - 263
+     - 0
+   * - 1
+     - ``u_lane0``
+     - lane chain 1, on clk_smp from the top's trunk
+     - 263
+     - 0
+   * - 2
+     - ``u_lane1``
+     - lane chain 0, on clk_smp from the top's trunk
+     - 263
+     - 0
+   * - 3
+     - ``u_lane1``
+     - lane chain 1, on clk_smp from the top's trunk
+     - 263
+     - 0
+   * - 4
+     - ``u_lane2``
+     - lane chain 0, on clk_smp from the top's trunk
+     - 263
+     - 0
+   * - 5
+     - ``u_lane2``
+     - lane chain 1, on clk_smp from the top's trunk
+     - 263
+     - 0
+   * - 6
+     - ``u_lane3``
+     - lane chain 0, on clk_smp from the top's trunk
+     - 263
+     - 0
+   * - 7
+     - ``u_lane3``
+     - lane chain 1, on clk_smp from the top's trunk
+     - 263
+     - 0
+   * - 8
+     - top
+     - clk_smp, behind ``u_clk_smp_mux``
+     - 1,237
+     - 0
+   * - 9
+     - top
+     - clk_smp, behind ``u_clk_smp_mux``
+     - 1,237
+     - 0
+   * - 10
+     - top
+     - clk_cfg, behind ``u_clk_cfg_mux``
+     - 352
+     - 0
+   * - 11
+     - top
+     - clk_disp, behind ``u_clk_disp_mux``
+     - 98
+     - 0
+
+Lane n takes ``scan_in[2n]`` and ``scan_in[2n+1]`` on its chains 0 and 1,
+and returns them on ``scan_out[2n]`` and ``scan_out[2n+1]``. The block holds
+5,028 scan flops (2,104 in the lanes and 2,924 in the top), and the longest
+chain, 1,237 flops, sets the shift length.
+
+To shift, hold ``scan_mode`` and ``scan_en`` at 1 and run clk_scan with a
+period of 40 ns or more. ``scan_mode`` selects clk_scan for all three trees
+and holds every internal reset inactive. ``scan_en`` selects the scan input
+of every flop and enables every clock gate. The constraints' shift mode
+times the chains and the scan ports with 20 ns on each side of the pins. In
+mission mode, hold both at 0.
+
+Only the mission and shift modes are constrained. A capture cycle, with
+``scan_mode`` at 1 and ``scan_en`` at 0, is not timed in this build, and no
+test patterns were generated. The project's scan check
+(``make check-scan``) shifts a pattern through all twelve chains of the
+routed netlists in simulation.
+
+Power
+-----
+
+The block has one supply, VDD at 1.2 V, and one ground, VSS. Its supply pins
+are its TopMetal2 straps, which your grid joins from above. The straps of
+each net are 60 um apart, and VDD and VSS alternate 30 um apart. The figures
+are from the top's final DEF and the lane's abstract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 12 54
+
+   * - Net and level
+     - Layer
+     - Width (um)
+     - Shapes
+   * - VSS, top pins
+     - TopMetal2
+     - 4.00
+     - 24 straps east to west at y 27.56 + 60 k, x 4.80 to 2,958.72
+   * - VDD, top pins
+     - TopMetal2
+     - 4.00
+     - 23 straps east to west at y 57.56 + 60 k, x 4.80 to 2,958.72
+   * - VDD and VSS, top
+     - TopMetal1
+     - 2.20
+     - north to south, 30 um apart for each net
+   * - VDD and VSS, top
+     - Metal5
+     - 1.80
+     - east to west, each net every 52.92 um, each strap over a rail of its own net
+   * - VDD and VSS, top
+     - Metal1
+     - 0.44
+     - cell rails
+   * - VDD, lane pins
+     - TopMetal1
+     - 2.20
+     - 23 straps north to south at x 23.80 + 30 k in the lane
+   * - VSS, lane pins
+     - TopMetal1
+     - 2.20
+     - 24 straps north to south at x 8.80 + 30 k in the lane
+
+The top joins each lane's TopMetal1 supply pins from its TopMetal2 straps
+with vias alone (437 on VDD and 456 on VSS for each lane, in the top's
+floorplan log). Each record SRAM's upright Metal4 supply pins (VDD!,
+VDDARRAY! and VSS!) are crossed by Metal5 stripes, 1.80 um wide at a 12 um
+pitch, which the top's TopMetal1 straps join. In each lane the SRAMs are
+turned a quarter, so that their Metal4 stripes run east to west, and the
+lane's TopMetal1 straps reach them through via stacks. VDDARRAY! is tied to
+VDD at both levels.
+
+Static drop
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 12 30
+
+   * - Level
+     - VDD (%)
+     - VSS (%)
+     - Limit (%)
+     - Run
+   * - zone_lane
+     - 0.028
+     - 0.020
+     - 1.5
+     - sign-off of the lane
+   * - zone_trigger
+     - 0.042
+     - 0.047
+     - 1.5
+     - sign-off of the top
+   * - lane and top added
+     - 0.070
+     - 0.067
+     - 3.0
+     - the two runs above
+
+The 3% limit on each rail is shared equally between the lane and the top,
+because the two drops add. Each drop is static, at the power of the bench's
+workload at the typical corner, which is 8.07 mW for the block with
+each lane counted at the 0.517 mW of its own run. The sign-off feeds each net with ideal
+supplies at its own pin shapes, over the whole length of every TopMetal2
+strap at the top and of every TopMetal1 pin in the lane. The figures
+therefore leave out everything between your supply and the block's straps.
+
+The project's check (``make check-ir``) adds the worst rail of each level,
+which gives 0.075% from these two runs against the 3% limit.
+
+Your grid must feed every TopMetal2 strap along its length. Add the drop of
+your own grid, from the bumps or pads to the straps, to the block's
+0.075%, and keep the total within your rail's limit. Current density was
+not checked.
+
+What was checked
+----------------
+
+The table lists what the sign-off command of each level and the project's
+own checks ran, and what they left out. The notes come from the sign-off
+output of each level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 52 32
+
+   * - Check
+     - What ran
+     - What did not
+   * - DRC, top
+     - the kit's KLayout deck (590 rules) on the merged GDS; the lanes and the record SRAMs as black boxes, each lane's layout counted by the lane's own run on the same GDS; no marker
+     - the kit's extra rules, left out as at a release because the top holds over 10,000 cells; density
+   * - DRC, lane
+     - the kit's deck with its extra rules (862 rules); the lane SRAMs as black boxes; no marker
+     - density
+   * - LVS, top
+     - the extracted GDS against the routed database, 34,552 instances, 17,818 nets and 250 ports; lanes and record SRAMs compared at their pins; no open or short
+     - the inside of the kit SRAMs
+   * - LVS, lane
+     - 29,908 instances, 4,213 nets and 145 ports; lane SRAMs compared at their pins
+     - the inside of the kit SRAMs
+   * - Antenna
+     - the technology LEF's rules at each level; no violation
+     - inside a lane as the top sees it, beyond what the lane's abstract states
+   * - Static drop
+     - typical-corner workload power, ideal supplies at every pin shape of each level
+     - bumps or pads, your grid, dynamic drop, current density
+   * - Timing, sign-off
+     - extracted afresh, slow, typical and fast, mission and shift modes; the lanes by their Liberty views as given
+     - paths inside the lanes; capture
+   * - Timing, flat
+     - both routed netlists with their extracted wires, slow and fast, mission and shift modes (``make check-flat-timing``)
+     - the typical corner
+   * - Equivalence
+     - the routed netlist against the synthesized one, and that against the RTL, with ``scan_en`` and ``scan_mode`` at 0; 68 of 9,803 compare points of the RTL comparison rest on random runs of 20,000 cycles rather than a proof
+     - the scan outputs
+   * - Crossings
+     - the structure of each crossing into clk_disp and of the reset synchronizers; clk_smp and clk_cfg left to timing as related clocks
+     - crossings inside the record SRAMs; Gray coding and data stability, left to the bench; shift mode
+   * - Gate simulation
+     - the bench's 12 runs on the synthesized and on the routed netlist, from three random starts and from all ones, cells from Liberty without delays, ``scan_en`` and ``scan_mode`` held at 0
+     - timing simulation
+   * - Power
+     - the workload on the routed netlist at the typical corner, 61,937 pins annotated; each lane counted at its own run's figure
+     - glitches; the slow and fast corners
+   * - Scan
+     - shift through all twelve chains of the routed netlists in simulation (``make check-scan``)
+     - capture; test patterns
+
+Several figures rest on a view rather than on layout. The top's sign-off
+timing sees each lane through its Liberty views, and the lane rows of the
+insertion table come from the lane's slow view. The flat timing check reads
+both levels' routed netlists and covers the paths inside the lanes. Power
+and the static drop rest on the typical corner alone, with each lane
+counted at its own run's power. DRC and LVS of the top take each lane as a
+black box, passed by the lane's own run on the same GDS.
+
+The two sign-off runs read here pass 29 checks at the lane and 29 at the
+top. Each fails its record check, which compared the figures with those
+recorded from the previous outline, and the top also fails its levels
+check, which takes the lane's verdict. Their verdict is therefore FAIL.
+Quote the verdict of the release run.
