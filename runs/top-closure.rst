@@ -1,5 +1,5 @@
 Top closure: outline, pins, global routing, clock gates and the display clock
-===========================================================================
+=============================================================================
 
 The top signed off on an outline that missed the specification and with
 three fixes made away from their cause: a 0.15 ns hold margin on every
