@@ -92,3 +92,25 @@ Aspect ratio              2.54:1                   2.06:1
 Top start                 58.8%                    53.9%
 Channels                  30.24 um                 29.76 um
 ========================= ======================== ===========================
+
+Shift constraints
+-----------------
+
+The lane's shift constraints held ``rst_smp_n`` at 0, which would keep
+every lane register in reset, while the top's synchronizer drives it high
+whenever ``scan_mode`` is set. They now hold it at 1. Timed alone on the
+first routed layout with 105 um bands, with both versions of the
+constraints, in shift mode:
+
+======================== ================= =================
+Figure                   Held at 0         Held at 1
+======================== ================= =================
+Timed endpoints          1,761             1,761
+Setup, slow corner       13.541 ns         13.541 ns
+Hold, fast corner        0.098 ns          0.098 ns
+======================== ================= =================
+
+The timer carries no constant through a register's asynchronous reset, so
+neither value changes a path. The flat check reads the top's constraints
+with the lanes flattened, so the lane's value does not enter it; on this
+layout it gives shift setup 6.508 ns (slow) and hold 0.102 ns (fast).
