@@ -286,10 +286,4 @@ picture: $(TOP)/final.def flow/readme_picture.tcl
 	PICTURE_FILE=doc/zone_trigger.png DESIGN=zone_trigger LEVEL_DIR=$(TOP) MACRO_LEFS="$(TOP_SRAM_LEF) $(LANE)/zone_lane.lef" \
 	  $(PICTURE) -log $(TOP)/logs/readme_picture.log flow/readme_picture.tcl > /dev/null
 
-# Write the main figures of both levels' sign-off runs into runs/signoff.csv, which sign-off's record
-# check compares with later runs
-.PHONY: record
-record:
-	$(PYTHON_EXE) tests/record_figures.py $(BUILD)/signoff/zone_lane/report.json $(BUILD)/signoff/zone_trigger/report.json \
-	  runs/signoff.csv
 -include handoff.mk

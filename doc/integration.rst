@@ -8,9 +8,9 @@ logic and its two record SRAMs fill the strip south of them. The ports and
 their behaviour are given in *Zone trigger engine interface*, and the
 pipeline, clocks and floorplan are derived in *Zone trigger engine plan*.
 
-Every figure here comes from the build of commit 6d9f5f4, and the run that
-made it is named beside it. Refresh the figures from the release run before
-you rely on them.
+Every figure here comes from release 1.0, the ``make signoff`` run from a
+clean checkout of commit 0436e6c, and the check or report that gives
+it is named beside it.
 
 Outline
 -------
@@ -553,13 +553,16 @@ which the sign-off ran.
      - slow, typical, fast
    * - zone_trigger
      - SPEF
-     - slow (max RC), typical, fast (min RC)
+     - nominal, the kit's one set of extraction rules
    * - zone_trigger
      - constraints (SDC)
      - func, shift
    * - zone_lane
      - abstract (LEF) and Liberty timing model
      - one abstract; slow, typical, fast
+   * - zone_lane
+     - SPEF, constraints (SDC)
+     - nominal; func, shift
 
 The corners are the kit's: slow at 1.08 V and 125 C, typical at 1.20 V and
 25 C, fast at 1.32 V and -40 C. The SRAMs' fast views are at -55 C, because
@@ -927,8 +930,5 @@ and the static drop rest on the typical corner alone, with each lane
 counted at its own run's power. DRC and LVS of the top take each lane as a
 black box, passed by the lane's own run on the same GDS.
 
-The two sign-off runs read here pass 29 checks at the lane and 29 at the
-top. Each fails its record check, which compared the figures with those
-recorded from the previous outline, and the top also fails its levels
-check, which takes the lane's verdict. Their verdict is therefore FAIL.
-Quote the verdict of the release run.
+The release run gave SIGNOFF PASS at both levels, the lane with 29 checks
+and the top with 30, and every project check passed.

@@ -20,6 +20,8 @@ area. Each record gives the paths or report lines behind its row.
    lane outline, lane, global route, 0.000, 0.000, -0.468, 2 [3], n/a, "60,318", lane-outline.rst
    lane narrowed, lane, sign-off (FAIL: record), 1.020, 0.000, 0.091, 3 [3], 0, "64,830", lane-outline.rst
    top closed, top, sign-off (FAIL: record), 0.283, 0.000, 0.097, 4 [3], 0, "348,265", top-closure.rst
+   release 1.0 lane, lane, sign-off (PASS) and release (PASS), 1.020, 0.000, 0.091, 3 [3], 0, "64,830", release-1.0.rst
+   release 1.0 top, top, sign-off (PASS) and release (PASS), 0.283, 0.000, 0.097, 4 [3], 0, "348,265", release-1.0.rst
 
 [1] No marker outside the kit macros; the 4,096 ``metal1_pin_Offgrid``
 markers inside them come from the kit's SRAM layout.
