@@ -861,7 +861,7 @@ strap at the top and of every TopMetal1 pin in the lane. The figures
 therefore leave out everything between your supply and the block's straps.
 
 The project's check (``make check-ir``) adds the worst rail of each level,
-which gives 0.075% from these two runs against the 3% limit.
+0.028% and 0.047%, which it prints rounded as 0.07% against the 3% limit.
 
 Your grid must feed every TopMetal2 strap along its length. Add the drop of
 your own grid, from the bumps or pads to the straps, to the block's

@@ -72,7 +72,7 @@ The project's checks gave insertion 2.479 ns, skew 0.283 ns (core),
 0.147 ns (clk_disp) and 0.398 ns (clk_scan), the lane macros' offset
 -0.713 ns alone and -0.732 to -0.753 ns in the placements, hold cells 1.44%
 and 3.80%, starting utilization 51.9% and 53.9%, and a summed drop of
-0.075%.
+0.07% (from the rounded 0.03% and 0.05%).
 
 Hand-off
 --------
