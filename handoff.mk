@@ -117,10 +117,14 @@ handoff: $(HANDOFF_FILES)
 	@cd $(HANDOFF) && ls -l $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES)) | awk '{ printf "%14d  %s\n", $$5, $$9 }'
 
 # Build both levels, sign them off one after the other, run the project's checks, and list every
-# verdict. The top's levels check reads the lane's run, so the lane goes first.
+# verdict. The top's levels check reads the lane's run, so the lane goes first. It finds the lane's GDS
+# among the files that the lane's run recorded, and a run records only files inside the checkout, so
+# BUILD must lie there (a link to another folder will do).
 SIGNOFF_LEVELS := zone_lane zone_trigger
 
 signoff: $(LANE)/final.gds $(LANE_VIEWS) $(TOP)/final.gds
+	@case "$(abspath $(BUILD))" in "$(CURDIR)"/*) ;; \
+	  *) echo "signoff: BUILD ($(BUILD)) lies outside the checkout, where the top cannot find the lane's run"; exit 1;; esac
 	@mkdir -p $(BUILD)/signoff
 	@failed=0; passed=0; summary=""; \
 	for level in $(SIGNOFF_LEVELS); do \
