@@ -92,22 +92,25 @@ Record SRAMs' B_CLK, slow corner     1.18 ns, registers      2.136 and 2.254 ns,
 Hold margin on the routed wires      0.15 ns                 0.1 ns
 Cells added after routing            9,600 um2 by the margin 6,439 um2 (788 hold
                                                              buffers, and setup)
-Hold cells, ``make check-hold``      1.3% of cell area       3.80% (13,082 um2)
+Hold cells, ``make check-hold``      4.63% (15,766 um2)      3.80% (13,082 um2)
 Setup, slow corner, sign-off         0.745 ns                0.283 ns
 Hold, fast corner, sign-off          0.091 ns                0.097 ns
 Global route, overflowing edges      56                      4 (one track each)
 ==================================== ======================= =========================
 
-The hold cells went up, not down. Most lie on the commit path from the
-clk_cfg holding registers to the clk_smp setting banks (262 cells), on the
-record SRAMs' write data now that their write clock is padded to the
-registers' arrival (88 cells on ``A_DIN``), and on the AXI4-Lite inputs,
-whose minimum input delay is 0 ns. The slow setup slack fell because the
+The hold cells fell from 4.63% to 3.80% of the cell area. The earlier
+README gave 1.3% for the old layout, which the same check does not
+reproduce on a rebuild of that layout (4.63%). Most hold cells now lie on the commit path from the clk_cfg holding
+registers to the clk_smp setting banks (262 cells), on the record SRAMs'
+write data now that their write clock is padded to the registers' arrival
+(88 cells on ``A_DIN``), and on the AXI4-Lite inputs, whose minimum input
+delay is 0 ns. The slow setup slack fell because the
 worst paths now end at the copied clock gates of the record queue, whose
 enable (``write_full``) now reaches copies placed at their clusters
 (0.283 ns at sign-off, 0.85 ns in the flow's own estimate). Both are
 inside their limits, and neither is the long gated tree behind the
 earlier hold misses.
 
-Before and after come from the sign-off run of the earlier layout
-(``runs/top-fix.rst``) and from the build of this change.
+Before comes from the sign-off run of the earlier layout
+(``runs/top-fix.rst``) and, for the hold cells, from a rebuild of it
+(commit a1611c9); after comes from the build of this change.
