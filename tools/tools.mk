@@ -33,6 +33,8 @@ LANE_SRAM_GDS := $(PLATFORM_DIR)/gds/$(LANE_SRAM).gds
 TOP_SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
 TOP_SRAM_LEF := $(KIT_VIEWS)/sg13g2_sram/lef/$(TOP_SRAM).lef
 TOP_SRAM_LIB := $(KIT_VIEWS)/sg13g2_sram/lib/$(TOP_SRAM)_slow_1p08V_125C.lib
+TOP_SRAM_LIB_slow := $(TOP_SRAM_LIB)
+TOP_SRAM_LIB_typ := $(KIT_VIEWS)/sg13g2_sram/lib/$(TOP_SRAM)_typ_1p20V_25C.lib
 TOP_SRAM_LIB_fast := $(KIT_VIEWS)/sg13g2_sram/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib
 TOP_SRAM_GDS := $(KIT_VIEWS)/sg13g2_sram/gds/$(TOP_SRAM).gds
 
