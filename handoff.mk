@@ -5,10 +5,6 @@ LANE_HANDOFF := $(HANDOFF)/zone_lane
 TOP_HANDOFF := $(HANDOFF)/zone_trigger
 MODES := func shift
 
-# Kit views of the record SRAMs at every corner
-TOP_SRAM_LIB_slow ?= $(TOP_SRAM_LIB)
-TOP_SRAM_LIB_typ ?= $(KIT_VIEWS)/sg13g2_sram/lib/$(TOP_SRAM)_typ_1p20V_25C.lib
-
 # The flow's extraction rules hold one corner, so every timing corner reads the nominal wires. A
 # corner of its own is one more name in RC_CORNERS with its rules, and RC_slow or RC_fast set to it.
 RC_CORNERS ?= nominal

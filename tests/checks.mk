@@ -20,9 +20,6 @@ LANE_SIGNOFF_REPORT ?= $(BUILD)/signoff/zone_lane/report.json
 TOP_SIGNOFF_REPORT ?= $(BUILD)/signoff/zone_trigger/report.json
 
 # Kit views of the checks
-TOP_SRAM_LIB_slow ?= $(TOP_SRAM_LIB)
-TOP_SRAM_LIB_typ ?= $(KIT_VIEWS)/sg13g2_sram/lib/$(TOP_SRAM)_typ_1p20V_25C.lib
-TOP_SRAM_LIB_fast ?= $(KIT_VIEWS)/sg13g2_sram/lib/$(TOP_SRAM)_fast_1p32V_m55C.lib
 SRAM_MODELS := $(addprefix $(KIT_VIEWS)/sg13g2_sram/verilog/,$(LANE_SRAM).v RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(TOP_SRAM).v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 CELL_MODELS := $(CHECKS)/cell_models.v
