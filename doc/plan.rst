@@ -141,24 +141,32 @@ clk_cfg and clk_disp are built to the same arrival, so that clk_scan, which
 enters ahead of all three trees in ``shift``, reaches every register within
 the skew limit.
 
-clk_disp has a short trunk of its own, four buffers from its multiplexer to
-the middle of its sinks in the south-east, because a tree built from the
-multiplexer alone arrived 0.45 ns after the clk_smp groups. The trunk
-buffers are placed by script, and the trunk wires are double width and
-double spacing.
+clk_disp has a short trunk of its own, buffers at most 300 um apart from its
+multiplexer to the middle of its sinks in the south-east, because a tree
+built from the multiplexer alone arrived 0.45 ns after the clk_smp groups.
+The trunk buffers are placed by script, and the trunk wires are double
+width and double spacing.
+
+The sinks of each clock gate are split into clusters at most 250 um across,
+and each further cluster gets a copy of the gate at its middle, so that no
+gated tree runs far from its gate. Each SRAM clock pin of the top is padded
+with delay cells to the mean arrival of its group's registers, since the
+tree builder drives the record SRAMs' pins from near its root.
 
 The budgets were planned with lanes of 12,000 cells. The lanes came out at
 2,400 cells, so both halves of the path to a lane register are shorter than
 planned, and every tree is built to the lanes' arrival instead of 3.2 ns.
+The routed figures below are those of release 1.0, from the top's table of
+arrivals at its final stage.
 
 ========================================== ================ ===================
 Budget (slow corner, routed)               Plan             Routed
 ========================================== ================ ===================
-Multiplexer and trunk to a lane clock pin  about 1.6 ns,    1.03 to 1.05 ns
+Multiplexer and trunk to a lane clock pin  about 1.6 ns,    1.21 to 1.23 ns
                                            equal within
                                            50 ps
-Lane pin to lane registers                 about 1.6 ns     0.92 to 0.96 ns
-Unscheduled registers of every tree        3.2 ns           1.97 to 2.26 ns
+Lane pin to lane registers                 about 1.6 ns     0.94 to 0.95 ns
+Unscheduled registers of every tree        3.2 ns           2.11 to 2.34 ns
 Skew within a group                        at most 0.6 ns   see ``make
                                                             check-skew``
 Any clk_smp sink, offsets included         at most 5.1 ns   see ``make
