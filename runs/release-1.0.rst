@@ -68,6 +68,12 @@ Static drop                      0.028%                0.047%
 Wire length                      416,568 um            1,471,897 um
 ================================ ===================== =====================
 
+The sign-off command takes a level's core from the extent of its rows, and
+the top's channels have none, so its report gives the top a core of
+736,944 um2, the strip under the lanes, and a utilization of 527%. The
+floorplan's core is 4,209,513 um2, and the project's utilization check
+measures the cells and SRAMs over it less the lanes.
+
 The project's checks gave insertion 2.479 ns, skew 0.283 ns (core),
 0.147 ns (clk_disp) and 0.398 ns (clk_scan), the lane macros' offset
 -0.713 ns alone and -0.732 to -0.753 ns in the placements, hold cells 1.44%
