@@ -19,6 +19,12 @@ in 1. Its layouts are the same files as those of the flow of commit
 has the same hash (lane ``254dd696c60c``, top ``62727bd71bc2``). The stages
 gave the same databases at six and at eight threads.
 
+``make signoff`` was repeated from a clean clone of fc21f4e, which moves
+the record SRAM's corner views into one place and changes documents only,
+and gave the same verdicts and the same figures in every report, and
+``make ci`` passed there on a clean clone with an empty home folder
+(11 steps in 759 s).
+
 Verdicts
 --------
 
