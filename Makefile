@@ -3,6 +3,13 @@
 BUILD ?= build
 include tools/tools.mk
 
+# Grades: one layout signs off at 137.5 MHz and at 160 MHz. Placement and routing close it at the
+# faster grade's clk_smp period. Synthesis keeps the released grade's period, whose netlist sized
+# the outline at RTL freeze.
+FLOW_PERIOD ?= 6.25
+SYNTH_PERIOD ?= 7.272
+export CLK_SMP_PERIOD := $(FLOW_PERIOD)
+
 LANE_RTL ?= rtl/zone_lane.v rtl/lane_encoder.v rtl/sram_1p_256x64.v rtl/clock_gate.v
 LANE_SDC := constraints/zone_lane.sdc
 LANE := $(BUILD)/zone_lane
@@ -80,16 +87,16 @@ endef
 # Write the hash of a stage's inputs, and touch the stamp only when it changes
 define stamp
 	@mkdir -p $(@D)/logs
-	@sha256sum $(1) > $@.new && echo '$(2)' >> $@.new
+	@sha256sum $(1) > $@.new && echo '$(2) clk_smp $(CLK_SMP_PERIOD) ns' >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
 # Synthesize the lane with its four macros
 $(LANE)/synth.inputs: $(LANE_RTL) $(LANE_SDC) tools/synth.tcl $(CELL_LIB) $(LANE_SRAM_LIB) FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(LANE_RTL))
+	$(call stamp,$(filter-out FORCE,$^),$(LANE_RTL) synthesis at $(SYNTH_PERIOD) ns,)
 
 $(LANE)/synth.v: $(LANE)/synth.inputs
-	RTL_FILES="$(LANE_RTL)" $(SYNTHESIZE) > $(LANE)/logs/synth.log 2>&1 || { tail -20 $(LANE)/logs/synth.log; exit 1; }
+	CLK_SMP_PERIOD=$(SYNTH_PERIOD) RTL_FILES="$(LANE_RTL)" $(SYNTHESIZE) > $(LANE)/logs/synth.log 2>&1 || { tail -20 $(LANE)/logs/synth.log; exit 1; }
 	@grep -A3 "^logic cells" $(LANE)/synth_cells.txt
 
 # Build the floorplan, swap the flops for scan flops and lay the grid
@@ -174,10 +181,10 @@ $(LANE)/zone_lane_%.lib: $(LANE)/views.inputs
 
 # Synthesize the top around the lane's slow view and the record SRAMs
 $(TOP)/synth.inputs: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(CELL_LIB) $(TOP_SRAM_LIB) $(LANE)/zone_lane_slow.lib FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(TOP_RTL))
+	$(call stamp,$(filter-out FORCE,$^),$(TOP_RTL) synthesis at $(SYNTH_PERIOD) ns,)
 
 $(TOP)/synth.v: $(TOP)/synth.inputs
-	RTL_FILES="$(TOP_RTL)" $(SYNTHESIZE) > $(TOP)/logs/synth.log 2>&1 || { tail -20 $(TOP)/logs/synth.log; exit 1; }
+	CLK_SMP_PERIOD=$(SYNTH_PERIOD) RTL_FILES="$(TOP_RTL)" $(SYNTHESIZE) > $(TOP)/logs/synth.log 2>&1 || { tail -20 $(TOP)/logs/synth.log; exit 1; }
 	@grep -A4 "^logic cells" $(TOP)/synth_cells.txt
 
 # Build the top's floorplan, swap its flops for scan flops and lay the grid

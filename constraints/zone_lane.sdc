@@ -6,6 +6,12 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 }
 
+# Grade: the clk_smp period of the mode's variables sets every figure that follows it
+if {![info exists ::env(CLK_SMP_PERIOD)]} {
+    error "CLK_SMP_PERIOD is not set: give the grade's clk_smp period in ns"
+}
+set smp_period $::env(CLK_SMP_PERIOD)
+
 # Clock of the mode, clk_smp in mission mode and clk_scan on the same port in shift
 if {$mode eq "shift"} {
     set clock clk_scan
@@ -13,8 +19,9 @@ if {$mode eq "shift"} {
     set_clock_uncertainty -setup 1.20 [get_clocks clk_scan]
 } else {
     set clock clk_smp
-    create_clock -name clk_smp -period 7.272 [get_ports clk_smp]
-    set_clock_uncertainty -setup 0.22 [get_clocks clk_smp]
+    create_clock -name clk_smp -period $smp_period [get_ports clk_smp]
+    # Setup uncertainty is 3% of the period, rounded up to the next 10 ps
+    set_clock_uncertainty -setup [expr {ceil(round(3.0 * $smp_period * 1000.0) / 1000.0) / 100.0}] [get_clocks clk_smp]
 }
 set_clock_uncertainty -hold 0.05 [get_clocks $clock]
 set period [get_property [get_clocks $clock] period]

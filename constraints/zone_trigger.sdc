@@ -6,6 +6,17 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 }
 
+# Grade: the clk_smp period of the mode's variables sets every figure that follows it
+if {![info exists ::env(CLK_SMP_PERIOD)]} {
+    error "CLK_SMP_PERIOD is not set: give the grade's clk_smp period in ns"
+}
+set smp_period $::env(CLK_SMP_PERIOD)
+set cfg_period [expr {2.0 * $smp_period}]
+
+# Take 3% of each period for setup uncertainty, rounded up to the next 10 ps
+set smp_uncertainty [expr {ceil(round(3.0 * $smp_period * 1000.0) / 1000.0) / 100.0}]
+set cfg_uncertainty [expr {ceil(round(3.0 * $cfg_period * 1000.0) / 1000.0) / 100.0}]
+
 if {$mode eq "shift"} {
     # Clock: clk_scan reaches every tree through the clock multiplexers
     create_clock -name clk_scan -period 40.0 [get_ports clk_scan]
@@ -18,14 +29,14 @@ if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
 } else {
     # Clocks: clk_smp and clk_cfg are timed together, clk_disp is asynchronous to both
-    create_clock -name clk_smp -period 7.272 [get_ports clk_smp]
+    create_clock -name clk_smp -period $smp_period [get_ports clk_smp]
     # clk_cfg is clk_smp divided by two at the generator, rising edges aligned. The timer keeps the
-    # edges aligned only at an exact ratio, so the period is twice clk_smp's, 14.544 ns, just under
-    # the limit of 14.545 ns.
-    create_clock -name clk_cfg -period 14.544 -waveform {0 7.272} [get_ports clk_cfg]
+    # edges aligned only at an exact ratio, so the period is exactly twice clk_smp's (14.544 ns
+    # at 137.5 MHz, just under the limit of 14.545 ns).
+    create_clock -name clk_cfg -period $cfg_period -waveform [list 0 $smp_period] [get_ports clk_cfg]
     create_clock -name clk_disp -period 10.0 [get_ports clk_disp]
-    set_clock_uncertainty -setup 0.22 [get_clocks clk_smp]
-    set_clock_uncertainty -setup 0.44 [get_clocks clk_cfg]
+    set_clock_uncertainty -setup $smp_uncertainty [get_clocks clk_smp]
+    set_clock_uncertainty -setup $cfg_uncertainty [get_clocks clk_cfg]
     set_clock_uncertainty -setup 0.30 [get_clocks clk_disp]
     set_clock_uncertainty -hold 0.05 [get_clocks {clk_smp clk_cfg clk_disp}]
 
@@ -101,8 +112,8 @@ if {$mode eq "shift"} {
     # Only the record FIFO's Gray pointers and reset handshakes cross between clk_disp and the core
     # clocks, each into a two-stage synchronizer. Bound each crossing by one clk_smp period, the
     # shortest of either side, so that no two bits of a pointer are in flight together.
-    set_max_delay 7.272 -ignore_clock_latency -from [get_clocks {clk_smp clk_cfg}] -to [get_clocks clk_disp]
-    set_max_delay 7.272 -ignore_clock_latency -from [get_clocks clk_disp] -to [get_clocks {clk_smp clk_cfg}]
+    set_max_delay $smp_period -ignore_clock_latency -from [get_clocks {clk_smp clk_cfg}] -to [get_clocks clk_disp]
+    set_max_delay $smp_period -ignore_clock_latency -from [get_clocks clk_disp] -to [get_clocks {clk_smp clk_cfg}]
     # Hold has no meaning across unrelated clocks, since the synchronizers take what arrives
     set_false_path -hold -from [get_clocks {clk_smp clk_cfg}] -to [get_clocks clk_disp]
     set_false_path -hold -from [get_clocks clk_disp] -to [get_clocks {clk_smp clk_cfg}]
@@ -111,6 +122,6 @@ if {$mode eq "shift"} {
 # Resets are asserted asynchronously and released through synchronizers on their own clocks. Bound
 # each port's path to the synchronizers' clear pins by one clk_smp period.
 set resets [get_ports {rst_smp_n rst_cfg_n rst_disp_n}]
-set_max_delay 7.272 -ignore_clock_latency -from $resets
+set_max_delay $smp_period -ignore_clock_latency -from $resets
 # The synchronizers' clear pins have no hold to keep against an asynchronous input
 set_false_path -hold -from $resets

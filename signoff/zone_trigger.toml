@@ -19,13 +19,16 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# The constraints take the grade from the clk_smp period
 [[mode]]
 name = "func"
 sdc = ["constraints/zone_trigger.sdc"]
+vars = { CLK_SMP_PERIOD = "7.272" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/zone_trigger.sdc"]
+vars = { CLK_SMP_PERIOD = "7.272" }
 
 # Scan ports are idle in mission mode
 [[timing.port]]
