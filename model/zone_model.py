@@ -3,8 +3,10 @@
 import bisect
 import copy
 import heapq
+import math
 from collections import deque
 from dataclasses import dataclass, field
+from fractions import Fraction
 
 ROWS = 128
 COLUMNS = 1024
@@ -21,6 +23,10 @@ FIFO_DEPTH = 258
 COMMIT_BUSY_CYCLES = 16
 DRAIN_CYCLES = 16
 
+# The counts of clk_smp cycles above, the margins, the AXI timing and the setup spacing below are
+# properties of the design or of the bench's clk_smp and clk_cfg timing (clk_cfg is always clk_smp
+# divided by 2), and hold at any clk_smp period. Only the reader's times below are in ns.
+
 # Margins around anything whose exact cycle the design may place freely
 MARGIN = 24
 BUSY_MARGIN = 2
@@ -30,9 +36,36 @@ SMP_RELEASE_MARGIN = 8
 DEFAULT_LATENCY = 40
 NOMINAL_DELAY = 4
 
-# Slowest reader assumed: a record is taken 64 cycles after it is written, then one every 10
-READ_LATENCY = 64
-READ_INTERVAL = 10
+# Times on the clk_disp side are fixed in ns, since clk_disp stays at 100 MHz whatever the clk_smp
+# period. The bench takes records on clk_disp edges, so the reader's pace is a time, not a count of
+# clk_smp cycles. Each such time is given at the released grade's period, where its count of cycles
+# is exact, and is counted again, rounded up, at any other period.
+RELEASED_PERIOD_NS = Fraction("7.272")
+
+# Slowest reader assumed: a record is taken 465.408 ns after it is written, then one every 72.72 ns
+# (64 and 10 cycles at 7.272 ns)
+READ_LATENCY_NS = 64 * RELEASED_PERIOD_NS
+READ_INTERVAL_NS = 10 * RELEASED_PERIOD_NS
+
+
+def period_fraction(period_ns):
+    # Take a period as given on the command line ("6.25") without binary rounding
+    if isinstance(period_ns, float):
+        period_ns = repr(period_ns)
+    period = Fraction(period_ns)
+    if period <= 0:
+        raise ValueError(f"clk_smp period {period_ns} ns is not positive")
+    return period
+
+
+def cycles_for(ns, period_ns=RELEASED_PERIOD_NS):
+    # clk_smp cycles that cover a time in ns, rounded up
+    return math.ceil(Fraction(ns) / period_fraction(period_ns))
+
+
+# Their counts at the released grade; Model counts them at its own period
+READ_LATENCY = cycles_for(READ_LATENCY_NS)
+READ_INTERVAL = cycles_for(READ_INTERVAL_NS)
 
 # Setup ops run in an idle engine, spread out in model time
 SETUP_GAP = 1 << 20
@@ -254,8 +287,11 @@ class Log:
 
 
 class Model:
-    def __init__(self, scenario):
+    def __init__(self, scenario, period_ns=RELEASED_PERIOD_NS):
         self.scenario = scenario
+        self.period_ns = period_fraction(period_ns)
+        self.read_latency = cycles_for(READ_LATENCY_NS, self.period_ns)
+        self.read_interval = cycles_for(READ_INTERVAL_NS, self.period_ns)
         self.bitmap = [[0] * COLUMNS for _ in range(2)]
         self.known = [[0] * COLUMNS for _ in range(2)]
         self.holding = Settings()
@@ -478,7 +514,7 @@ class Model:
 
     def deliver(self, time, word):
         last = self.in_read[-1] if self.in_read else time
-        self.in_read.append(max(time + READ_LATENCY, last + READ_INTERVAL))
+        self.in_read.append(max(time + self.read_latency, last + self.read_interval))
         self.records.append(word)
 
     def fifo_write(self, time, word):

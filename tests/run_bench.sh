@@ -2,9 +2,24 @@
 # Zone trigger bench runs
 set -u
 
+# BENCH_GRADE=160 runs the 160 MHz grade: clk_smp at 6.25 ns unless PERIOD_NS says otherwise, and
+# each run on its case folder of that grade, tests/cases/<test>_160[_<seed>], where the model wrote
+# one (python3 model/make_cases.py --period-ns 6.25), else on the released case. Unset, the runs
+# are the released grade's, as before.
+
 root="$(cd "$(dirname "$0")/.." && pwd)"
 build="${BENCH_BUILD:-$root/build/bench}"
-period="${PERIOD_NS:-7.272}"
+grade="${BENCH_GRADE:-}"
+case "$grade" in
+  "") grade_period=7.272 ;;
+  160) grade_period=6.25 ;;
+  *)
+    echo "unknown grade $grade: BENCH_GRADE is empty for the released grade or 160"
+    echo "0 passed, 1 failed"
+    exit 1
+    ;;
+esac
+period="${PERIOD_NS:-$grade_period}"
 jobs="${BENCH_JOBS:-4}"
 
 # Entries that begin with + are runs of the main bench. wave_number is a bench of its own, because
@@ -29,6 +44,34 @@ if [ "$#" -gt 0 ]; then
 fi
 
 cd "$root" || exit 1
+
+# Give each run of a grade the grade's own case folder where there is one
+grade_run() {
+  local entry="$1" test="" seed="" word
+  for word in $entry; do
+    case "$word" in
+      +test=*) test="${word#+test=}" ;;
+      +seed=*) seed="${word#+seed=}" ;;
+    esac
+  done
+  if [ -z "$grade" ] || [ -z "$test" ] || [[ "$test" == *"_$grade" ]]; then
+    echo "$entry"
+    return
+  fi
+  local folder="tests/cases/${test}_$grade"
+  [ -z "$seed" ] || folder="${folder}_$seed"
+  if [ -d "$folder" ]; then
+    echo "${entry/+test=$test/+test=${test}_$grade}"
+  else
+    echo "$entry"
+  fi
+}
+if [ -n "$grade" ]; then
+  for i in "${!runs[@]}"; do
+    runs[i]="$(grade_run "${runs[i]}")"
+  done
+  echo "grade $grade, clk_smp at $period ns: ${runs[*]}"
+fi
 
 # Collect the RTL list from the design description
 mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("designs/zone_trigger.json"))["files"]))')
