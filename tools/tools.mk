@@ -10,9 +10,9 @@ KLAYOUT ?= klayout
 SIGNOFF ?= signoff
 PYTHON_EXE ?= python3
 
-# Layout views as the flow's platform lays them out, which sign-off reads too; Liberty from the
-# kit's release, whose SRAM views give A_DOUT a load limit of 0.064 pF where the platform's copy
-# gives 6.4e-14 pF
+# Layout views and cell Liberty from the flow's platform, which sign-off reads too. SRAM Liberty
+# from the kit's release, whose views give A_DOUT a load limit of 0.064 pF where the platform's
+# copy gives 6.4e-14 pF.
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 KIT_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -20,7 +20,7 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 export CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
-export CELL_LIB := $(KIT_VIEWS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export CELL_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export KLAYOUT_TECH := $(PLATFORM_DIR)/sg13g2.lyt
 export DRC_DECK_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
 
@@ -40,8 +40,8 @@ TOP_SRAM_GDS := $(KIT_VIEWS)/sg13g2_sram/gds/$(TOP_SRAM).gds
 
 # Corners of the partition views
 CELL_LIB_slow := $(CELL_LIB)
-CELL_LIB_typ := $(KIT_VIEWS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-CELL_LIB_fast := $(KIT_VIEWS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+CELL_LIB_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CELL_LIB_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 LANE_SRAM_LIB_slow := $(LANE_SRAM_LIB)
 LANE_SRAM_LIB_typ := $(KIT_VIEWS)/sg13g2_sram/lib/$(LANE_SRAM)_typ_1p20V_25C.lib
 LANE_SRAM_LIB_fast := $(KIT_VIEWS)/sg13g2_sram/lib/$(LANE_SRAM)_fast_1p32V_m55C.lib
