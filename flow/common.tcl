@@ -26,6 +26,32 @@ proc flow_read_constraints {{mode func}} {
     set ::env(SIGNOFF_MODE) $mode
     read_sdc $::env(SDC_FILE)
     source $::env(PLATFORM_DIR)/setRC.tcl
+    if {[info exists ::max_slew]} {
+        set_max_transition $::max_slew [current_design]
+    }
+}
+
+# Read an extraction at each corner with its capacitance scaled as sign-off scales it (1.12 at the
+# slow corner, 0.88 at the fast one, resistance as extracted), from copies beside the file
+proc flow_read_scaled_spef {spef corners} {
+    set file [open $spef]
+    set text [read $file]
+    close $file
+    foreach corner $corners {
+        set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+        if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled] != 1} {
+            error "extraction: no capacitance unit of 1 PF in $spef"
+        }
+        set copy [file rootname $spef]_$corner.spef
+        set file [open $copy w]
+        puts -nonewline $file $scaled
+        close $file
+        if {[llength $corners] > 1} {
+            read_spef -corner $corner $copy
+        } else {
+            read_spef $copy
+        }
+    }
 }
 
 # Open the database of an earlier stage

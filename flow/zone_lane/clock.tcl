@@ -82,8 +82,36 @@ flow_progress "macro branches built"
 lane_follow_tree
 estimate_parasitics -placement
 set macro_clock_pins [lmap iterm $macro_pins { get_pins [[$iterm getInst] getName]/A_CLK }]
+
+# Size the first inverter of both branches so that the offset comes nearest the plan. The branches'
+# delay follows their long wires and the cell views, and the register tree's insertion does not.
+# Aim 60 ps later than the plan, since the routed wires take about 30 ps off the offset and the
+# top's placements about 30 ps more.
+set macro_plan -0.70
+set macro_aim [expr {$macro_plan + 0.06}]
+set best_master ""
+unset_dont_touch $branch_cells
+foreach master {sg13g2_inv_8 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_1} {
+    foreach band {a b} {
+        [$block findInst sram_clk_${band}_stage_0] swapMaster [[ord::get_db] findMaster $master]
+    }
+    estimate_parasitics -placement
+    set offset [expr {[lane_mean_arrival $macro_clock_pins slow] - [lane_mean_arrival [lane_register_clock_pins] slow]}]
+    puts [format "offset: first inverter %s, A_CLK %.3f ns from the registers" $master $offset]
+    if {$best_master eq "" || abs($offset - $macro_aim) < abs($best_offset - $macro_aim)} {
+        set best_master $master
+        set best_offset $offset
+    }
+}
+foreach band {a b} {
+    [$block findInst sram_clk_${band}_stage_0] swapMaster [[ord::get_db] findMaster $best_master]
+}
+detailed_placement
+set_dont_touch $branch_cells
+estimate_parasitics -placement
+puts "offset: first inverter $best_master kept"
 lane_report_tree slow
-lane_report_offset slow $macro_clock_pins -0.70
+lane_report_offset slow $macro_clock_pins $macro_plan
 flow_report_timing tree
 
 # Repair limits and setup at both corners. The margin covers the routed wires and the sign-off's
@@ -103,8 +131,8 @@ check_placement -verbose
 estimate_parasitics -placement
 lane_report_tree slow
 lane_report_tree fast
-lane_report_offset slow $macro_clock_pins -0.70
-lane_report_offset fast $macro_clock_pins -0.70
+lane_report_offset slow $macro_clock_pins $macro_plan
+lane_report_offset fast $macro_clock_pins $macro_plan
 flow_report_timing clock
 lane_report_corners clock
 flow_report_area clock

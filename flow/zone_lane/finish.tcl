@@ -28,11 +28,16 @@ write_def $level_dir/final.def
 write_verilog $level_dir/final.v
 flow_progress "saved final"
 
-# Time the extracted layout at both corners
+# Extract the nominal wires for the views
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $level_dir/final.spef
-read_spef $level_dir/final.spef
 flow_progress "extracted"
+
+# Time both corners on wires with the LEF's via resistance, scaled as sign-off scales them
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -lef_res
+write_spef $level_dir/final_timing.spef
+flow_read_scaled_spef $level_dir/final_timing.spef {slow fast}
+flow_progress "extracted for timing"
 
 # Summary of the routed lane
 set macro_clock_pins [lmap inst [flow_macros] { get_pins [$inst getName]/A_CLK }]

@@ -53,3 +53,7 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Cells that repairs may not use
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap*}
+
+# Slew that the stages keep on every net, far under the library's 2.5 ns. A slower edge on a long
+# net costs more at sign-off, whose extraction adds the vias' resistance, than the flow's timer reads.
+set max_slew 0.75

@@ -393,9 +393,11 @@ proc location_of {inst {dx 0.0}} {
     list [expr {double($x) / $::dbu + $dx}] [expr {double($y) / $::dbu}]
 }
 
-# Delay each SRAM clock pin to the mean arrival of its group's registers. The tree builder drives
-# the record SRAMs' pins from near its root, up to 1 ns ahead of the registers behind the clock
-# gates, and their read and write paths have time to spare.
+# Delay each SRAM clock pin to its planned offset from the mean arrival of its group's registers.
+# The tree builder drives the record SRAMs' pins from near its root, up to 1 ns ahead of the
+# registers behind the clock gates. The write clock keeps most of that lead as a scheduled group,
+# because the write pins' hold time at the slow corner is about 1 ns and would otherwise take hold
+# cells on the write data, which is on its setup path. The read clock goes to the registers' mean.
 dict for {group root} $roots {
     lassign $root clock net
     set sinks [clock_sinks $net]
@@ -405,12 +407,41 @@ dict for {group root} $roots {
         if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $lane_master} {
             continue
         }
+        set pin_name [[$iterm getMTerm] getName]
+        set offset [dict get $sram_clock_offsets $pin_name]
         lassign [$iterm getAvgXY] found x y
-        set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+        set pin "[$inst getName]/$pin_name"
         set point [list -load_pins [get_pins $pin] [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 8.0}]]]
-        lassign [pad_delay [list $point] [list clock_arrival $iterm $clock slow] $registers] mean added
-        puts [format "tree: %s padded by %d cells to %.3f ns, its registers at %.3f ns" $pin $added $mean $registers]
+        lassign [pad_delay [list $point] [list clock_arrival $iterm $clock slow] [expr {$registers + $offset}]] mean added
+        puts [format "tree: %s padded by %d cells to %.3f ns, offset %.3f ns from its registers at %.3f ns, plan %.2f ns" \
+            $pin $added $mean [expr {$mean - $registers}] $registers $offset]
     }
+}
+
+# Clock the second stage of each synchronizer whose reset crosses the die from its leaf tree's root,
+# padded to the planned offset, so that the release leaves early. Its loads reach the far lanes and
+# the record FIFO's write side through long repeater chains, while removal at the fast corner has
+# time to spare.
+foreach name $early_reset_stages {
+    set iterm [[$block findInst $name] findITerm CLK]
+    set root ""
+    dict for {group candidate} $roots {
+        if {$iterm in [clock_sinks [lindex $candidate 1]]} {
+            lassign $candidate clock root
+        }
+    }
+    if {$root eq ""} {
+        error "tree: $name is on no clk_smp or clk_cfg tree"
+    }
+    set registers [lindex [group_arrivals [clock_sinks $root] $clock slow] 0]
+    $iterm disconnect
+    $iterm connect $root
+    estimate_parasitics -placement
+    lassign [$iterm getAvgXY] found x y
+    set point [list -load_pins [get_pins "$name/CLK"] [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 8.0}]]]
+    lassign [pad_delay [list $point] [list clock_arrival $iterm $clock slow] [expr {$registers + $early_reset_offset}]] mean added
+    puts [format "tree: %s/CLK on the root %s, padded by %d cells to %.3f ns, offset %.3f ns from its registers, plan %.2f ns" \
+        $name [$root getName] $added $mean [expr {$mean - $registers}] $early_reset_offset]
 }
 
 # Pad the four lane branches alike ahead of their drivers, where the lanes' own insertion falls short

@@ -36,17 +36,21 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "checks final: [llength $shared] cells named as nets [lrange $shared 0 4]"
 
-# Extract the routed wires and time both corners
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+# Extract the routed wires with the LEF's via resistance and time both corners on them, scaled as
+# sign-off scales them
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -lef_res
+write_spef $level_dir/final.spef
+flow_read_scaled_spef $level_dir/final.spef {slow fast}
 top_report_timing final
 top_report_arrivals final
 
-# Report the pins over their limits of slew, load and fanout
+# Report the pins over the limits of slew, load and fanout, with the stages' own slew limit, which is
+# far under the library's
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $level_dir/reports/final.limits.rpt
 set file [open $level_dir/reports/final.limits.rpt]
 set limits [regexp -all {VIOLATED} [read $file]]
 close $file
-puts "checks final: $limits pins over their limits of slew, load or fanout"
+puts "checks final: $limits pins over the limits of load, fanout or the stages' slew of $max_slew ns"
 top_report_utilization final
 flow_report_area final
 

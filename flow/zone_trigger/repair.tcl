@@ -9,8 +9,10 @@ estimate_parasitics -placement
 top_report_timing tree
 
 # Repair slew, load and fanout with a fifth in hand for the routed wires, then setup at both corners
-# against the port budgets of the tree
-set setup_margin 0.1
+# against the port budgets of the tree. The setup margin is kept here, on the placement, because the
+# routed repair that follows works on detours with few cells and cannot scale the capacitance as
+# sign-off does.
+set setup_margin 0.3
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin
 flow_progress "setup repaired"

@@ -11,11 +11,13 @@ detailed_route -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 \
     -output_drc $level_dir/reports/route.drc.rpt -verbose 1
 flow_progress "detailed route"
 
-# Repair setup and hold on the extracted wires, routing each round again
-set extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+# Repair setup and hold on the extracted wires, routing each round again. The vias take the LEF's
+# resistance, as at sign-off. The extraction here cannot be scaled, so the setup margin stands in
+# for the sign-off's 12% more capacitance at the slow corner.
+set extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -lef_res]
 set hold_margin 0.1
 set before [lindex [flow_areas] 0]
-repair_routed_timing -setup_margin 0.1 -hold_margin $hold_margin -extract_args $extract_args
+repair_routed_timing -setup_margin 0.15 -hold_margin $hold_margin -extract_args $extract_args
 flow_progress "timing repaired on the routed wires"
 
 # Repair hold in shift on the extracted wires. There the record FIFO's pointers cross to their

@@ -42,6 +42,19 @@ set pin_pitch 2.40
 set signal_layers Metal2-TopMetal1
 set layer_adjustments {Metal2 0.3 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
 
+# Slew that the stages keep on every net, far under the library's 2.5 ns. A slower edge on a long
+# net costs more at sign-off, whose extraction adds the vias' resistance, than the flow's timer reads.
+set max_slew 0.75
+
+# Scheduled offsets of the record SRAMs' clock pins from their registers' mean arrival, at the slow
+# corner: the write clock early, the read clock at the mean
+set sram_clock_offsets {A_CLK -0.60 B_CLK 0.0}
+
+# Second stages of the reset synchronizers that release the lanes and the record FIFO's write side,
+# clocked early by this offset at the slow corner
+set early_reset_stages {u_rst_smp.stage2_q$_DFF_PN0_ u_rst_fifo_wr.stage2_q$_DFF_PN0_}
+set early_reset_offset -0.50
+
 # Placement, with each lane's request and result registers under that lane's pins
 set place_density 0.65
 set lane_register_prefixes {u_sample_front.u_crossbar.lane[%d]. u_trigger_back.u_result_align.result_lane[%d].}
