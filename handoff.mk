@@ -50,22 +50,32 @@ $(TOP_HANDOFF)/zone_trigger_%.spef: $(TOP_HANDOFF)/spef.inputs
 	SPEF_FILE=$@ RC_RULES=$(RC_RULES_$*) $(call pnr_stage,spef_$*,flow/extract.tcl)
 	@grep -h "\] extracted\|\] wrote" $(@D)/logs/spef_$*.log
 
-# Write each mode's constraints as read behind the routed tree, at the slow and fast corners' wires
+# Write each mode's constraints at each grade as read behind the routed tree, at the slow and fast
+# corners' wires: level, mode and clk_smp period. The 137.5 MHz files keep the release's names, and
+# the 160 MHz files end in _160.
+define export_sdc
+	CLK_SMP_PERIOD=$(3) SIGNOFF_MODE=$(2) EXPORT_SDC=$@ SLOW_SPEF=$(@D)/$(1)_$(RC_slow).spef \
+	  FAST_SPEF=$(@D)/$(1)_$(RC_fast).spef $(call pnr_stage,sdc_$(basename $(notdir $@)),flow/export_sdc.tcl)
+	@grep -h "\] wrote" $(@D)/logs/sdc_$(basename $(notdir $@)).log
+endef
+
 $(LANE_HANDOFF)/sdc.inputs: $(LANE)/final.odb $(LANE_SPEFS) $(LANE_SDC) flow/common.tcl flow/export_sdc.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(LANE_HANDOFF)/zone_lane_%.sdc: $(LANE_HANDOFF)/sdc.inputs
-	SIGNOFF_MODE=$* EXPORT_SDC=$@ SLOW_SPEF=$(LANE_HANDOFF)/zone_lane_$(RC_slow).spef \
-	  FAST_SPEF=$(LANE_HANDOFF)/zone_lane_$(RC_fast).spef $(call pnr_stage,sdc_$*,flow/export_sdc.tcl)
-	@grep -h "\] wrote" $(@D)/logs/sdc_$*.log
+	$(call export_sdc,zone_lane,$*,$(GRADE_137_PERIOD))
+
+$(LANE_HANDOFF)/zone_lane_%_160.sdc: $(LANE_HANDOFF)/sdc.inputs
+	$(call export_sdc,zone_lane,$*,$(GRADE_160_PERIOD))
 
 $(TOP_HANDOFF)/sdc.inputs: $(TOP)/final.odb $(TOP_SPEFS) $(LANE_VIEWS) $(TOP_SDC) flow/common.tcl flow/export_sdc.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(TOP_HANDOFF)/zone_trigger_%.sdc: $(TOP_HANDOFF)/sdc.inputs
-	SIGNOFF_MODE=$* EXPORT_SDC=$@ SLOW_SPEF=$(TOP_HANDOFF)/zone_trigger_$(RC_slow).spef \
-	  FAST_SPEF=$(TOP_HANDOFF)/zone_trigger_$(RC_fast).spef $(call pnr_stage,sdc_$*,flow/export_sdc.tcl)
-	@grep -h "\] wrote" $(@D)/logs/sdc_$*.log
+	$(call export_sdc,zone_trigger,$*,$(GRADE_137_PERIOD))
+
+$(TOP_HANDOFF)/zone_trigger_%_160.sdc: $(TOP_HANDOFF)/sdc.inputs
+	$(call export_sdc,zone_trigger,$*,$(GRADE_160_PERIOD))
 
 # Leave the neighbours' driver out of the top's views too, since the timing model would count it into
 # every arc
@@ -73,13 +83,15 @@ $(TOP)/views.sdc: $(TOP_SDC)
 	grep -v '^set_driving_cell' $< > $@
 
 # Write the top's abstract and one timing view a corner, each corner in a session of its own with the
-# lanes' view of that corner
+# lanes' view of that corner. A timing view holds arcs and checks but no clock period, so one set
+# serves both grades, and it is written with the faster grade's constraints.
 $(TOP)/views.inputs: $(TOP)/final.odb $(TOP_SPEFS) $(TOP)/views.sdc $(LANE_VIEWS) flow/common.tcl \
   flow/zone_trigger/abstract.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 define top_view
-	CORNER=$(1) CELL_LIB=$(CELL_LIB_$(1)) MACRO_LIBS="$(TOP_SRAM_LIB_$(1)) $(LANE)/zone_lane_$(1).lib" \
+	CLK_SMP_PERIOD=$(GRADE_160_PERIOD) CORNER=$(1) CELL_LIB=$(CELL_LIB_$(1)) \
+	  MACRO_LIBS="$(TOP_SRAM_LIB_$(1)) $(LANE)/zone_lane_$(1).lib" \
 	  SDC_FILE=$(TOP)/views.sdc SPEF_FILE=$(TOP_HANDOFF)/zone_trigger_$(RC_$(1)).spef \
 	  $(call pnr_stage,views_$(1),flow/zone_trigger/abstract.tcl)
 	@grep -h "\] wrote" $(TOP)/logs/views_$(1).log
@@ -93,7 +105,8 @@ $(TOP)/zone_trigger_%.lib: $(TOP)/views.inputs
 
 top-views: $(TOP_VIEWS)
 
-# Copy the routed database, layout, netlist and views of each level
+# Copy the routed database, layout, netlist and views of each level. The lane's timing views are
+# copied as the lane's flow wrote them, since they hold no clock period and serve both grades.
 LANE_COPIES := $(addprefix $(LANE_HANDOFF)/,final.odb final.gds final.v $(notdir $(LANE_VIEWS)))
 TOP_COPIES := $(addprefix $(TOP_HANDOFF)/,final.odb final.gds final.v $(notdir $(TOP_VIEWS)))
 
@@ -105,78 +118,88 @@ $(TOP_COPIES): $(TOP_HANDOFF)/%: $(TOP)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-HANDOFF_FILES := $(LANE_COPIES) $(LANE_SPEFS) $(foreach mode,$(MODES),$(LANE_HANDOFF)/zone_lane_$(mode).sdc) \
-  $(TOP_COPIES) $(TOP_SPEFS) $(foreach mode,$(MODES),$(TOP_HANDOFF)/zone_trigger_$(mode).sdc)
+HANDOFF_SDCS := $(foreach mode,$(MODES),$(LANE_HANDOFF)/zone_lane_$(mode).sdc $(LANE_HANDOFF)/zone_lane_$(mode)_160.sdc \
+  $(TOP_HANDOFF)/zone_trigger_$(mode).sdc $(TOP_HANDOFF)/zone_trigger_$(mode)_160.sdc)
+HANDOFF_FILES := $(LANE_COPIES) $(LANE_SPEFS) $(filter $(LANE_HANDOFF)/%,$(HANDOFF_SDCS)) \
+  $(TOP_COPIES) $(TOP_SPEFS) $(filter $(TOP_HANDOFF)/%,$(HANDOFF_SDCS))
 
 handoff: $(HANDOFF_FILES)
 	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF)"
 	@cd $(HANDOFF) && ls -l $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES)) | awk '{ printf "%14d  %s\n", $$5, $$9 }'
 
-# Build both levels, sign them off one after the other, run the project's checks, and list every
-# verdict. The top's levels check reads the lane's run, so the lane goes first. It finds the lane's GDS
-# among the files that the lane's run recorded, and a run records only files inside the checkout, so
-# BUILD must lie there (a link to another folder will do).
-SIGNOFF_LEVELS := zone_lane zone_trigger
+# Build both levels, sign each grade's configurations off one after the other, run the project's
+# checks, and list every verdict. The top's levels check reads its grade's lane run, so each lane goes
+# before its top. It finds the lane's GDS among the files that the lane's run recorded, and a run
+# records only files inside the checkout, so BUILD must lie there (a link to another folder will do).
+SIGNOFF_CONFIGS := $(GRADE_137_CONFIGS) $(GRADE_160_CONFIGS)
+SIGNOFF_VERDICTS := $(BUILD)/signoff/verdicts.txt
 
+# make -n still runs every line that calls make. The sign-off runs therefore keep a line of their own,
+# and the line of the checks stops at once in a dry run, so that it leaves the last run's logs alone.
+DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
 signoff: $(LANE)/final.gds $(LANE_VIEWS) $(TOP)/final.gds
 	@case "$(abspath $(BUILD))" in "$(CURDIR)"/*) ;; \
 	  *) echo "signoff: BUILD ($(BUILD)) lies outside the checkout, where the top cannot find the lane's run"; exit 1;; esac
-	@mkdir -p $(BUILD)/signoff
-	@failed=0; passed=0; summary=""; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  echo "signoff: $$level, log $(BUILD)/signoff/$$level.log"; \
-	  $(SIGNOFF) run signoff/$$level.toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/$$level \
-	    > $(BUILD)/signoff/$$level.log 2>&1; \
+	@mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_VERDICTS)
+	@for config in $(SIGNOFF_CONFIGS); do \
+	  echo "signoff: $$config, log $(BUILD)/signoff/$$config.log"; \
+	  $(SIGNOFF) run signoff/$$config.toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/$$config \
+	    > $(BUILD)/signoff/$$config.log 2>&1; \
 	  code=$$?; \
-	  grep '^FAIL\|^ERROR' $(BUILD)/signoff/$$level.log; \
-	  verdict=$$(grep '^SIGNOFF ' $(BUILD)/signoff/$$level.log | tail -1); \
+	  grep '^FAIL\|^ERROR' $(BUILD)/signoff/$$config.log; \
+	  verdict=$$(grep '^SIGNOFF ' $(BUILD)/signoff/$$config.log | tail -1); \
 	  [ -n "$$verdict" ] || verdict="no verdict (exit $$code)"; \
 	  echo "$$verdict"; \
-	  case "$$verdict" in "SIGNOFF PASS"*) passed=$$((passed + 1));; *) failed=$$((failed + 1));; esac; \
-	  summary="$$summary$$(printf '%-24s %s' $$level "$$verdict")\n"; \
-	done; \
-	echo "signoff: project checks, log $(BUILD)/signoff/checks.log"; \
+	  printf '%-24s %s\n' $$config "$$verdict" >> $(SIGNOFF_VERDICTS); \
+	done
+	@$(if $(DRY_RUN),exit 0;) echo "signoff: project checks at $(CHECK_PERIODS) ns, log $(BUILD)/signoff/checks.log"; \
 	$(MAKE) --no-print-directory checks > $(BUILD)/signoff/checks.log 2>&1; \
 	count=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/signoff/checks.log | tail -1); \
 	failures=$$(sed -n 's/^checks: failed://p' $(BUILD)/signoff/checks.log | tail -1); \
 	for check in $(addprefix check-,$(CHECK_NAMES)); do \
 	  if [ -z "$$count" ]; then result="not run to the end"; \
 	  elif echo " $$failures " | grep -q " $$check "; then result=FAIL; else result=pass; fi; \
-	  [ "$$result" = pass ] && passed=$$((passed + 1)) || failed=$$((failed + 1)); \
-	  summary="$$summary$$(printf '%-24s %s' $$check "$$result")\n"; \
+	  printf '%-24s %s\n' $$check "$$result" >> $(SIGNOFF_VERDICTS); \
 	done; \
 	echo "signoff: results"; \
-	printf "%b" "$$summary"; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	cat $(SIGNOFF_VERDICTS); \
+	total=$$(wc -l < $(SIGNOFF_VERDICTS)); \
+	passed=$$(grep -c ' SIGNOFF PASS\| pass$$' $(SIGNOFF_VERDICTS)); \
+	echo "$$passed passed, $$((total - passed)) failed"; \
+	[ $$passed -eq $$total ] && [ $$total -eq $(words $(SIGNOFF_CONFIGS) $(CHECK_NAMES)) ]
 
-# Skew schedule table: each mode and corner of the lane alone and of the top with its four lanes in a
-# session of its own, then the document
+# Skew schedule table: each mode, corner and grade of the lane alone and of the top with its four
+# lanes in a session of its own, then the document. The clock figures must agree between the grades,
+# and the page gives them once.
 SKEW_TABLE := $(BUILD)/skew_table
 SKEW_CORNERS := slow fast
 
 define skew_session
-	{ SIGNOFF_MODE=$(2) CORNER=$(3) TABLE_LEVEL=$(1) TABLE_FILE=$(SKEW_TABLE)/$(1)_$(2)_$(3).txt \
+	{ name=$(1)_$(2)_$(3)_$(4); \
+	  CLK_SMP_PERIOD=$(4) SIGNOFF_MODE=$(2) CORNER=$(3) TABLE_LEVEL=$(1) TABLE_FILE=$(SKEW_TABLE)/$$name.txt \
 	  LANE_EXPORT=$(CHECKS)/zone_lane TOP_EXPORT=$(CHECKS)/zone_trigger LANE_SDC=$(LANE_SDC) TOP_SDC=$(TOP_SDC) \
 	  REPORT_DIR=$(SKEW_TABLE) CORNER_LIBS="$(CELL_LIB_$(3)) $(LANE_SRAM_LIB_$(3)) $(TOP_SRAM_LIB_$(3))" \
-	  timeout $(CHECK_TIMEOUT) $(PNR) -log $(SKEW_TABLE)/logs/$(1)_$(2)_$(3).log tests/skew_table.tcl > /dev/null \
-	  || { tail -5 $(SKEW_TABLE)/logs/$(1)_$(2)_$(3).log; exit 1; }; \
-	  grep -h '^skew_table: ' $(SKEW_TABLE)/logs/$(1)_$(2)_$(3).log; }
+	  timeout $(CHECK_TIMEOUT) $(PNR) -log $(SKEW_TABLE)/logs/$$name.log tests/skew_table.tcl > /dev/null \
+	  || { tail -5 $(SKEW_TABLE)/logs/$$name.log; exit 1; }; \
+	  grep -h '^skew_table: ' $(SKEW_TABLE)/logs/$$name.log; }
 endef
 
 skew-table: checks-export
 	@rm -rf $(SKEW_TABLE) && mkdir -p $(SKEW_TABLE)/logs
-	@$(foreach level,zone_lane zone_trigger,$(foreach mode,$(MODES),$(foreach corner,$(SKEW_CORNERS),\
-	  $(call skew_session,$(level),$(mode),$(corner)) &&))) true
+	@$(foreach period,$(CHECK_PERIODS),$(foreach level,zone_lane zone_trigger,$(foreach mode,$(MODES),\
+	  $(foreach corner,$(SKEW_CORNERS),$(call skew_session,$(level),$(mode),$(corner),$(period)) &&)))) true
 	$(CHECK_PYTHON) tests/skew_table.py --results $(SKEW_TABLE) --lane-export $(CHECKS)/zone_lane \
-	  --top-export $(CHECKS)/zone_trigger --out doc/skew_schedule.rst
+	  --top-export $(CHECKS)/zone_trigger --periods $(CHECK_PERIODS) --out doc/skew_schedule.rst
 
 # Hold cells of each level, timed at each mode and corner in a session of its own on the hand-off's
-# wires, then the document
+# wires, then the document. Both grades share the layout and so its hold cells, and no hold check
+# depends on the clk_smp period, so the sessions read the constraints at the faster grade alone.
 HOLD_REPORT := $(BUILD)/hold_report
+HOLD_PERIOD := $(GRADE_160_PERIOD)
 
 define hold_session
-	{ SIGNOFF_MODE=$(3) CORNER=$(4) CELL_LIB=$(CELL_LIB_$(4)) MACRO_LIBS="$(strip $(5))" SPEF_FILE=$(strip $(6)) \
+	{ CLK_SMP_PERIOD=$(HOLD_PERIOD) SIGNOFF_MODE=$(3) CORNER=$(4) CELL_LIB=$(CELL_LIB_$(4)) MACRO_LIBS="$(strip $(5))" \
+	  SPEF_FILE=$(strip $(6)) \
 	  TABLE_FILE=$(HOLD_REPORT)/$(1)_$(3)_$(4).txt $(2) \
 	  timeout $(CHECK_TIMEOUT) $(PNR) -log $(HOLD_REPORT)/logs/$(1)_$(3)_$(4).log tests/hold_report.tcl > /dev/null \
 	  || { tail -5 $(HOLD_REPORT)/logs/$(1)_$(3)_$(4).log; exit 1; }; \
@@ -194,4 +217,4 @@ hold-report: $(LANE)/place.def $(TOP)/place.def $(LANE_VIEWS) $(LANE_SPEFS) $(TO
 	  $(call hold_session,zone_trigger,$(HOLD_TOP_ENV),$(mode),$(corner),$(TOP_SRAM_LIB_$(corner)) $(LANE)/zone_lane_$(corner).lib,\
 	    $(TOP_HANDOFF)/zone_trigger_$(RC_$(corner)).spef) &&)) true
 	$(CHECK_PYTHON) tests/hold_report.py --results $(HOLD_REPORT) --lane-logs $(LANE)/logs --top-logs $(TOP)/logs \
-	  --out doc/hold_buffers.rst
+	  --period $(HOLD_PERIOD) --out doc/hold_buffers.rst

@@ -15,13 +15,25 @@ CHECK_DATABASES ?= lane-final top-final
 # A net with more register clock pins than this shows that a level has no clock tree yet
 TREE_FANOUT ?= 32
 
-# Sign-off reports that hold each level's static drop
-LANE_SIGNOFF_REPORT ?= $(BUILD)/signoff/zone_lane/report.json
-TOP_SIGNOFF_REPORT ?= $(BUILD)/signoff/zone_trigger/report.json
+# Grades: the clk_smp period of each, and its sign-off configurations, lane before top. One layout
+# serves both grades, so only the checks whose figures follow the period run at each. The clock
+# checks read the constraints once, at the faster grade, since no clock arrival depends on the period.
+GRADE_137_PERIOD := 7.272
+GRADE_160_PERIOD := 6.25
+GRADE_137_CONFIGS := zone_lane zone_trigger
+GRADE_160_CONFIGS := zone_lane_160 zone_trigger_160
+CHECK_PERIODS ?= $(GRADE_137_PERIOD) $(GRADE_160_PERIOD)
+CLOCK_CHECK_PERIOD ?= $(GRADE_160_PERIOD)
 
-# Kit views of the checks
+# Sign-off reports of configurations, which hold each level's static drop
+signoff_reports = $(foreach config,$(1),$(BUILD)/signoff/$(config)/report.json)
+
+# Kit views of the checks. The cell models take their functions from the kit's Liberty, because the
+# platform's copy writes some of them with postfix negation (RESET_B'), which the model writer does
+# not read. Both copies give every cell the same function.
 SRAM_MODELS := $(addprefix $(KIT_VIEWS)/sg13g2_sram/verilog/,$(LANE_SRAM).v RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(TOP_SRAM).v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+MODEL_LIB := $(KIT_VIEWS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 CELL_MODELS := $(CHECKS)/cell_models.v
 
 CHECK_LANE_ENV = DESIGN=zone_lane LEVEL_DIR=$(LANE) SDC_FILE=$(LANE_SDC) CHECK_STAGES="$(LANE_CHECK_STAGES)" \
@@ -30,7 +42,8 @@ CHECK_TOP_ENV = DESIGN=zone_trigger LEVEL_DIR=$(TOP) SDC_FILE=$(TOP_SDC) CHECK_S
   MACRO_LEFS="$(TOP_SRAM_LEF) $(LANE)/zone_lane.lef" MACRO_LIBS="$(TOP_SRAM_LIB) $(LANE)/zone_lane_slow.lib"
 
 CHECK_NAMES := scan reset flat-timing insertion skew schedule hold utilization ir
-CHECK_CASE_NAMES := scan-cut scan-swap reset-lost path-late clock-late hold-heavy utilization-dense ir-over
+CHECK_CASE_NAMES := scan-cut scan-swap reset-lost path-late clock-late write-clock-late hold-heavy utilization-dense \
+  ir-over
 
 .PHONY: checks check-cases checks-export $(addprefix check-,$(CHECK_NAMES)) $(addprefix case-,$(CHECK_CASE_NAMES))
 
@@ -66,9 +79,9 @@ checks-export: $(CHECK_DATABASES)
 	$(call export_level,$(CHECK_LANE_ENV),$(CHECKS)/zone_lane)
 	$(call export_level,$(CHECK_TOP_ENV),$(CHECKS)/zone_trigger)
 
-$(CELL_MODELS): tests/cell_models.py $(CELL_LIB)
+$(CELL_MODELS): tests/cell_models.py $(MODEL_LIB)
 	@mkdir -p $(@D)
-	$(CHECK_PYTHON) tests/cell_models.py $@ $(CELL_LIB)
+	$(CHECK_PYTHON) tests/cell_models.py $@ $(MODEL_LIB)
 
 # Run a check on a bad input, which must fail with the given line: check, case, log and command
 define check_fails
@@ -121,11 +134,12 @@ case-reset-lost: $(CELL_MODELS)
 	  { $(call reset_outputs,$(filter-out rtl/control_regs.v,$(CHECK_RTL)) $(CHECK_CASES)/reset_lost/control_regs.v,\
 	  $(CHECK_CASES)/reset_lost/simulation.log); },^reset_outputs: s_axi.* unknown)
 
-# Flat sessions of both levels: script, mode, corner, and the folders of the exports
+# Flat sessions of both levels: script, mode, corner, clk_smp period, and the folders of the exports
 define flat_session
-	{ log=$(CHECKS)/logs/$(basename $(notdir $(1)))_$(2)_$(3)$(if $(5),_$(notdir $(5))).log; \
-	  SIGNOFF_MODE=$(2) CORNER=$(3) LANE_EXPORT=$(or $(4),$(CHECKS)/zone_lane) TOP_EXPORT=$(or $(5),$(CHECKS)/zone_trigger) \
-	  REPORT_DIR=$(CHECKS)/reports TOP_SDC=$(TOP_SDC) CORNER_LIBS="$(CELL_LIB_$(3)) $(LANE_SRAM_LIB_$(3)) $(TOP_SRAM_LIB_$(3))" \
+	{ log=$(CHECKS)/logs/$(basename $(notdir $(1)))_$(2)_$(3)_$(4)$(if $(6),_$(notdir $(6))).log; \
+	  CLK_SMP_PERIOD=$(4) SIGNOFF_MODE=$(2) CORNER=$(3) LANE_EXPORT=$(or $(5),$(CHECKS)/zone_lane) \
+	  TOP_EXPORT=$(or $(6),$(CHECKS)/zone_trigger) REPORT_DIR=$(CHECKS)/reports TOP_SDC=$(TOP_SDC) \
+	  CORNER_LIBS="$(CELL_LIB_$(3)) $(LANE_SRAM_LIB_$(3)) $(TOP_SRAM_LIB_$(3))" \
 	  timeout $(CHECK_TIMEOUT) $(PNR) -log $$log $(1) > /dev/null; code=$$?; \
 	  grep -h '^[a-z_]*: \|^\[ *[0-9.]* s\]\|^Error' $$log; [ $$code -eq 0 ] && grep -q ': PASS' $$log; }
 endef
@@ -133,34 +147,47 @@ endef
 $(CHECKS)/logs $(CHECKS)/reports:
 	mkdir -p $@
 
+# Flat timing at each grade's period, since the constraints' clocks, budgets and path limits follow it
 check-flat-timing: checks-export | $(CHECKS)/logs $(CHECKS)/reports
-	@status=0; $(foreach mode,func shift,$(foreach corner,slow fast,\
-	  $(call flat_session,tests/flat_timing.tcl,$(mode),$(corner)) || status=1;)) exit $$status
+	@status=0; $(foreach period,$(CHECK_PERIODS),$(foreach mode,func shift,$(foreach corner,slow fast,\
+	  $(call flat_session,tests/flat_timing.tcl,$(mode),$(corner),$(period)) || status=1;))) exit $$status
 
 check-insertion: checks-export | $(CHECKS)/logs $(CHECKS)/reports
-	@$(call flat_session,tests/clock_insertion.tcl,func,slow)
+	@$(call flat_session,tests/clock_insertion.tcl,func,slow,$(CLOCK_CHECK_PERIOD))
 
 check-skew: checks-export | $(CHECKS)/logs $(CHECKS)/reports
 	@status=0; $(foreach mode,func shift,$(foreach corner,slow typ fast,\
-	  $(call flat_session,tests/clock_skew.tcl,$(mode),$(corner)) || status=1;)) exit $$status
+	  $(call flat_session,tests/clock_skew.tcl,$(mode),$(corner),$(CLOCK_CHECK_PERIOD)) || status=1;)) exit $$status
 
 check-schedule: checks-export | $(CHECKS)/logs $(CHECKS)/reports
-	@$(call flat_session,tests/skew_schedule.tcl,func,slow)
+	@$(call flat_session,tests/skew_schedule.tcl,func,slow,$(CLOCK_CHECK_PERIOD))
 
+# A late lane result must fail flat timing even at the slower grade
 case-path-late: checks-export | $(CHECKS)/logs $(CHECKS)/reports
 	$(call export_level,$(CHECK_TOP_ENV),$(CHECK_CASES)/path_late,tests/cases/checks/path_late_top.tcl)
 	$(call check_fails,check-flat-timing,path_late_top,$(CHECK_CASES)/path_late.log,\
-	  $(call flat_session,tests/flat_timing.tcl,func,slow,,$(CHECK_CASES)/path_late),^flat_timing: FAIL func slow: worst setup)
+	  $(call flat_session,tests/flat_timing.tcl,func,slow,$(GRADE_137_PERIOD),,$(CHECK_CASES)/path_late),\
+	  ^flat_timing: FAIL func slow at $(GRADE_137_PERIOD) ns: worst setup)
 
 # One late lane clock must fail the insertion, skew and schedule checks
 case-clock-late: checks-export | $(CHECKS)/logs $(CHECKS)/reports
 	$(call export_level,$(CHECK_TOP_ENV),$(CHECK_CASES)/clock_late,tests/cases/checks/clock_late_top.tcl)
 	$(call check_fails,check-insertion,clock_late_top,$(CHECK_CASES)/clock_late_insertion.log,\
-	  $(call flat_session,tests/clock_insertion.tcl,func,slow,,$(CHECK_CASES)/clock_late),^clock_insertion: FAIL insertion)
+	  $(call flat_session,tests/clock_insertion.tcl,func,slow,$(CLOCK_CHECK_PERIOD),,$(CHECK_CASES)/clock_late),\
+	  ^clock_insertion: FAIL insertion)
 	$(call check_fails,check-skew,clock_late_top,$(CHECK_CASES)/clock_late_skew.log,\
-	  $(call flat_session,tests/clock_skew.tcl,func,slow,,$(CHECK_CASES)/clock_late),^clock_skew: FAIL func slow core: skew)
+	  $(call flat_session,tests/clock_skew.tcl,func,slow,$(CLOCK_CHECK_PERIOD),,$(CHECK_CASES)/clock_late),\
+	  ^clock_skew: FAIL func slow core: skew)
 	$(call check_fails,check-schedule,clock_late_top,$(CHECK_CASES)/clock_late_schedule.log,\
-	  $(call flat_session,tests/skew_schedule.tcl,func,slow,,$(CHECK_CASES)/clock_late),^skew_schedule: FAIL u_lane2 offset)
+	  $(call flat_session,tests/skew_schedule.tcl,func,slow,$(CLOCK_CHECK_PERIOD),,$(CHECK_CASES)/clock_late),\
+	  ^skew_schedule: FAIL u_lane2 lane_macros: offset)
+
+# Late write clocks on the record SRAMs must fail the schedule check on their own group
+case-write-clock-late: checks-export | $(CHECKS)/logs $(CHECKS)/reports
+	$(call export_level,$(CHECK_TOP_ENV),$(CHECK_CASES)/write_clock_late,tests/cases/checks/write_clock_late_top.tcl)
+	$(call check_fails,check-schedule,write_clock_late_top,$(CHECK_CASES)/write_clock_late_schedule.log,\
+	  $(call flat_session,tests/skew_schedule.tcl,func,slow,$(CLOCK_CHECK_PERIOD),,$(CHECK_CASES)/write_clock_late),\
+	  ^skew_schedule: FAIL top record_write: offset)
 
 # Hold buffer area and utilization of each level: script, level environment, export folder and more settings
 define level_session
@@ -199,11 +226,20 @@ case-utilization-dense: checks-export | $(CHECKS)/logs
 	  UTILIZATION_STAGE=floorplan PLANNED_UTILIZATION=52 CASE_FILE=tests/cases/checks/utilization_dense_lane.tcl),\
 	  ^utilization: FAIL zone_lane starts at)
 
-# Static drop of both levels from their sign-off reports
+# Static drop of both levels from their sign-off reports, at each grade
 check-ir:
-	@$(CHECK_PYTHON) tests/ir_drop.py $(LANE_SIGNOFF_REPORT) $(TOP_SIGNOFF_REPORT)
+	@$(CHECK_PYTHON) tests/ir_drop.py --grade 137.5 $(call signoff_reports,$(GRADE_137_CONFIGS)) \
+	  --grade 160 $(call signoff_reports,$(GRADE_160_CONFIGS))
 
+# A grade over the limit fails the check, although the other grade is within it
 case-ir-over:
 	$(call check_fails,check-ir,ir_over,$(CHECK_CASES)/ir_over.log,\
-	  $(CHECK_PYTHON) tests/ir_drop.py tests/cases/checks/ir_over/zone_lane.json tests/cases/checks/ir_over/zone_trigger.json,\
-	  ^ir_drop: FAIL)
+	  $(CHECK_PYTHON) tests/ir_drop.py \
+	  --grade 137.5 $(addprefix tests/cases/checks/ir_within/,zone_lane.json zone_trigger.json) \
+	  --grade 160 $(addprefix tests/cases/checks/ir_over/,zone_lane.json zone_trigger.json),^ir_drop: FAIL 160)
+
+# Time the top's one-cycle loops on its placement at the flow's period
+.PHONY: loop-timing
+loop-timing: $(TOP)/place.odb
+	@$(CHECK_TOP_ENV) CLK_SMP_PERIOD=$(FLOW_PERIOD) $(PNR) -log $(TOP)/logs/loops.log tests/loop_timing.tcl > /dev/null; \
+	  status=$$?; grep '^loops\|^Error' $(TOP)/logs/loops.log; exit $$status

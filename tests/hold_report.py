@@ -129,6 +129,7 @@ def main():
     parser.add_argument("--results", required=True)
     parser.add_argument("--lane-logs", required=True)
     parser.add_argument("--top-logs", required=True)
+    parser.add_argument("--period", required=True, type=float)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     logs = {"zone_lane": args.lane_logs, "zone_trigger": args.top_logs}
@@ -192,6 +193,10 @@ def main():
             "A hold cell is a buffer that the repair named ``hold<N>``, or a delay cell (``sg13g2_dlygate*``) "
             "that was some other cell in the placed database, as the project's hold check counts them. "
             "Standard-cell area leaves out fill, tap and antenna cells and the macros."),
+        *paragraph(
+            "The block has two grades, 137.5 MHz and 160 MHz, built from one layout, so both grades have "
+            "the same hold cells and this page covers both. No hold check depends on the clk_smp period, "
+            f"so the cells were timed with the constraints at {args.period:g} ns alone."),
         "Share of the cell area",
         "----------------------",
         "",

@@ -15,6 +15,9 @@ foreach path [list $level_dir/final.odb $level_dir/place.def $::env(SPEF_FILE)] 
         fail "$design has no [file tail $path] ($path)"
     }
 }
+if {![info exists ::env(CLK_SMP_PERIOD)]} {
+    fail "CLK_SMP_PERIOD is not set, so the constraints cannot be read"
+}
 
 # Open the routed level with one corner's views, the hand-off's wires and the mode's constraints
 flow_read_views
@@ -23,7 +26,8 @@ set ::clock_tree_built 1
 flow_read_constraints $mode
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF_FILE)
-flow_progress "opened $design final in $mode mode at the $corner corner with [file tail $::env(SPEF_FILE)]"
+flow_progress "opened $design final in $mode mode at the $corner corner, clk_smp $::env(CLK_SMP_PERIOD) ns,\
+ with [file tail $::env(SPEF_FILE)]"
 
 # Read the masters of the placed database, which no hold repair has touched
 set placed {}

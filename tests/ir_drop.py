@@ -1,4 +1,5 @@
 # Static IR drop of the lane and the top added
+import argparse
 import json
 import os
 import sys
@@ -25,15 +26,29 @@ def level_drop(path):
     return float(figure), f'{figure:.2f}% ({check.get("status", "no status")} at sign-off)'
 
 
-drops = []
-for level, path in (('zone_lane', sys.argv[1]), ('zone_trigger', sys.argv[2])):
-    drop, text = level_drop(path)
-    print(f'ir_drop: {level}: {text}')
-    drops.append(drop)
-if None in drops:
-    print('ir_drop: FAIL no sign-off report with an ir figure for each level')
+parser = argparse.ArgumentParser()
+parser.add_argument('--grade', nargs=3, action='append', required=True, metavar=('MHZ', 'LANE_REPORT', 'TOP_REPORT'),
+                    help='a grade and the sign-off reports of its lane and top')
+args = parser.parse_args()
+
+# Judge each grade on its own reports
+failed = []
+for grade, lane_report, top_report in args.grade:
+    drops = []
+    for level, path in (('zone_lane', lane_report), ('zone_trigger', top_report)):
+        drop, text = level_drop(path)
+        print(f'ir_drop: {grade} MHz {level}: {text}')
+        drops.append(drop)
+    if None in drops:
+        print(f'ir_drop: FAIL {grade} MHz: no sign-off report with an ir figure for each level')
+        failed.append(grade)
+        continue
+    total = sum(drops)
+    print(f'ir_drop: {grade} MHz: lane {drops[0]:.2f}% + top {drops[1]:.2f}% = {total:.2f}%, limit {LIMIT:.1f}%')
+    if total > LIMIT:
+        print(f'ir_drop: FAIL {grade} MHz: {total:.2f}% over the limit of {LIMIT:.1f}%')
+        failed.append(grade)
+
+if failed:
     sys.exit(1)
-total = sum(drops)
-print(f'ir_drop: lane {drops[0]:.2f}% + top {drops[1]:.2f}% = {total:.2f}%, limit {LIMIT:.1f}%')
-print(f'ir_drop: {"PASS" if total <= LIMIT else "FAIL"}')
-sys.exit(0 if total <= LIMIT else 1)
+print(f'ir_drop: PASS at {" and ".join(grade for grade, _, _ in args.grade)} MHz')
