@@ -132,6 +132,9 @@ handoff: $(HANDOFF_FILES)
 # before its top. It finds the lane's GDS among the files that the lane's run recorded, and a run
 # records only files inside the checkout, so BUILD must lie there (a link to another folder will do).
 SIGNOFF_CONFIGS := $(GRADE_137_CONFIGS) $(GRADE_160_CONFIGS)
+
+# Flags for every sign-off run, such as --record after a change that moves the recorded figures
+SIGNOFF_FLAGS ?=
 SIGNOFF_VERDICTS := $(BUILD)/signoff/verdicts.txt
 
 # make -n still runs every line that calls make. The sign-off runs therefore keep a line of their own,
@@ -143,7 +146,7 @@ signoff: $(LANE)/final.gds $(LANE_VIEWS) $(TOP)/final.gds
 	@mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_VERDICTS)
 	@for config in $(SIGNOFF_CONFIGS); do \
 	  echo "signoff: $$config, log $(BUILD)/signoff/$$config.log"; \
-	  $(SIGNOFF) run signoff/$$config.toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/$$config \
+	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/$$config \
 	    > $(BUILD)/signoff/$$config.log 2>&1; \
 	  code=$$?; \
 	  grep '^FAIL\|^ERROR' $(BUILD)/signoff/$$config.log; \

@@ -3,8 +3,9 @@ CI := $(BUILD)/ci
 include tools/equivalence.mk
 include tests/ci_top.mk
 
-CI_STEPS := lane-function top-function lane-place lane-equivalence lane-early top-early lane-floorplan \
-  place-cases floorplan-cases top-floorplan top-floorplan-cases
+CI_STEPS := lane-function top-function grade-function lane-place lane-equivalence lane-early top-early \
+  lane-early-160 top-early-160 lane-floorplan place-cases floorplan-cases top-floorplan top-floorplan-cases \
+  top-constraints top-constraints-cases
 
 # Lane settings for the checks, which read the placed lane from outside its build folder
 CI_LANE_ENV = DESIGN=zone_lane LEVEL_DIR=$(LANE) SDC_FILE=$(LANE_SDC) \
@@ -36,6 +37,11 @@ ci-lane-function:
 ci-top-function:
 	$(SIGNOFF) run signoff/zone_trigger.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/zone_trigger.function
 
+# The 160 MHz configurations' sources and benches, at their own period
+ci-grade-function:
+	$(SIGNOFF) run signoff/zone_lane_160.toml --only lock,design,bench -j $(THREADS) --out $(CI)/zone_lane_160.function
+	$(SIGNOFF) run signoff/zone_trigger_160.toml --only lock,design,bench -j $(THREADS) --out $(CI)/zone_trigger_160.function
+
 # Place the lane and check its constraints in both modes, its macros and its supply pins
 ci-lane-place: lane-place
 	@mkdir -p $(CI); status=0; for mode in func shift; do \
@@ -51,6 +57,12 @@ ci-lane-early: lane-place
 
 ci-top-early: top-synth lane-views
 	$(SIGNOFF) run signoff/zone_trigger.toml --early $(BUILD)/zone_trigger/synth.v -j $(THREADS) --out $(CI)/zone_trigger.early
+
+ci-lane-early-160: lane-place
+	$(SIGNOFF) run signoff/zone_lane_160.toml --early $(LANE)/place.def -j $(THREADS) --out $(CI)/zone_lane_160.early
+
+ci-top-early-160: top-synth lane-views
+	$(SIGNOFF) run signoff/zone_trigger_160.toml --early $(BUILD)/zone_trigger/synth.v -j $(THREADS) --out $(CI)/zone_trigger_160.early
 
 # Hold the placed lane to the floorplan and scan plan
 ci-lane-floorplan: lane-place
