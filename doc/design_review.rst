@@ -124,3 +124,48 @@ Found by the mutation tests and the integration notes
      - The top instantiates a reset synchronizer for ``rst_disp_n`` whose output drives nothing. The display reset acts only through the record FIFO's two synchronizers, which take ``rst_smp_n`` and ``rst_disp_n`` together, and synthesis removes the unused one.
      - None in the frozen RTL, since no cell is built from it. The next RTL change removes the instance.
      - the integration notes give the reset order that the FIFO's synchronizers need
+
+Review of the 160 MHz grade
+---------------------------
+
+The plan of the 160 MHz grade was reviewed in the same way, with the
+requirements, both grades' limits and the released figures, against the
+budgets and at the limits and mode changes. Its estimates at 6.25 ns are the
+released sign-off or flow slack less 0.99 ns, the shorter period less the
+smaller uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 8 30 30 20
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 16
+     - high
+     - The record queue's full flag to the enables of its copied clock gates is +0.28 ns at sign-off, so about -0.71 ns at 6.25 ns, and the queue's read pointer to the record SRAM's ``A_DIN`` about -0.16 ns. The queue registers end one path and start the other. The SRAM's write clock is padded to the registers' mean, so ``A_DIN``'s hold time at the slow corner (0.96 to 1.03 ns) takes about 0.9 ns of hold cells on the write data, on its setup path.
+     - The write clock is a scheduled group 0.60 ns early, in place of its padding, and the hold cells come off ``A_DIN``. The enable path is mended at its cause once the flow times as sign-off does: its drivers are sized for slews under 0.75 ns.
+     - Sign-off of ``zone_trigger_160``, and the run record of the 160 MHz grade: the record write path, the gate enables, and the hold cells on ``A_DIN`` before and after
+   * - 17
+     - high
+     - The constraints hold 7.272 ns by hand in the crossing and reset bounds, 14.544 ns and 0.22 and 0.44 ns of uncertainty. At 160 MHz a 7.272 ns bound on the Gray pointers is longer than the 6.25 ns write period, so two bits of a pointer could be in flight together. 3% taken exactly (0.1875 and 0.375 ns) falls under the specification's 0.19 and 0.38 ns.
+     - Every figure that follows the period derives from the clk_smp period of the mode: clk_cfg at exactly twice it, uncertainty at 3% rounded up to 10 ps, the crossing and reset bounds at one clk_smp period. The grade has its own design files and configurations.
+     - ``make ci-top-constraints`` at both grades and both modes; ``make top-constraints-cases``, whose copy with a 7.272 ns crossing bound and whose copy with exactly 3% must fail; the sign-off items ``sdc`` and ``exceptions`` at both grades
+   * - 18
+     - medium
+     - The plan gave the lane's read path about 1.5 ns at 6.25 ns. It is +1.53 ns at 7.272 ns, so about +0.54 ns, and the lane's tightest path is the encode stage (+1.08 ns, so +0.09 ns), which no macro offset reaches. The macro clock is already two inverters from the lane's pin.
+     - The macro offset stays at -0.70 ns. The data registers are scheduled early against the read path only if the encode stage needs the time.
+     - Sign-off of ``zone_lane_160``, with the encode and read paths in the run record of the 160 MHz grade
+   * - 19
+     - medium
+     - Dropping the request register beside each lane, the plan's fallback, would lengthen the top's slowest flow path at 6.25 ns (crossbar to the lane request register, about -0.25 ns), where two ``buf_1`` stages with 1.3 to 1.4 ns slews carry 2.46 ns. The latency uses all 14 cycles, and the one-cycle loops cannot be scheduled.
+     - The fallback is dropped. Such a path is mended within its own stage or by sizing its drivers. The loops (column extent, phase accumulator, holdoff counters, FIFO full flag) are timed at 6.25 ns after placement first.
+     - ``make loop-timing``, and the table of failing endpoints by class at 6.25 ns, before the grade's first routed run (run record of the 160 MHz grade)
+
+The reviewer also found the reset release into lane 3 at about -0.18 ns at
+6.25 ns, with about 0.31 ns of removal slack at the fast corner to spend. The
+second stage of that synchronizer is now clocked 0.50 ns early, as is the
+second stage that releases the record FIFO's write side, which missed too
+once the grade was built (the run record of the 160 MHz grade).

@@ -4,7 +4,7 @@ Zone trigger engine plan
 The zone trigger engine tests the displayed waveform of one channel against
 two drawn zones, A and B, and raises ``zone_event`` when a zone's rule is
 broken. It takes four 8-bit samples in every clk_smp cycle (550 MS/s at
-137.5 MHz), draws them onto a raster of ROWS rows by 1,024 columns, and tests
+137.5 MHz, 640 MS/s in the 160 MHz grade), draws them onto a raster of ROWS rows by 1,024 columns, and tests
 up to four completed columns a cycle against the zone bitmaps. The bitmaps
 are held in sixteen 256x64 SRAMs spread over four lane partitions. Violation
 records go to two 256x32 two-port SRAMs that the display processor reads on
@@ -100,22 +100,29 @@ commit in that window is refused and software retries.
 Clocks
 ------
 
-============ ========= ==================================== =========
-Clock        Period    Source                               Group
-============ ========= ==================================== =========
-clk_smp      7.272 ns  chip clock generator                 core
-clk_cfg      14.544 ns clk_smp divided by 2, edges aligned  core
-clk_disp     10.0 ns   display processor                    display
-clk_scan     40.0 ns   test pin, shift only                 test
-============ ========= ==================================== =========
+============ ========== ========== ==================================== =========
+Clock        137.5 MHz  160 MHz    Source                               Group
+============ ========== ========== ==================================== =========
+clk_smp      7.272 ns   6.25 ns    chip clock generator                 core
+clk_cfg      14.544 ns  12.5 ns    clk_smp divided by 2, edges aligned  core
+clk_disp     10.0 ns    10.0 ns    display processor                    display
+clk_scan     40.0 ns    40.0 ns    test pin, shift only                 test
+============ ========== ========== ==================================== =========
 
-The specification's clk_cfg period is 14.545 ns at most. The constraints use
-14.544 ns, exactly twice clk_smp, because the timer would otherwise see the
-two clocks drift apart by 1 ps a cycle and time the crossings against edges
-a picosecond apart.
+The constraints take the grade from the clk_smp period, which each sign-off
+configuration gives its modes as ``CLK_SMP_PERIOD`` and the flow passes in
+its environment. Every figure that follows the period is derived from it:
+clk_cfg at exactly twice clk_smp, setup uncertainty at 3% of each period
+rounded up to the next 10 ps, and the bounds on the Gray pointers and on the
+reset ports at one clk_smp period, so that two bits of a pointer are never
+in flight together at either grade. The specification's clk_cfg period is
+14.545 ns at most at 137.5 MHz. The constraints use 14.544 ns, exactly twice
+clk_smp, because the timer would otherwise see the two clocks drift apart by
+1 ps a cycle and time the crossings against edges a picosecond apart.
 
-Setup uncertainty is 3% of each period (0.22, 0.44, 0.30 and 1.20 ns), and
-hold uncertainty 50 ps. On-chip variation is 5% early and late on cells and
+Setup uncertainty is then 0.22 and 0.44 ns at 137.5 MHz, 0.19 and 0.38 ns at
+160 MHz, 0.30 ns on clk_disp and 1.20 ns on clk_scan. Hold uncertainty is
+50 ps. On-chip variation is 5% early and late on cells and
 nets. clk_smp and clk_cfg are timed together. clk_disp is asynchronous to
 both, and only the record FIFO crosses, by Gray-coded pointers and two-stage
 synchronizers. The lanes take only clk_smp.
@@ -149,9 +156,15 @@ width and double spacing.
 
 The sinks of each clock gate are split into clusters at most 250 um across,
 and each further cluster gets a copy of the gate at its middle, so that no
-gated tree runs far from its gate. Each SRAM clock pin of the top is padded
-with delay cells to the mean arrival of its group's registers, since the
-tree builder drives the record SRAMs' pins from near its root.
+gated tree runs far from its gate. The tree builder drives the record SRAMs'
+clock pins from near its root, about 0.6 ns ahead of their registers. The
+read clock (B_CLK) is padded with delay cells to the mean arrival of the
+clk_disp registers. The write clock (A_CLK) keeps its lead as a scheduled
+group, and is padded only where it would arrive ahead of its plan. The
+second stages of the two clk_smp reset synchronizers whose resets cross the
+die, ``u_rst_smp`` (the lanes and the top) and ``u_rst_fifo_wr`` (the record
+FIFO's write side), take their clock from the root of their leaf tree,
+padded to their plan.
 
 The budgets were planned with lanes of 12,000 cells. The lanes came out at
 2,400 cells, so both halves of the path to a lane register are shorter than
@@ -197,6 +210,35 @@ inside the lane against its own clock pin, and the trunk delivers the same
 arrival to every lane pin. Scan chains run from later to earlier offset
 groups, with a lock-up latch where a chain must pass from an earlier group
 to a later one.
+
+Speed grades
+~~~~~~~~~~~~
+
+The block is offered at two grades from one layout: 137.5 MHz, the released
+grade, and 160 MHz for a chip that runs its acquisition clock faster. The
+faster grade keeps every other figure: the port budgets in ns, the latency
+of 14 cycles, the outline, the hold-cell budget, the static drop, and the
+skew and insertion limits. Each level has one sign-off configuration a grade
+(``zone_lane`` and ``zone_trigger``, ``zone_lane_160`` and
+``zone_trigger_160``), each with its own design file, whose clocks and
+bench runs give the grade's period, and all four judge the same GDS.
+
+Synthesis runs at the released period, so that the netlist and the outline
+stay those of RTL freeze. Placement, the clock trees, repair and routing run
+at 6.25 ns, and timing closed there holds at 7.272 ns, while hold does not
+depend on the period. The bench runs at each grade's period. The model
+counts the display reader's pace in ns, so that one case, ``reset_disp``,
+has a folder of its own at 160 MHz (``tests/cases/reset_disp_160``), whose
+clk_disp reset waits 14 cycles longer for the two records that the slowest
+reader takes. The other eleven cases are the same at both periods.
+
+The one-cycle loops (the column-extent accumulator, the phase accumulator,
+the holdoff counters and the record FIFO's full flag) were timed at 6.25 ns
+on the released placement before anything else, and each had time to spare
+(``make loop-timing``), so no stage needed restructuring. The paths that
+missed were long nets behind small drivers, which the stages now size by
+keeping slews under 0.75 ns, and three clock groups are scheduled, as the
+table above gives. The run record of the 160 MHz grade has the figures.
 
 Floorplan
 ---------

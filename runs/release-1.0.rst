@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 0436e6c, tagged ``v1.0``. It was cloned into an empty
+Release 1.0 is commit 0436e6c. It was cloned into an empty
 folder with an empty build folder, and built and judged there with eight
 threads:
 
