@@ -8,9 +8,16 @@ logic and its two record SRAMs fill the strip south of them. The ports and
 their behaviour are given in *Zone trigger engine interface*, and the
 pipeline, clocks and floorplan are derived in *Zone trigger engine plan*.
 
-Every figure here comes from release 1.0, the ``make signoff`` run from a
-clean checkout of commit 0436e6c, and the check or report that gives
-it is named beside it.
+The block is offered at two speed grades built from one layout, 137.5 MHz
+and 160 MHz. The grades differ only in the periods of clk_smp and clk_cfg
+and in the constraints that follow them. The plan's section *Speed grades*
+explains how one layout serves both.
+
+Every figure here comes from release 1.1, the ``make signoff`` run from a
+clean checkout, which signs off each level once for each grade on the same
+layout. The check or report that gives each figure is named beside it. At
+137.5 MHz both levels passed sign-off. At 160 MHz both stay open on one
+bench run, as `What was checked`_ explains.
 
 Outline
 -------
@@ -300,38 +307,58 @@ Clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 12 18 40 16
+   :widths: 12 12 10 16 34 16
 
    * - Clock (port)
+     - Grade
      - Period (ns)
      - Rising, falling edge (ns)
      - Relation
      - Setup uncertainty (ns)
    * - clk_smp
+     - 137.5 MHz
      - 7.272
      - 0, 3.636
-     - core clock, 137.5 MHz
+     - core clock
      - 0.22
+   * - clk_smp
+     - 160 MHz
+     - 6.25
+     - 0, 3.125
+     - core clock
+     - 0.19
    * - clk_cfg
+     - 137.5 MHz
      - 14.544
      - 0, 7.272
      - clk_smp divided by 2, rising edges aligned
      - 0.44
+   * - clk_cfg
+     - 160 MHz
+     - 12.5
+     - 0, 6.25
+     - clk_smp divided by 2, rising edges aligned
+     - 0.38
    * - clk_disp
+     - both
      - 10.0
      - 0, 5.0
      - asynchronous to the others
      - 0.30
    * - clk_scan
+     - both
      - 40.0
      - 0, 20.0
      - shift mode only
      - 1.20
 
 Hold uncertainty is 50 ps on every clock, and every path is derated by 5%
-early and late on cells and nets. The specification allows clk_cfg a period
-of up to 14.545 ns. The constraints use exactly twice clk_smp's period, so
-that the timer keeps the rising edges of the two clocks aligned.
+early and late on cells and nets. The constraints take the grade from the
+clk_smp period and derive every figure that follows it, as the plan's
+section *Clocks* gives. The specification allows clk_cfg a period of up to
+14.545 ns at 137.5 MHz. The constraints use exactly twice clk_smp's period
+at each grade, so that the timer keeps the rising edges of the two clocks
+aligned.
 
 The constraints create each clock at its port with no source latency, so
 every figure here assumes an ideal edge at every clock port at time 0. You
@@ -339,7 +366,9 @@ must deliver clk_smp and clk_cfg with their rising edges aligned at the two
 ports, because the paths between the two domains are timed as synchronous,
 with no skew between the ports beyond the uncertainty above. clk_disp may
 have any phase, since only the record FIFO crosses to it, through
-Gray-coded pointers and two-stage synchronizers.
+Gray-coded pointers and two-stage synchronizers. The constraints bound each
+path across by one clk_smp period, 7.272 ns at 137.5 MHz or 6.25 ns at
+160 MHz, so that no two bits of a pointer are in flight together.
 
 In shift mode, ``scan_mode`` at 1 selects clk_scan at a clock multiplexer
 ahead of each functional tree (``u_clk_smp_mux``, ``u_clk_cfg_mux`` and
@@ -352,10 +381,14 @@ Insertion delay
 clk_smp runs from its multiplexer at the south centre through a balanced
 trunk to the clock pin of each lane and to three leaf taps for the top's own
 registers. The top's trees, clk_cfg's and clk_disp's included, are padded to
-the arrival at the lane registers. The table gives the delay from the port
-to the clock pins at the slow corner (1.08 V, 125 C), midway between early
-and late, on extracted wires. It is the arrivals report of the top's final
-stage (``make top-final``).
+the arrival at the lane registers. Three groups are clocked early on
+purpose: the lane SRAMs inside each lane, the record SRAMs' write clock, and
+the second stages of the reset synchronizers ``u_rst_smp`` and
+``u_rst_fifo_wr``. The table gives the delay from the port to the clock pins
+at the slow corner (1.08 V, 125 C), midway between early and late, on
+extracted wires. It is the arrivals report of the top's final stage
+(``make top-final``). The figures hold at both grades, since no clock
+arrival depends on the clk_smp period.
 
 .. list-table::
    :header-rows: 1
@@ -369,62 +402,67 @@ stage (``make top-final``).
    * - Lane clock pins
      - clk_smp
      - 4
-     - 1.216
-     - 1.207 to 1.227
+     - 1.094
+     - 1.091 to 1.099
    * - Lane SRAMs, earliest, by the lane view
      - clk_smp
      - 4
-     - 1.386
-     - 1.377 to 1.398
+     - 1.423
+     - 1.421 to 1.430
    * - Lane registers, latest, by the lane view
      - clk_smp
      - 4
-     - 2.158
-     - 2.148 to 2.170
+     - 2.105
+     - 2.102 to 2.111
    * - Top registers, west
      - clk_smp
-     - 1,135
-     - 2.169
-     - 2.105 to 2.222
+     - 1,390
+     - 2.174
+     - 1.602 to 2.277
    * - Top registers, centre
      - clk_smp
-     - 949
-     - 2.157
-     - 2.116 to 2.246
+     - 694
+     - 2.169
+     - 1.569 to 2.227
    * - Top registers, east
      - clk_smp
      - 390
-     - 2.173
-     - 2.109 to 2.340
+     - 2.191
+     - 2.118 to 2.269
    * - Record SRAMs, write port
      - clk_smp
      - 2
      -
-     - 2.211 and 2.216
+     - 1.569 and 1.569
    * - Top registers
      - clk_cfg
      - 352
-     - 2.278
-     - 2.238 to 2.304
+     - 2.210
+     - 2.167 to 2.270
    * - Top registers
      - clk_disp
      - 98
-     - 2.264
-     - 2.236 to 2.296
+     - 2.374
+     - 2.340 to 2.408
    * - Record SRAMs, read port
      - clk_disp
      - 2
      -
-     - 2.186 and 2.332
+     - 2.346 and 2.366
 
 The lane rows add the lane's own insertion, from the lane's slow timing
 view, to the arrival at each lane's clock pin. The four lane pins are
-within 19.7 ps of each other. The lane SRAMs are clocked about 0.7 ns ahead
-of the lane registers on purpose, as the plan's section *Scheduled offsets*
-explains.
+within 8.4 ps of each other. The lane SRAMs are scheduled 0.7 ns ahead of
+the lane registers, the record SRAMs' write clock 0.6 ns ahead of the top's
+registers, and the second stages of ``u_rst_smp`` and ``u_rst_fifo_wr``
+0.5 ns ahead. Those two stages are the earliest sinks of the west and
+centre groups, at 1.602 and 1.569 ns. Every other register of the block
+arrives at 2.069 ns or later (``make check-skew``). The plan's sections
+*Clock distribution* and *Scheduled offsets* give the reasons, and *Clock
+skew schedule*, section *Scheduled offsets*, gives the measured offsets.
 
 The sign-off of the top gives the mean arrival at the top's own registers at
-each corner:
+each corner. The figures are the same at both grades:
 
 .. list-table::
    :header-rows: 1
@@ -435,26 +473,28 @@ each corner:
      - Typical (ns)
      - Fast (ns)
    * - clk_smp
-     - 2.245
-     - 1.435
-     - 0.971
+     - 2.192
+     - 1.404
+     - 0.955
    * - clk_cfg
-     - 2.299
-     - 1.445
-     - 0.961
+     - 2.202
+     - 1.396
+     - 0.943
    * - clk_disp
-     - 2.364
-     - 1.523
-     - 1.050
+     - 2.372
+     - 1.517
+     - 1.032
    * - clk_scan, shift mode
-     - 2.809
-     - 1.754
-     - 1.162
+     - 2.426
+     - 1.541
+     - 1.046
 
 The flat timing of both levels (``make check-insertion``) puts the latest
-arrival of any of the 4,596 clk_smp sinks at 2.479 ns, with the 5% late
+arrival of any of the 4,596 clk_smp sinks at 2.391 ns, with the 5% late
 derate, against a limit of 5.1 ns. In shift mode, ``make check-skew`` finds
-clk_scan at 2.558 to 2.956 ns on all 5,032 sinks at the slow corner.
+clk_scan at 2.281 to 2.718 ns on the 5,028 unscheduled sinks at the slow
+corner, and at 1.656 to 1.814 ns on the 20 scheduled ones. Both checks ran
+with the constraints at 6.25 ns.
 
 Port budgets
 ------------
@@ -465,6 +505,12 @@ below count from the edge at the register nearest that mean, which comes
 about 2.2 ns after the edge at the port at the slow corner and about
 1.0 ns after it at the fast corner (sign-off of the top). The registers at
 the ports lie within 0.05 ns of that mean at every corner in mission mode.
+
+The budgets are the same in ns at both grades, except those of the scan
+ports of the clk_smp and clk_cfg chains in mission mode, which are half the
+period of their chain's clock.
+Where an entry gives two figures, the first is for 137.5 MHz and the second
+for 160 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -496,12 +542,12 @@ the ports lie within 0.05 ns of that mean at every corner in mission mode.
      - 5.0, 0.0
    * - ``scan_in``, ``scan_out`` bits 9 to 0, mission mode
      - clk_smp
-     - 3.636, 0.0
-     - 3.636, 0.0
+     - 3.636 or 3.125, 0.0
+     - 3.636 or 3.125, 0.0
    * - ``scan_in``, ``scan_out`` bit 10, mission mode
      - clk_cfg
-     - 7.272, 0.0
-     - 7.272, 0.0
+     - 7.272 or 6.25, 0.0
+     - 7.272 or 6.25, 0.0
    * - ``scan_in``, ``scan_out`` bit 11, mission mode
      - clk_disp
      - 5.0, 0.0
@@ -528,7 +574,8 @@ paths flat at chip level.
 Each input is driven in the constraints by an ``sg13g2_buf_4``, and each
 output drives 10 fF, or 50 fF on ``zone_event``, whose taker is expected
 farther away. The reset ports carry no input delay. Their paths to the
-synchronizers' clear pins are bounded at 7.272 ns and have no hold check.
+synchronizers' clear pins are bounded by one clk_smp period, 7.272 ns at
+137.5 MHz or 6.25 ns at 160 MHz, and have no hold check.
 
 Timing views
 ~~~~~~~~~~~~
@@ -536,7 +583,7 @@ Timing views
 ``make handoff`` writes the views for the chip into ``build/handoff/``, in
 one folder for each level. The layout is the GDS of the top's final stage
 (``make top-gds``), merged with the lanes' and the kit SRAMs' layouts, on
-which the sign-off ran.
+which the sign-off of both grades ran.
 
 .. list-table::
    :header-rows: 1
@@ -556,13 +603,25 @@ which the sign-off ran.
      - nominal, the kit's one set of extraction rules
    * - zone_trigger
      - constraints (SDC)
-     - func, shift
+     - func and shift at 137.5 MHz, func_160 and shift_160 at 160 MHz
    * - zone_lane
      - abstract (LEF) and Liberty timing model
      - one abstract; slow, typical, fast
    * - zone_lane
      - SPEF, constraints (SDC)
-     - nominal; func, shift
+     - nominal; func and shift at 137.5 MHz, func_160 and shift_160 at 160 MHz
+
+The constraints of each level and mode are written once for each grade, as
+``zone_trigger_func.sdc`` and ``zone_trigger_shift.sdc`` at 137.5 MHz and
+``zone_trigger_func_160.sdc`` and ``zone_trigger_shift_160.sdc`` at
+160 MHz, and the same for ``zone_lane``. Use the pair of your grade. The
+abstracts, Liberty models and SPEF serve both grades. A timing view holds
+arcs and checks but no clock period, and both grades share one layout.
+
+Synthesis ran at 7.272 ns, so that the netlist and the outline stay those of
+RTL freeze. Placement, the clock trees, repair and routing of both levels
+ran at 6.25 ns, and the views were written from that build, the lane's by
+the lane's flow and the top's with the 160 MHz constraints.
 
 The corners are the kit's: slow at 1.08 V and 125 C, typical at 1.20 V and
 25 C, fast at 1.32 V and -40 C. The SRAMs' fast views are at -55 C, because
@@ -573,45 +632,67 @@ Each lane view was written in a session of its own corner, from
 constraints without the neighbours' driving cell, which the timing model
 would otherwise count into every arc. The top was placed, clocked and
 repaired against the lane's slow and fast views, and signed off with all
-three. Setup below is at the slow corner and hold at the worst corner.
+three. Setup below is at the slow corner and hold at the worst corner. Hold
+does not depend on the period, and each hold figure is the same at both
+grades.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 18 18 30
+   :widths: 30 16 16 14 24
 
    * - Timing
-     - Setup slack (ns)
+     - Setup slack, 137.5 MHz (ns)
+     - Setup slack, 160 MHz (ns)
      - Hold slack (ns)
      - Run
    * - Top, mission mode
-     - 0.283
-     - 0.097
+     - 1.121
+     - 0.186
+     - 0.082
      - sign-off of the top
    * - Top, shift mode
-     - 6.505
-     - 0.097
+     - 6.444
+     - 5.422
+     - 0.082
      - sign-off of the top
    * - Lane, mission mode
-     - 1.020
-     - 0.091
+     - 0.800
+     - 0.421
+     - 0.058
      - sign-off of the lane
    * - Lane, shift mode
-     - 13.727
-     - 0.091
+     - 13.713
+     - 13.713
+     - 0.058
      - sign-off of the lane
    * - Both levels flat, mission mode
-     - 0.744
-     - 0.102
+     - 1.022
+     - 0.174
+     - 0.095
      - ``make check-flat-timing``
    * - Both levels flat, shift mode
-     - 6.508
-     - 0.102
+     - 6.436
+     - 5.414
+     - 0.095
      - ``make check-flat-timing``
 
-The sign-off extracts the wires afresh. Its worst setup path, the enable of
-a clock gate in the record queue (from ``write_full`` of the record FIFO),
-reads 0.283 ns there. The flow's own extraction, which the flat check also
-reads, gives the same path 0.85 ns in the report of the top's final stage.
+The sign-off extracts the wires afresh. At 160 MHz its worst setup path at
+the top is the enable of a clock gate in the record queue, the copy
+``u_cell_copy7`` of the gate of ``queue_entry[0]``, from ``write_full`` of
+the record FIFO, at 0.186 ns. The report of the top's final stage gives
+the same path 0.174 ns. At 137.5 MHz
+that path has 1.178 ns, and the worst is the idle scan input
+``scan_in[7]`` into ``scan_in[1]`` of ``u_lane3`` in mission mode, at
+1.121 ns, whose budget is half the period. The top's shift-mode figure is
+the path from ``rst_smp_n`` to the clear pin of the second stage of
+``u_rst_fifo_wr``, which is bounded by one clk_smp period in both modes.
+
+In the lane the worst setup path at both grades runs from the input
+``scan_en`` to the test enable of ``data_a1[12]``. The worst hold paths are
+the same at both grades, from ``wave_number[9]`` of the rule stage to the
+scan input of ``record_b_data[33]`` at the top, and from the input
+``zone_wdata[20]`` to its input register in the lane, both at the fast
+corner.
 
 Resets
 ------
@@ -677,10 +758,13 @@ Scan
 The block has twelve scan chains, two in each lane and four in the top.
 Each chain stays within one functional clock tree, and the lane chains pass
 through the top unchanged. The chains were stitched by location after the
-first global placement. Neither level has a lock-up latch, because no chain
-passes between registers that are clocked apart. The lane SRAMs, which are
-clocked early, are on no chain. The lengths are from the
-stitch lines of each level's placement log.
+first global placement. Neither level has a lock-up latch. The lane SRAMs
+and the record SRAMs, which are clocked early, are on no chain. The two
+reset synchronizer stages that are clocked early are on the top's clk_smp
+chains, each right after its own first stage, and shift-mode hold around
+them is met without a lock-up latch (sign-off of the top). The lengths are
+from the stitch lines of each level's placement log, and ``make check-scan``
+shifts the same lengths.
 
 .. list-table::
    :header-rows: 1
@@ -829,51 +913,75 @@ Static drop
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 14 12 30
+   :widths: 24 12 12 12 12 28
 
    * - Level
+     - Grade
      - VDD (%)
      - VSS (%)
      - Limit (%)
      - Run
    * - zone_lane
-     - 0.028
-     - 0.020
+     - 137.5 MHz
+     - 0.041
+     - 0.024
      - 1.5
      - sign-off of the lane
    * - zone_trigger
-     - 0.042
-     - 0.047
+     - 137.5 MHz
+     - 0.046
+     - 0.048
      - 1.5
      - sign-off of the top
    * - lane and top added
-     - 0.070
-     - 0.067
+     - 137.5 MHz
+     - 0.087
+     - 0.072
+     - 3.0
+     - the two runs above
+   * - zone_lane
+     - 160 MHz
+     - 0.048
+     - 0.028
+     - 1.5
+     - sign-off of the lane
+   * - zone_trigger
+     - 160 MHz
+     - 0.053
+     - 0.054
+     - 1.5
+     - sign-off of the top
+   * - lane and top added
+     - 160 MHz
+     - 0.101
+     - 0.082
      - 3.0
      - the two runs above
 
 The 3% limit on each rail is shared equally between the lane and the top,
 because the two drops add. Each drop is static, at the power of the bench's
-workload at the typical corner, which is 8.07 mW for the block with
-each lane counted at the 0.517 mW of its own run. The sign-off feeds each net with ideal
-supplies at its own pin shapes, over the whole length of every TopMetal2
-strap at the top and of every TopMetal1 pin in the lane. The figures
-therefore leave out everything between your supply and the block's straps.
+workload at the typical corner, which is 8.448 mW for the block at
+137.5 MHz and 9.731 mW at 160 MHz, with each lane counted at the 0.554 or
+0.645 mW of its own run. The sign-off feeds each net with ideal supplies at
+its own pin shapes, over the whole length of every TopMetal2 strap at the
+top and of every TopMetal1 pin in the lane. The figures therefore leave out
+everything between your supply and the block's straps.
 
 The project's check (``make check-ir``) adds the worst rail of each level,
-0.028% and 0.047%, which it prints rounded as 0.07% against the 3% limit.
+0.041% and 0.048% at 137.5 MHz and 0.048% and 0.054% at 160 MHz, which it
+prints rounded as 0.09% and 0.10% against the 3% limit.
 
 Your grid must feed every TopMetal2 strap along its length. Add the drop of
-your own grid, from the bumps or pads to the straps, to the block's
-0.075%, and keep the total within your rail's limit. Current density was
-not checked.
+your own grid, from the bumps or pads to the straps, to the block's 0.09%
+at 137.5 MHz or 0.10% at 160 MHz, and keep the total within your rail's
+limit. Current density was not checked.
 
 What was checked
 ----------------
 
 The table lists what the sign-off command of each level and the project's
-own checks ran, and what they left out. The notes come from the sign-off
-output of each level.
+own checks ran at each grade, and what they left out. The notes come from
+the sign-off output of each level.
 
 .. list-table::
    :header-rows: 1
@@ -889,22 +997,22 @@ output of each level.
      - the kit's deck with its extra rules (862 rules); the lane SRAMs as black boxes; no marker
      - density
    * - LVS, top
-     - the extracted GDS against the routed database, 34,552 instances, 17,818 nets and 250 ports; lanes and record SRAMs compared at their pins; no open or short
+     - the extracted GDS against the routed database, 34,211 instances, 18,514 nets and 250 ports; lanes and record SRAMs compared at their pins; no open or short
      - the inside of the kit SRAMs
    * - LVS, lane
-     - 29,908 instances, 4,213 nets and 145 ports; lane SRAMs compared at their pins
+     - 30,183 instances, 4,451 nets and 145 ports; lane SRAMs compared at their pins
      - the inside of the kit SRAMs
    * - Antenna
      - the technology LEF's rules at each level; no violation
      - inside a lane as the top sees it, beyond what the lane's abstract states
    * - Static drop
-     - typical-corner workload power, ideal supplies at every pin shape of each level
+     - typical-corner workload power at each grade, ideal supplies at every pin shape of each level
      - bumps or pads, your grid, dynamic drop, current density
    * - Timing, sign-off
-     - extracted afresh, slow, typical and fast, mission and shift modes; the lanes by their Liberty views as given
+     - extracted afresh, slow, typical and fast, mission and shift modes, at each grade's periods; the lanes by their Liberty views as given
      - paths inside the lanes; capture
    * - Timing, flat
-     - both routed netlists with their extracted wires, slow and fast, mission and shift modes (``make check-flat-timing``)
+     - both routed netlists with their extracted wires, slow and fast, mission and shift modes, at 7.272 and 6.25 ns (``make check-flat-timing``)
      - the typical corner
    * - Equivalence
      - the routed netlist against the synthesized one, and that against the RTL, with ``scan_en`` and ``scan_mode`` at 0; 68 of 9,803 compare points of the RTL comparison rest on random runs of 20,000 cycles rather than a proof
@@ -912,11 +1020,14 @@ output of each level.
    * - Crossings
      - the structure of each crossing into clk_disp and of the reset synchronizers; clk_smp and clk_cfg left to timing as related clocks
      - crossings inside the record SRAMs; Gray coding and data stability, left to the bench; shift mode
+   * - Bench
+     - the 12 runs on the RTL at each grade's periods, with ``reset_disp_160`` in place of ``reset_disp`` at 160 MHz
+     - a passing ``reset_cfg`` run at 160 MHz (below)
    * - Gate simulation
-     - the bench's 12 runs on the synthesized and on the routed netlist, from three random starts and from all ones, cells from Liberty without delays, ``scan_en`` and ``scan_mode`` held at 0
-     - timing simulation
+     - the bench's 12 runs on the synthesized and on the routed netlist at each grade's periods, from three random starts and from all ones, cells from Liberty without delays, ``scan_en`` and ``scan_mode`` held at 0
+     - timing simulation; a passing ``reset_cfg`` run at 160 MHz
    * - Power
-     - the workload on the routed netlist at the typical corner, 61,937 pins annotated; each lane counted at its own run's figure
+     - the workload on the routed netlist at the typical corner at each grade, 63,333 pins annotated; each lane counted at its own run's figure
      - glitches; the slow and fast corners
    * - Scan
      - shift through all twelve chains of the routed netlists in simulation (``make check-scan``)
@@ -930,5 +1041,24 @@ and the static drop rest on the typical corner alone, with each lane
 counted at its own run's power. DRC and LVS of the top take each lane as a
 black box, passed by the lane's own run on the same GDS.
 
-The release run gave SIGNOFF PASS at both levels, the lane with 29 checks
-and the top with 30, and every project check passed.
+The release run gave SIGNOFF PASS at 137.5 MHz at both levels, the lane
+with 29 checks and the top with 30, and all nine project checks passed. The
+flat timing and static drop checks ran at both grades. The clock checks
+(insertion, skew and schedule) ran at 6.25 ns alone.
+
+At 160 MHz both levels ended in SIGNOFF OPEN, with 25 checks passed at
+each and the rest open in the project's list of open items. DRC, LVS,
+antenna, timing, electrical rules, power, static drop, equivalence and
+crossings passed there. Every failure comes from the
+bench's ``reset_cfg`` run, which fails in simulation of the RTL and of both
+netlists. Coverage and mutation testing need every run to pass and fail
+with it. The bench's check that clk_scan is toggled fails because only that
+run toggles it, and the top's check of its lanes stays open because the
+lane's run is open. After its scan-mode check, the bench asserts ``rst_cfg_n`` at a
+falling clk_smp edge and checks the AXI outputs in the same time step,
+where it can see them before the block's asynchronous reset has acted. At
+7.272 ns clk_cfg is high at that edge and the check is skipped. At 6.25 ns
+clk_cfg is low there, and the check runs and reports an AXI ready or valid
+high during the clk_cfg reset. The bench was not changed for this release.
+No run therefore shows a clk_cfg reset passing at 160 MHz, and the 160 MHz
+grade is not signed off.

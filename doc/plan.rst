@@ -169,17 +169,18 @@ padded to their plan.
 The budgets were planned with lanes of 12,000 cells. The lanes came out at
 2,400 cells, so both halves of the path to a lane register are shorter than
 planned, and every tree is built to the lanes' arrival instead of 3.2 ns.
-The routed figures below are those of release 1.0, from the top's table of
-arrivals at its final stage.
+The routed figures below are those of release 1.1, from the top's table of
+arrivals at its final stage, and for the unscheduled registers from the flat
+skew check, which leaves the scheduled groups out.
 
 ========================================== ================ ===================
 Budget (slow corner, routed)               Plan             Routed
 ========================================== ================ ===================
-Multiplexer and trunk to a lane clock pin  about 1.6 ns,    1.21 to 1.23 ns
+Multiplexer and trunk to a lane clock pin  about 1.6 ns,    1.09 to 1.10 ns
                                            equal within
                                            50 ps
-Lane pin to lane registers                 about 1.6 ns     0.94 to 0.95 ns
-Unscheduled registers of every tree        3.2 ns           2.11 to 2.34 ns
+Lane pin to lane registers                 about 1.6 ns     1.01 ns
+Unscheduled registers of every tree        3.2 ns           2.07 to 2.41 ns
 Skew within a group                        at most 0.6 ns   see ``make
                                                             check-skew``
 Any clk_smp sink, offsets included         at most 5.1 ns   see ``make
@@ -191,25 +192,52 @@ Scheduled offsets
 
 An offset is a group's mean arrival minus the mean arrival of the
 unscheduled registers of its clock, at the slow corner in the routed
-database. Each is at most 1.5 ns and must lie within 150 ps of plan.
+database. Each is at most 1.5 ns and must lie within 150 ps of plan in every
+placement. An early group takes time from the paths that its pins capture
+and gives it to the paths that they launch, and the reverse for hold, so
+each row names the path that pays for the offset and the group's hold cost,
+the worst hold or removal slack of the paths that its pins capture or
+launch. The routed figures are those of release 1.1 (``make check-schedule``
+and ``make skew-table``).
 
-========================= ========= ======== ===============================
-Group                     Level     Offset   Reason
-========================= ========= ======== ===============================
-A_CLK of the lane macros  zone_lane -0.7 ns  The macro's clock-to-output is
-                                             5.2 ns at the slow corner,
-                                             which leaves about 1 ns on the
-                                             read path to the data
-                                             registers. The address path
-                                             from the lane input register
-                                             has more than 3 ns to spare.
-========================= ========= ======== ===============================
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 8 30 18 18
+
+   * - Group
+     - Level
+     - Plan
+     - Reason
+     - Limiting path, setup at 137.5 and 160 MHz
+     - Routed offset; hold cost at slow and fast
+   * - A_CLK of the lane macros
+     - zone_lane
+     - -0.70 ns
+     - The macro's clock-to-output is 5.2 ns at the slow corner, which leaves about 1 ns on the read path to the data registers. The address path from the lane input register has more than 3 ns to spare.
+     - address and write into the macros, +3.648 and +2.656 ns
+     - -0.683 to -0.692 ns in the placements; +0.253 and +0.095 ns
+   * - A_CLK of the record SRAMs (write clock)
+     - zone_trigger
+     - -0.60 ns
+     - The write pins' hold time is 0.9 to 1.0 ns at the slow corner. Padded to its registers' mean, the write clock took about 0.9 ns of hold cells on the write data, which is on its setup path.
+     - write data, address and enables into the SRAMs, +1.261 and +0.269 ns
+     - -0.579 ns; +0.345 and +0.119 ns
+   * - Reset release (``u_rst_smp``, ``u_rst_fifo_wr``)
+     - zone_trigger
+     - -0.50 ns
+     - The second stages of the synchronizers that release the lanes and the record FIFO's write side drive the far lanes and the write pointers through long repeater chains. Recovery into lane 3 and the write pointers missed at 6.25 ns, while removal had 0.31 ns to spare.
+     - removal of the released registers at the fast corner, +0.219 ns at both grades
+     - -0.562 ns; +0.622 and +0.219 ns
 
 One partition master serves all four placements, so its offsets are set
 inside the lane against its own clock pin, and the trunk delivers the same
-arrival to every lane pin. Scan chains run from later to earlier offset
-groups, with a lock-up latch where a chain must pass from an earlier group
-to a later one.
+arrival to every lane pin. The lane's clock stage sizes the first inverter
+of each macro branch so that the offset comes within about 60 ps later than
+plan at the clock stage, since the routed wires and the placements take that
+much off it. The scan chains take each group's flops where their place puts
+them, and shift-mode hold is repaired on every chain, so a chain that passes
+from an earlier group to a later one keeps its hold by repair, without a
+lock-up latch.
 
 Speed grades
 ~~~~~~~~~~~~

@@ -131,7 +131,7 @@ was changed. None needs restructuring.
 What was changed
 ----------------
 
-First, the flow was made to time as sign-off does (run record "Timing
+The flow was made to time as sign-off does (run record "Timing
 correlation"). On the slowest top path of release 1.0 the flow read
 +0.853 ns and sign-off +0.283 ns. The difference was sign-off's 12% more
 capacitance at the slow corner (-0.455 ns), its via resistance (-0.194 ns)
@@ -158,7 +158,8 @@ other side (the plan's table of scheduled offsets gives the routed figures):
   lanes, and of the record FIFO's write-side synchronizer are clocked
   0.50 ns early. Their resets cross the die through chains of repeaters, and
   both recovery into lane 3 and recovery into the FIFO's write pointers
-  (-0.242 ns once the flow timed as sign-off does) missed. Removal at the
+  (-0.242 ns in the build with the slew limit and the early write clock)
+  missed. Removal at the
   fast corner had 0.31 ns to spare.
 * The lane macros keep their offset of -0.70 ns. The faster cell view made
   their two-inverter branch about 0.1 ns quicker, so the lane's clock stage now
@@ -209,9 +210,83 @@ that no common path gives back. Balancing cannot recover that, so the paths
 keep their hold cells. Their share of the top's cell area is in the
 hold-buffer report.
 
+Result
+------
+
+``make signoff`` on the grade's layout, with the figures of each
+configuration's sign-off (slack at the slow corner in mission mode, hold at
+the worst corner):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 16 16 26
+
+   * - Configuration
+     - Setup (ns)
+     - Hold (ns)
+     - Released setup
+     - Verdict
+   * - zone_lane
+     - +0.800
+     - +0.058
+     - +1.020
+     - SIGNOFF PASS
+   * - zone_trigger
+     - +1.121
+     - +0.082
+     - +0.283
+     - SIGNOFF PASS
+   * - zone_lane_160
+     - +0.421
+     - +0.058
+     - +0.085 (baseline)
+     - open on ``test=reset_cfg``
+   * - zone_trigger_160
+     - +0.186
+     - +0.082
+     - -0.709 (baseline)
+     - open on ``test=reset_cfg``
+
+The lane gives up 0.22 ns at 137.5 MHz to its slowest input port, ``scan_en``
+to the test enable of a data register, whose budget is a share of the
+period. Its slowest path at both grades stays an input port. Every failing
+class of the baseline now has time to spare at 6.25 ns: the worst record
+queue endpoint +0.186 ns, the result merge +0.510 ns, the crossbar
++0.971 ns and the reset release +1.021 ns (``make signoff``'s
+``zone_trigger_160`` run, by the classes above).
+
+The bench at 6.25 ns
+--------------------
+
+Every run of the bench passes at 6.25 ns but ``test=reset_cfg``, which ends
+with ``MISMATCH AXI ready or valid high during clk_cfg reset`` at cycle
+266. After its scan-mode check, which is timed in ns, the bench calls
+``reset_all``, which asserts the three resets at a falling clk_smp edge. The
+checker, which runs at the same edge, samples ``rst_cfg_n`` already low and
+the AXI ready outputs still high, since the design's registers clear at the
+reset's own edge, in the same time step. The checker looks only at edges
+where clk_cfg is low. How many clk_smp cycles the scan check spans depends
+on the period, so that edge falls where clk_cfg is high at 7.272 ns and
+where it is low at 6.25 ns. Of 72 periods from 6.00 to 7.40 ns the bench
+fails at the 38 where clk_cfg is low there, 7.24 and 7.30 ns among them. A
+scratch copy of the bench that asserts the resets a quarter period after the
+edge, as the bench's timed resets already do, passed ``test=reset_cfg`` at
+6.25 and 7.272 ns and at each of those 38 periods, and ``test=control`` at
+6.25 ns. No case folder moves that edge, since the scan check runs before
+any of a case's traffic, and switching the scan check off would drop it
+from the grade's bench. The RTL is not changed for it. The bench is held
+unchanged, so its run ``test=reset_cfg`` and the checks that need every run
+to pass stand open for the two 160 MHz configurations in ``tb/pending``.
+
 Not done
 --------
 
 The lane's data registers were not scheduled, since the encode stage met
-without them. The top's global route still leaves gcell edges one track over
-before detailed routing (``tb/pending``).
+without them. The top's global route still leaves 9 gcell edges one track
+over before detailed routing (4 in release 1.0), 7 of them at the western
+record SRAM's north-west corner, where the wires from the north pass west of
+the SRAM to the record and AXI4-Lite pins, and the lane's route stage 2 in
+zone B's band (``tb/pending``). One trial put a partial placement blockage
+over that corner, and stopped at placement, since the record FIFO's output
+registers are fixed there over the SRAM's read pins. It was not taken
+further, since detailed routing leaves no violation at either level.

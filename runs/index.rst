@@ -6,6 +6,8 @@ One row for each run that decided something. Slack is at the slow corner
 Clocks are ideal before the clock tree stage. Rows from a sign-off run give its figures, with hold at the worst corner. Area is placed standard-cell
 area. Each record gives the paths or report lines behind its row.
 
+Rows from the 160 MHz grade on give their slack at 6.25 ns.
+
 .. csv-table::
    :header: Run, Level, Stage reached, WNS (ns), TNS (ns), Hold (ns), Overflow, DRC, Area (um2), Record
 
@@ -22,6 +24,14 @@ area. Each record gives the paths or report lines behind its row.
    top closed, top, sign-off (FAIL: record), 0.283, 0.000, 0.097, 4 [3], 0, "348,265", top-closure.rst
    release 1.0 lane, lane, sign-off (PASS) and release (PASS), 1.020, 0.000, 0.091, 3 [3], 0, "64,830", release-1.0.rst
    release 1.0 top, top, sign-off (PASS) and release (PASS), 0.283, 0.000, 0.097, 4 [3], 0, "348,265", release-1.0.rst
+   release 1.0 at 6.25 ns, top, sign-off slack (FAIL), -0.709, -7.952, 0.097, 4 [3], n/a, "348,265", grade-160.rst
+   release 1.0 lane at 6.25 ns, lane, sign-off slack (PASS), 0.085, 0.000, 0.091, 3 [3], n/a, "64,830", grade-160.rst
+   released flow at 6.25 ns, top, sign-off slack (FAIL), -0.032, -0.032, 0.097, n/a, 0, "347,733", grade-160.rst
+   "slew limit, early write clock", top, "sign-off slack (FAIL: recovery)", -0.242, -1.244, 0.069, n/a, 0, "353,783", grade-160.rst
+   "timing as sign-off does, early reset release", top, sign-off slack (PASS), 0.115, 0.000, 0.061, n/a, 0, "346,792", timing-correlation.rst
+   routed margin 0.25 ns, top, final stage of the flow, -1.621, -1.840, 0.096, n/a, 0, "351,828", grade-160.rst
+   grade's layout lane, lane, "sign-off (PASS, and OPEN at 160 MHz)", 0.421, 0.000, 0.058, 2 [3], 0, "66,472", grade-160.rst
+   grade's layout top, top, "sign-off (PASS, and OPEN at 160 MHz)", 0.186, 0.000, 0.082, 9 [3], 0, "351,689", grade-160.rst
 
 [1] No marker outside the kit macros; the 4,096 ``metal1_pin_Offgrid``
 markers inside them come from the kit's SRAM layout.
