@@ -60,8 +60,9 @@ Clocks, resets and test
 ================ ===== =========================================================
 Port             Dir   Meaning
 ================ ===== =========================================================
-clk_smp          in    137.5 MHz core clock.
-clk_cfg          in    68.75 MHz, clk_smp divided by 2, rising edges aligned.
+clk_smp          in    Core clock, 137.5 MHz or 160 MHz by grade.
+clk_cfg          in    clk_smp divided by 2 (68.75 or 80 MHz), rising edges
+                       aligned.
 clk_disp         in    100 MHz display clock, asynchronous to the others.
 clk_scan         in    25 MHz scan shift clock.
 rst_smp_n        in    Reset of the clk_smp domain, active low.

@@ -32,6 +32,8 @@ Rows from the 160 MHz grade on give their slack at 6.25 ns.
    routed margin 0.25 ns, top, final stage of the flow, -1.621, -1.840, 0.096, n/a, 0, "351,828", grade-160.rst
    grade's layout lane, lane, "sign-off (PASS, and OPEN at 160 MHz)", 0.421, 0.000, 0.058, 2 [3], 0, "66,472", grade-160.rst
    grade's layout top, top, "sign-off (PASS, and OPEN at 160 MHz)", 0.186, 0.000, 0.082, 9 [3], 0, "351,689", grade-160.rst
+   release 1.1 lane, lane, "sign-off and release PASS at 137.5 MHz, OPEN and FAIL at 160 MHz", 0.421, 0.000, 0.058, 2 [3], 0, "66,472", release-1.1.rst
+   release 1.1 top, top, "sign-off and release PASS at 137.5 MHz, OPEN and FAIL at 160 MHz", 0.186, 0.000, 0.082, 9 [3], 0, "351,689", release-1.1.rst
 
 [1] No marker outside the kit macros; the 4,096 ``metal1_pin_Offgrid``
 markers inside them come from the kit's SRAM layout.
