@@ -272,9 +272,11 @@ module zone_trigger_tb;
     end
   end
 
-  // Assert every reset at a falling clk_smp edge, then release them in turn
+  // Assert every reset a quarter period after a falling clk_smp edge, clear of its checks, then release them in turn
+  /* verilator lint_off ZERODLY */
   task automatic reset_all(input int hold_cycles);
     @(negedge clk_smp);
+    #(period_ns / 4.0);
     rst_smp_n = 1'b0;
     rst_cfg_n = 1'b0;
     rst_disp_n = 1'b0;
@@ -285,6 +287,7 @@ module zone_trigger_tb;
     @(negedge clk_smp);
     rst_disp_n = 1'b1;
   endtask
+  /* verilator lint_on ZERODLY */
 
   // Run one AXI write or read on clk_scan, driving after a rising edge and sampling at the falling one
   task automatic scan_transfer(input bit is_write, input logic [15:0] addr, input logic [31:0] data,
