@@ -302,6 +302,13 @@ A zone access while STOPPED is 0 ends at once with SLVERR and no effect. A
 zone access that is under way when the clk_smp domain enters reset ends with
 SLVERR, and its effect on the bitmap is undefined.
 
+A zone write's BVALID rises 5 clk_cfg cycles after the edge that takes the
+last of its address and data, and a zone read's RVALID 5 clk_cfg cycles
+after the edge that takes its address, with clk_cfg as given above. A zone
+write that a clk_cfg reset cuts gets no response, and its effect on the
+bitmap is undefined. A zone access taken at edge R1+2 after that reset's
+release is served with its own data and OKAY, however short the reset.
+
 Transactions and their order
 ----------------------------
 

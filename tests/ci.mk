@@ -5,13 +5,13 @@ include tests/ci_top.mk
 
 CI_STEPS := lane-function top-function grade-function lane-place lane-equivalence lane-early top-early \
   lane-early-160 top-early-160 lane-floorplan place-cases floorplan-cases top-floorplan top-floorplan-cases \
-  top-constraints top-constraints-cases
+  top-constraints top-constraints-cases own-benches own-bench-mutants
 
 # Lane settings for the checks, which read the placed lane from outside its build folder
 CI_LANE_ENV = DESIGN=zone_lane LEVEL_DIR=$(LANE) SDC_FILE=$(LANE_SDC) \
   MACRO_LEFS="$(LANE_SRAM_LEF)" MACRO_LIBS="$(LANE_SRAM_LIB)"
 
-.PHONY: ci place-cases floorplan-cases $(addprefix ci-,$(CI_STEPS))
+.PHONY: ci place-cases floorplan-cases own-bench-mutants $(addprefix ci-,$(CI_STEPS))
 
 # Run every step even after a failure, and count the steps
 ci:
@@ -41,6 +41,16 @@ ci-top-function:
 ci-grade-function:
 	$(SIGNOFF) run signoff/zone_lane_160.toml --only lock,design,bench -j $(THREADS) --out $(CI)/zone_lane_160.function
 	$(SIGNOFF) run signoff/zone_trigger_160.toml --only lock,design,bench -j $(THREADS) --out $(CI)/zone_trigger_160.function
+
+# The project's own benches, which reach what the bench that sign-off runs may not or does not:
+# the waveform number's high bits and zone accesses across a clk_cfg reset, at both grades
+ci-own-benches:
+	BENCH_BUILD=$(CI)/own_bench BENCH_JOBS=$(THREADS) tests/run_bench.sh wave_number zone_access
+	BENCH_GRADE=160 BENCH_BUILD=$(CI)/own_bench_160 BENCH_JOBS=$(THREADS) tests/run_bench.sh wave_number zone_access
+
+# Each mutant in tests/cases/mutants must fail the own bench that its case names, at both grades
+own-bench-mutants ci-own-bench-mutants:
+	MUTANT_BUILD=$(CI)/mutant_cases BENCH_JOBS=$(THREADS) tests/run_mutant_cases.sh
 
 # Place the lane and check its constraints in both modes, its macros and its supply pins
 ci-lane-place: lane-place

@@ -24,6 +24,8 @@ jobs="${BENCH_JOBS:-4}"
 
 # Entries that begin with + are runs of the main bench. wave_number is a bench of its own, because
 # it writes the waveform counter inside the design, which the bench that sign-off runs may not do.
+# zone_access is the project's bench of zone window accesses: their data, their response times,
+# and a clk_cfg reset pulsed at each point of a zone write, followed by a read at edge R1+2.
 runs=(
   "+test=workload"
   "+test=fill"
@@ -38,6 +40,7 @@ runs=(
   "+test=random +seed=1"
   "+test=random +seed=2"
   "wave_number"
+  "zone_access"
 )
 if [ "$#" -gt 0 ]; then
   runs=("$@")
@@ -81,13 +84,29 @@ if [ "${#rtl[@]}" -eq 0 ]; then
   exit 1
 fi
 
+# BENCH_RTL_DIR runs the benches on copies of the RTL in that folder, such as a mutant's
+if [ -n "${BENCH_RTL_DIR:-}" ]; then
+  for i in "${!rtl[@]}"; do
+    copy="$BENCH_RTL_DIR/$(basename "${rtl[i]}")"
+    if [ ! -f "$copy" ]; then
+      echo "no copy of ${rtl[i]} in $BENCH_RTL_DIR"
+      echo "0 passed, 1 failed"
+      exit 1
+    fi
+    rtl[i]="$copy"
+  done
+  echo "RTL from $BENCH_RTL_DIR"
+fi
+
 # Find the benches that the runs need
 need_main=0
 need_wave=0
+need_access=0
 for entry in "${runs[@]}"; do
   case "$entry" in
     +*) need_main=1 ;;
     wave_number) need_wave=1 ;;
+    zone_access) need_access=1 ;;
     *)
       echo "unknown run $entry"
       echo "0 passed, ${#runs[@]} failed"
@@ -115,6 +134,7 @@ build_bench() {
 
 [ "$need_main" -eq 0 ] || build_bench zone_trigger_tb tb/zone_trigger_tb.sv
 [ "$need_wave" -eq 0 ] || build_bench wave_number_tb tests/wave_number_tb.sv
+[ "$need_access" -eq 0 ] || build_bench zone_access_tb tests/zone_access_tb.sv
 
 # Run each entry from the project root
 passed=0
@@ -124,6 +144,9 @@ for entry in "${runs[@]}"; do
   if [ "$entry" = "wave_number" ]; then
     name="$entry"
     command=("$build/wave_number_tb/wave_number_tb")
+  elif [ "$entry" = "zone_access" ]; then
+    name="$entry"
+    command=("$build/zone_access_tb/zone_access_tb" "+period_ns=$period")
   else
     name="$(echo "$entry" | sed 's/^+//; s/ +/,/g')"
     # shellcheck disable=SC2206
