@@ -169,3 +169,21 @@ The reviewer also found the reset release into lane 3 at about -0.18 ns at
 second stage of that synchronizer is now clocked 0.50 ns early, as is the
 second stage that releases the record FIFO's write side, which missed too
 once the grade was built (the run record of the 160 MHz grade).
+
+Found in the runs of the 160 MHz grade
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 8 30 30 20
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 20
+     - medium
+     - After its scan-mode check, ``test=reset_cfg`` asserted the three resets at a falling clk_smp edge, the edge at which the bench's checker samples the AXI4-Lite readies during the clk_cfg reset. The checker saw ``rst_cfg_n`` low and the readies still high, since the design clears them at the reset's own edge in the same time step, and it looks only at edges where clk_cfg is low. How many clk_smp cycles the scan check spans follows the period, so the run failed at 6.25 ns and at 38 of 72 periods from 6.00 to 7.40 ns (7.24 and 7.30 ns among them), and passed at 7.272 ns only because clk_cfg was high at that edge. The design was not at fault, and the check was never made at that edge at the released period.
+     - The bench asserts the resets a quarter clk_smp period after that edge, as its timed resets already did, clear of every check. Nothing else in the bench changed, and neither the RTL nor the model's cases.
+     - ``test=reset_cfg`` at 6.25 and 7.272 ns (the bench, gatesim, coverage and mutants items of all four configurations), and the sweep of the same 72 periods, all passing (run record of the 160 MHz grade)

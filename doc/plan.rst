@@ -339,6 +339,11 @@ narrow as their pins and wires allow, rather than padded. The bands were
 narrowed from 140 um to 105 um once the band's contents were counted (the
 run record of the outline has the figures).
 
+The cell plan is corrected to match: the lane about 2,400 logic cells and
+the top about 12,000, against which the netlists' counts are given. The
+specification's ceiling of 24,000 cells at each level, twice the first
+estimate, is unchanged.
+
 On the south edge, from west to east, are the sample pins, the clocks,
 resets and test pins, the AXI4-Lite pins and the record pins, each interface
 in its neighbour's port order. ``zone_event`` is on the east edge. The record

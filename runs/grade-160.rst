@@ -258,25 +258,32 @@ queue endpoint +0.186 ns, the result merge +0.510 ns, the crossbar
 The bench at 6.25 ns
 --------------------
 
-Every run of the bench passes at 6.25 ns but ``test=reset_cfg``, which ends
-with ``MISMATCH AXI ready or valid high during clk_cfg reset`` at cycle
-266. After its scan-mode check, which is timed in ns, the bench calls
-``reset_all``, which asserts the three resets at a falling clk_smp edge. The
-checker, which runs at the same edge, samples ``rst_cfg_n`` already low and
-the AXI ready outputs still high, since the design's registers clear at the
-reset's own edge, in the same time step. The checker looks only at edges
-where clk_cfg is low. How many clk_smp cycles the scan check spans depends
-on the period, so that edge falls where clk_cfg is high at 7.272 ns and
-where it is low at 6.25 ns. Of 72 periods from 6.00 to 7.40 ns the bench
-fails at the 38 where clk_cfg is low there, 7.24 and 7.30 ns among them. A
-scratch copy of the bench that asserts the resets a quarter period after the
-edge, as the bench's timed resets already do, passed ``test=reset_cfg`` at
-6.25 and 7.272 ns and at each of those 38 periods, and ``test=control`` at
-6.25 ns. No case folder moves that edge, since the scan check runs before
-any of a case's traffic, and switching the scan check off would drop it
-from the grade's bench. The RTL is not changed for it. The bench is held
-unchanged, so its run ``test=reset_cfg`` and the checks that need every run
-to pass stand open for the two 160 MHz configurations in ``tb/pending``.
+In release 1.1 every run of the bench passed at 6.25 ns but
+``test=reset_cfg``, which ended with ``MISMATCH AXI ready or valid high
+during clk_cfg reset`` at cycle 266. After its scan-mode check, which is
+timed in ns, the bench called ``reset_all``, which asserted the three resets
+at a falling clk_smp edge. The checker, which runs at the same edge, sampled
+``rst_cfg_n`` already low and the AXI ready outputs still high, since the
+design's registers clear at the reset's own edge, in the same time step. The
+checker looks only at edges where clk_cfg is low. How many clk_smp cycles
+the scan check spans depends on the period, so that edge fell where clk_cfg
+is high at 7.272 ns and where it is low at 6.25 ns. Of 72 periods from 6.00
+to 7.40 ns that bench failed at the 38 where clk_cfg is low there, 7.24 and
+7.30 ns among them. No case folder moves that edge, and the RTL was not
+changed for it.
+
+The bench of release 1.2 asserts the resets a quarter clk_smp period after
+that edge, as its timed resets already did; nothing else in it changed
+(review finding 20). With it, ``bash tests/run_bench.sh`` passed all twelve
+runs and the waveform-number bench at 7.272 ns (23.8 s) and, with
+``BENCH_GRADE=160``, at 6.25 ns (21.5 s), each run with latency 14 and
+``test=workload`` at 4.000 samples and columns a cycle. The same sweep, the
+bench built once and ``test=reset_cfg`` run with ``+period_ns`` at each of
+the 72 periods from 6.00 to 7.40 ns in steps of 0.02 ns, passed at all 72,
+the 38 that failed before among them. The model's cases do not depend on
+when the bench asserts its resets: ``python3 model/make_cases.py``, at
+7.272 ns and with ``--period-ns 6.25``, wrote every case folder byte for
+byte as committed, so no case was regenerated.
 
 Not done
 --------
