@@ -115,6 +115,15 @@ for entry in "${runs[@]}"; do
   esac
 done
 
+# The simulator's command
+# shellcheck source=tools/bench_sim.sh
+source "$root/tools/bench_sim.sh"
+if [ "${#BENCH_SIMULATOR[@]}" -eq 0 ] || ! command -v "${BENCH_SIMULATOR[0]}" > /dev/null; then
+  echo "no simulator: tools/bench_sim.sh gives '${BENCH_SIMULATOR[*]}'"
+  echo "0 passed, ${#runs[@]} failed"
+  exit 1
+fi
+
 # Build each bench once. build/ may be a link to a folder that does not exist yet, so make its target.
 build="$(readlink -m "$build")"
 mkdir -p "$build"
@@ -122,7 +131,7 @@ mkdir -p "$build"
 build_bench() {
   local top="$1" source="$2"
   echo "building $top in $build"
-  if ! verilator --binary --timing -Wno-fatal -j "$jobs" --top-module "$top" \
+  if ! "${BENCH_SIMULATOR[@]}" --binary --timing -Wno-fatal -j "$jobs" --top-module "$top" \
       --Mdir "$build/$top" -o "$top" \
       tb/models/sram_models.v tb/models/cell_models.v "${rtl[@]}" "$source" \
       > "$build/$top.build.log" 2>&1; then
@@ -157,7 +166,7 @@ for entry in "${runs[@]}"; do
   "${command[@]}" > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  # Verilator's own closing lines begin with a dash
+  # The simulator's own closing lines begin with a dash
   last="$(grep -v '^- ' "$log" | tail -n 1)"
   if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error" "$log"; then
     passed=$((passed + 1))
