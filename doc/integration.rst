@@ -15,9 +15,10 @@ explains how one layout serves both.
 
 Every figure here comes from release 1.1, the ``make signoff`` run from a
 clean checkout, which signs off each level once for each grade on the same
-layout. The check or report that gives each figure is named beside it. At
-137.5 MHz both levels passed sign-off. At 160 MHz both stay open on one
-bench run, as `What was checked`_ explains.
+layout. The check or report that gives each figure is named beside it.
+Release 1.2 has the same layouts, byte for byte, and a corrected bench: in
+it both levels passed sign-off at both grades, as `What was checked`_
+explains.
 
 Outline
 -------
@@ -1022,10 +1023,10 @@ the sign-off output of each level.
      - crossings inside the record SRAMs; Gray coding and data stability, left to the bench; shift mode
    * - Bench
      - the 12 runs on the RTL at each grade's periods, with ``reset_disp_160`` in place of ``reset_disp`` at 160 MHz
-     - a passing ``reset_cfg`` run at 160 MHz (below)
+     - the project's own benches, which sign-off does not run (``wave_number``, ``zone_access``; run in CI at both grades)
    * - Gate simulation
      - the bench's 12 runs on the synthesized and on the routed netlist at each grade's periods, from three random starts and from all ones, cells from Liberty without delays, ``scan_en`` and ``scan_mode`` held at 0
-     - timing simulation; a passing ``reset_cfg`` run at 160 MHz
+     - timing simulation
    * - Power
      - the workload on the routed netlist at the typical corner at each grade, 63,333 pins annotated; each lane counted at its own run's figure
      - glitches; the slow and fast corners
@@ -1041,24 +1042,15 @@ and the static drop rest on the typical corner alone, with each lane
 counted at its own run's power. DRC and LVS of the top take each lane as a
 black box, passed by the lane's own run on the same GDS.
 
-The release run gave SIGNOFF PASS at 137.5 MHz at both levels, the lane
-with 29 checks and the top with 30, and all nine project checks passed. The
-flat timing and static drop checks ran at both grades. The clock checks
-(insertion, skew and schedule) ran at 6.25 ns alone.
+Release 1.2 gave SIGNOFF PASS at both grades and both levels, the lane
+with 29 checks and the top with 30 at each, and all nine project checks
+passed at both grades; ``signoff run --release`` passed on all four
+configurations. The flat timing and static drop checks ran at both grades.
+The clock checks (insertion, skew and schedule) ran at 6.25 ns alone, since
+no arrival depends on the period.
 
-At 160 MHz both levels ended in SIGNOFF OPEN, with 25 checks passed at
-each and the rest open in the project's list of open items. DRC, LVS,
-antenna, timing, electrical rules, power, static drop, equivalence and
-crossings passed there. Every failure comes from the
-bench's ``reset_cfg`` run, which fails in simulation of the RTL and of both
-netlists. Coverage and mutation testing need every run to pass and fail
-with it. The bench's check that clk_scan is toggled fails because only that
-run toggles it, and the top's check of its lanes stays open because the
-lane's run is open. After its scan-mode check, the bench asserts ``rst_cfg_n`` at a
-falling clk_smp edge and checks the AXI outputs in the same time step,
-where it can see them before the block's asynchronous reset has acted. At
-7.272 ns clk_cfg is high at that edge and the check is skipped. At 6.25 ns
-clk_cfg is low there, and the check runs and reports an AXI ready or valid
-high during the clk_cfg reset. The bench was not changed for this release.
-No run therefore shows a clk_cfg reset passing at 160 MHz, and the 160 MHz
-grade is not signed off.
+Release 1.1 left the 160 MHz grade open on the bench's ``reset_cfg`` run,
+which asserted ``rst_cfg_n`` at a falling clk_smp edge and checked the AXI
+outputs in the same time step, before the block's asynchronous reset had
+acted. The bench of release 1.2 asserts its resets a quarter period after
+that edge; the layouts are release 1.1's, byte for byte.

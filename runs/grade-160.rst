@@ -215,7 +215,8 @@ Result
 
 ``make signoff`` on the grade's layout, with the figures of each
 configuration's sign-off (slack at the slow corner in mission mode, hold at
-the worst corner):
+the worst corner). The verdicts are release 1.1's, with its bench, and
+release 1.2's, with the corrected bench on the same layout:
 
 .. list-table::
    :header-rows: 1
@@ -230,22 +231,22 @@ the worst corner):
      - +0.800
      - +0.058
      - +1.020
-     - SIGNOFF PASS
+     - SIGNOFF PASS in both
    * - zone_trigger
      - +1.121
      - +0.082
      - +0.283
-     - SIGNOFF PASS
+     - SIGNOFF PASS in both
    * - zone_lane_160
      - +0.421
      - +0.058
      - +0.085 (baseline)
-     - open on ``test=reset_cfg``
+     - 1.1 open on ``test=reset_cfg``; 1.2 SIGNOFF PASS
    * - zone_trigger_160
      - +0.186
      - +0.082
      - -0.709 (baseline)
-     - open on ``test=reset_cfg``
+     - 1.1 open on ``test=reset_cfg``; 1.2 SIGNOFF PASS
 
 The lane gives up 0.22 ns at 137.5 MHz to its slowest input port, ``scan_en``
 to the test enable of a data register, whose budget is a share of the

@@ -34,6 +34,8 @@ Rows from the 160 MHz grade on give their slack at 6.25 ns.
    grade's layout top, top, "sign-off (PASS, and OPEN at 160 MHz)", 0.186, 0.000, 0.082, 9 [3], 0, "351,689", grade-160.rst
    release 1.1 lane, lane, "sign-off and release PASS at 137.5 MHz, OPEN and FAIL at 160 MHz", 0.421, 0.000, 0.058, 2 [3], 0, "66,472", release-1.1.rst
    release 1.1 top, top, "sign-off and release PASS at 137.5 MHz, OPEN and FAIL at 160 MHz", 0.186, 0.000, 0.082, 9 [3], 0, "351,689", release-1.1.rst
+   release 1.2 lane, lane, "sign-off and release PASS at both grades", 0.421, 0.000, 0.058, 2 [3], 0, "66,472", release-1.2.rst
+   release 1.2 top, top, "sign-off and release PASS at both grades", 0.186, 0.000, 0.082, 9 [3], 0, "351,689", release-1.2.rst
 
 [1] No marker outside the kit macros; the 4,096 ``metal1_pin_Offgrid``
 markers inside them come from the kit's SRAM layout.
