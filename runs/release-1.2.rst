@@ -69,7 +69,8 @@ Verdicts
 The lock check is not applicable in a clone, which has no locked copies
 beside it; ``signoff lock`` in the working checkout gave ``LOCK PASS`` (79
 locked files equal, and no pending row outside the locked list). The
-sign-off logs and the project checks' log are in ``runs/reports/``.
+sign-off logs, less their line on the lock check, and the project checks'
+log are in ``runs/reports/``.
 
 The release runs ended::
 
