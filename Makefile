@@ -294,3 +294,4 @@ picture: $(TOP)/final.def flow/readme_picture.tcl
 	  $(PICTURE) -log $(TOP)/logs/readme_picture.log flow/readme_picture.tcl > /dev/null
 
 -include handoff.mk
+-include eco.mk
