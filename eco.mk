@@ -41,3 +41,61 @@ $(ECO)/synth.inputs: $(ECO_SRC)/applied $(ECO_RTL) $(TOP_SDC) tools/synth.tcl $(
 $(ECO)/synth.v: $(ECO)/synth.inputs
 	CLK_SMP_PERIOD=$(SYNTH_PERIOD) RTL_FILES="$(ECO_RTL)" $(SYNTHESIZE) > $(ECO)/logs/synth.log 2>&1 || { tail -20 $(ECO)/logs/synth.log; exit 1; }
 	@grep -A4 "^logic cells" $(ECO)/synth_cells.txt
+
+# Find the changed logic and write it as edits of the released top. The scope names the instances
+# of the patched modules.
+ECO_SCOPE := u_trigger_back.u_record_queue.,u_trigger_back.u_record_fifo.,u_rst_
+ECO_LEFS := $(CELL_LEF) $(TOP_SRAM_LEF) $(LANE)/zone_lane.lef
+
+.PHONY: eco-edit eco-route eco-final eco-gds eco-picture eco
+
+eco: eco-gds eco-picture
+eco-edit: $(ECO)/groute.odb
+eco-route: $(ECO)/route.odb
+eco-final: $(ECO)/final.odb
+eco-gds: $(ECO)/final.gds
+eco-picture: $(ECO)/final.png
+
+$(ECO)/cones.inputs: $(TOP)/final.v $(TOP)/final.def $(ECO)/synth.v flow/eco_cones.py $(CELL_LIB) $(ECO_LEFS) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(ECO_SCOPE))
+
+$(ECO)/eco_edits.tcl: $(ECO)/cones.inputs
+	$(PYTHON_EXE) flow/eco_cones.py $(ECO_SCOPE) $(TOP)/final.v $(TOP)/final.def $(ECO)/synth.v $(CELL_LIB) $@ $(ECO)/eco_cones.txt \
+	  $(ECO_LEFS) > $(ECO)/logs/cones.log 2>&1 || { tail -5 $(ECO)/logs/cones.log; exit 1; }
+	@grep "changed\|copy" $(ECO)/logs/cones.log
+
+# Edit the released routed top: fill out, cones in, dead gates out, new cells placed with every start
+# cell locked, clocks and chains joined, and the touched nets routed again globally
+ECO_BACK := $(TOP_FLOW) flow/zone_trigger/corners.tcl $(LANE_VIEWS) $(TOP_SRAM_LIB_fast) flow/zone_trigger/eco.tcl
+
+$(ECO)/edit.inputs: $(TOP)/final.odb $(ECO)/eco_edits.tcl $(ECO_BACK) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(ECO)/groute.odb $(ECO)/groute.def &: $(ECO)/edit.inputs
+	ECO_STAGE=edit ECO_START=$(TOP)/final.odb ECO_EDITS=$(ECO)/eco_edits.tcl $(call pnr_stage,edit,flow/zone_trigger/eco.tcl)
+	@grep "^eco: [0-9]\|^eco: .* moved from\|^timing eco_groute\|^area" $(ECO)/logs/edit.log
+
+# Route the touched nets in detail
+$(ECO)/route.inputs: $(ECO)/groute.odb $(ECO_BACK) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(ECO)/route.odb $(ECO)/route.def &: $(ECO)/route.inputs
+	ECO_STAGE=route $(call pnr_stage,route,flow/zone_trigger/eco.tcl)
+	@grep "^route" $(ECO)/logs/route.log
+
+# Fill, check, time the extracted wires and write the final views, as for the released top
+$(ECO)/final.inputs: $(ECO)/route.odb $(ECO_BACK) flow/zone_trigger/finish.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v &: $(ECO)/final.inputs
+	$(call pnr_stage,final,flow/zone_trigger/finish.tcl)
+	@grep "^checks\|^timing final\|^arrivals final: lane\|^utilization" $(ECO)/logs/final.log
+
+$(ECO)/final.gds: $(ECO)/final.def flow/stream_gds.py $(LANE)/final.gds
+	$(STREAM) -rd def=$< -rd out=$@ -rd lefs="$(TECH_LEF) $(CELL_LEF) $(TOP_SRAM_LEF) $(LANE)/zone_lane.lef" \
+	  -rd map=$(PLATFORM_DIR)/sg13g2.map -rd cell_gds="$(CELL_GDS)" -rd macro_gds="$(TOP_SRAM_GDS) $(LANE)/final.gds" \
+	  > $(ECO)/logs/final_stream.log 2>&1 || { tail -5 $(ECO)/logs/final_stream.log; exit 1; }
+	@grep "^stream" $(ECO)/logs/final_stream.log
+
+$(ECO)/final.png: $(ECO)/final.def flow/zone_trigger/picture.tcl
+	$(PICTURE) -log $(ECO)/logs/final_picture.log flow/zone_trigger/picture.tcl > /dev/null

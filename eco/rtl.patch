@@ -1,49 +1,6 @@
-diff -ru a/rtl/record_fifo.v b/rtl/record_fifo.v
---- a/rtl/record_fifo.v	2026-12-21 00:28:26.975285192 +0000
-+++ b/rtl/record_fifo.v	2026-12-21 00:28:52.711500281 +0000
-@@ -2,6 +2,7 @@
- module record_fifo (
-     input  wire        write_clk,
-     input  wire        write_rst_n,
-+    input  wire        write_clear,
-     input  wire        write_valid,
-     input  wire [57:0] write_data,
-     output wire        write_room,
-@@ -50,15 +51,21 @@
- 
-     clock_gate u_write_pointer_clock_gate (
-         .clk         (write_clk),
--        .enable      (write_fire),
-+        .enable      (write_fire | write_clear),
-         .test_enable (scan_en),
-         .gclk        (write_pointer_clk)
-     );
- 
-+    // Clear the write side only at write_clk edges.
-+    // The display reset reaches this side through the queue's synchronizer. Cleared asynchronously,
-+    // write_full would change in mid-cycle under the queue's registers.
-     always @(posedge write_pointer_clk or negedge write_rst_n) begin
-         if (!write_rst_n) begin
-             write_binary <= 9'd0;
-             write_gray <= 9'd0;
-+        end else if (write_clear) begin
-+            write_binary <= 9'd0;
-+            write_gray <= 9'd0;
-         end else begin
-             write_binary <= write_binary_next;
-             write_gray <= write_gray_next;
-@@ -69,6 +76,8 @@
-     always @(posedge write_clk or negedge write_rst_n) begin
-         if (!write_rst_n) begin
-             write_full <= 1'b0;
-+        end else if (write_clear) begin
-+            write_full <= 1'b0;
-         end else begin
-             write_full <= write_gray_after == {~read_gray_at_write[8:7], read_gray_at_write[6:0]};
-         end
 diff -ru a/rtl/record_queue.v b/rtl/record_queue.v
 --- a/rtl/record_queue.v	2026-12-21 00:28:26.975347086 +0000
-+++ b/rtl/record_queue.v	2026-12-21 00:28:33.470456746 +0000
++++ b/rtl/record_queue.v	2026-12-21 01:17:37.639835061 +0000
 @@ -12,7 +12,7 @@
      output wire        fifo_write,
      output wire [57:0] fifo_write_data,
@@ -53,14 +10,15 @@ diff -ru a/rtl/record_queue.v b/rtl/record_queue.v
  );
  
      reg  [1:0]   write_pointer;
-@@ -71,6 +71,24 @@
+@@ -71,6 +71,25 @@
          end
      endgenerate
  
 +    // Keep the last three FIFO writes.
-+    // The FIFO's write side is cleared two or three edges after the display reset is asserted, so the
-+    // writes of those edges are lost and counted as drops when the write side enters reset. At an
-+    // ordinary phase the oldest of them was written before the assertion and is counted too.
++    // The FIFO's write side enters reset just after the second or third clk_smp edge that follows
++    // the display reset's assertion, so the writes of those edges are lost. They are counted as drops
++    // in the first cycle of the reset. At an ordinary phase the oldest of them was written before the
++    // assertion and is counted too.
 +    reg  [2:0] write_history;
 +
 +    always @(posedge clk or negedge rst_n) begin
@@ -78,7 +36,7 @@ diff -ru a/rtl/record_queue.v b/rtl/record_queue.v
      // Update pointers, count and drops
      wire [2:0] accepted = {2'd0, accept_a} + {2'd0, accept_b};
  
-@@ -79,12 +97,12 @@
+@@ -79,12 +98,12 @@
              write_pointer <= 2'd0;
              read_pointer <= 2'd0;
              count <= 3'd0;
@@ -95,8 +53,16 @@ diff -ru a/rtl/record_queue.v b/rtl/record_queue.v
  
 diff -ru a/rtl/trigger_back.v b/rtl/trigger_back.v
 --- a/rtl/trigger_back.v	2026-12-21 00:28:26.976241940 +0000
-+++ b/rtl/trigger_back.v	2026-12-21 00:28:33.470753837 +0000
-@@ -164,7 +164,7 @@
++++ b/rtl/trigger_back.v	2026-12-21 01:17:11.744066074 +0000
+@@ -2,6 +2,7 @@
+ module trigger_back (
+     input  wire        clk,
+     input  wire        rst_n,
++    input  wire        scan_mode,
+     input  wire        scan_en,
+     input  wire [3:0]  lane_req_valid,
+     input  wire [31:0] lane_req_addr,
+@@ -164,7 +165,7 @@
      wire        fifo_room;
      wire        fifo_write;
      wire [57:0] fifo_write_data;
@@ -105,12 +71,17 @@ diff -ru a/rtl/trigger_back.v b/rtl/trigger_back.v
  
      record_queue u_record_queue (
          .clk              (clk),
-@@ -182,14 +182,15 @@
+@@ -182,14 +183,19 @@
          .dropped_count    (dropped_count)
      );
  
 -    assign record_dropped_count = {1'b0, dropped_count};
 +    assign record_dropped_count = dropped_count;
++
++    // Reset the FIFO's write side from the queue's synchronized copy of the display reset.
++    // A display reset then clears it just after the clk_smp edge at which the queue starts to drop,
++    // and never in mid-cycle under the queue's registers. rst_smp_n still clears it at once.
++    wire rst_fifo_write_n = rst_n & (~fifo_wr_in_reset | scan_mode);
  
      // Pass the records to clk_disp
      wire [57:0] fifo_read_data;
@@ -118,14 +89,13 @@ diff -ru a/rtl/trigger_back.v b/rtl/trigger_back.v
      record_fifo u_record_fifo (
          .write_clk   (clk),
 -        .write_rst_n (rst_fifo_wr_n),
-+        .write_rst_n (rst_n),
-+        .write_clear (fifo_wr_in_reset),
++        .write_rst_n (rst_fifo_write_n),
          .write_valid (fifo_write),
          .write_data  (fifo_write_data),
          .write_room  (fifo_room),
 diff -ru a/rtl/zone_trigger.v b/rtl/zone_trigger.v
 --- a/rtl/zone_trigger.v	2026-12-21 00:28:26.976510727 +0000
-+++ b/rtl/zone_trigger.v	2026-12-21 00:28:33.471107825 +0000
++++ b/rtl/zone_trigger.v	2026-12-21 01:17:11.744786278 +0000
 @@ -72,7 +72,6 @@
      // Reset synchronizers
      wire rst_smp_sync_n;
@@ -148,3 +118,11 @@ diff -ru a/rtl/zone_trigger.v b/rtl/zone_trigger.v
      reset_sync u_rst_fifo_wr (
          .clk       (clk_smp_tree),
          .rst_n_in  (rst_fifo_n),
+@@ -508,6 +500,7 @@
+     trigger_back u_trigger_back (
+         .clk                  (clk_smp_tree),
+         .rst_n                (rst_smp_sync_n),
++        .scan_mode            (scan_mode),
+         .scan_en              (scan_en),
+         .lane_req_valid       (lane_req_valid),
+         .lane_req_addr        (lane_req_addr),

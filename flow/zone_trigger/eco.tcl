@@ -1,0 +1,722 @@
+# Zone trigger functional ECO
+source flow/common.tcl
+source flow/zone_trigger/setup.tcl
+source flow/zone_trigger/corners.tcl
+set stage $::env(ECO_STAGE)
+set block_name zone_trigger
+
+# Open the released routed top, or the ECO's stage before this one
+proc eco_open {path} {
+    define_corners slow fast
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(CELL_LEF)
+    foreach lef $::env(MACRO_LEFS) {
+        read_lef $lef
+    }
+    foreach lib [list $::env(CELL_LIB) {*}$::env(MACRO_LIBS)] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIBS) {
+        read_liberty -corner fast $lib
+    }
+    read_db $path
+    set ::clock_tree_built 1
+    flow_read_constraints
+    flow_progress "opened $path at the slow and fast corners"
+}
+
+proc find_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: no cell $name"
+    }
+    return $inst
+}
+
+proc pin_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco: no net on [$inst getName]/$pin"
+    }
+    return [$iterm getNet]
+}
+
+proc is_buffer {inst} {
+    regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc location {inst} {
+    lassign [$inst getLocation] x y
+    set master [$inst getMaster]
+    list [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}]
+}
+
+# Follow a net up through buffers to the first other driver, and return that driver's net
+proc root_net {net} {
+    while 1 {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+            return $net
+        }
+        set net [pin_net [$driver getInst] A]
+    }
+}
+
+if {$stage eq "edit"} {
+    eco_open $::env(ECO_START)
+    set block [ord::get_db_block]
+    set_dont_use $dont_use
+    set_routing_layers -signal $signal_layers
+    estimate_parasitics -placement
+    top_report_timing start
+
+    # Remove the fill, which leaves no free site beside the start cells
+    set removed_fill 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+            odb::dbInst_destroy $inst
+            incr removed_fill
+        }
+    }
+    puts "eco: $removed_fill filler cells removed"
+    flow_save unfill
+
+    # Keep every start cell where it is, and note how it was placed
+    set start_status [dict create]
+    foreach inst [$block getInsts] {
+        dict set start_status [$inst getName] [$inst getPlacementStatus]
+    }
+    global_route -start_incremental
+    source $::env(ECO_EDITS)
+    set touched [dict create]
+
+    # Create the new registers as scan flops
+    set scan_twins {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
+    set new_insts {}
+    foreach entry $eco_new_registers {
+        lassign $entry name master clock_like reset_like
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $scan_twins $master]] $name]
+        lappend new_insts $inst
+    }
+
+    # Create the patched logic with new nets between its cells
+    set nets [dict create]
+    proc eco_net {reference} {
+        global nets block
+        switch [lindex $reference 0] {
+            new {
+                set name [lindex $reference 1]
+                if {![dict exists $nets $name]} {
+                    dict set nets $name [odb::dbNet_create $block $name]
+                }
+                return [dict get $nets $name]
+            }
+            pin - old {
+                return [pin_net [find_inst [lindex $reference 1]] [lindex $reference 2]]
+            }
+            port {
+                set bterm [$block findBTerm [lindex $reference 1]]
+                if {$bterm eq "NULL"} {
+                    error "eco: no port [lindex $reference 1]"
+                }
+                return [$bterm getNet]
+            }
+        }
+    }
+    set repairable [dict create]
+    foreach entry $eco_new_registers {
+        lassign $entry name
+        set net [odb::dbNet_create $block "eco1_[string map {$ _} [lindex [split $name $] 0]]"]
+        dict set nets "Q:$name" $net
+        [[find_inst $name] findITerm Q] connect $net
+        dict set repairable [$net getName] 1
+    }
+    proc eco_reference_net {reference} {
+        global nets
+        if {[lindex $reference 0] eq "pin" && [dict exists $nets "Q:[lindex $reference 1]"]} {
+            return [dict get $nets "Q:[lindex $reference 1]"]
+        }
+        eco_net $reference
+    }
+    # Read each released net through a buffer of its own, so that the new loads and their repairs
+    # stay off the released paths
+    set taps [dict create]
+    proc tap_net {net} {
+        global taps block new_insts repairable touched
+        if {![dict exists $taps [$net getName]]} {
+            set index [dict size $taps]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] eco1_tap_$index]
+            set output [odb::dbNet_create $block eco1_tap_net_$index]
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $output
+            lappend new_insts $buffer
+            dict set taps [$net getName] $output
+            dict set repairable [$output getName] 1
+            dict set touched [$net getName] 1
+        }
+        return [dict get $taps [$net getName]]
+    }
+    foreach entry $eco_cells {
+        lassign $entry name master connections
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+        lappend new_insts $inst
+        foreach {pin reference} $connections {
+            set net [eco_reference_net $reference]
+            if {[lindex $reference 0] ne "new" && ![dict exists $repairable [$net getName]]} {
+                set net [tap_net $net]
+            }
+            [$inst findITerm $pin] connect $net
+            dict set touched [$net getName] 1
+            if {[$inst findITerm $pin] ne "NULL" && [[$inst findITerm $pin] isOutputSignal]} {
+                dict set repairable [$net getName] 1
+            }
+        }
+    }
+    puts "eco: [llength $eco_cells] logic cells, [llength $eco_new_registers] registers and [dict size $taps] tap buffers created"
+
+    # Move the changed data pins onto the patched logic, on the clock tree's copies of a clock gate too
+    set copies [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp {^(.*)_copy\d+$} [$inst getName] -> base]} {
+            dict lappend copies $base $inst
+        }
+    }
+    set moved 0
+    foreach entry $eco_data_pins {
+        lassign $entry name pin reference
+        set targets [list [find_inst $name]]
+        if {[dict exists $copies $name]} {
+            lappend targets {*}[dict get $copies $name]
+        }
+        foreach inst $targets {
+            set iterm [$inst findITerm $pin]
+            set old [$iterm getNet]
+            if {$old ne "NULL"} {
+                dict set touched [$old getName] 1
+            }
+
+            # Clock gates are kept from repairs, so free one only for its own edit
+            set kept [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $iterm disconnect
+            set net [eco_reference_net $reference]
+            $iterm connect $net
+            $inst setDoNotTouch $kept
+            dict set touched [$net getName] 1
+            incr moved
+        }
+    }
+    puts "eco: $moved data pins moved to the patched logic, [llength $eco_data_pins] of the patched netlist"
+
+    # Move each changed reset pin to the reset of its new domain. Where a buffer serves only moved
+    # pins, the buffer moves with them, so that the released reset buffering is kept.
+    set moving [dict create]
+    foreach entry $eco_reset_pins {
+        lassign $entry name reference
+        if {[lindex $reference 0] eq "like"} {
+            set target [root_net [pin_net [find_inst [lindex $reference 1]] RESET_B]]
+        } else {
+            set target [eco_reference_net $reference]
+        }
+        dict set moving [[find_inst $name] findITerm RESET_B] $target
+    }
+    proc serves_only {net moving} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_buffer $inst]} {
+                if {![serves_only [pin_net $inst X] $moving]} {
+                    return 0
+                }
+            } elseif {![dict exists $moving $iterm]} {
+                return 0
+            }
+        }
+        return 1
+    }
+    set rerooted [dict create]
+    dict for {iterm target} $moving {
+        set point $iterm
+        while 1 {
+            set driver [driver_of [$point getNet]]
+            if {$driver eq "NULL" || ![is_buffer [$driver getInst]] || ![serves_only [$point getNet] $moving]} {
+                break
+            }
+            set point [[$driver getInst] findITerm A]
+        }
+        if {[$point getNet] ne $target} {
+            dict set rerooted $point $target
+        }
+    }
+    dict for {point target} $rerooted {
+        set old [$point getNet]
+        dict set touched [$old getName] 1
+        $point disconnect
+        $point connect $target
+        dict set touched [$target getName] 1
+        puts "eco: reset of [[$point getInst] getName]/[[$point getMTerm] getName] moved from [$old getName] to [$target getName]"
+    }
+
+    # Remove the gates that drive nothing now, and their nets
+    set dead_total 0
+    while 1 {
+        set dead {}
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master getType] ne "CORE" || [dict exists $nets "Q:[$inst getName]"]} {
+                continue
+            }
+            set outputs 0
+            set loads 0
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    continue
+                }
+                incr outputs
+                set net [$iterm getNet]
+                if {$net eq "NULL"} {
+                    continue
+                }
+                if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} {
+                    incr loads
+                }
+            }
+            if {$outputs && !$loads && ![regexp {^sg13g2_(s?dfrbp|slgcp|lgcp|dllrq)} [$master getName]]} {
+                lappend dead $inst
+            }
+        }
+        if {![llength $dead]} {
+            break
+        }
+        foreach inst $dead {
+            puts "eco: removed [$inst getName] ([[$inst getMaster] getName])"
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL"} {
+                    dict set touched [$net getName] 1
+                }
+            }
+            odb::dbInst_destroy $inst
+            incr dead_total
+        }
+    }
+    set dead_nets 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+            dict unset touched [$net getName]
+            odb::dbNet_destroy $net
+            incr dead_nets
+        }
+    }
+    puts "eco: $dead_total dead cells and $dead_nets empty nets removed"
+    flow_save cones
+
+    # Place the new cells at the middle of the cells that they connect to, a few rounds, so that
+    # chains of new cells settle between their ends
+    proc placed_neighbours {inst} {
+        set points {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set cell [$other getInst]
+                if {$cell eq $inst || ![$cell isPlaced] || [$other isOutputSignal] == [$iterm isOutputSignal]} {
+                    continue
+                }
+                lappend points [location $cell]
+            }
+        }
+        return $points
+    }
+    # Put each tap buffer on its net's driver, so that the released net grows by a short stub alone
+    foreach inst $new_insts {
+        if {![string match eco1_tap_* [$inst getName]]} {
+            continue
+        }
+        set driver [driver_of [pin_net $inst A]]
+        if {$driver ne "NULL"} {
+            lassign [location [$driver getInst]] x y
+        } else {
+            lassign [[lindex [[pin_net $inst A] getBTerms] 0] getFirstPinLocation] found x y
+        }
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    foreach round {1 2 3 4 5 6 7 8} {
+        foreach inst $new_insts {
+            if {[string match eco1_tap_* [$inst getName]]} {
+                continue
+            }
+            set points [placed_neighbours $inst]
+            if {![llength $points]} {
+                continue
+            }
+            set x 0
+            set y 0
+            foreach point $points {
+                set x [expr {$x + [lindex $point 0]}]
+                set y [expr {$y + [lindex $point 1]}]
+            }
+            $inst setLocation [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+            $inst setPlacementStatus PLACED
+        }
+    }
+
+    # Give each new register the nearest clock leaf of its domain with fewer than eight sinks, which
+    # is the library's fanout limit, and the scan enable
+    proc clock_root {net} {
+        while 1 {
+            set driver [driver_of $net]
+            if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)} [[[$driver getInst] getMaster] getName]]} {
+                return $net
+            }
+            set net [pin_net [$driver getInst] A]
+        }
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    foreach entry $eco_new_registers {
+        lassign $entry name master clock_like reset_like
+        set inst [find_inst $name]
+        set root [clock_root [pin_net [find_inst $clock_like] CLK]]
+        lassign [location $inst] x y
+        set best ""
+        set best_distance 1e30
+        foreach other [$block getInsts] {
+            if {![string match sg13g2_sdfrbp* [[$other getMaster] getName]] || $other eq $inst} {
+                continue
+            }
+            set clock [[$other findITerm CLK] getNet]
+            if {$clock eq "NULL" || [llength [$clock getITerms]] > 8} {
+                continue
+            }
+            lassign [location $other] ox oy
+            set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+            if {$distance < $best_distance && [clock_root $clock] eq $root} {
+                set best $other
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            error "eco: no clock leaf with room for $name"
+        }
+        set leaf [pin_net $best CLK]
+        set kept [$leaf isDoNotTouch]
+        $leaf setDoNotTouch 0
+        [$inst findITerm CLK] connect $leaf
+        $leaf setDoNotTouch $kept
+        [$inst findITerm RESET_B] connect [pin_net [find_inst $reset_like] RESET_B]
+        [$inst findITerm SCE] connect [pin_net $best SCE]
+        dict set touched [[pin_net $best CLK] getName] 1
+        puts [format "eco: %s clocked from %s beside %s, %.1f um away" $name [[pin_net $best CLK] getName] \
+            [$best getName] [expr {$best_distance / double($dbu)}]]
+
+        # Stitch the register into the chain after the nearest flop whose scan output goes straight
+        # to the next flop's scan input, on the same clock leaf
+        set before ""
+        set before_distance 1e30
+        foreach other [[pin_net $best CLK] getITerms] {
+            set flop [$other getInst]
+            if {$flop eq $inst || ![string match sg13g2_sdfrbp* [[$flop getMaster] getName]]} {
+                continue
+            }
+            set scan_loads {}
+            foreach load [[pin_net $flop Q] getITerms] {
+                if {[[$load getMTerm] getName] eq "SCD"} {
+                    lappend scan_loads $load
+                }
+            }
+            if {[llength $scan_loads] != 1} {
+                continue
+            }
+            lassign [location $flop] ox oy
+            set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+            if {$distance < $before_distance} {
+                set before $flop
+                set before_distance $distance
+                set next [lindex $scan_loads 0]
+            }
+        }
+        if {$before eq ""} {
+            error "eco: no chain flop on the clock leaf of $name"
+        }
+        $next disconnect
+        $next connect [pin_net $inst Q]
+        [$inst findITerm SCD] connect [pin_net $before Q]
+        puts "eco: $name stitched after [$before getName], before [[$next getInst] getName]"
+    }
+
+    # Take each place that falls on a macro or its halo to the nearest edge of the halo that has rows,
+    # since the legalizer would otherwise look for room from inside the SRAM
+    proc on_row {x y} {
+        foreach row [[ord::get_db_block] getRows] {
+            set box [$row getBBox]
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] - 4000 && $y <= [$box yMax] + 4000} {
+                return 1
+            }
+        }
+        return 0
+    }
+    set halo [expr {round(($macro_halo + 1.0) * [$block getDbUnitsPerMicron])}]
+    foreach inst $new_insts {
+        lassign [location $inst] x y
+        foreach macro [flow_macros] {
+            set box [$macro getBBox]
+            set left [expr {[$box xMin] - $halo}]
+            set right [expr {[$box xMax] + $halo}]
+            set bottom [expr {[$box yMin] - $halo}]
+            set top [expr {[$box yMax] + $halo}]
+            if {$x <= $left || $x >= $right || $y <= $bottom || $y >= $top} {
+                continue
+            }
+            set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+                [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+            foreach move [lsort -integer -index 0 $moves] {
+                lassign $move distance edge_x edge_y
+                if {[on_row $edge_x $edge_y]} {
+                    set x $edge_x
+                    set y $edge_y
+                    break
+                }
+            }
+        }
+        set master [$inst getMaster]
+        $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    }
+
+    set file [open $level_dir/reports/eco_targets.txt w]
+    foreach inst $new_insts {
+        puts $file "[$inst getName] [$inst getLocation]"
+    }
+    close $file
+
+    # Legalize the new cells with every start cell locked, then give the start cells back their status.
+    # The legalizer keeps other cells out of the lanes' register strips, where the record path lies,
+    # so a new cell whose place lies in the strips' band joins the nearest strip for the legalization.
+    proc join_regions {insts} {
+        set joined {}
+        foreach inst $insts {
+            lassign [location $inst] x y
+            set nearest ""
+            set nearest_distance 1e30
+            foreach region [[ord::get_db_block] getRegions] {
+                foreach box [$region getBoundaries] {
+                    if {$y < [$box yMin] || $y > [$box yMax]} {
+                        continue
+                    }
+                    set distance [expr {max(0, [$box xMin] - $x, $x - [$box xMax])}]
+                    if {$distance < $nearest_distance} {
+                        set nearest $region
+                        set nearest_distance $distance
+                    }
+                }
+            }
+            if {$nearest ne "" && [$inst getRegion] eq "NULL"} {
+                $nearest addInst $inst
+                lappend joined [list $nearest $inst]
+            }
+        }
+        return $joined
+    }
+    proc leave_regions {joined} {
+        foreach entry $joined {
+            lassign $entry region inst
+            $region removeInst $inst
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[dict exists $start_status [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    set joined [join_regions $new_insts]
+    puts "eco: [llength $joined] new cells legalized in the lanes' register strips"
+    detailed_placement
+    leave_regions $joined
+    check_placement -verbose
+    foreach inst $new_insts {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                dict set touched [[$iterm getNet] getName] 1
+            }
+        }
+    }
+    global_connect
+    flow_save place
+
+    # Repair slew, load, setup and hold on the touched nets alone: every start cell and every other
+    # net is kept from the repairs, which then size only new cells and buffer only touched nets. The
+    # start cells stay locked, since the repairs' own legalization would otherwise move them.
+    set kept_cells {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $start_status [$inst getName]] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend kept_cells $inst
+        }
+    }
+    set kept_nets {}
+    foreach net [$block getNets] {
+        if {![dict exists $repairable [$net getName]] && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend kept_nets $net
+        }
+    }
+    estimate_parasitics -placement
+    top_report_timing eco_place
+    repair_design -slew_margin 20 -cap_margin 20
+    repair_timing -setup -setup_margin 0.3
+    repair_timing -hold -hold_margin 0.1
+    foreach inst $kept_cells {
+        $inst setDoNotTouch 0
+    }
+    foreach net $kept_nets {
+        $net setDoNotTouch 0
+    }
+
+    # Legalize what the repairs added, again with every start cell locked
+    set new_insts {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $start_status [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+        } else {
+            lappend new_insts $inst
+        }
+    }
+    set joined [join_regions $new_insts]
+    detailed_placement
+    leave_regions $joined
+    foreach inst [$block getInsts] {
+        if {[dict exists $start_status [$inst getName]]} {
+            $inst setPlacementStatus [dict get $start_status [$inst getName]]
+        }
+    }
+    check_placement -verbose
+    foreach inst $new_insts {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                dict set touched [[$iterm getNet] getName] 1
+            }
+        }
+    }
+    global_connect
+    estimate_parasitics -placement
+    top_report_timing eco_repair
+    puts "eco: [llength $new_insts] new cells after the repairs"
+    flow_save repair
+
+    # Take the wires off the touched nets and route them again globally
+    set rerouted 0
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr rerouted
+    }
+    global_route -end_incremental
+    puts "eco: $rerouted nets routed again"
+    set file [open $level_dir/eco_nets.txt w]
+    puts $file [join [lsort [dict keys $touched]] \n]
+    close $file
+    foreach inst $new_insts {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                dict set repairable [[$iterm getNet] getName] 1
+            }
+        }
+    }
+    set file [open $level_dir/eco_repairable.txt w]
+    puts $file [join [lsort [dict keys $repairable]] \n]
+    close $file
+    set file [open $level_dir/eco_cells.txt w]
+    foreach inst $new_insts {
+        puts $file [$inst getName]
+    }
+    close $file
+    estimate_parasitics -global_routing
+    top_report_timing eco_groute
+    flow_report_area eco_groute
+    flow_save groute 1
+}
+
+if {$stage eq "route"} {
+    top_open groute
+    set_dont_use $dont_use
+    set_routing_layers -signal $signal_layers
+
+    # Route the open nets in detail, keeping the released wires
+    detailed_route -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 \
+        -output_drc $level_dir/reports/route.drc.rpt -verbose 1
+    flow_progress "detailed route"
+
+    # Repair setup and hold on the extracted wires of the touched nets alone, as after the edit, with
+    # the released route stage's margins
+    set block [ord::get_db_block]
+    set file [open $level_dir/eco_repairable.txt]
+    set touched [dict create]
+    foreach name [split [string trim [read $file]] \n] {
+        dict set touched $name 1
+    }
+    close $file
+    set file [open $level_dir/eco_cells.txt]
+    set new_cells [dict create]
+    foreach name [split [string trim [read $file]] \n] {
+        dict set new_cells $name 1
+    }
+    close $file
+    set kept {}
+    set locked [dict create]
+    foreach inst [$block getInsts] {
+        if {[dict exists $new_cells [$inst getName]] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
+            continue
+        }
+        dict set locked $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+        if {![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend kept $inst
+        }
+    }
+    foreach net [$block getNets] {
+        if {![dict exists $touched [$net getName]] && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend kept $net
+        }
+    }
+    set extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -lef_res]
+    repair_routed_timing -setup_margin 0.15 -hold_margin 0.1 -extract_args $extract_args
+    set_mode shift
+    flow_read_constraints shift
+    repair_routed_timing -hold_margin 0.1 -extract_args $extract_args
+    foreach object $kept {
+        $object setDoNotTouch 0
+    }
+    dict for {inst status} $locked {
+        $inst setPlacementStatus $status
+    }
+    flow_progress "timing repaired on the touched nets"
+    set violations [finish_route]
+    puts "route: $violations violations left"
+    set antennas [check_antennas -report_file $level_dir/reports/route.antenna.rpt]
+    puts "route: $antennas antenna violations"
+    flow_save route 1
+}
