@@ -1,0 +1,37 @@
+// Reset that a second raw reset asserts without a clock edge
+// expect: FAIL
+// message: FAIL (1 path)
+module two_raw_resets(clk, rst_n, rst_other_n, scan_mode, scan_en, data_in, data_out);
+  input clk;
+  input rst_n;
+  input rst_other_n;
+  input scan_mode;
+  input scan_en;
+  input data_in;
+  output data_out;
+  wire side_rst_n;
+  wire side_q;
+  wire mixed;
+  sg13g2_and2_1 _1_ (
+    .X(side_rst_n),
+    .A(rst_n),
+    .B(rst_other_n)
+  );
+  sg13g2_dfrbpq_1 \u_side.flag$_DFF_PN0_  (
+    .Q(side_q),
+    .CLK(clk),
+    .D(data_in),
+    .RESET_B(side_rst_n)
+  );
+  sg13g2_nand2_1 _2_ (
+    .Y(mixed),
+    .A(side_q),
+    .B(data_in)
+  );
+  sg13g2_dfrbpq_1 \u_main.flag$_DFF_PN0_  (
+    .Q(data_out),
+    .CLK(clk),
+    .D(mixed),
+    .RESET_B(rst_n)
+  );
+endmodule
