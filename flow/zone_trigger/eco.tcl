@@ -28,9 +28,18 @@ proc eco_open {path} {
 proc find_inst {name} {
     set inst [[ord::get_db_block] findInst $name]
     if {$inst eq "NULL"} {
+        set inst [[ord::get_db_block] findInst [escaped $name]]
+    }
+    if {$inst eq "NULL"} {
         error "eco: no cell $name"
     }
     return $inst
+}
+
+# Escape the brackets of a register's name as the netlist reader does, so that no bracket of a new
+# name reads as a bus index in the DEF
+proc escaped {name} {
+    string map [list "\[" "\\\[" "\]" "\\\]"] $name
 }
 
 proc pin_net {inst pin} {
@@ -104,7 +113,7 @@ if {$stage eq "edit"} {
     set new_insts {}
     foreach entry $eco_new_registers {
         lassign $entry name master clock_like reset_like
-        set inst [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $scan_twins $master]] $name]
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $scan_twins $master]] [escaped $name]]
         lappend new_insts $inst
     }
 
@@ -135,7 +144,7 @@ if {$stage eq "edit"} {
     set repairable [dict create]
     foreach entry $eco_new_registers {
         lassign $entry name
-        set net [odb::dbNet_create $block "eco1_[string map {$ _} [lindex [split $name $] 0]]"]
+        set net [odb::dbNet_create $block [escaped "eco1_[lindex [split $name $] 0]"]]
         dict set nets "Q:$name" $net
         [[find_inst $name] findITerm Q] connect $net
         dict set repairable [$net getName] 1
@@ -378,8 +387,8 @@ if {$stage eq "edit"} {
         }
     }
 
-    # Give each new register the nearest clock leaf of its domain with fewer than eight sinks, which
-    # is the library's fanout limit, and the scan enable
+    # Give each new register the nearest clock leaf and reset net of its own with fewer than eight
+    # loads, the library's fanout limit, and the scan enable of the flop on that clock leaf
     proc clock_root {net} {
         while 1 {
             set driver [driver_of $net]
@@ -389,40 +398,46 @@ if {$stage eq "edit"} {
             set net [pin_net [$driver getInst] A]
         }
     }
-    set dbu [$block getDbUnitsPerMicron]
-    foreach entry $eco_new_registers {
-        lassign $entry name master clock_like reset_like
-        set inst [find_inst $name]
-        set root [clock_root [pin_net [find_inst $clock_like] CLK]]
+    proc nearest_with_room {inst pin root root_of} {
         lassign [location $inst] x y
         set best ""
         set best_distance 1e30
-        foreach other [$block getInsts] {
+        foreach other [[ord::get_db_block] getInsts] {
             if {![string match sg13g2_sdfrbp* [[$other getMaster] getName]] || $other eq $inst} {
                 continue
             }
-            set clock [[$other findITerm CLK] getNet]
-            if {$clock eq "NULL" || [llength [$clock getITerms]] > 8} {
+            set net [[$other findITerm $pin] getNet]
+            if {$net eq "NULL" || [llength [$net getITerms]] > 8} {
                 continue
             }
-            lassign [location $other] ox oy
-            set distance [expr {abs($ox - $x) + abs($oy - $y)}]
-            if {$distance < $best_distance && [clock_root $clock] eq $root} {
+            lassign [location $other] other_x other_y
+            set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+            if {$distance < $best_distance && [$root_of $net] eq $root} {
                 set best $other
                 set best_distance $distance
             }
         }
         if {$best eq ""} {
-            error "eco: no clock leaf with room for $name"
+            error "eco: no $pin net with room for [$inst getName]"
         }
+        return [list $best $best_distance]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    foreach entry $eco_new_registers {
+        lassign $entry name master clock_like reset_like
+        set inst [find_inst $name]
+        lassign [nearest_with_room $inst CLK [clock_root [pin_net [find_inst $clock_like] CLK]] clock_root] best distance
+        lassign [nearest_with_room $inst RESET_B [root_net [pin_net [find_inst $reset_like] RESET_B]] root_net] reset_from
         set leaf [pin_net $best CLK]
         set kept [$leaf isDoNotTouch]
         $leaf setDoNotTouch 0
         [$inst findITerm CLK] connect $leaf
         $leaf setDoNotTouch $kept
-        [$inst findITerm RESET_B] connect [pin_net [find_inst $reset_like] RESET_B]
+        [$inst findITerm RESET_B] connect [pin_net $reset_from RESET_B]
         [$inst findITerm SCE] connect [pin_net $best SCE]
+        set best_distance $distance
         dict set touched [[pin_net $best CLK] getName] 1
+        dict set touched [[pin_net $reset_from RESET_B] getName] 1
         puts [format "eco: %s clocked from %s beside %s, %.1f um away" $name [[pin_net $best CLK] getName] \
             [$best getName] [expr {$best_distance / double($dbu)}]]
 
