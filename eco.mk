@@ -54,7 +54,7 @@ eco-edit: $(ECO)/groute.odb
 eco-route: $(ECO)/route.odb
 eco-final: $(ECO)/final.odb
 eco-gds: $(ECO)/final.gds
-eco-picture: $(ECO)/final.png
+eco-picture: $(ECO)/final.png $(ECO)/eco_region.png
 
 $(ECO)/cones.inputs: $(TOP)/final.v $(TOP)/final.def $(ECO)/synth.v flow/eco_cones.py $(CELL_LIB) $(ECO_LEFS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(ECO_SCOPE))
@@ -99,3 +99,7 @@ $(ECO)/final.gds: $(ECO)/final.def flow/stream_gds.py $(LANE)/final.gds
 
 $(ECO)/final.png: $(ECO)/final.def flow/zone_trigger/picture.tcl
 	$(PICTURE) -log $(ECO)/logs/final_picture.log flow/zone_trigger/picture.tcl > /dev/null
+
+# Draw the ECO's region with its new cells marked
+$(ECO)/eco_region.png: $(ECO)/final.def flow/eco_picture.py
+	$(PYTHON_EXE) flow/eco_picture.py $< $(ECO)/eco_cells.txt $@ $(CELL_LEF) $(TOP_SRAM_LEF) $(LANE)/zone_lane.lef

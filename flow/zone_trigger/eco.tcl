@@ -437,6 +437,11 @@ if {$stage eq "edit"} {
         [$inst findITerm SCE] connect [pin_net $best SCE]
         set best_distance $distance
         dict set touched [[pin_net $best CLK] getName] 1
+
+        # Move the register beside the flop whose clock leaf it shares, since a long branch on a
+        # leaf would slow the leaf's edges
+        lassign [$best getLocation] best_x best_y
+        $inst setLocation $best_x $best_y
         dict set touched [[pin_net $reset_from RESET_B] getName] 1
         puts [format "eco: %s clocked from %s beside %s, %.1f um away" $name [[pin_net $best CLK] getName] \
             [$best getName] [expr {$best_distance / double($dbu)}]]
