@@ -117,12 +117,12 @@ Found by the mutation tests and the integration notes
    * - 14
      - low
      - ``rst_disp_n`` falls while one record a cycle leaves the queue. The write side sees the reset two clk_smp edges later, so the records of those two cycles are written into the FIFO, emptied with it and not counted in CNT_DROPPED, which the interface did not say.
-     - The interface now states it. The loss is bounded to two records at a display reset, which software already treats as a break in the record stream, so the RTL is left as frozen.
+     - The interface now states it. The loss is bounded to two records at a display reset, which software already treats as a break in the record stream, so the RTL is left as frozen. Functional ECO 1 fixes it, and the records of that window are counted since then.
      - ``test=reset_disp``: records offered at the assertion, none delivered, only records queued after the release delivered
    * - 15
      - low
      - The top instantiates a reset synchronizer for ``rst_disp_n`` whose output drives nothing. The display reset acts only through the record FIFO's two synchronizers, which take ``rst_smp_n`` and ``rst_disp_n`` together, and synthesis removes the unused one.
-     - None in the frozen RTL, since no cell is built from it. The next RTL change removes the instance.
+     - None in the frozen RTL, since no cell is built from it. The next RTL change removes the instance. Functional ECO 1 removes the unused synchronizer.
      - the integration notes give the reset order that the FIFO's synchronizers need
 
 Review of the 160 MHz grade
@@ -187,3 +187,66 @@ Found in the runs of the 160 MHz grade
      - After its scan-mode check, ``test=reset_cfg`` asserted the three resets at a falling clk_smp edge, the edge at which the bench's checker samples the AXI4-Lite readies during the clk_cfg reset. The checker saw ``rst_cfg_n`` low and the readies still high, since the design clears them at the reset's own edge in the same time step, and it looks only at edges where clk_cfg is low. How many clk_smp cycles the scan check spans follows the period, so the run failed at 6.25 ns and at 38 of 72 periods from 6.00 to 7.40 ns (7.24 and 7.30 ns among them), and passed at 7.272 ns only because clk_cfg was high at that edge. The design was not at fault, and the check was never made at that edge at the released period.
      - The bench asserts the resets a quarter clk_smp period after that edge, as its timed resets already did, clear of every check. Nothing else in the bench changed, and neither the RTL nor the model's cases.
      - ``test=reset_cfg`` at 6.25 and 7.272 ns (the bench, gatesim, coverage and mutants items of all four configurations), and the sweep of the same 72 periods, all passing (run record of the 160 MHz grade)
+
+Review of functional ECO 1
+--------------------------
+
+The plan of functional ECO 1 was reviewed by a reviewer who had no part in
+it, given the requirements, the released plan, the released RTL of the record
+path, its interface, and the sign-off command's notes on ECOs and the frozen
+table. The reviewer confirmed by reading that the plan holds with one record
+a cycle, both zones, the queue full, short and repeated display resets, and
+the counter's wrap, with at most five drops counted in one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 8 30 30 20
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - ``rec_ready`` is held low until the FIFO holds 258 records, so the queue is full and a zone A record is due, and ``rst_disp_n`` is asserted a few ns before a clk_smp edge. The write side's reset clears ``write_full`` asynchronously, and ``fifo_room`` rises in mid-cycle. The change runs through pop, free and accept into the queue's pointers, count, drop count and entry clock gates (about 5 ns to the gates). At the edge some of these registers take it and some do not, and the count can stay one below the records held. From then on a record is overwritten uncounted each time the queue fills, until a clk_smp reset. Releases 1.0 to 1.2 have this fault, and zero-delay simulation never shows it.
+     - The write side's reset is now the synchronized ``rst_smp_n`` ANDed with the queue's synchronized copy of the FIFO reset. A display reset then reaches it just after a clk_smp edge, the edge at which the queue starts to drop. ``rst_smp_n`` still resets it at once.
+     - The reset-domain check (``tests/reset_domains.py``), which fails on the released netlist with the queue's registers reading ``write_full`` and shows no such group on the ECO's netlist. ``test=reset_disp`` and ``test=reset_disp_160`` of the ECO's bench, whose 56 trials assert the display reset with the FIFO full (258 records) and the queue full, at cycle offsets -4 to +9 around the write that fills the FIFO and at four sub-cycle delays, then read CNT_DROPPED and compare every later record with the model. They fail on the released RTL (CNT_DROPPED 2 or 3 short in each trial) and pass on the ECO's at both grades.
+   * - E2
+     - medium
+     - One record a cycle, the FIFO not full. The reset reaches the write pointers just before an edge but the queue's synchronizer just after it (through branch delay or metastability), so three writes are lost and a history of two writes counts two. A history of three counts, at an ordinary phase, one record that was already in the FIFO. No exact window exists.
+     - The interface states the bound (Transactions and their order), and the queue keeps its last three writes.
+     - The same bench runs, which read CNT_DROPPED after each reset and compare it with the model. The model counts the three writes at the bench's phase, which is an ordinary one.
+   * - E3
+     - medium
+     - The routed start database is filled, so with every start cell locked the ECO has no free row. Deleting the fill breaks the rule that no start cell is removed, and the refill counts against the cell goal.
+     - The ECO script removes the fill first and fills again at the end. Sign-off's frozen check reads no filler cell as a change, and the ECO's goals count cells without fill.
+     - The frozen check and the goals of both ECO configurations (``zone_trigger_eco1``, ``zone_trigger_eco1_160``)
+   * - E4
+     - medium
+     - The frozen keep list holds ``clock_tree`` (its cells, places and sinks), and every added flop is a new sink, so the frozen check fails at both grades on the first ECO run.
+     - The except list names each added flop as the check prints it, with its reason.
+     - The frozen check of both ECO configurations
+
+Found while building ECO 1
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 8 30 30 20
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E5
+     - medium
+     - Found by the reset-domain check. Flops of the clk_cfg domain read flops that ``rst_smp_n`` clears, and the reverse, with nothing holding the reader while the other reset acts. For example, with ``rst_smp_n`` alone while a commit waits, ``control_acknowledge`` clears in mid-cycle and the clk_cfg registers that read it, the enable of the committed set's clock gate among them, can take it inconsistently. A counter read started in the cycle of a clk_smp reset captures a changing value, and ``rst_cfg_n`` alone while a zone access is in flight changes the request and address that ``zone_access`` captures. The interface allows either reset alone in mid-traffic. Releases 1.0 to 1.2 have these paths, and ECO 1, whose scope is the display reset, does not change them.
+     - None yet. The reset-domain check lists them and fails, and they stay open.
+     - The reset-domain check on both netlists, with 740 paths in the ECO's netlist: setting banks to control registers, counters to the register read data, control registers to the zone access bridge and back, and a few single paths
+   * - E6
+     - low
+     - Found by reasoning while building ECO 1. The display reset now reaches the write side up to three clk_smp edges after the read side, so a display reset pulse of a few ns could let the read side leave reset and sample the write side's old pointer before the write side clears it.
+     - The interface requires ``rst_disp_n`` low for at least one clk_disp cycle. The read side then samples the pointer no earlier than 30 ns after the assertion, against at most about 22 ns for the write side to enter reset at 137.5 MHz.
+     - The interface's requirement. The bench's display resets last 30 clk_smp cycles, and no run places a shorter pulse.

@@ -201,6 +201,9 @@ records and writes one a cycle into the FIFO. The FIFO holds 258 records:
 ``rec_data`` is ready with ``rec_valid``. A record is
 dropped, and counted in CNT_DROPPED, when it falls due with the queue full,
 or when it leaves the queue while the FIFO's write side is held in reset.
+Since functional ECO 1 (release 1.3), a record is also counted when it was
+written into the FIFO in the window of a display reset (see Transactions and
+their order).
 Records leave ``rec_data`` in the order in which they were queued.
 
 Registers
@@ -348,7 +351,10 @@ rst_cfg_n alone, mid-traffic                 AXI interface and settings reset;
                                              response
 rst_disp_n alone, mid-traffic                the FIFO empties; records are
                                              dropped and counted until the
-                                             write side leaves reset
+                                             write side leaves reset; since
+                                             ECO 1, records written into the
+                                             FIFO in the reset's window are
+                                             counted too
 Sample block at edge R1+2 after rst_smp_n    accepted, tested if ENABLE is 1
 AXI request at edge R1+2 after rst_cfg_n     accepted normally
 rec_ready at edge R1+2 after rst_disp_n      no effect, the FIFO is empty
@@ -357,10 +363,47 @@ rec_ready at edge R1+2 after rst_disp_n      no effect, the FIFO is empty
 Either reset of the record FIFO empties it. Each is synchronized into the other
 domain, where it clears that side's pointer and synchronizer stages. The read
 side holds rec_valid low until it leaves reset, and the write side drops
-records until it leaves reset. The write side sees ``rst_disp_n`` two clk_smp
-edges after it is asserted, so a record that leaves the queue in those two
-cycles is written into the FIFO and emptied with it, and is not counted in
-CNT_DROPPED.
+records until it leaves reset.
+
+Releases 1.0 to 1.2 behave as follows at a display reset. The write side is
+reset at once, but the queue sees ``rst_disp_n`` two clk_smp edges after it
+is asserted, so a record that leaves the queue in those two cycles is written
+into the FIFO and emptied with it, and is not counted in CNT_DROPPED.
+
+Functional ECO 1 (release 1.3) changes the display reset. ``rst_disp_n`` still
+resets the read side asynchronously. Its assertion reaches the write side and
+the record queue through the queue's two-stage clk_smp synchronizer. Let E1 be
+the first rising clk_smp edge after ``rst_disp_n`` falls. The synchronizer's
+output normally falls at edge E2, or at E3 when its first stage resolves a
+cycle late. The write side enters reset just after that edge, at the same edge
+as the queue, so the write side (its pointers, full flag and the read
+pointer's synchronizer stages) changes only just after clk_smp edges. From
+the next cycle the queue drops every record that leaves it and counts it in
+CNT_DROPPED, as before. ``rst_smp_n`` still resets everything at once.
+
+The records written into the FIFO at the last three clk_smp edges up to that
+edge are lost with the FIFO. At an ordinary phase these are the edges E0 (the
+last edge before the assertion), E1 and E2. The queue keeps a history of its
+last three writes and adds their number to CNT_DROPPED in the first cycle of
+the reset. At most five drops are counted in one clk_smp cycle. No exact
+window can be given, because the synchronizer can resolve a cycle late. The
+specification bounds the loss instead. Every record that leaves the queue
+after the assertion is either delivered or counted in CNT_DROPPED, and one
+record that left the queue in the cycle before the assertion can be counted
+as well (at an ordinary phase it is, when one left at E0). Other records held
+in the FIFO at the assertion are emptied with it and not counted, as in
+releases 1.0 to 1.2.
+
+Since ECO 1 you must hold ``rst_disp_n`` low for at least one clk_disp cycle
+(10 ns). The read side can leave reset only after two clk_disp edges that
+follow the release, by which time the write side has entered reset and
+cleared its pointer, whereas a shorter pulse could let the read side see the
+write side's old pointer. Releases 1.0 to 1.2 need no such width.
+
+The release of ``rst_disp_n`` is unchanged at the ports. The read side leaves
+reset after edge R1+1 of clk_disp, and the queue drops records until its
+synchronizer releases. The write side now leaves reset at that same edge
+instead of earlier, which no port shows.
 
 Lane partition ports
 --------------------
