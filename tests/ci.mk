@@ -3,9 +3,9 @@ CI := $(BUILD)/ci
 include tools/equivalence.mk
 include tests/ci_top.mk
 
-CI_STEPS := lane-function top-function grade-function lane-place lane-equivalence lane-early top-early \
-  lane-early-160 top-early-160 lane-floorplan place-cases floorplan-cases top-floorplan top-floorplan-cases \
-  top-constraints top-constraints-cases own-benches own-bench-mutants
+CI_STEPS := lane-function top-function grade-function eco-src eco-function lane-place lane-equivalence lane-early \
+  top-early lane-early-160 top-early-160 lane-floorplan place-cases floorplan-cases top-floorplan top-floorplan-cases \
+  top-constraints top-constraints-cases reset-domains own-benches own-bench-mutants
 
 # Lane settings for the checks, which read the placed lane from outside its build folder
 CI_LANE_ENV = DESIGN=zone_lane LEVEL_DIR=$(LANE) SDC_FILE=$(LANE_SDC) \
@@ -41,6 +41,37 @@ ci-top-function:
 ci-grade-function:
 	$(SIGNOFF) run signoff/zone_lane_160.toml --only lock,design,bench -j $(THREADS) --out $(CI)/zone_lane_160.function
 	$(SIGNOFF) run signoff/zone_trigger_160.toml --only lock,design,bench -j $(THREADS) --out $(CI)/zone_trigger_160.function
+
+# ECO 1 of the top: its patches apply to copies of the sources, and the copies pass the sources and
+# benches of both grades
+ci-eco-src: eco-src
+
+ci-eco-function: eco-src
+	$(SIGNOFF) run signoff/zone_trigger_eco1.toml --only lock,design,bench -j $(THREADS) --out $(CI)/zone_trigger_eco1.function
+	$(SIGNOFF) run signoff/zone_trigger_eco1_160.toml --only lock,design,bench -j $(THREADS) \
+	  --out $(CI)/zone_trigger_eco1_160.function
+
+# Reset-domain crossings of both synthesized tops, which need the lane's views that the early steps
+# build. The check must pass its own cases and fail the released top with the group in which the
+# record queue reads write_full, and ECO 1's output must name write_full nowhere. Its verdict on ECO 1
+# is printed, and the crossings that ECO 1 leaves are judged by make checks.
+ci-reset-domains: lane-views top-synth eco-synth
+	@mkdir -p $(CI)/reset_domains; status=0; \
+	RESET_CASES_BUILD=$(CI)/reset_domains/cases tests/reset_domains_cases.sh || status=1; \
+	released=$(CI)/reset_domains/zone_trigger.log; eco=$(CI)/reset_domains/zone_trigger_eco1.log; \
+	$(RESET_DOMAINS) $(TOP)/synth.v > $$released 2>&1; released_status=$$?; \
+	$(RESET_DOMAINS) $(ECO_LEVEL)/synth.v > $$eco 2>&1; eco_status=$$?; \
+	verdict=$$(tail -1 $$released); echo "reset_domains: verdict on the released top: $${verdict#reset_domains: }"; \
+	verdict=$$(tail -1 $$eco); echo "reset_domains: verdict on ECO 1: $${verdict#reset_domains: }"; \
+	if [ $$released_status -eq 1 ] && grep -q '$(WRITE_FULL_GROUP)' $$released; then \
+	  echo "reset_domains: the released top fails with the write_full group, as it must"; \
+	else echo "reset_domains: the released top does not fail with the write_full group (log $$released)"; status=1; fi; \
+	if [ $$eco_status -gt 1 ] || grep -q 'could not run' $$eco || ! tail -1 $$eco | grep -q '^reset_domains: \(PASS\|FAIL\)'; then \
+	  echo "reset_domains: the check did not run to a verdict on ECO 1 (log $$eco)"; status=1; \
+	elif grep -q '$(WRITE_FULL_SOURCE)' $$eco; then \
+	  grep '$(WRITE_FULL_SOURCE)' $$eco | head -4; echo "reset_domains: ECO 1 still has the write_full group (log $$eco)"; status=1; \
+	else echo "reset_domains: ECO 1 has no write_full group"; fi; \
+	exit $$status
 
 # The project's own benches, which reach what the bench that sign-off runs may not or does not:
 # the waveform number's high bits and zone accesses across a clk_cfg reset, at both grades
