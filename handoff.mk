@@ -3,6 +3,7 @@
 HANDOFF := $(BUILD)/handoff
 LANE_HANDOFF := $(HANDOFF)/zone_lane
 TOP_HANDOFF := $(HANDOFF)/zone_trigger
+ECO_HANDOFF := $(HANDOFF)/zone_trigger_eco1
 MODES := func shift
 
 # The flow's extraction rules hold one corner, so every timing corner reads the nominal wires. A
@@ -16,8 +17,10 @@ RC_fast ?= nominal
 LANE_SPEFS := $(foreach rc,$(RC_CORNERS),$(LANE_HANDOFF)/zone_lane_$(rc).spef)
 TOP_SPEFS := $(foreach rc,$(RC_CORNERS),$(TOP_HANDOFF)/zone_trigger_$(rc).spef)
 TOP_VIEWS := $(TOP)/zone_trigger.lef $(TOP)/zone_trigger_slow.lib $(TOP)/zone_trigger_typ.lib $(TOP)/zone_trigger_fast.lib
+ECO_SPEFS := $(foreach rc,$(RC_CORNERS),$(ECO_HANDOFF)/zone_trigger_$(rc).spef)
+ECO_VIEWS := $(patsubst $(TOP)/%,$(ECO_LEVEL)/%,$(TOP_VIEWS))
 
-.PHONY: handoff top-views signoff skew-table hold-report
+.PHONY: handoff top-views eco-views signoff skew-table hold-report
 
 # Level settings of the hand-off sessions, as in the stages
 $(LANE_HANDOFF)/%: export DESIGN := zone_lane
@@ -34,6 +37,14 @@ $(TOP_HANDOFF)/%: export MACRO_LEFS := $(TOP_SRAM_LEF) $(LANE)/zone_lane.lef
 $(TOP_HANDOFF)/%: export MACRO_LIBS := $(TOP_SRAM_LIB) $(LANE)/zone_lane_slow.lib
 $(TOP_HANDOFF)/%: export FAST_LIBS := $(CELL_LIB_fast) $(TOP_SRAM_LIB_fast) $(LANE)/zone_lane_fast.lib
 
+# The ECO's views keep the top's file names, in a folder of their own
+$(ECO_HANDOFF)/%: export DESIGN := zone_trigger
+$(ECO_HANDOFF)/%: export LEVEL_DIR := $(ECO_LEVEL)
+$(ECO_HANDOFF)/%: export SDC_FILE := $(TOP_SDC)
+$(ECO_HANDOFF)/%: export MACRO_LEFS := $(TOP_SRAM_LEF) $(LANE)/zone_lane.lef
+$(ECO_HANDOFF)/%: export MACRO_LIBS := $(TOP_SRAM_LIB) $(LANE)/zone_lane_slow.lib
+$(ECO_HANDOFF)/%: export FAST_LIBS := $(CELL_LIB_fast) $(TOP_SRAM_LIB_fast) $(LANE)/zone_lane_fast.lib
+
 # Extract each routed level at each corner of the rules
 $(LANE_HANDOFF)/spef.inputs: $(LANE)/final.odb flow/common.tcl flow/extract.tcl $(foreach rc,$(RC_CORNERS),$(RC_RULES_$(rc))) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(RC_CORNERS))
@@ -47,6 +58,14 @@ $(TOP_HANDOFF)/spef.inputs: $(TOP)/final.odb $(LANE_VIEWS) flow/common.tcl flow/
 	$(call stamp,$(filter-out FORCE,$^),$(RC_CORNERS))
 
 $(TOP_HANDOFF)/zone_trigger_%.spef: $(TOP_HANDOFF)/spef.inputs
+	SPEF_FILE=$@ RC_RULES=$(RC_RULES_$*) $(call pnr_stage,spef_$*,flow/extract.tcl)
+	@grep -h "\] extracted\|\] wrote" $(@D)/logs/spef_$*.log
+
+$(ECO_HANDOFF)/spef.inputs: $(ECO_LEVEL)/final.odb $(LANE_VIEWS) flow/common.tcl flow/extract.tcl \
+  $(foreach rc,$(RC_CORNERS),$(RC_RULES_$(rc))) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(RC_CORNERS))
+
+$(ECO_HANDOFF)/zone_trigger_%.spef: $(ECO_HANDOFF)/spef.inputs
 	SPEF_FILE=$@ RC_RULES=$(RC_RULES_$*) $(call pnr_stage,spef_$*,flow/extract.tcl)
 	@grep -h "\] extracted\|\] wrote" $(@D)/logs/spef_$*.log
 
@@ -77,9 +96,18 @@ $(TOP_HANDOFF)/zone_trigger_%.sdc: $(TOP_HANDOFF)/sdc.inputs
 $(TOP_HANDOFF)/zone_trigger_%_160.sdc: $(TOP_HANDOFF)/sdc.inputs
 	$(call export_sdc,zone_trigger,$*,$(GRADE_160_PERIOD))
 
+$(ECO_HANDOFF)/sdc.inputs: $(ECO_LEVEL)/final.odb $(ECO_SPEFS) $(LANE_VIEWS) $(TOP_SDC) flow/common.tcl flow/export_sdc.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(ECO_HANDOFF)/zone_trigger_%.sdc: $(ECO_HANDOFF)/sdc.inputs
+	$(call export_sdc,zone_trigger,$*,$(GRADE_137_PERIOD))
+
+$(ECO_HANDOFF)/zone_trigger_%_160.sdc: $(ECO_HANDOFF)/sdc.inputs
+	$(call export_sdc,zone_trigger,$*,$(GRADE_160_PERIOD))
+
 # Leave the neighbours' driver out of the top's views too, since the timing model would count it into
 # every arc
-$(TOP)/views.sdc: $(TOP_SDC)
+$(TOP)/views.sdc $(ECO_LEVEL)/views.sdc: $(TOP_SDC)
 	grep -v '^set_driving_cell' $< > $@
 
 # Write the top's abstract and one timing view a corner, each corner in a session of its own with the
@@ -89,26 +117,49 @@ $(TOP)/views.inputs: $(TOP)/final.odb $(TOP_SPEFS) $(TOP)/views.sdc $(LANE_VIEWS
   flow/zone_trigger/abstract.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
+# Write one corner's view of a top: corner and hand-off folder, which holds the extraction
 define top_view
 	CLK_SMP_PERIOD=$(GRADE_160_PERIOD) CORNER=$(1) CELL_LIB=$(CELL_LIB_$(1)) \
 	  MACRO_LIBS="$(TOP_SRAM_LIB_$(1)) $(LANE)/zone_lane_$(1).lib" \
-	  SDC_FILE=$(TOP)/views.sdc SPEF_FILE=$(TOP_HANDOFF)/zone_trigger_$(RC_$(1)).spef \
+	  SDC_FILE=$(@D)/views.sdc SPEF_FILE=$(2)/zone_trigger_$(RC_$(1)).spef \
 	  $(call pnr_stage,views_$(1),flow/zone_trigger/abstract.tcl)
-	@grep -h "\] wrote" $(TOP)/logs/views_$(1).log
+	@grep -h "\] wrote" $(@D)/logs/views_$(1).log
 endef
 
 $(TOP)/zone_trigger_slow.lib $(TOP)/zone_trigger.lef &: $(TOP)/views.inputs
-	$(call top_view,slow)
+	$(call top_view,slow,$(TOP_HANDOFF))
 
 $(TOP)/zone_trigger_%.lib: $(TOP)/views.inputs
-	$(call top_view,$*)
+	$(call top_view,$*,$(TOP_HANDOFF))
 
 top-views: $(TOP_VIEWS)
+
+# The ECO top's views, written in its build folder as the released top's are, with the level settings
+# of its stages
+$(ECO_VIEWS) $(ECO_LEVEL)/views.inputs: export DESIGN := zone_trigger
+$(ECO_VIEWS) $(ECO_LEVEL)/views.inputs: export LEVEL_DIR := $(ECO_LEVEL)
+$(ECO_VIEWS) $(ECO_LEVEL)/views.inputs: export SDC_FILE := $(TOP_SDC)
+$(ECO_VIEWS) $(ECO_LEVEL)/views.inputs: export MACRO_LEFS := $(TOP_SRAM_LEF) $(LANE)/zone_lane.lef
+$(ECO_VIEWS) $(ECO_LEVEL)/views.inputs: export MACRO_LIBS := $(TOP_SRAM_LIB) $(LANE)/zone_lane_slow.lib
+$(ECO_VIEWS) $(ECO_LEVEL)/views.inputs: export FAST_LIBS := $(CELL_LIB_fast) $(TOP_SRAM_LIB_fast) $(LANE)/zone_lane_fast.lib
+
+$(ECO_LEVEL)/views.inputs: $(ECO_LEVEL)/final.odb $(ECO_SPEFS) $(ECO_LEVEL)/views.sdc $(LANE_VIEWS) flow/common.tcl \
+  flow/zone_trigger/abstract.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(ECO_LEVEL)/zone_trigger_slow.lib $(ECO_LEVEL)/zone_trigger.lef &: $(ECO_LEVEL)/views.inputs
+	$(call top_view,slow,$(ECO_HANDOFF))
+
+$(ECO_LEVEL)/zone_trigger_%.lib: $(ECO_LEVEL)/views.inputs
+	$(call top_view,$*,$(ECO_HANDOFF))
+
+eco-views: $(ECO_VIEWS)
 
 # Copy the routed database, layout, netlist and views of each level. The lane's timing views are
 # copied as the lane's flow wrote them, since they hold no clock period and serve both grades.
 LANE_COPIES := $(addprefix $(LANE_HANDOFF)/,final.odb final.gds final.v $(notdir $(LANE_VIEWS)))
 TOP_COPIES := $(addprefix $(TOP_HANDOFF)/,final.odb final.gds final.v $(notdir $(TOP_VIEWS)))
+ECO_COPIES := $(addprefix $(ECO_HANDOFF)/,final.odb final.gds final.v $(notdir $(ECO_VIEWS)))
 
 $(LANE_COPIES): $(LANE_HANDOFF)/%: $(LANE)/%
 	@mkdir -p $(@D)
@@ -118,20 +169,27 @@ $(TOP_COPIES): $(TOP_HANDOFF)/%: $(TOP)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
+$(ECO_COPIES): $(ECO_HANDOFF)/%: $(ECO_LEVEL)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
 HANDOFF_SDCS := $(foreach mode,$(MODES),$(LANE_HANDOFF)/zone_lane_$(mode).sdc $(LANE_HANDOFF)/zone_lane_$(mode)_160.sdc \
-  $(TOP_HANDOFF)/zone_trigger_$(mode).sdc $(TOP_HANDOFF)/zone_trigger_$(mode)_160.sdc)
+  $(TOP_HANDOFF)/zone_trigger_$(mode).sdc $(TOP_HANDOFF)/zone_trigger_$(mode)_160.sdc \
+  $(ECO_HANDOFF)/zone_trigger_$(mode).sdc $(ECO_HANDOFF)/zone_trigger_$(mode)_160.sdc)
 HANDOFF_FILES := $(LANE_COPIES) $(LANE_SPEFS) $(filter $(LANE_HANDOFF)/%,$(HANDOFF_SDCS)) \
-  $(TOP_COPIES) $(TOP_SPEFS) $(filter $(TOP_HANDOFF)/%,$(HANDOFF_SDCS))
+  $(TOP_COPIES) $(TOP_SPEFS) $(filter $(TOP_HANDOFF)/%,$(HANDOFF_SDCS)) \
+  $(ECO_COPIES) $(ECO_SPEFS) $(filter $(ECO_HANDOFF)/%,$(HANDOFF_SDCS))
 
 handoff: $(HANDOFF_FILES)
 	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF)"
 	@cd $(HANDOFF) && ls -l $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES)) | awk '{ printf "%14d  %s\n", $$5, $$9 }'
 
-# Build both levels, sign each grade's configurations off one after the other, run the project's
-# checks, and list every verdict. The top's levels check reads its grade's lane run, so each lane goes
-# before its top. It finds the lane's GDS among the files that the lane's run recorded, and a run
-# records only files inside the checkout, so BUILD must lie there (a link to another folder will do).
-SIGNOFF_CONFIGS := $(GRADE_137_CONFIGS) $(GRADE_160_CONFIGS)
+# Build both levels and ECO 1 of the top, sign each configuration off one after the other, run the
+# project's checks on the released and the ECO databases, and list every verdict. A top's levels check
+# reads its grade's lane run, so the lanes go before the tops. It finds the lane's GDS among the files
+# that the lane's run recorded, and a run records only files inside the checkout, so BUILD must lie
+# there (a link to another folder will do).
+SIGNOFF_CONFIGS := $(GRADE_137_CONFIGS) $(GRADE_160_CONFIGS) zone_trigger_eco1 zone_trigger_eco1_160
 
 # Flags for every sign-off run, such as --record after a change that moves the recorded figures
 SIGNOFF_FLAGS ?=
@@ -140,7 +198,7 @@ SIGNOFF_VERDICTS := $(BUILD)/signoff/verdicts.txt
 # make -n still runs every line that calls make. The sign-off runs therefore keep a line of their own,
 # and the line of the checks stops at once in a dry run, so that it leaves the last run's logs alone.
 DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
-signoff: $(LANE)/final.gds $(LANE_VIEWS) $(TOP)/final.gds
+signoff: $(LANE)/final.gds $(LANE_VIEWS) $(TOP)/final.gds $(ECO_LEVEL)/final.gds $(ECO_LEVEL)/synth.v
 	@case "$(abspath $(BUILD))" in "$(CURDIR)"/*) ;; \
 	  *) echo "signoff: BUILD ($(BUILD)) lies outside the checkout, where the top cannot find the lane's run"; exit 1;; esac
 	@mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_VERDICTS)
@@ -155,21 +213,23 @@ signoff: $(LANE)/final.gds $(LANE_VIEWS) $(TOP)/final.gds
 	  echo "$$verdict"; \
 	  printf '%-24s %s\n' $$config "$$verdict" >> $(SIGNOFF_VERDICTS); \
 	done
-	@$(if $(DRY_RUN),exit 0;) echo "signoff: project checks at $(CHECK_PERIODS) ns, log $(BUILD)/signoff/checks.log"; \
+	@$(if $(DRY_RUN),exit 0;) echo "signoff: project checks of the released and ECO 1 databases at $(CHECK_PERIODS) ns," \
+	  "log $(BUILD)/signoff/checks.log"; \
 	$(MAKE) --no-print-directory checks > $(BUILD)/signoff/checks.log 2>&1; \
 	count=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/signoff/checks.log | tail -1); \
 	failures=$$(sed -n 's/^checks: failed://p' $(BUILD)/signoff/checks.log | tail -1); \
-	for check in $(addprefix check-,$(CHECK_NAMES)); do \
+	for check in $(RELEASED_CHECKS) $(ECO_CHECK_TARGETS); do \
+	  case " $(ECO_CHECK_TARGETS) " in *" $$check "*) database=zone_trigger_eco1;; *) database=released;; esac; \
 	  if [ -z "$$count" ]; then result="not run to the end"; \
 	  elif echo " $$failures " | grep -q " $$check "; then result=FAIL; else result=pass; fi; \
-	  printf '%-24s %s\n' $$check "$$result" >> $(SIGNOFF_VERDICTS); \
+	  printf '%-24s %-18s %s\n' $$check $$database "$$result" >> $(SIGNOFF_VERDICTS); \
 	done; \
 	echo "signoff: results"; \
 	cat $(SIGNOFF_VERDICTS); \
 	total=$$(wc -l < $(SIGNOFF_VERDICTS)); \
 	passed=$$(grep -c ' SIGNOFF PASS\| pass$$' $(SIGNOFF_VERDICTS)); \
 	echo "$$passed passed, $$((total - passed)) failed"; \
-	[ $$passed -eq $$total ] && [ $$total -eq $(words $(SIGNOFF_CONFIGS) $(CHECK_NAMES)) ]
+	[ $$passed -eq $$total ] && [ $$total -eq $(words $(SIGNOFF_CONFIGS) $(RELEASED_CHECKS) $(ECO_CHECK_TARGETS)) ]
 
 # Skew schedule table: each mode, corner and grade of the lane alone and of the top with its four
 # lanes in a session of its own, then the document. The clock figures must agree between the grades,
