@@ -103,3 +103,16 @@ $(ECO)/final.png: $(ECO)/final.def flow/zone_trigger/picture.tcl
 # Draw the ECO's region with its new cells marked
 $(ECO)/eco_region.png: $(ECO)/final.def flow/eco_picture.py
 	$(PYTHON_EXE) flow/eco_picture.py $< $(ECO)/eco_cells.txt $@ $(CELL_LEF) $(TOP_SRAM_LEF) $(LANE)/zone_lane.lef
+
+# Time the worst paths through the new cells at each grade's period, on the flow's scaled extraction
+.PHONY: eco-paths
+eco-paths: $(ECO)/eco_paths.txt
+
+$(ECO)/eco_paths.txt: $(ECO)/final.odb tests/eco_paths.tcl
+	@rm -f $@
+	@for period in 7.272 6.25; do \
+	  CLK_SMP_PERIOD=$$period $(PNR) -log $(ECO)/logs/eco_paths_$$period.log tests/eco_paths.tcl > /dev/null \
+	    || { tail -5 $(ECO)/logs/eco_paths_$$period.log; exit 1; }; \
+	  grep "^eco paths" $(ECO)/logs/eco_paths_$$period.log >> $@; \
+	done
+	@cat $@
