@@ -749,9 +749,11 @@ the other domains are still in reset. A zone access then ends with SLVERR,
 since the zone window is open only while STOPPED is 1, and a commit is
 refused with SLVERR. If ENABLE is set before the FIFO's write side leaves
 reset, every record that falls due is dropped and counted in CNT_DROPPED.
-The write side sees ``rst_disp_n`` two clk_smp edges after it is asserted,
-so a record that leaves the queue in those two cycles is written into the
-FIFO and emptied with it, and is not counted.
+In releases 1.0 to 1.2 the queue sees ``rst_disp_n`` two clk_smp edges
+after it is asserted, so a record that leaves the queue in those two cycles
+is written into the FIFO and emptied with it, and is not counted. ECO 1
+counts those records and resets the write side through the queue's
+synchronizer (section `Functional ECO 1`_).
 
 Scan
 ----
@@ -854,6 +856,46 @@ Only the mission and shift modes are constrained. A capture cycle, with
 test patterns were generated. The project's scan check
 (``make check-scan``) shifts a pattern through all twelve chains of the
 routed netlists in simulation.
+
+Functional ECO 1
+----------------
+
+Release 1.3 carries functional ECO 1 of the top, ``zone_trigger_eco1``, an
+edit of the released top's routed database. It changes the display reset of
+the record FIFO as *Zone trigger engine interface* states: a display reset
+reaches the FIFO's write side through the record queue's clk_smp
+synchronizer, the records lost in its window are counted in CNT_DROPPED,
+and ``rst_disp_n`` must stay low for at least one clk_disp cycle. The
+ECO's views are written by ``make handoff`` into
+``build/handoff/zone_trigger_eco1/``, under the top's file names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - ECO 1 against release 1.2
+   * - layout (GDS), database, netlist, SPEF
+     - changed: 53 cells added and 7 removed in the strip of the record
+       queue, 272 nets routed again; no other cell moved
+   * - Liberty timing models of the top
+     - written again from the ECO's database; the port arcs and checks
+       follow the new routing
+   * - scan chains
+     - chain 9 (``scan_in[9]``) holds 1,241 flops, four more, and sets the
+       shift length; the block holds 5,032 scan flops; the other eleven
+       chains are unchanged
+   * - resets
+     - the write side of the record FIFO now takes ``rst_smp_n``'s
+       synchronized reset ANDed with the queue's synchronized FIFO reset
+       (held inactive in scan mode); the ports' reset behaviour is
+       otherwise as above
+   * - abstract (LEF), outline, pins, supply straps, clock trees and their
+       insertion delays, port budgets, constraints (SDC), the lane and its
+       views
+     - unchanged; the frozen check of both ECO configurations found no
+       change of ports, pins, pin order, outline or clock tree other than
+       the four new sinks
 
 Power
 -----
