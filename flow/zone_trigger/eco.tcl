@@ -3,7 +3,6 @@ source flow/common.tcl
 source flow/zone_trigger/setup.tcl
 source flow/zone_trigger/corners.tcl
 set stage $::env(ECO_STAGE)
-set block_name zone_trigger
 
 # Open the released routed top, or the ECO's stage before this one
 proc eco_open {path} {
@@ -519,15 +518,9 @@ if {$stage eq "edit"} {
         $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     }
 
-    set file [open $level_dir/reports/eco_targets.txt w]
-    foreach inst $new_insts {
-        puts $file "[$inst getName] [$inst getLocation]"
-    }
-    close $file
-
-    # Legalize the new cells with every start cell locked, then give the start cells back their status.
-    # The legalizer keeps other cells out of the lanes' register strips, where the record path lies,
-    # so a new cell whose place lies in the strips' band joins the nearest strip for the legalization.
+    # Legalize the new cells with every start cell locked. The legalizer keeps other cells out of the
+    # lanes' register strips, where the record path lies, so a new cell whose place lies in the
+    # strips' band joins the nearest strip for the legalization.
     proc join_regions {insts} {
         set joined {}
         foreach inst $insts {
