@@ -61,3 +61,35 @@ zone_trigger_160,setup_slack_ns,0.186394
 zone_trigger_160,synth_cells,12371
 zone_trigger_160,timed_endpoints,14294
 zone_trigger_160,wire_length_um,1.4669e+06
+zone_trigger_eco1,bench_columns_per_cycle,4
+zone_trigger_eco1,bench_latency_cycles,14
+zone_trigger_eco1,bench_samples_per_cycle,4
+zone_trigger_eco1,cell_area_um2,356296
+zone_trigger_eco1,core_area_um2,736944
+zone_trigger_eco1,die_area_um2,4.268e+06
+zone_trigger_eco1,excepted_endpoints,80
+zone_trigger_eco1,exceptions,10
+zone_trigger_eco1,hold_slack_ns,0.083983
+zone_trigger_eco1,max_delays_ns,7.272
+zone_trigger_eco1,period_ns,7.272
+zone_trigger_eco1,power_mw,8.48758
+zone_trigger_eco1,setup_slack_ns,1.11878
+zone_trigger_eco1,synth_cells,12480
+zone_trigger_eco1,timed_endpoints,14316
+zone_trigger_eco1,wire_length_um,1.47452e+06
+zone_trigger_eco1_160,bench_columns_per_cycle,4
+zone_trigger_eco1_160,bench_latency_cycles,14
+zone_trigger_eco1_160,bench_samples_per_cycle,4
+zone_trigger_eco1_160,cell_area_um2,356296
+zone_trigger_eco1_160,core_area_um2,736944
+zone_trigger_eco1_160,die_area_um2,4.268e+06
+zone_trigger_eco1_160,excepted_endpoints,80
+zone_trigger_eco1_160,exceptions,10
+zone_trigger_eco1_160,hold_slack_ns,0.083983
+zone_trigger_eco1_160,max_delays_ns,6.25
+zone_trigger_eco1_160,period_ns,6.25
+zone_trigger_eco1_160,power_mw,9.77683
+zone_trigger_eco1_160,setup_slack_ns,0.152989
+zone_trigger_eco1_160,synth_cells,12480
+zone_trigger_eco1_160,timed_endpoints,14316
+zone_trigger_eco1_160,wire_length_um,1.47452e+06

@@ -1,0 +1,170 @@
+Functional ECO 1
+================
+
+ECO 1 changes the display reset of the record FIFO on the released top's
+routed database. The released RTL, scripts and layouts stay as they are
+and keep signing off. The change is ``flow/zone_trigger/eco.tcl`` on
+``build/zone_trigger/final.odb``, rebuilt by make from the frozen scripts,
+with the RTL, model, bench and case changes as patches in ``eco/`` that
+make applies to copies under ``build/zone_trigger_eco1/src/``.
+
+Cause
+-----
+
+In releases 1.0 to 1.2, ``rst_disp_n`` asserts the FIFO's write-side
+reset asynchronously. With the FIFO and the queue full, ``write_full``
+clears in mid-cycle, and the change runs through the queue's pop, free and
+accept terms into its pointers, count and drop count, which can take it
+inconsistently at the next clk_smp edge (design review, E1). The records
+written in the two cycles before the queue sees the reset were lost
+uncounted (finding 14), and the top kept an unused ``rst_disp_n``
+synchronizer (finding 15).
+
+The project's reset-domain check shows the fault on the released top's
+synthesized netlist (``make case-reset-domains-write-full``)::
+
+    group 8: 9 paths
+      reader reset   u_rst_smp.stage2_q (from rst_smp_n)
+      source reset   u_rst_fifo_wr.stage2_q (from rst_disp_n, rst_smp_n)
+      sources        1: u_trigger_back.u_record_fifo.write_full
+      example        u_trigger_back.u_record_fifo.write_full -> u_trigger_back.u_record_queue.count[0]
+    reset_domains: FAIL (825 paths)
+
+Change
+------
+
+The write side's reset is now ``rst_smp_n``'s synchronized reset ANDed with
+the queue's synchronized copy of the FIFO reset, so a display reset reaches
+the write side just after the clk_smp edge at which the queue starts to
+drop, and ``rst_smp_n`` still clears it at once. The queue keeps its last
+three FIFO writes and counts them as drops in the first cycle of the reset,
+so CNT_DROPPED takes an increment of up to five. The unused synchronizer is
+removed. The first form of the patch cleared the write side through its D
+inputs. It behaved the same at the ports, but needed a gate in front of
+each of 19 flops in the most crowded strip of the top (attempt 2 below).
+
+On the ECO's netlist the check finds no ``write_full`` group. It still
+fails on the crossings between the ``rst_cfg_n`` and ``rst_smp_n``
+domains, which ECO 1 leaves as they are (design review, E5)::
+
+    reset_domains: FAIL (740 paths)
+
+The ECO's bench adds 56 trials to ``test=reset_disp`` and
+``test=reset_disp_160``: a display reset with the FIFO full (258 records)
+and the queue full, at cycle offsets -4 to +9 around the write that fills
+the FIFO and at four sub-cycle delays, each followed by a read of
+CNT_DROPPED and a check of every later record. On the released RTL every
+record matched, but CNT_DROPPED fell short by 3 a trial at offsets -4 to +1
+and by 2 from +2 on, at both grades; the first read failed with::
+
+    fail run/test=reset_disp: BENCH FAIL, after: [cycle 17195] MISMATCH op 32 (kind 2, address 0054, before segment 2): RDATA 0000000c, expected 0000000f under mask ffffffff
+
+On the ECO's RTL all twelve runs passed at both grades. The one expected
+value that the ECO moves is the CNT_DROPPED read after the case's second
+segment, 15 in place of 6 (6 drops before it, 3 writes lost at its display
+reset and 6 records dropped in it), which the released bench masked.
+
+The edit
+--------
+
+``flow/eco_cones.py`` compared the 9,998 register, clock gate, macro and
+output pins of the patched netlist with the released layout's netlist over
+256 random samples and asked the solver about the 2,455 pins in the patched
+modules whose samples agreed. 52 pins changed: 37 reset pins of the write
+side, the D pins of ``dropped_step[2]`` and ``dropped_count[1:0]``, and the
+pins of four new flops (``dropped_count[2]`` and ``write_history[2:0]``).
+The patched netlist has 12,037 logic cells against the released 11,894,
+but only the logic behind the changed pins was taken from it:
+
+==================================================== ======
+Item                                                 Cells
+==================================================== ======
+logic cells copied from the patched netlist              27
+new flops, scan flops on clk_smp leaves with room         4
+tap buffers on released nets that the new logic reads    14
+buffers of the repairs on the new nets                    8
+cells added, fill aside (sign-off ``cells_added``)       53
+dead cells removed (``cells_removed``)                    7
+start cells moved or resized                              0
+nets rerouted (``nets_rerouted``)                       272
+==================================================== ======
+
+.. image:: ../doc/zone_trigger_eco1_region.png
+   :width: 640
+   :alt: The ECO's new cells in red among the released cells
+
+The picture (``make eco-picture``) shows the region of the new cells: the
+record queue west of the western record SRAM, where most of them stand, and
+the tap buffers beside the released drivers that the new logic reads.
+
+The removed cells are the released drop count's gate, an inverter pair and
+a tie cell, and three buffers of the write side's old reset net. The two
+buffers that carry the write side's reset tree were moved, with the tree
+below them, onto the new reset gate. The four flops sit on chain 9, which
+grows from 1,237 to 1,241 flops. Sign-off's frozen check of both
+configurations::
+
+    PASS  frozen       7 of 7 items passed
+            note: placement: frozen.except allows 7 changes
+            note: clock_tree: frozen.except allows 4 changes
+    figures: cells_added=53 cells_removed=7 cells_resized=0 cells_moved=0 nets_rerouted=272
+
+Timing
+------
+
+Sign-off on the released and the ECO databases, slow corner, mission mode:
+
+======================== ============ ============ ============ ============
+Figure                   Released     ECO 1        Released     ECO 1
+                         137.5 MHz    137.5 MHz    160 MHz      160 MHz
+======================== ============ ============ ============ ============
+Setup slack (ns)         +1.121       +1.119       +0.186       +0.153
+Hold slack (ns)          +0.082       +0.084       +0.082       +0.084
+======================== ============ ============ ============ ============
+
+The worst setup path at 160 MHz is the released one, from ``write_full``
+to the copied clock gate ``u_cell_copy7`` of ``queue_entry[0]``, which
+lost 33 ps to the reroute of its nets. Through the new cells
+(``make eco-paths``, the flow's extraction scaled as sign-off scales it),
+the worst setup path is the recovery check of the write side's reset, from
+the second stage of the queue's synchronizer to ``write_gray[4]``, with
+3.187 ns at 7.272 ns and 2.195 ns at 6.25 ns; the worst hold path is the
+removal check of ``dropped_count[2]``, with 0.659 ns at the fast corner.
+
+Attempts
+--------
+
+========================================= ============================================
+Attempt                                   Result
+========================================= ============================================
+1. Copy the patched netlist's cones (107   The legalizer moved new cells up to 946 um:
+   cells) and place each new cell at the   it keeps other cells out of the lanes'
+   middle of its neighbours               register strips, and some places fell on the
+                                          record SRAMs. -12.45 ns after placement.
+2. Keep the released logic and add one     Setup -1.12 ns after routing: the gate in
+   gate in front of each changed write-    front of ``write_full`` found no free site
+   side pin (the clear through D)          within 685 um of it, since the strip between
+                                          the lanes' register strips is full.
+3. Reset the write side from the queue's   -0.19 ns after routing; the repairs'
+   synchronizer (the released form)        legalization moved 22 start cells; a reset
+                                          buffer drove 12 loads; the new flops'
+                                          bracketed names left 15 nets without
+                                          parasitics in sign-off's extraction; a
+                                          clock leaf with a 175 um branch broke the
+                                          150 ps clock slew limit.
+4. As 3, with a tap buffer on each         Flow +0.141 ns after routing; sign-off
+   released net that the new logic reads,  +0.153 ns at 160 MHz, every start cell in
+   start cells locked through the repairs, place.
+   new flops beside a sink of a clock leaf
+   with room, escaped names
+========================================= ============================================
+
+What was not checked
+--------------------
+
+Zero-delay simulation cannot show the mid-cycle fault itself, nor a
+synchronizer that resolves a cycle late; the bench places its resets at the
+ordinary phase. The reset-domain check covers the fault's structure. The
+bench keeps every display reset at 30 clk_smp cycles, so the interface's
+least pulse width of one clk_disp cycle (design review, E6) is not
+exercised.
