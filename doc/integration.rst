@@ -890,12 +890,18 @@ ECO's views are written by ``make handoff`` into
        synchronized reset ANDed with the queue's synchronized FIFO reset
        (held inactive in scan mode); the ports' reset behaviour is
        otherwise as above
-   * - abstract (LEF), outline, pins, supply straps, clock trees and their
-       insertion delays, port budgets, constraints (SDC), the lane and its
-       views
+   * - abstract (LEF)
+     - the same pins, shapes and outline; the antenna areas of a few pins
+       follow their nets' new routing
+   * - constraints (SDC)
+     - the same clocks, delays and exceptions; the register that each port
+       budget refers to is chosen again from the ECO's arrivals
+   * - outline, pins, supply straps, clock trees and their insertion
+       delays, the lane and its views
      - unchanged; the frozen check of both ECO configurations found no
        change of ports, pins, pin order, outline or clock tree other than
-       the four new sinks
+       the four new sinks, and the latest clk_smp arrival is 2.394 ns
+       against 2.391 ns
 
 Power
 -----

@@ -36,6 +36,12 @@ Rows from the 160 MHz grade on give their slack at 6.25 ns.
    release 1.1 top, top, "sign-off and release PASS at 137.5 MHz, OPEN and FAIL at 160 MHz", 0.186, 0.000, 0.082, 9 [3], 0, "351,689", release-1.1.rst
    release 1.2 lane, lane, "sign-off and release PASS at both grades", 0.421, 0.000, 0.058, 2 [3], 0, "66,472", release-1.2.rst
    release 1.2 top, top, "sign-off and release PASS at both grades", 0.186, 0.000, 0.082, 9 [3], 0, "351,689", release-1.2.rst
+   "ECO 1, cones copied", top, placement of the edit, -12.452, -43.134, n/a, n/a, n/a, n/a, eco1.rst
+   "ECO 1, one gate a pin", top, final stage of the flow, -1.118, -5.734, n/a, n/a, 0, n/a, eco1.rst
+   "ECO 1, reset from the queue's synchronizer", top, final stage of the flow, -0.193, -0.411, n/a, n/a, 0, n/a, eco1.rst
+   "ECO 1, taps and locked start cells", top, "sign-off at 160 MHz (PASS but for the stale lane run and the record)", 0.153, 0.000, 0.084, n/a, 0, "356,296", eco1.rst
+   release 1.3 levels, lane and top, "sign-off and release PASS at both grades, layouts of release 1.2", 0.186, 0.000, 0.082, 9 [3], 0, "351,689", release-1.3.rst
+   release 1.3 ECO 1, top, "sign-off and release PASS at both grades", 0.153, 0.000, 0.084, n/a, 0, "356,296", release-1.3.rst
 
 [1] No marker outside the kit macros; the 4,096 ``metal1_pin_Offgrid``
 markers inside them come from the kit's SRAM layout.
