@@ -76,18 +76,18 @@ pins of four new flops (``dropped_count[2]`` and ``write_history[2:0]``).
 The patched netlist has 12,037 logic cells against the released 11,894,
 but only the logic behind the changed pins was taken from it:
 
-==================================================== ======
-Item                                                 Cells
-==================================================== ======
-logic cells copied from the patched netlist              27
-new flops, scan flops on clk_smp leaves with room         4
-tap buffers on released nets that the new logic reads    14
-buffers of the repairs on the new nets                    8
-cells added, fill aside (sign-off ``cells_added``)       53
-dead cells removed (``cells_removed``)                    7
-start cells moved or resized                              0
-nets rerouted (``nets_rerouted``)                       272
-==================================================== ======
+===================================================== ======
+Item                                                   Cells
+===================================================== ======
+logic cells copied from the patched netlist               27
+new flops, scan flops on clk_smp leaves with room          4
+tap buffers on released nets that the new logic reads     14
+buffers of the repairs on the new nets                     8
+cells added, fill aside (sign-off ``cells_added``)        53
+dead cells removed (``cells_removed``)                     7
+start cells moved or resized                               0
+nets rerouted (``nets_rerouted``)                        272
+===================================================== ======
 
 .. image:: ../doc/zone_trigger_eco1_region.png
    :width: 640
@@ -134,30 +134,33 @@ removal check of ``dropped_count[2]``, with 0.659 ns at the fast corner.
 Attempts
 --------
 
-========================================= ============================================
-Attempt                                   Result
-========================================= ============================================
-1. Copy the patched netlist's cones (107   The legalizer moved new cells up to 946 um:
-   cells) and place each new cell at the   it keeps other cells out of the lanes'
-   middle of its neighbours               register strips, and some places fell on the
-                                          record SRAMs. -12.45 ns after placement.
-2. Keep the released logic and add one     Setup -1.12 ns after routing: the gate in
-   gate in front of each changed write-    front of ``write_full`` found no free site
-   side pin (the clear through D)          within 685 um of it, since the strip between
-                                          the lanes' register strips is full.
-3. Reset the write side from the queue's   -0.19 ns after routing; the repairs'
-   synchronizer (the released form)        legalization moved 22 start cells; a reset
-                                          buffer drove 12 loads; the new flops'
-                                          bracketed names left 15 nets without
-                                          parasitics in sign-off's extraction; a
-                                          clock leaf with a 175 um branch broke the
-                                          150 ps clock slew limit.
-4. As 3, with a tap buffer on each         Flow +0.141 ns after routing; sign-off
-   released net that the new logic reads,  +0.153 ns at 160 MHz, every start cell in
-   start cells locked through the repairs, place.
-   new flops beside a sink of a clock leaf
-   with room, escaped names
-========================================= ============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Attempt
+     - Result
+   * - 1. Copy the patched netlist's cones (107 cells) and place each new
+       cell at the middle of its neighbours
+     - The legalizer moved new cells up to 946 um: it keeps other cells out
+       of the lanes' register strips, and some places fell on the record
+       SRAMs. -12.45 ns after placement.
+   * - 2. Keep the released logic and add one gate in front of each changed
+       write-side pin (the clear through D)
+     - Setup -1.12 ns after routing: the gate in front of ``write_full``
+       found no free site within 685 um of it, since the strip between the
+       lanes' register strips is full.
+   * - 3. Reset the write side from the queue's synchronizer (the released
+       form)
+     - -0.19 ns after routing. The repairs' legalization moved 22 start
+       cells, a reset buffer drove 12 loads, the new flops' bracketed names
+       left 15 nets without parasitics in sign-off's extraction, and a clock
+       leaf with a 175 um branch broke the 150 ps clock slew limit.
+   * - 4. As 3, with a tap buffer on each released net that the new logic
+       reads, start cells locked through the repairs, new flops beside a sink
+       of a clock leaf with room, and escaped names
+     - Flow +0.141 ns after routing, sign-off +0.153 ns at 160 MHz, every
+       start cell in place.
 
 What was not checked
 --------------------
