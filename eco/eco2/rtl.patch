@@ -202,7 +202,7 @@ diff -ruN a/rtl/trigger_back.v b/rtl/trigger_back.v
          .read_clk    (clk_disp),
 diff -ruN a/rtl/zone_trigger.v b/rtl/zone_trigger.v
 --- a/rtl/zone_trigger.v	2026-12-21 05:51:16.027240993 +0000
-+++ b/rtl/zone_trigger.v	2026-12-21 05:51:25.331233633 +0000
++++ b/rtl/zone_trigger.v	2026-12-21 05:58:05.750792473 +0000
 @@ -69,24 +69,31 @@
          .clk_out  (clk_disp_tree)
      );
@@ -239,7 +239,7 @@ diff -ruN a/rtl/zone_trigger.v b/rtl/zone_trigger.v
          .rst_n_out (rst_cfg_sync_n)
      );
  
-@@ -204,6 +211,28 @@
+@@ -204,6 +211,29 @@
      wire        back_busy;
      wire        fifo_wr_in_reset;
  
@@ -250,7 +250,8 @@ diff -ruN a/rtl/zone_trigger.v b/rtl/zone_trigger.v
 +    wire control_request_held = control_request & cfg_run & smp_run;
 +    wire zone_request_held = zone_request & cfg_run & smp_run;
 +
-+    // Gate the readies and valids at the ports with the raw reset pins
++    // Gate the readies and valids at the ports with the raw reset pins, and keep them low until the
++    // release after a pulse that ends before the clear
 +    wire s_axi_awready_internal;
 +    wire s_axi_wready_internal;
 +    wire s_axi_arready_internal;
@@ -258,17 +259,17 @@ diff -ruN a/rtl/zone_trigger.v b/rtl/zone_trigger.v
 +    wire s_axi_rvalid_internal;
 +    wire zone_event_internal;
 +
-+    assign s_axi_awready = s_axi_awready_internal & rst_cfg_n;
-+    assign s_axi_wready = s_axi_wready_internal & rst_cfg_n;
-+    assign s_axi_arready = s_axi_arready_internal & rst_cfg_n;
-+    assign s_axi_bvalid = s_axi_bvalid_internal & rst_cfg_n;
-+    assign s_axi_rvalid = s_axi_rvalid_internal & rst_cfg_n;
-+    assign zone_event = zone_event_internal & rst_smp_n;
++    assign s_axi_awready = s_axi_awready_internal & rst_cfg_n & cfg_run;
++    assign s_axi_wready = s_axi_wready_internal & rst_cfg_n & cfg_run;
++    assign s_axi_arready = s_axi_arready_internal & rst_cfg_n & cfg_run;
++    assign s_axi_bvalid = s_axi_bvalid_internal & rst_cfg_n & cfg_run;
++    assign s_axi_rvalid = s_axi_rvalid_internal & rst_cfg_n & cfg_run;
++    assign zone_event = zone_event_internal & rst_smp_n & smp_run;
 +
      // Control on clk_cfg
      control_regs #(
          .ROWS (ROWS)
-@@ -213,22 +242,23 @@
+@@ -213,22 +243,23 @@
          .scan_en             (scan_en),
          .s_axi_awaddr        (s_axi_awaddr),
          .s_axi_awvalid       (s_axi_awvalid),
@@ -297,7 +298,7 @@ diff -ruN a/rtl/zone_trigger.v b/rtl/zone_trigger.v
          .fifo_wr_in_reset    (fifo_wr_in_reset),
          .stopped             (stopped),
          .active              (active),
-@@ -285,7 +315,7 @@
+@@ -285,7 +316,7 @@
          .committed_rule      (committed_rule),
          .committed_holdoff_a (committed_holdoff_a),
          .committed_holdoff_b (committed_holdoff_b),
@@ -306,7 +307,7 @@ diff -ruN a/rtl/zone_trigger.v b/rtl/zone_trigger.v
          .control_commit      (control_commit),
          .control_abort       (control_abort),
          .control_acknowledge (control_acknowledge),
-@@ -313,7 +343,7 @@
+@@ -313,7 +344,7 @@
          .clk              (clk_smp_tree),
          .rst_n            (rst_smp_sync_n),
          .scan_en          (scan_en),
@@ -315,7 +316,7 @@ diff -ruN a/rtl/zone_trigger.v b/rtl/zone_trigger.v
          .zone_write       (zone_write),
          .zone_offset      (zone_offset),
          .zone_wdata       (zone_wdata),
-@@ -321,7 +351,7 @@
+@@ -321,7 +352,7 @@
          .zone_acknowledge (zone_acknowledge),
          .zone_failed      (zone_failed),
          .zone_rdata       (zone_rdata),
@@ -324,7 +325,7 @@ diff -ruN a/rtl/zone_trigger.v b/rtl/zone_trigger.v
          .front_busy       (front_busy),
          .back_busy        (back_busy),
          .wave_open        (wave_open),
-@@ -341,7 +371,7 @@
+@@ -341,7 +372,7 @@
          .clk                  (clk_smp_tree),
          .rst_n                (rst_smp_sync_n),
          .scan_en              (scan_en),
@@ -333,7 +334,7 @@ diff -ruN a/rtl/zone_trigger.v b/rtl/zone_trigger.v
          .samples_added        (samples_added),
          .columns_added        (columns_added),
          .wave_ended           (wave_ended),
-@@ -363,10 +393,11 @@
+@@ -363,10 +394,11 @@
          .clk              (clk_smp_tree),
          .rst_n            (rst_smp_sync_n),
          .scan_en          (scan_en),
@@ -346,7 +347,7 @@ diff -ruN a/rtl/zone_trigger.v b/rtl/zone_trigger.v
          .abort            (abort),
          .bank_next        (bank_next),
          .start_gain       (start_gain),
-@@ -502,6 +533,7 @@
+@@ -502,6 +534,7 @@
          .rst_n                (rst_smp_sync_n),
          .scan_mode            (scan_mode),
          .scan_en              (scan_en),
@@ -354,7 +355,7 @@ diff -ruN a/rtl/zone_trigger.v b/rtl/zone_trigger.v
          .lane_req_valid       (lane_req_valid),
          .lane_req_addr        (lane_req_addr),
          .lane_req_late        (lane_req_late),
-@@ -523,7 +555,7 @@
+@@ -523,7 +556,7 @@
          .bank0_holdoff_b      (bank0_holdoff_b),
          .bank1_holdoff_a      (bank1_holdoff_a),
          .bank1_holdoff_b      (bank1_holdoff_b),
