@@ -242,11 +242,52 @@ Found while building ECO 1
      - Covered by
    * - E5
      - medium
-     - Found by the reset-domain check. Flops of the clk_cfg domain read flops that ``rst_smp_n`` clears, and the reverse, with nothing holding the reader while the other reset acts. For example, with ``rst_smp_n`` alone while a commit waits, ``control_acknowledge`` clears in mid-cycle and the clk_cfg registers that read it, the enable of the committed set's clock gate among them, can take it inconsistently. A counter read started in the cycle of a clk_smp reset captures a changing value, and ``rst_cfg_n`` alone while a zone access is in flight changes the request and address that ``zone_access`` captures. The interface allows either reset alone in mid-traffic. Releases 1.0 to 1.2 have these paths, and ECO 1, whose scope is the display reset, does not change them.
-     - None yet. The reset-domain check lists them and fails, and they stay open.
-     - The reset-domain check on both netlists, with 740 paths in the ECO's netlist: setting banks to control registers, counters to the register read data, control registers to the zone access bridge and back, and a few single paths
+     - Found by the reset-domain check. Flops of the clk_cfg domain read flops that ``rst_smp_n`` clears, and the reverse, with nothing holding the reader while the other reset acts. For example, with ``rst_smp_n`` alone while a commit waits, ``control_acknowledge`` clears in mid-cycle and the clk_cfg registers that read it, the enable of the committed set's clock gate among them, can take it inconsistently. A counter read started in the cycle of a clk_smp reset captures a changing value, and ``rst_cfg_n`` alone while a zone access is in flight changes the request and address that ``zone_access`` captures. The interface allows either reset alone in mid-traffic. Once the check reads the lanes' netlist and judges the inputs of the storage macros, it also finds the lane SRAMs, whose inputs come from lane registers that the clk_smp reset clears, so a clk_smp reset during a zone write can write a wrong bitmap row (E7). Releases 1.0 to 1.2 have these paths, and ECO 1, whose scope is the display reset, does not change them.
+     - Functional ECO 2. The clk_smp and clk_cfg resets are entered in two steps, a stop on the domain's clock and a clear three edges later. Every register that reads the other domain reads it through a qualifier of that domain's stop, so from the edge after the stop it sees the value that the reset will give: an acknowledge as 0, a refusal and COMMIT_BUSY as 1, the counters as 0. The clk_smp side takes no request, enable or counter clear from the clk_cfg side from the clk_cfg stop. The lane SRAMs are idle at the edges at which the clear can land (E7).
+     - The reset-domain check on both netlists, with 740 paths in ECO 1's netlist: setting banks to control registers, counters to the register read data, control registers to the zone access bridge and back, and a few single paths. On ECO 1's netlist, with the lanes read, it must also fail on the lane SRAM inputs. On ECO 2's netlist its qualifier rule accepts a reader only by a proof on the reader's cone with the source domain's stop at 0, and names the bench's assertions that the clk_cfg readers see the masked values from the clk_smp stop and that the clk_smp readers of clk_cfg registers are held from the clk_cfg stop. The bench's reset runs, at both grades and every phase that the bench can place: a commit waiting at each reset, a counter read in each cycle around the clk_smp stop, and a zone access in flight at each reset.
    * - E6
      - low
      - Found by reasoning while building ECO 1. The display reset now reaches the write side up to three clk_smp edges after the read side, so a display reset pulse of a few ns could let the read side leave reset and sample the write side's old pointer before the write side clears it.
      - The interface requires ``rst_disp_n`` low for at least one clk_disp cycle. The read side then samples the pointer no earlier than 30 ns after the assertion, against at most about 22 ns for the write side to enter reset at 137.5 MHz.
      - The interface's requirement. The bench's display resets last 30 clk_smp cycles, and no run places a shorter pulse.
+
+Functional ECO 2
+----------------
+
+Functional ECO 2 fixes E5. The rows below are the further cases that its
+two-step entry of the clk_smp and clk_cfg resets answers or has to avoid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 8 30 30 20
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E7
+     - high
+     - A zone write is loaded into lane 3's input registers at edge E2 and the lane SRAM writes at E3, while ``u_rst_smp``'s last stage falls just after E2. The clear reaches the lane registers about 5.3 ns after its edge at 160 MHz (recovery slack +1.021 ns with that stage clocked 0.50 ns early), the lane SRAMs are clocked about 0.65 ns before the lane registers, and a lane register reaches the SRAM's address and enables in about 3.2 ns. The clear's effect therefore reaches ``A_ADDR`` 1.6 to 2.6 ns after E3's edge, inside its window at some corner while ``A_MEN`` and ``A_WEN`` are high, and a row other than the addressed one is written. A synchronous assertion alone leaves this fault, and the frozen tree, the locked cells and the full lane strip rule out a faster tree. Releases 1.0 to 1.3 have it, since their assertion is asynchronous.
+     - Two steps. From the edge that sees the stop (E3), the crossbar loads no lane request and ``zone_access`` issues no lane access, so the last request, loaded at E2, reaches the lane registers at E3 and the SRAMs at E4. The clear falls three edges after the stop, just after E5, and the SRAMs are disabled at E5, E6 and E7, the edges at which it can land on their inputs. An access issued by E2 completes, and one not issued is not started.
+     - The reset-domain check's macro-input rule, which reads the lane netlist and judges every synchronous input of the lane SRAMs, failing on ECO 1's netlist and passing on ECO 2's by its idle-macro rule. The bench's assertion that every macro enable is low at each edge at which the clear can land. The bench's reset runs, which put a zone write in flight at a clk_smp reset at every phase and then read back every bitmap row and compare it with the model.
+   * - E8
+     - medium
+     - An AR is taken at clk_cfg edge C0 and ``rst_cfg_n`` falls 2 ns later. At C1 ``s_axi_rvalid`` rises while ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` stay high, so an AW and W offered at C1 would be accepted, and the internal reset falls only after C2 or C3, 27 to 42 ns after the pin. AXI requires a slave's RVALID and BVALID low while ARESETn is low, the interface forbids a port accepting a transfer while its logic is in reset, and the bench already fails a ready or valid high during the clk_cfg reset. ``zone_event`` can pulse in the same way after ``rst_smp_n`` falls.
+     - Each ready and valid output of the two domains is ANDed at the port with its raw reset pin, and with the domain's stop so that it stays low until the release. No register reads the gated copies. The interface states that the master holds its valids low while ``rst_cfg_n`` is low.
+     - The bench's check of the AXI4-Lite outputs during the clk_cfg reset, and its check that ``zone_event`` is low while ``rst_smp_n`` is low, at every phase that the bench places.
+   * - E9
+     - medium
+     - The record SRAMs' read-port inputs (enables from the read enable, address from the read pointer) come from registers that ``u_rst_fifo_rd`` clears asynchronously. ``rst_disp_n`` falling 0.3 ns before a clk_disp edge with a read enabled changes the address inside the setup window. The read is discarded, because the fetch and output valids clear with it, but a check that judges every macro input fails on it. Sign-off's crossings entry of ``rst_smp_n`` must also follow its new structure.
+     - Read-only ports whose data are discarded with the reset are listed in the reset-domain check with that reason and a bench assertion. The FIFO's clk_smp side takes its reset from the clk_smp stop, so ``rst_smp_n`` no longer reaches the FIFO's clear pins, and its crossings entry follows.
+     - The reset-domain check on ECO 2's netlist with the listed read ports. Sign-off's crossings check of both ECO 2 configurations.
+   * - E10
+     - medium
+     - Timing the clear through the registers' clear-to-output arcs, to every register that they reach, fails on hundreds of harmless lane paths. The clear reaches ``data_a0`` about 5.3 ns after its edge and the encode stage behind it takes about 5.6 ns, so ``data_a0`` to ``encode_a0_first`` fails by about 4 ns, although ``encode_a0_first`` is cleared in the same cycle. Hundreds of listed exceptions would hide the paths of E7.
+     - Only readers whose value outlives the reset count: macro inputs, registers of the other domain, registers that the reset does not clear and the clock-gate enables of those. With the stop and the delayed clear these are held or idle when the clear lands, which the reset-domain check judges by structure, so no timing through the clear arcs is needed.
+     - The reset-domain check's case netlists, each rule seen failing and passing. The check does not judge registers without a reset. It counts those that read a cleared register of their own clock and prints the count as a note, without proving that each is loaded again before it is read.
+   * - E11
+     - low
+     - A 4 ns ``rst_smp_n`` pulse between two clk_smp edges is never sampled by ``u_rst_smp``, but the FIFO's reset, ``rst_smp_n`` ANDed with ``rst_disp_n``, still clears both sides of the record FIFO. ``rec_valid`` falls, the FIFO empties and its write side is held for about four cycles and counts drops, while the counters and the pipeline run on. That is a third outcome, which the interface did not give.
+     - The FIFO's clk_smp side takes its reset from the clk_smp stop, so a missed pulse changes nothing. The interface states the least pulse widths and that ``rec_valid`` falls a few edges after the pin.
+     - A bench case of a short ``rst_smp_n`` pulse, checking that it has one of the stated outcomes.

@@ -755,6 +755,10 @@ is written into the FIFO and emptied with it, and is not counted. ECO 1
 counts those records and resets the write side through the queue's
 synchronizer (section `Functional ECO 1`_).
 
+Functional ECO 2 enters ``rst_smp_n`` and ``rst_cfg_n`` in two steps on
+their domain's clock, and needs both clocks running during either reset
+(section `Functional ECO 2`_).
+
 Scan
 ----
 
@@ -902,6 +906,68 @@ ECO's views are written by ``make handoff`` into
        change of ports, pins, pin order, outline or clock tree other than
        the four new sinks, and the latest clk_smp arrival is 2.394 ns
        against 2.391 ns
+
+Functional ECO 2
+----------------
+
+Functional ECO 2 of the top, ``zone_trigger_eco2``, is an edit of ECO 1's
+routed database. It changes how ``rst_smp_n`` and ``rst_cfg_n`` are
+asserted, as *Zone trigger engine interface*, section *Resets of clk_smp and
+clk_cfg since functional ECO 2*, states. Each domain is stopped on its own
+clock and cleared three edges later, the AXI4-Lite readies and valids and
+``zone_event`` are gated at the port by their reset pin and the stop, and the record FIFO
+is reset from the clk_smp stop. Its configurations are ``zone_trigger_eco2``
+and ``zone_trigger_eco2_160``. The figures that the table leaves out are in
+the run record of functional ECO 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - ECO 2 against release 1.3 (ECO 1)
+   * - layout (GDS), database, netlist, SPEF
+     - changed: the sequencers' new flops, the port gates and the gates that
+       qualify the readers between the two domains; the cells added and
+       removed and the nets routed again are in the run record
+   * - Liberty timing models of the top
+     - written again from ECO 2's database; the port arcs and checks follow
+       the new logic and routing, and ``rst_cfg_n`` now reaches the five
+       gated AXI4-Lite outputs and ``rst_smp_n`` reaches ``zone_event``
+       through a gate
+   * - scan chains
+     - the three new flops of each sequencer join a chain of their own
+       clock; the chain lengths and the shift length are in the run record
+   * - resets
+     - ``u_rst_smp`` and ``u_rst_cfg`` keep their names and become
+       sequencers; their clears drive the same clear pins as before;
+       ``rst_smp_n`` and ``rst_cfg_n`` reach only the first stage of their
+       sequencer and the port gates; the record FIFO's two synchronizers
+       take the clk_smp stop ANDed with ``rst_disp_n`` in place of
+       ``rst_smp_n``
+   * - constraints (SDC)
+     - the same clocks, delays and exceptions; the register that each port
+       budget refers to is chosen again from ECO 2's arrivals
+   * - outline, pins, supply straps, clock trees and their insertion
+       delays, the lane and its views
+     - unchanged, but for the new flops on existing leaves of the clk_smp
+       and clk_cfg trees, whose arrivals are in the run record
+
+The chip must now provide the following:
+
+* clk_smp and clk_cfg running while either ``rst_smp_n`` or ``rst_cfg_n``
+  is low, and at power-on for at least five edges of each clock with both
+  resets low, since the sequencers' flops have no reset of their own. Until
+  then every output other than the six gated ones is unknown.
+* Each reset pulse as long as the interface's section *Pulse width* asks,
+  one period of the reset's clock plus the first stage's setup and hold for
+  a certain reset. A pulse shorter than four periods delays the first edge
+  at which the ports accept a transfer or a sample block, and you must offer
+  none before it.
+* The input delays of `Port budgets`_ at a reset too, on ``smp_valid`` and
+  the AXI4-Lite valids as on every other input, because the input registers
+  run until the clear. A neighbour that clears its output registers
+  asynchronously must take its reset through its own synchronizer.
 
 Power
 -----

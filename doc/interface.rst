@@ -83,6 +83,10 @@ edge R1+1, so the first transfer that a port of that domain accepts is the one
 sampled at edge R1+2. Every ready and valid output of the domain is low while
 the domain is in reset.
 
+Functional ECO 2 asserts ``rst_smp_n`` and ``rst_cfg_n`` in two steps on the
+domain's own clock, and changes what you must provide during those resets
+(see Resets of clk_smp and clk_cfg since functional ECO 2).
+
 Data path
 ---------
 
@@ -239,9 +243,10 @@ Offset Name         Access Fields
 ====== ============ ====== ===================================================
 
 Unlisted bits read as 0. The counters are 32 bits, wrap, and lie in the
-clk_smp domain. A clk_smp reset clears them, and they read 0 during it. A
-counter counts an item when it reaches the rule stage, except CNT_SAMPLES,
-which counts at the mapping stage.
+clk_smp domain. A clk_smp reset clears them, and they read 0 during it
+(since functional ECO 2, from the stop). A counter counts an item when it
+reaches the rule stage, except CNT_SAMPLES, which counts at the mapping
+stage.
 
 STATUS bits:
 
@@ -303,7 +308,9 @@ through every reset.
 
 A zone access while STOPPED is 0 ends at once with SLVERR and no effect. A
 zone access that is under way when the clk_smp domain enters reset ends with
-SLVERR, and its effect on the bitmap is undefined.
+SLVERR, and its effect on the bitmap is undefined. Since functional ECO 2,
+such an access has either completed or not started, and no other word
+changes.
 
 A zone write's BVALID rises 5 clk_cfg cycles after the edge that takes the
 last of its address and data, and a zone read's RVALID 5 clk_cfg cycles
@@ -311,6 +318,9 @@ after the edge that takes its address, with clk_cfg as given above. A zone
 write that a clk_cfg reset cuts gets no response, and its effect on the
 bitmap is undefined. A zone access taken at edge R1+2 after that reset's
 release is served with its own data and OKAY, however short the reset.
+Since functional ECO 2, a zone write cut by a clk_cfg reset has either
+completed or not started, and a short reset can delay the first edge that
+takes an access (see Resets of clk_smp and clk_cfg since functional ECO 2).
 
 Transactions and their order
 ----------------------------
@@ -343,20 +353,27 @@ rst_smp_n alone, mid-traffic                 pipeline, open waveform, holdoff,
                                              queue and counters are cleared;
                                              the FIFO empties and rec_valid
                                              falls at once; configuration
-                                             and bitmaps kept
+                                             and bitmaps kept; since ECO 2,
+                                             rec_valid falls at the stop, a
+                                             few clk_smp edges after the pin
 rst_cfg_n alone, mid-traffic                 AXI interface and settings reset;
                                              ENABLE falls, so the waveform in
                                              progress runs to its end; a
                                              transaction in flight gets no
-                                             response
+                                             response; since ECO 2, ENABLE
+                                             falls at the stop
 rst_disp_n alone, mid-traffic                the FIFO empties; records are
                                              dropped and counted until the
                                              write side leaves reset; since
                                              ECO 1, records written into the
                                              FIFO in the reset's window are
                                              counted too
-Sample block at edge R1+2 after rst_smp_n    accepted, tested if ENABLE is 1
-AXI request at edge R1+2 after rst_cfg_n     accepted normally
+Sample block at edge R1+2 after rst_smp_n    accepted, tested if ENABLE is
+                                             1; since ECO 2, a short pulse
+                                             can delay that edge (see below)
+AXI request at edge R1+2 after rst_cfg_n     accepted normally; since ECO 2,
+                                             a short pulse can delay that
+                                             edge (see below)
 rec_ready at edge R1+2 after rst_disp_n      no effect, the FIFO is empty
 ============================================ ================================
 
@@ -404,6 +421,208 @@ The release of ``rst_disp_n`` is unchanged at the ports. The read side leaves
 reset after edge R1+1 of clk_disp, and the queue drops records until its
 synchronizer releases. The write side now leaves reset at that same edge
 instead of earlier, which no port shows.
+
+Resets of clk_smp and clk_cfg since functional ECO 2
+----------------------------------------------------
+
+Releases 1.0 to 1.3 assert ``rst_smp_n`` and ``rst_cfg_n`` asynchronously.
+The pin clears both stages of the domain's synchronizer, and with them every
+register of the domain, at once. A register that reads the other domain, and
+a lane SRAM whose inputs come from registers that the clk_smp reset clears,
+can then see its inputs change in mid-cycle.
+
+Functional ECO 2 asserts each of the two resets in two steps on the domain's
+own clock. From the first step, the stop, the domain starts nothing new and
+the other domain reads the values that the reset will give. The second, the
+clear, follows three edges later and resets the same registers as before.
+The release is unchanged. ``scan_mode`` at 1 holds both steps inactive, and
+``rst_disp_n`` is unchanged.
+
+Let E1 be the first rising edge of the domain's clock after the pin falls,
+and R1 the first after it rises.
+
+======== ==================================================================
+Edge     Step
+======== ==================================================================
+E1       The first stage of the domain's sequencer takes the low pin.
+E2       The stop falls just after this edge, or just after E3 when the
+         first stage resolves a cycle late.
+E3       The first edge that sees the stop.
+E5       The clear falls just after this edge, three edges after the
+         stop, and resets the domain.
+R1       The first stage takes the high pin.
+R1+1     The stop and the clear rise together just after this edge, as in
+         releases 1.0 to 1.3.
+======== ==================================================================
+
+The edges below are those of the ordinary case, and each moves one edge
+later when the first stage resolves late. From E3 the domain starts nothing
+new:
+
+* At a clk_smp reset, no column request reaches the lanes, no record is
+  written into the FIFO, no commit is decided and no zone access is issued.
+* At a clk_cfg reset, the clk_smp domain reads ENABLE, the counter clear and
+  the commit and zone requests as 0. ENABLE therefore falls at the stop, and
+  the waveform in progress runs to its end.
+
+Ports until the clear
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 30 36
+
+   * - Reset
+     - Port
+     - Release 1.3
+     - Functional ECO 2
+   * - clk_cfg
+     - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
+       ``s_axi_bvalid``, ``s_axi_rvalid``
+     - low from the pin's fall, with the slave cleared
+     - low from the pin's fall until the release, gated at the port by
+       ``rst_cfg_n`` and the stop, while the slave runs until the clear
+   * - clk_cfg
+     - ``s_axi_bresp``, ``s_axi_rresp``, ``s_axi_rdata``
+     - 0 from the pin's fall
+     - can change until the clear, then 0, and mean nothing while their
+       valid is low
+   * - clk_cfg
+     - the AXI4-Lite inputs
+     - ignored from the pin's fall
+     - taken by the slave until the clear, although the port shows no
+       ready (see below)
+   * - clk_smp
+     - ``zone_event``
+     - low from the pin's fall
+     - low from the pin's fall until the release, gated at the port by
+       ``rst_smp_n`` and the stop
+   * - clk_smp
+     - ``smp_data``, ``smp_valid``, ``smp_start``
+     - ignored from the pin's fall
+     - registered until the clear, with no event, record or count that
+       outlasts the reset
+   * - clk_smp
+     - ``rec_valid``
+     - low from the pin's fall, since the FIFO's read side is reset at once
+     - low from the stop, just after E2 of clk_smp, when the read side is
+       reset
+   * - clk_smp
+     - ``rec_ready``
+     - no effect from the pin's fall
+     - takes records until the stop
+   * - clk_smp
+     - the AXI4-Lite responses
+     - a commit or zone access that waits ends with SLVERR once the slave
+       sees the reset through its synchronizer, and a counter read at the
+       start of the reset can return a changing value
+     - from the stop, a commit or zone access that waits ends with SLVERR,
+       and the counters read 0
+
+``rec_valid`` falls asynchronously to clk_disp in both. The slave keeps its
+own readies until the clear, so a transfer that is offered after
+``rst_cfg_n`` falls can be taken inside the block although the port shows no
+handshake. What it writes into clk_cfg registers is lost with the clear. It
+reaches the clk_smp domain only when it is taken at E1 and the stop falls
+late, just after E3, and it then acts as a transfer taken just before the
+reset.
+
+Transfers cut by a reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A zone access that the clk_smp side has issued by E2 of the resetting
+domain completes. Its write reaches the lane SRAM two clk_smp edges after
+its issue (by E4 at a clk_smp reset), and a read returns its data. An access
+not issued by E2 is not started. Either way every bitmap word keeps its
+contents, except the word that a completed write was addressed to.
+
+At a clk_smp reset the slave reads the clk_smp side's acknowledge as 0 from
+the stop, and ends an access that still waits with SLVERR, so that a read
+returns no bitmap data. A zone write that ends with SLVERR at a clk_smp
+reset has therefore written its word, with its strobes, or nothing. Write it
+again once the domain runs. At a clk_cfg reset the access gets no response,
+as before.
+
+A commit that waits for the clk_smp side at its stop is refused with SLVERR
+and changes nothing, ENABLE included. The setting banks decide nothing from
+the stop, so a commit written later in the reset is refused at once. At a
+clk_cfg reset, a commit that the setting banks have not decided by E2 of
+clk_cfg is not taken, and the transaction gets no response.
+
+A counter read returns 0 once the slave sees the clk_smp stop, and the
+counter's value before it, never a value that the clear is changing. From
+the stop, STATUS reads STOPPED 0, ACTIVE 0 and COMMIT_BUSY 1. SMP_RESET
+still follows the clear through its synchronizer.
+
+The record FIFO
+~~~~~~~~~~~~~~~
+
+A clk_smp reset now resets the record FIFO from the stop rather than from the
+pin. The FIFO empties as before, but ``rec_valid`` falls just after E2 of
+clk_smp, a few clk_smp edges after the pin, rather than at once. A
+``rst_smp_n`` pulse that the first stage misses leaves the FIFO alone. The
+display reset is unchanged, and ``rst_disp_n`` still resets the read side at
+once.
+
+Pulse width
+~~~~~~~~~~~
+
+================ ======================================= =========================
+Reset            Least low time for a certain reset      Least low time that keeps
+                                                         the release at R1+1
+================ ======================================= =========================
+``rst_smp_n``    one clk_smp period (7.272 or 6.25 ns)   four clk_smp periods plus
+                 plus the first stage's setup and hold   the same
+``rst_cfg_n``    one clk_cfg period (14.544 or 12.5 ns)  four clk_cfg periods plus
+                 plus the first stage's setup and hold   the same
+================ ======================================= =========================
+
+A shorter pulse can be missed by the first stage, and then resets nothing.
+The gated outputs still fall while the pin is low.
+
+Every pulse that the first stage catches gives the whole sequence. The stop
+stays low until the clear has been low at one edge, and the two then rise
+together. After a one-cycle pulse, for example, the stop is low from E2 to
+E6 and the clear from E5 to E6, each from just after the first edge to just
+after the second. No pulse clears part of a domain, such as the record FIFO
+without the counters.
+
+The domain leaves reset just after R1+1 or just after E6, whichever is
+later, and it is R1+1 whenever the first stage has taken the low pin at E1
+to E4. The first transfer or sample block that the ports accept is the one
+sampled at the next edge, R1+2 as before, or E7 after a shorter pulse. The
+gated readies and valids stay low until then, so no AXI4-Lite transfer is
+taken at the port between the pin's rise and the release. A sample block
+offered in that time is lost with the clear.
+
+Clocks and inputs during a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Keep clk_smp and clk_cfg running while either ``rst_smp_n`` or ``rst_cfg_n``
+is low. Each sequencer steps only on its own clock, so a domain whose clock
+stands still is neither stopped nor cleared, and each domain ends the other's
+waits on its own clock.
+
+The input registers of both domains run until the clear, so every input of
+the two domains must meet its input delay at a reset too, ``smp_valid`` and
+the AXI4-Lite valids among them (*Zone trigger engine integration*, section
+*Port budgets*). A neighbour that clears its output registers asynchronously
+would change them in mid-cycle. Give such a neighbour its reset through its
+own synchronizer, so that its outputs change just after its clock edges.
+
+Power-up
+~~~~~~~~
+
+The sequencers' registers have no reset. From power-up, every output except
+the six gated ones is unknown until clk_smp and clk_cfg have run with
+``rst_smp_n`` and ``rst_cfg_n`` low for at least five edges of each clock,
+the edges that the sequence needs to reach the clear. The five AXI4-Lite
+readies and valids and ``zone_event`` are low while their pin is low, and
+stay low until the domain's sequence has reached the release.
+
+Nothing else at the ports changes. The ports and their widths, the registers
+and their reset values, the record format, the throughput and the 14-cycle
+latency are those of release 1.3.
 
 Lane partition ports
 --------------------
