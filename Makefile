@@ -45,8 +45,8 @@ lane-final: $(LANE)/final.odb
 lane-gds: $(LANE)/final.gds
 
 # Sign the routed lane off in full, from its files in BUILD
-lane-signoff: $(LANE)/final.gds
-	$(SIGNOFF) run signoff/zone_lane.toml -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/zone_lane
+lane-signoff: $(BUILD)/signoff/zone_lane/report.json
+	@grep -q '^SIGNOFF PASS' $(BUILD)/signoff/zone_lane.log
 
 top: top-place top-picture
 top-synth: $(TOP)/synth.v
@@ -90,6 +90,9 @@ define stamp
 	@sha256sum $(1) > $@.new && echo '$(2) clk_smp $(CLK_SMP_PERIOD) ns' >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
+
+# Kit views that a stream of either level reads
+STREAM_VIEWS := flow/stream_gds.py $(TECH_LEF) $(CELL_LEF) $(PLATFORM_DIR)/sg13g2.map $(CELL_GDS)
 
 # Synthesize the lane with its four macros
 $(LANE)/synth.inputs: $(LANE_RTL) $(LANE_SDC) tools/synth.tcl $(CELL_LIB) $(LANE_SRAM_LIB) FORCE
@@ -149,20 +152,29 @@ $(LANE)/final.odb $(LANE)/final.def $(LANE)/final.v $(LANE)/final.spef &: $(LANE
 	@grep "^timing final \|^tree\|^offset\|^hold\|^checks\|^area" $(LANE)/logs/final.log
 
 # Stream the final lane with its cells and macros
-$(LANE)/final.gds: $(LANE)/final.def flow/stream_gds.py
-	$(STREAM) -rd def=$< -rd out=$@ -rd lefs="$(TECH_LEF) $(CELL_LEF) $(LANE_SRAM_LEF)" -rd map=$(PLATFORM_DIR)/sg13g2.map \
+$(LANE)/gds.inputs: $(LANE)/final.def $(STREAM_VIEWS) $(LANE_SRAM_LEF) $(LANE_SRAM_GDS) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(LANE)/final.gds: $(LANE)/gds.inputs
+	$(STREAM) -rd def=$(LANE)/final.def -rd out=$@ -rd lefs="$(TECH_LEF) $(CELL_LEF) $(LANE_SRAM_LEF)" -rd map=$(PLATFORM_DIR)/sg13g2.map \
 	  -rd cell_gds="$(CELL_GDS)" -rd macro_gds="$(LANE_SRAM_GDS)" > $(LANE)/logs/final_stream.log 2>&1 \
 	  || { tail -5 $(LANE)/logs/final_stream.log; exit 1; }
 	@grep "^stream" $(LANE)/logs/final_stream.log
 
 # Draw the placed lane
-$(LANE)/place.png: $(LANE)/place.def flow/picture.tcl
+$(LANE)/picture.inputs: $(LANE)/place.def flow/picture.tcl $(TECH_LEF) $(CELL_LEF) $(LANE_SRAM_LEF) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(LANE)/place.png: $(LANE)/picture.inputs
 	$(PICTURE) -log $(LANE)/logs/picture.log flow/picture.tcl > /dev/null
 
 # Leave the neighbours' driver out of the views' constraints, since the timing model would count it
 # into every arc
-$(LANE)/views.sdc: $(LANE_SDC)
-	grep -v '^set_driving_cell' $< > $@
+$(LANE)/views_sdc.inputs: $(LANE_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(LANE)/views.sdc: $(LANE)/views_sdc.inputs
+	grep -v '^set_driving_cell' $(LANE_SDC) > $@
 
 # Write the lane's abstract and one timing view a corner from the routed lane, each corner in a session of its own
 $(LANE)/views.inputs: $(LANE)/final.odb $(LANE)/final.spef $(LANE)/views.sdc flow/common.tcl flow/zone_lane/abstract.tcl FORCE
@@ -206,7 +218,10 @@ $(TOP)/place.odb $(TOP)/place.def &: $(TOP)/place.inputs
 	@grep "^timing\|^area\|^utilization\|^chain\|^scan_en\|^record" $(TOP)/logs/place.log
 
 # Draw the placed top
-$(TOP)/place.png: $(TOP)/place.def flow/picture.tcl
+$(TOP)/picture.inputs: $(TOP)/place.def flow/picture.tcl $(TECH_LEF) $(CELL_LEF) $(TOP_SRAM_LEF) $(LANE)/zone_lane.lef FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(TOP)/place.png: $(TOP)/picture.inputs
 	$(PICTURE) -log $(TOP)/logs/picture.log flow/picture.tcl > /dev/null
 
 # Build the clk_smp trunk to the lane pins and leaf points, the clk_disp trunk to its sinks, the leaf
@@ -255,27 +270,41 @@ $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/final.inputs
 	@grep "^checks\|^timing final\|^arrivals final: lane\|^utilization" $(TOP)/logs/final.log
 
 # Stream the final top with the layouts of its cells, record SRAMs and lanes
-$(TOP)/final.gds: $(TOP)/final.def flow/stream_gds.py $(LANE)/final.gds
-	$(STREAM) -rd def=$< -rd out=$@ -rd lefs="$(TECH_LEF) $(CELL_LEF) $(TOP_SRAM_LEF) $(LANE)/zone_lane.lef" \
+$(TOP)/gds.inputs: $(TOP)/final.def $(STREAM_VIEWS) $(TOP_SRAM_LEF) $(TOP_SRAM_GDS) $(LANE)/zone_lane.lef $(LANE)/final.gds FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(TOP)/final.gds: $(TOP)/gds.inputs
+	$(STREAM) -rd def=$(TOP)/final.def -rd out=$@ -rd lefs="$(TECH_LEF) $(CELL_LEF) $(TOP_SRAM_LEF) $(LANE)/zone_lane.lef" \
 	  -rd map=$(PLATFORM_DIR)/sg13g2.map -rd cell_gds="$(CELL_GDS)" -rd macro_gds="$(TOP_SRAM_GDS) $(LANE)/final.gds" \
 	  > $(TOP)/logs/final_stream.log 2>&1 || { tail -5 $(TOP)/logs/final_stream.log; exit 1; }
 	@grep "^stream" $(TOP)/logs/final_stream.log
 
 # Draw the routed top
-$(TOP)/final.png: $(TOP)/final.def flow/zone_trigger/picture.tcl
+$(TOP)/final_picture.inputs: $(TOP)/final.def flow/zone_trigger/picture.tcl $(TECH_LEF) $(CELL_LEF) $(TOP_SRAM_LEF) \
+  $(LANE)/zone_lane.lef FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(TOP)/final.png: $(TOP)/final_picture.inputs
 	$(PICTURE) -log $(TOP)/logs/final_picture.log flow/zone_trigger/picture.tcl > /dev/null
 
 # Stream the filled trial with its cells and macros, and run the kit's rule deck on it
-$(LANE)/groute.gds: $(LANE)/groute.def flow/stream_gds.py
-	$(STREAM) -rd def=$< -rd out=$@ -rd lefs="$(TECH_LEF) $(CELL_LEF) $(LANE_SRAM_LEF)" -rd map=$(PLATFORM_DIR)/sg13g2.map \
+$(LANE)/groute_gds.inputs: $(LANE)/groute.def $(STREAM_VIEWS) $(LANE_SRAM_LEF) $(LANE_SRAM_GDS) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(LANE)/groute.gds: $(LANE)/groute_gds.inputs
+	$(STREAM) -rd def=$(LANE)/groute.def -rd out=$@ -rd lefs="$(TECH_LEF) $(CELL_LEF) $(LANE_SRAM_LEF)" -rd map=$(PLATFORM_DIR)/sg13g2.map \
 	  -rd cell_gds="$(CELL_GDS)" -rd macro_gds="$(LANE_SRAM_GDS)" > $(LANE)/logs/stream.log 2>&1
 
-# The SRAM's own layout puts Metal1 pin shapes off the 5 nm grid, in any orientation
-$(LANE)/drc/summary.txt: $(LANE)/groute.gds flow/drc_summary.py
+# The SRAM's own layout puts Metal1 pin shapes off the 5 nm grid, in any orientation. The stamp stays
+# outside drc/, which each run clears.
+$(LANE)/drc.inputs: $(LANE)/groute.gds flow/drc_summary.py FORCE
+	$(call stamp,$(filter-out FORCE,$^),metal1_pin_Offgrid)
+
+$(LANE)/drc/summary.txt: $(LANE)/drc.inputs
 	rm -rf $(LANE)/drc && mkdir -p $(LANE)/drc
-	$(DRC) --path=$< --topcell=zone_lane --run_dir=$(LANE)/drc --mp=$(THREADS) --no_density --disable_extra_rules \
+	$(DRC) --path=$(LANE)/groute.gds --topcell=zone_lane --run_dir=$(LANE)/drc --mp=$(THREADS) --no_density --disable_extra_rules \
 	  > $(LANE)/logs/drc.log 2>&1 || echo "drc: the rule deck found violations"
-	$(PYTHON_EXE) flow/drc_summary.py $(LANE)/drc $<.macros $(LANE)/logs/drc_summary.txt metal1_pin_Offgrid > $@
+	$(PYTHON_EXE) flow/drc_summary.py $(LANE)/drc $(LANE)/groute.gds.macros $(LANE)/logs/drc_summary.txt metal1_pin_Offgrid > $@
 
 clean:
 	rm -rf $(LANE) $(TOP)
@@ -295,3 +324,4 @@ picture: $(TOP)/final.def flow/readme_picture.tcl
 
 -include handoff.mk
 -include eco.mk
+-include eco2.mk

@@ -91,24 +91,36 @@ $(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v &: $(ECO)/final.inputs
 	$(call pnr_stage,final,flow/zone_trigger/finish.tcl)
 	@grep "^checks\|^timing final\|^arrivals final: lane\|^utilization" $(ECO)/logs/final.log
 
-$(ECO)/final.gds: $(ECO)/final.def flow/stream_gds.py $(LANE)/final.gds
-	$(STREAM) -rd def=$< -rd out=$@ -rd lefs="$(TECH_LEF) $(CELL_LEF) $(TOP_SRAM_LEF) $(LANE)/zone_lane.lef" \
+$(ECO)/gds.inputs: $(ECO)/final.def $(STREAM_VIEWS) $(TOP_SRAM_LEF) $(TOP_SRAM_GDS) $(LANE)/zone_lane.lef $(LANE)/final.gds FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(ECO)/final.gds: $(ECO)/gds.inputs
+	$(STREAM) -rd def=$(ECO)/final.def -rd out=$@ -rd lefs="$(TECH_LEF) $(CELL_LEF) $(TOP_SRAM_LEF) $(LANE)/zone_lane.lef" \
 	  -rd map=$(PLATFORM_DIR)/sg13g2.map -rd cell_gds="$(CELL_GDS)" -rd macro_gds="$(TOP_SRAM_GDS) $(LANE)/final.gds" \
 	  > $(ECO)/logs/final_stream.log 2>&1 || { tail -5 $(ECO)/logs/final_stream.log; exit 1; }
 	@grep "^stream" $(ECO)/logs/final_stream.log
 
-$(ECO)/final.png: $(ECO)/final.def flow/zone_trigger/picture.tcl
+$(ECO)/final_picture.inputs: $(ECO)/final.def flow/zone_trigger/picture.tcl $(ECO_LEFS) $(TECH_LEF) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(ECO)/final.png: $(ECO)/final_picture.inputs
 	$(PICTURE) -log $(ECO)/logs/final_picture.log flow/zone_trigger/picture.tcl > /dev/null
 
 # Draw the ECO's region with its new cells marked
-$(ECO)/eco_region.png: $(ECO)/final.def flow/eco_picture.py
-	$(PYTHON_EXE) flow/eco_picture.py $< $(ECO)/eco_cells.txt $@ $(CELL_LEF) $(TOP_SRAM_LEF) $(LANE)/zone_lane.lef
+$(ECO)/region_picture.inputs: $(ECO)/final.def $(ECO)/groute.odb flow/eco_picture.py $(ECO_LEFS) FORCE
+	$(call stamp,$(filter-out FORCE $(ECO)/groute.odb,$^) $(ECO)/eco_cells.txt)
+
+$(ECO)/eco_region.png: $(ECO)/region_picture.inputs
+	$(PYTHON_EXE) flow/eco_picture.py $(ECO)/final.def $(ECO)/eco_cells.txt $@ $(CELL_LEF) $(TOP_SRAM_LEF) $(LANE)/zone_lane.lef
 
 # Time the worst paths through the new cells at each grade's period, on the flow's scaled extraction
 .PHONY: eco-paths
 eco-paths: $(ECO)/eco_paths.txt
 
-$(ECO)/eco_paths.txt: $(ECO)/final.odb tests/eco_paths.tcl
+$(ECO)/paths.inputs: $(ECO)/final.odb tests/eco_paths.tcl $(ECO_BACK) FORCE
+	$(call stamp,$(filter-out FORCE,$^),7.272 6.25)
+
+$(ECO)/eco_paths.txt: $(ECO)/paths.inputs
 	@rm -f $@
 	@for period in 7.272 6.25; do \
 	  CLK_SMP_PERIOD=$$period $(PNR) -log $(ECO)/logs/eco_paths_$$period.log tests/eco_paths.tcl > /dev/null \

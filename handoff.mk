@@ -107,8 +107,11 @@ $(ECO_HANDOFF)/zone_trigger_%_160.sdc: $(ECO_HANDOFF)/sdc.inputs
 
 # Leave the neighbours' driver out of the top's views too, since the timing model would count it into
 # every arc
-$(TOP)/views.sdc $(ECO_LEVEL)/views.sdc: $(TOP_SDC)
-	grep -v '^set_driving_cell' $< > $@
+$(TOP)/views_sdc.inputs $(ECO_LEVEL)/views_sdc.inputs: $(TOP_SDC) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(TOP)/views.sdc $(ECO_LEVEL)/views.sdc: %/views.sdc: %/views_sdc.inputs
+	grep -v '^set_driving_cell' $(TOP_SDC) > $@
 
 # Write the top's abstract and one timing view a corner, each corner in a session of its own with the
 # lanes' view of that corner. A timing view holds arcs and checks but no clock period, so one set
@@ -161,17 +164,23 @@ LANE_COPIES := $(addprefix $(LANE_HANDOFF)/,final.odb final.gds final.v $(notdir
 TOP_COPIES := $(addprefix $(TOP_HANDOFF)/,final.odb final.gds final.v $(notdir $(TOP_VIEWS)))
 ECO_COPIES := $(addprefix $(ECO_HANDOFF)/,final.odb final.gds final.v $(notdir $(ECO_VIEWS)))
 
-$(LANE_COPIES): $(LANE_HANDOFF)/%: $(LANE)/%
-	@mkdir -p $(@D)
-	cp $< $@
+$(LANE_HANDOFF)/copies.inputs: $(addprefix $(LANE)/,$(notdir $(LANE_COPIES))) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
 
-$(TOP_COPIES): $(TOP_HANDOFF)/%: $(TOP)/%
-	@mkdir -p $(@D)
-	cp $< $@
+$(LANE_COPIES) &: $(LANE_HANDOFF)/copies.inputs
+	cp $(addprefix $(LANE)/,$(notdir $(LANE_COPIES))) $(LANE_HANDOFF)/
 
-$(ECO_COPIES): $(ECO_HANDOFF)/%: $(ECO_LEVEL)/%
-	@mkdir -p $(@D)
-	cp $< $@
+$(TOP_HANDOFF)/copies.inputs: $(addprefix $(TOP)/,$(notdir $(TOP_COPIES))) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(TOP_COPIES) &: $(TOP_HANDOFF)/copies.inputs
+	cp $(addprefix $(TOP)/,$(notdir $(TOP_COPIES))) $(TOP_HANDOFF)/
+
+$(ECO_HANDOFF)/copies.inputs: $(addprefix $(ECO_LEVEL)/,$(notdir $(ECO_COPIES))) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(ECO_COPIES) &: $(ECO_HANDOFF)/copies.inputs
+	cp $(addprefix $(ECO_LEVEL)/,$(notdir $(ECO_COPIES))) $(ECO_HANDOFF)/
 
 HANDOFF_SDCS := $(foreach mode,$(MODES),$(LANE_HANDOFF)/zone_lane_$(mode).sdc $(LANE_HANDOFF)/zone_lane_$(mode)_160.sdc \
   $(TOP_HANDOFF)/zone_trigger_$(mode).sdc $(TOP_HANDOFF)/zone_trigger_$(mode)_160.sdc \
@@ -195,22 +204,55 @@ SIGNOFF_CONFIGS := $(GRADE_137_CONFIGS) $(GRADE_160_CONFIGS) zone_trigger_eco1 z
 SIGNOFF_FLAGS ?=
 SIGNOFF_VERDICTS := $(BUILD)/signoff/verdicts.txt
 
-# make -n still runs every line that calls make. The sign-off runs therefore keep a line of their own,
-# and the line of the checks stops at once in a dry run, so that it leaves the last run's logs alone.
+# Inputs of a sign-off run: its configuration, limits and design, the sources, benches and constraints
+# that the design names, and the build files of its level. A top's run also reads the lane's views,
+# layout and report, and ECO 1's run its patched sources and the released top's DEF.
+SIGNOFF_SOURCES := doc/interface.rst $(wildcard constraints/*.sdc) \
+  $(sort $(wildcard rtl/*.v model/*.py tb/*.sv tb/models/*.v) $(shell find tests/cases -type f))
+SIGNOFF_LANE_FILES := $(LANE)/zone_lane.lef $(LANE)/final.gds $(filter %.lib,$(LANE_VIEWS))
+LANE_SIGNOFF := $(BUILD)/signoff/zone_lane/report.json
+LANE_160_SIGNOFF := $(BUILD)/signoff/zone_lane_160/report.json
+
+$(BUILD)/signoff/zone_lane.inputs $(BUILD)/signoff/zone_lane_160.inputs: $(LANE)/synth.v $(LANE)/final.def $(LANE)/final.gds
+$(BUILD)/signoff/zone_trigger.inputs $(BUILD)/signoff/zone_trigger_160.inputs: $(TOP)/synth.v $(TOP)/final.def \
+  $(TOP)/final.gds $(SIGNOFF_LANE_FILES)
+$(BUILD)/signoff/zone_trigger_eco1.inputs $(BUILD)/signoff/zone_trigger_eco1_160.inputs: $(ECO_LEVEL)/synth.v \
+  $(ECO_LEVEL)/final.def $(ECO_LEVEL)/final.gds $(ECO_LEVEL)/src.inputs $(TOP)/final.def $(SIGNOFF_LANE_FILES)
+$(BUILD)/signoff/zone_trigger.inputs $(BUILD)/signoff/zone_trigger_eco1.inputs: $(LANE_SIGNOFF)
+$(BUILD)/signoff/zone_trigger_160.inputs $(BUILD)/signoff/zone_trigger_eco1_160.inputs: $(LANE_160_SIGNOFF)
+
+$(BUILD)/signoff/%.inputs: signoff/%.toml signoff/%.limits.toml designs/%.json $(SIGNOFF_SOURCES) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(SIGNOFF_FLAGS) $(shell $(SIGNOFF) --version 2>&1 | head -1))
+
+# Run a configuration again only when its inputs change. A run that ends without a report fails, and
+# its verdict stays in its log.
+$(BUILD)/signoff/%/report.json: $(BUILD)/signoff/%.inputs
+	@echo "signoff: $*, log $(BUILD)/signoff/$*.log"
+	@$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_FLAGS) -D build=$(BUILD) -j $(THREADS) --out $(@D) > $(BUILD)/signoff/$*.log 2>&1; \
+	code=$$?; grep '^FAIL\|^ERROR' $(BUILD)/signoff/$*.log; \
+	grep '^SIGNOFF ' $(BUILD)/signoff/$*.log | tail -1 | grep . || echo "signoff: $* gave no verdict (exit $$code)"; \
+	[ -f $@ ] && [ $@ -nt $< ]
+
+# make -n still runs every line that calls make. In a dry run the line of the sign-off runs therefore
+# only lists them, and the line of the checks stops at once, so that both leave the last run's logs
+# alone. Each configuration is made on its own, so that a failed run stops none of the others, and a
+# lane's report is not made again for its top once its run has been tried. A configuration whose
+# inputs are unchanged keeps the verdict in its log.
 DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
 signoff: $(LANE)/final.gds $(LANE_VIEWS) $(TOP)/final.gds $(ECO_LEVEL)/final.gds $(ECO_LEVEL)/synth.v
 	@case "$(abspath $(BUILD))" in "$(CURDIR)"/*) ;; \
 	  *) echo "signoff: BUILD ($(BUILD)) lies outside the checkout, where the top cannot find the lane's run"; exit 1;; esac
 	@mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_VERDICTS)
-	@for config in $(SIGNOFF_CONFIGS); do \
-	  echo "signoff: $$config, log $(BUILD)/signoff/$$config.log"; \
-	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/$$config \
-	    > $(BUILD)/signoff/$$config.log 2>&1; \
-	  code=$$?; \
-	  grep '^FAIL\|^ERROR' $(BUILD)/signoff/$$config.log; \
-	  verdict=$$(grep '^SIGNOFF ' $(BUILD)/signoff/$$config.log | tail -1); \
-	  [ -n "$$verdict" ] || verdict="no verdict (exit $$code)"; \
-	  echo "$$verdict"; \
+	@$(if $(DRY_RUN),$(MAKE) --no-print-directory $(call signoff_reports,$(SIGNOFF_CONFIGS)); exit 0;) \
+	started=$$(date +%s); tried=""; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  log=$(BUILD)/signoff/$$config.log; \
+	  $(MAKE) --no-print-directory $$tried $(BUILD)/signoff/$$config/report.json; code=$$?; \
+	  tried="$$tried -o $(BUILD)/signoff/$$config/report.json"; \
+	  verdict=$$(grep -s '^SIGNOFF ' $$log | tail -1); \
+	  if [ -f $$log ] && [ $$(stat -c %Y $$log) -ge $$started ]; then [ -n "$$verdict" ] || verdict="no verdict"; \
+	  elif [ $$code -eq 0 ]; then echo "signoff: $$config, inputs unchanged since the run in $$log"; echo "$$verdict"; \
+	  else verdict="not run (make exit $$code)"; echo "signoff: $$config $$verdict"; fi; \
 	  printf '%-24s %s\n' $$config "$$verdict" >> $(SIGNOFF_VERDICTS); \
 	done
 	@$(if $(DRY_RUN),exit 0;) echo "signoff: project checks of the released and ECO 1 databases at $(CHECK_PERIODS) ns," \

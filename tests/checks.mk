@@ -93,16 +93,44 @@ define export_level
 	@grep -h '^export:\|^case:' $(2)/export.log
 endef
 
-checks-export: $(CHECK_DATABASES)
+# Export a level again only when the database that it reads or the export's own inputs change. The
+# database is the first of the level's check stages that exists: level folder and stages.
+EXPORT_FILES := netlist.v parasitics.spef export.info
+export_database = $(firstword $(foreach stage,$(2),$(wildcard $(1)/$(stage).odb)))
+EXPORT_INPUTS := tests/export_level.tcl flow/common.tcl $(TECH_LEF) $(CELL_LEF) $(CELL_LIB)
+
+checks-export: $(addprefix $(CHECKS)/zone_lane/,$(EXPORT_FILES)) $(addprefix $(CHECKS)/zone_trigger/,$(EXPORT_FILES))
+
+checks-export-eco: $(addprefix $(CHECKS)/zone_lane/,$(EXPORT_FILES)) $(addprefix $(ECO_EXPORT)/,$(EXPORT_FILES))
+
+$(CHECKS)/zone_lane/export.inputs: $(filter lane-%,$(CHECK_DATABASES) $(ECO_CHECK_DATABASES)) $(EXPORT_INPUTS) \
+  $(LANE_SDC) $(LANE_SRAM_LEF) $(LANE_SRAM_LIB) FORCE
+	$(call stamp,$(filter-out FORCE $(CHECK_DATABASES) $(ECO_CHECK_DATABASES),$^) \
+	  $(call export_database,$(LANE),$(LANE_CHECK_STAGES)),$(LANE_CHECK_STAGES) fanout $(TREE_FANOUT))
+
+$(CHECKS)/zone_trigger/export.inputs: $(filter top-%,$(CHECK_DATABASES)) $(EXPORT_INPUTS) $(TOP_SDC) $(TOP_SRAM_LEF) \
+  $(TOP_SRAM_LIB) $(LANE)/zone_lane.lef $(LANE)/zone_lane_slow.lib FORCE
+	$(call stamp,$(filter-out FORCE $(CHECK_DATABASES),$^) \
+	  $(call export_database,$(TOP),$(TOP_CHECK_STAGES)),$(TOP_CHECK_STAGES) fanout $(TREE_FANOUT))
+
+$(ECO_EXPORT)/export.inputs: $(filter eco-%,$(ECO_CHECK_DATABASES)) $(EXPORT_INPUTS) $(TOP_SDC) $(TOP_SRAM_LEF) \
+  $(TOP_SRAM_LIB) $(LANE)/zone_lane.lef $(LANE)/zone_lane_slow.lib FORCE
+	$(call stamp,$(filter-out FORCE $(ECO_CHECK_DATABASES),$^) \
+	  $(call export_database,$(ECO_LEVEL),$(ECO_CHECK_STAGES)),$(ECO_CHECK_STAGES) fanout $(TREE_FANOUT))
+
+$(addprefix $(CHECKS)/zone_lane/,$(EXPORT_FILES)) &: $(CHECKS)/zone_lane/export.inputs
 	$(call export_level,$(CHECK_LANE_ENV),$(CHECKS)/zone_lane)
+
+$(addprefix $(CHECKS)/zone_trigger/,$(EXPORT_FILES)) &: $(CHECKS)/zone_trigger/export.inputs
 	$(call export_level,$(CHECK_TOP_ENV),$(CHECKS)/zone_trigger)
 
-checks-export-eco: $(ECO_CHECK_DATABASES)
-	$(call export_level,$(CHECK_LANE_ENV),$(CHECKS)/zone_lane)
+$(addprefix $(ECO_EXPORT)/,$(EXPORT_FILES)) &: $(ECO_EXPORT)/export.inputs
 	$(call export_level,$(CHECK_ECO_ENV),$(ECO_EXPORT))
 
-$(CELL_MODELS): tests/cell_models.py $(MODEL_LIB)
-	@mkdir -p $(@D)
+$(CHECKS)/cell_models.inputs: tests/cell_models.py $(MODEL_LIB) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(CELL_MODELS): $(CHECKS)/cell_models.inputs
 	$(CHECK_PYTHON) tests/cell_models.py $@ $(MODEL_LIB)
 
 # Run a check on a bad input, which must fail with the given line: check, case, log and command
