@@ -7,7 +7,10 @@ LANE_EQ := $(BUILD)/ci/zone_lane.equivalence
 .PHONY: lane-equivalence
 
 # Write the placed lane's netlists, with and without the scan outputs
-$(LANE)/place.v $(LANE)/place_noscan.v &: $(LANE)/place.odb flow/zone_lane/netlist.tcl
+$(LANE)/netlist.inputs: $(LANE)/place.odb flow/zone_lane/netlist.tcl $(LANE_FLOW) FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(LANE)/place.v $(LANE)/place_noscan.v &: $(LANE)/netlist.inputs
 	$(PNR) -log $(LANE)/logs/netlist.log flow/zone_lane/netlist.tcl > /dev/null || { tail -20 $(LANE)/logs/netlist.log; exit 1; }
 
 # Prove the scan-stitched placed lane equal to the RTL in mission mode. eqcheck refuses a path through a
