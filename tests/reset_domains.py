@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 # Reset-domain check
 import argparse
+import ast
+import itertools
 import re
+import subprocess
 import sys
 import time
 import tomllib
@@ -9,9 +12,13 @@ from pathlib import Path
 
 START = time.monotonic()
 ROOT = Path(__file__).resolve().parent.parent
+SRAM_VIEWS = '/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib'
 LIBERTY = ['/opt/orfs/flow/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib',
-           '/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib',
+           f'{SRAM_VIEWS}/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib',
+           f'{SRAM_VIEWS}/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib',
            str(ROOT / 'build' / 'zone_lane' / 'zone_lane_slow.lib')]
+SEQUENCER_FLOPS = 8
+SOLVER_TIMEOUT_MS = 60000
 
 
 class CheckError(Exception):
@@ -31,17 +38,26 @@ def display(instance):
 
 
 def module_prefix(name):
-    return re.sub(r'\[\d+\]', '[*]', name.rsplit('.', 1)[0]) if '.' in name else '(top)'
+    return re.sub(r'\[\d+\]|(?<=[a-z_])\d+\b', lambda match: '[*]' if match[0][0] == '[' else '*',
+                  name.rsplit('.', 1)[0]) if '.' in name else '(top)'
 
 
 def wildcard(pattern):
     return re.compile('.*'.join(re.escape(part) for part in pattern.split('*')) + r'\Z')
 
 
+def matches_any(patterns, name):
+    return any(wildcard(pattern).match(name) for pattern in patterns)
+
+
 def pin_bits(instance, pin, nets):
     if len(nets) == 1:
         return [(f'{instance}.{pin}', nets[0])]
     return [(f'{instance}.{pin}[{len(nets) - 1 - bit}]', net) for bit, net in enumerate(nets)]
+
+
+def smt_bool(value):
+    return 'true' if value else 'false'
 
 
 # Keep a cell function as a truth table over its pins
@@ -51,9 +67,11 @@ class Logic:
             raise CheckError(f'cannot read Liberty function {text!r}')
         expression = re.sub(r"(\w+)'", r'~\1', text).replace('!', '~').replace('*', '&').replace('+', '|')
         self.pins = sorted(set(re.findall(r'[A-Za-z_]\w*', expression)))
-        code = compile(expression, text, 'eval')
+        self.tree = ast.parse(expression.strip(), mode='eval').body
+        code = compile(expression.strip(), text, 'eval')
         self.table = [eval(code, {pin: row >> index & 1 for index, pin in enumerate(self.pins)}) & 1
                       for row in range(1 << len(self.pins))]
+        self.smt({pin: pin for pin in self.pins})
 
     # Return the constant value (or None) and the pins that still matter
     def reduce(self, known):
@@ -63,6 +81,24 @@ class Logic:
             return self.table[rows[0]], []
         return None, [pin for index, pin in enumerate(self.pins) if pin not in known
                       and any(self.table[row] != self.table[row ^ 1 << index] for row in rows)]
+
+    def value(self, values):
+        return self.table[sum(values[pin] << index for index, pin in enumerate(self.pins))]
+
+    # Write the function as a solver term over the pins' terms
+    def smt(self, terms):
+        def term(node):
+            if isinstance(node, ast.BinOp) and type(node.op) in (ast.BitAnd, ast.BitOr, ast.BitXor):
+                operator = {ast.BitAnd: 'and', ast.BitOr: 'or', ast.BitXor: 'xor'}[type(node.op)]
+                return f'({operator} {term(node.left)} {term(node.right)})'
+            if isinstance(node, ast.UnaryOp) and isinstance(node.op, ast.Invert):
+                return f'(not {term(node.operand)})'
+            if isinstance(node, ast.Name):
+                return terms[node.id]
+            if isinstance(node, ast.Constant) and node.value in (0, 1):
+                return smt_bool(node.value)
+            raise CheckError(f'cannot write Liberty function {ast.unparse(self.tree)!r} for the solver')
+        return term(self.tree)
 
 
 # Read Liberty
@@ -90,27 +126,37 @@ def liberty_groups(tokens, position):
 
 class Cell:
     def __init__(self, name, attributes, groups):
-        pins = {arguments[0]: body for group, arguments, body, _ in groups
+        pins = {arguments[0]: (body, subgroups) for group, arguments, body, subgroups in groups
                 if group in ('pin', 'bus') and body.get('direction') != 'internal'}
         self.name = name
-        self.direction = {pin: body.get('direction') for pin, body in pins.items()}
-        self.clock = [pin for pin, body in pins.items()
+        self.direction = {pin: body.get('direction') for pin, (body, _) in pins.items()}
+        self.clock = [pin for pin, (body, _) in pins.items()
                       if 'true' in (body.get('clock'), body.get('clock_gate_clock_pin'))]
-        self.enables = [pin for pin, body in pins.items()
+        self.enables = [pin for pin, (body, _) in pins.items()
                         if 'true' in (body.get('clock_gate_enable_pin'), body.get('clock_gate_test_pin'))]
-        self.outputs = {pin: None for pin, body in pins.items() if body.get('direction') == 'output'}
-        functions = {pin: pins[pin].get('function') or pins[pin].get('state_function') for pin in self.outputs}
+        self.outputs = {pin: None for pin, direction in self.direction.items() if direction == 'output'}
+        functions = {pin: pins[pin][0].get('function') or pins[pin][0].get('state_function') for pin in self.outputs}
         functions = {pin: text for pin, text in functions.items() if text}
 
-        storage = [body for group, _, body, _ in groups if group in ('ff', 'latch')]
+        # Note the clock that times each synchronous input
+        self.timed = {}
+        for pin, (_, subgroups) in pins.items():
+            for group, _, body, _ in subgroups:
+                if group == 'timing' and re.fullmatch(r'(setup|hold)_(rising|falling)', body.get('timing_type', '')):
+                    self.timed[pin] = body.get('related_pin')
+
+        storage = [(arguments, body) for group, arguments, body, _ in groups if group in ('ff', 'latch')]
+        self.inverted = set()
         if 'clock_gating_integrated_cell' in attributes:
             self.kind = 'gate'
         elif storage:
+            arguments, body = storage[0]
             self.kind = 'flop'
             self.outputs = dict.fromkeys(functions)
-            self.clock = Logic(storage[0].get('clocked_on') or storage[0]['enable']).pins
-            self.data = Logic(storage[0].get('next_state') or storage[0]['data_in'])
-            self.resets = [Logic(storage[0][key]) for key in ('clear', 'preset') if key in storage[0]]
+            self.inverted = {pin for pin, text in functions.items() if text.strip() == arguments[-1]}
+            self.clock = Logic(body.get('clocked_on') or body['enable']).pins
+            self.data = Logic(body.get('next_state') or body['data_in'])
+            self.resets = [(Logic(body[key]), value) for key, value in (('clear', 0), ('preset', 1)) if key in body]
         elif functions.keys() != self.outputs.keys():
             self.kind = 'macro'
         else:
@@ -131,7 +177,7 @@ def read_liberty(path, cells):
     return len(found)
 
 
-# Read the flat netlist
+# Read a flat netlist
 
 NETLIST_TOKEN = re.compile(r'\s+|//[^\n]*|/\*.*?\*/|\\(\S+)|([A-Za-z_][\w$]*|\d+|[()\[\]{},;.:])|(.)', re.S)
 
@@ -143,7 +189,7 @@ def read_netlist(path):
         escaped, word, other = match.groups()
         if other:
             line = text.count('\n', 0, match.start()) + 1
-            raise CheckError(f'cannot parse netlist line {line}: {text[match.start():].splitlines()[0][:60]!r}')
+            raise CheckError(f'cannot parse netlist line {line} of {path}: {text[match.start():].splitlines()[0][:60]!r}')
         if word == ';':
             statements.append(words)
             words = []
@@ -175,7 +221,7 @@ def read_netlist(path):
             instances.append((instance[1], instance[2], pins))
         else:
             line = text.count('\n', 0, starts[number]) + 1
-            raise CheckError(f'cannot parse netlist line {line}: {statement[:60]!r}')
+            raise CheckError(f'cannot parse netlist line {line} of {path}: {statement[:60]!r}')
     return statements[0][1], inputs, outputs, vectors, instances
 
 
@@ -191,21 +237,51 @@ def connection_bits(text, vectors):
     return bits
 
 
-# Read the settings and the accepted paths
+# Put each partition's cells in place of its instances, connected through the top's nets
+def flatten(instances, partitions):
+    flat, used = [], dict.fromkeys(partitions, 0)
+    for cell, name, pins in instances:
+        if cell not in partitions:
+            flat.append((cell, name, pins))
+            continue
+        used[cell] += 1
+        _, inputs, outputs, vectors, inner = partitions[cell]
+        outer = {}
+        for port in inputs + outputs:
+            bits = vectors.get(port, [port])
+            if pins.get(port) and len(pins[port]) != len(bits):
+                raise CheckError(f'{name}.{port} has {len(pins[port])} bits, the {cell} netlist has {len(bits)}')
+            outer.update(zip(bits, pins.get(port, [])))
+        flat += [(inner_cell, f'{name}.{inner_name}',
+                  {pin: [outer.get(net, f'{name}.{net}') for net in nets] for pin, nets in inner_pins.items()})
+                 for inner_cell, inner_name, inner_pins in inner]
+    unused = [cell for cell, count in used.items() if not count]
+    if unused:
+        raise CheckError(f'the netlist has no instance of {", ".join(unused)}')
+    return flat, used
+
+
+# Read the settings and the accepted crossings
+
+REQUIRED = {'listed': ('from', 'to', 'qualifier', 'evidence', 'reason'),
+            'qualifier': ('stop', 'bench', 'reason'),
+            'idle': ('macros', 'enable', 'stop', 'bench', 'reason')}
+
 
 def read_config(path):
     with open(path, 'rb') as file:
         config = tomllib.load(file)
     errors = []
-    for number, entry in enumerate(config.get('path', []), 1):
-        for key in ('from', 'to', 'qualifier', 'evidence', 'reason'):
-            value = entry.get(key)
-            if not value or (isinstance(value, list) and not all(isinstance(item, str) and item for item in value)):
-                errors.append(f'listed path {number} has no {key}')
-            elif key in ('from', 'to') and isinstance(value, str):
-                entry[key] = [value]
-        if entry.get('evidence') and not re.match(r'(proof|bench):\s*\S', entry['evidence']):
-            errors.append(f'listed path {number} evidence must name a proof or a bench assertion')
+    for table, keys in REQUIRED.items():
+        for number, entry in enumerate(config.get(table, []), 1):
+            for key in keys + (('reset',) if 'reset' in entry else ()):
+                value = entry.get(key)
+                if not value or (isinstance(value, list) and not all(isinstance(item, str) and item for item in value)):
+                    errors.append(f'{table} entry {number} has no {key}')
+                elif key in ('from', 'to', 'macros', 'reset') and isinstance(value, str):
+                    entry[key] = [value]
+            if table == 'listed' and entry.get('evidence') and not re.match(r'(proof|bench):\s*\S', entry['evidence']):
+                errors.append(f'listed entry {number} evidence must name a proof or a bench assertion')
     return config, errors
 
 
@@ -215,13 +291,14 @@ class Design:
     def __init__(self, cells, instances, constant):
         self.instances = [(cells[cell], name, pins) for cell, name, pins in instances]
         self.constant = constant
-        self.driver, self.loads, self.used, self.cones, self.sources = {}, {}, {}, {}, {}
+        self.driver, self.loads, self.used, self.cones = {}, {}, {}, {}
+        self.sources, self.owner, self.inverted = {}, {}, set()
         for index, (cell, _, pins) in enumerate(self.instances):
             for pin, nets in pins.items():
                 for net in nets:
                     if pin in cell.outputs:
                         self.driver[net] = (index, pin)
-                    elif cell.direction[pin] == 'input':
+                    elif cell.direction.get(pin) == 'input':
                         self.loads.setdefault(net, []).append((index, pin))
 
         # Propagate the constants through the cell functions
@@ -236,8 +313,11 @@ class Design:
                         constant[net] = value
                         pending += [load for load, _ in self.loads.get(net, []) if self.is_logic(load)]
 
+    def kind(self, index):
+        return self.instances[index][0].kind
+
     def is_logic(self, index):
-        return self.instances[index][0].kind == 'logic'
+        return self.kind(index) == 'logic'
 
     def pin_net(self, index, pin):
         return (self.instances[index][2].get(pin) or [None])[0]
@@ -254,6 +334,13 @@ class Design:
     def data_pins(self, index):
         return self.instances[index][0].data.reduce(self.known_inputs(index))[1]
 
+    def add_source(self, name, net, owner, inverted=False):
+        if net not in self.constant:
+            self.sources[net] = name
+            self.owner[name] = owner
+            if inverted:
+                self.inverted.add(net)
+
     # Walk back through buffers and inverters
     def through_wires(self, net):
         while net not in self.constant and net in self.driver and self.is_logic(self.driver[net][0]):
@@ -267,10 +354,14 @@ class Design:
     def clock_root(self, net):
         gates = []
         net = self.through_wires(net)
-        while net in self.driver and self.instances[self.driver[net][0]][0].kind == 'gate':
+        while net in self.driver and self.kind(self.driver[net][0]) == 'gate':
             gates.append(self.driver[net][0])
             net = self.through_wires(self.pin_net(gates[-1], self.instances[gates[-1]][0].clock[0]))
         return net, gates
+
+    def gate_enables(self, gates):
+        return [self.pin_net(gate, pin) for gate in gates for pin in self.instances[gate][0].enables
+                if pin not in self.known_inputs(gate)]
 
     # Collect the sources behind some nets through the logic
     def cone(self, nets):
@@ -292,18 +383,199 @@ class Design:
             sources |= self.cones[net]
         return sources
 
+    # Evaluate a net from the values of the sources
+    def value(self, net, values, memo):
+        if net in self.constant:
+            return self.constant[net]
+        if net in self.sources:
+            return values[self.sources[net]] ^ (net in self.inverted)
+        if net not in memo:
+            index, pin = self.driver[net]
+            logic = self.instances[index][0].outputs[pin]
+            memo[net] = logic.value({used: self.value(self.pin_net(index, used), values, memo)
+                                     for used in logic.pins})
+        return memo[net]
+
+
+# Write terms for the solver and ask it about them in one run
+
+class Solver:
+    def __init__(self, design, clock_of):
+        self.design, self.clock_of = design, clock_of
+        self.lines = [f'(set-option :timeout {SOLVER_TIMEOUT_MS})']
+        self.memo, self.questions, self.count = {}, [], 0
+
+    def symbol(self, text=None):
+        self.count += 1
+        symbol = f'x{self.count}'
+        self.lines.append(f'(declare-const {symbol} Bool)' if text is None else f'(define-fun {symbol} () Bool {text})')
+        return symbol
+
+    def free(self, key):
+        if key not in self.memo:
+            self.memo[key] = self.symbol()
+        return self.memo[key]
+
+    # Return a net's term, asking the leaf function first, then building its driver's function
+    def net(self, net, frame, leaf):
+        design = self.design
+        if net in design.constant:
+            return smt_bool(design.constant[net])
+        if (net, frame) not in self.memo:
+            term = leaf(net)
+            if term is None:
+                if net not in design.driver:
+                    raise CheckError(f'net {net} is read but has no driver')
+                index, pin = design.driver[net]
+                if design.is_logic(index):
+                    used = design.used_inputs(index, pin)
+                    logic = design.instances[index][0].outputs[pin]
+                    term = self.symbol(logic.smt(self.pin_terms(index, logic.pins, used, frame, leaf)))
+                else:
+                    term = self.symbol()
+            self.memo[net, frame] = term
+        return self.memo[net, frame]
+
+    def pin_terms(self, index, pins, used, frame, leaf):
+        known = self.design.known_inputs(index)
+        return {pin: smt_bool(known[pin]) if pin in known else
+                self.net(self.design.pin_net(index, pin), frame, leaf) if pin in used else 'false' for pin in pins}
+
+    # Write a flop's next state: its data while its clock gates are open, else its own value
+    def next_state(self, index, frame, leaf, own):
+        design = self.design
+        logic = design.instances[index][0].data
+        data = logic.smt(self.pin_terms(index, logic.pins, design.data_pins(index), frame, leaf))
+        enables = [self.net(net, frame, leaf) for net in design.gate_enables(self.clock_of[index][1])]
+        return self.symbol(f'(ite (or false {" ".join(enables)}) {data} {own})' if enables else data)
+
+    def ask(self, text):
+        self.questions.append(self.symbol(text))
+        self.lines.append(f'(check-sat-assuming ({self.questions[-1]}))')
+        return len(self.questions) - 1
+
+    def run(self):
+        if not self.questions:
+            return []
+        say(f'solver: {counted(len(self.questions), "question")} over {counted(self.count, "term")}')
+        try:
+            result = subprocess.run(['z3', '-in'], input='\n'.join(self.lines) + '\n', capture_output=True, text=True)
+        except OSError as error:
+            raise CheckError(f'cannot run the solver z3: {error}')
+        answers = result.stdout.split()
+        if len(answers) != len(self.questions) or not set(answers) <= {'sat', 'unsat', 'unknown'}:
+            raise CheckError(f'the solver gave {len(answers)} answers to {len(self.questions)} questions: '
+                             f'{(result.stdout + result.stderr)[:200]!r}')
+        return answers
+
+
+# Find the reset sequencers: small groups of flops without a reset, fed by one pin, that drive reset pins
+
+class Sequencer:
+    def __init__(self, design, members, pin, names):
+        self.members, self.pin, self.names = sorted(members), pin, names
+        self.design = design
+
+    # Step every state of the members with the pin at 0 and 1
+    def step(self, state, pin_value):
+        design = self.design
+        values = dict(zip((self.names[member] for member in self.members), state))
+        values[self.pin] = pin_value
+        following = []
+        for member in self.members:
+            memo = {}
+            cell, _, pins = design.instances[member]
+            data = cell.data.value({pin: design.value(pins[pin][0], values, memo) for pin in cell.data.pins})
+            enabled = any(design.value(net, values, memo) for net in design.gate_enables(self.gates[member]))
+            following.append(data if enabled or not self.gates[member] else values[self.names[member]])
+        return tuple(following)
+
+    # Find the least number of edges from each member's fall to each clear's fall in reachable states
+    def analyse(self, clears, gates):
+        self.gates = gates
+        count = len(self.members)
+        states = set(itertools.product((0, 1), repeat=count))
+        for _ in range(count + 2):
+            states = {self.step(state, 0) for state in states}
+        reached, pending, moves = set(states), list(states), {}
+        while pending:
+            state = pending.pop()
+            for pin_value in (0, 1):
+                moves[state, pin_value] = self.step(state, pin_value)
+                if moves[state, pin_value] not in reached:
+                    reached.add(moves[state, pin_value])
+                    pending.append(moves[state, pin_value])
+        self.reached = len(reached)
+
+        def lead(first, second):
+            limit = 2 * count + 2
+            start = {(state, None if state[first] else limit) for state in reached}
+            seen, pending, least = set(start), list(start), None
+            while pending:
+                state, edges = pending.pop()
+                for pin_value in (0, 1):
+                    after = moves[state, pin_value]
+                    counter = None if after[first] else 0 if state[first] else min(edges + 1, limit)
+                    if state[second] and not after[second]:
+                        if counter is None:
+                            return None
+                        least = counter if least is None else min(least, counter)
+                    if (after, counter) not in seen:
+                        seen.add((after, counter))
+                        pending.append((after, counter))
+            return least
+
+        # Take as the stop the member that falls earliest and stays low until every clear has fallen
+        positions = {member: position for position, member in enumerate(self.members)}
+        self.leads = {}
+        for member in self.members:
+            leads = {clear: lead(positions[member], positions[clear]) for clear in clears}
+            if all(value is not None for value in leads.values()):
+                self.leads[member] = leads
+        if not self.leads:
+            raise CheckError(f'sequencer of {self.pin} ({", ".join(self.names[member] for member in self.members)}) '
+                             f'has no member that stays low until its clears fall')
+        self.stop = max(self.leads, key=lambda member: (min(self.leads[member].values()),
+                                                        sum(self.leads[member].values())))
+        self.clear_leads = self.leads[self.stop]
+
+
+def find_sequencers(design, flops, reset_of, clock_of, drivers):
+    members_of = {}
+    for start in sorted(index for index in drivers if index in flops and index not in reset_of):
+        if start in members_of:
+            continue
+        members, pins, pending = {start}, set(), [start]
+        while pending and len(members) <= SEQUENCER_FLOPS:
+            index = pending.pop()
+            reads = [design.pin_net(index, pin) for pin in design.data_pins(index)]
+            for source in design.cone(reads + design.gate_enables(clock_of[index][1])):
+                owner = design.owner[source]
+                if owner is None:
+                    pins.add(source)
+                elif owner in flops and owner not in reset_of and clock_of[owner][0] == clock_of[start][0]:
+                    if owner not in members:
+                        members.add(owner)
+                        pending.append(owner)
+                else:
+                    pins.add(None)
+        if len(members) <= SEQUENCER_FLOPS and len(pins) == 1 and None not in pins:
+            names = {member: display(design.instances[member][1]) for member in members}
+            sequencer = Sequencer(design, members, pins.pop(), names)
+            members_of.update(dict.fromkeys(members, sequencer))
+    return members_of
+
 
 # Run the check
 
-def run(netlist_path, config_path, liberty_paths):
+def run(netlist_path, config_path, liberty_paths, partition_paths):
     config, errors = read_config(config_path)
-    entries = config.get('path', [])
     partition_resets = config.get('black_boxes', {}).get('partitions', {})
-    storage_patterns = [wildcard(pattern) for pattern in config.get('black_boxes', {}).get('storage', [])]
+    storage_patterns = config.get('black_boxes', {}).get('storage', [])
     constants = {port: int(value) for port, value in config.get('mission', {}).get('constants', {}).items()}
 
-    # Read the cell views and the netlist
-    for path in liberty_paths + [netlist_path]:
+    # Read the cell views and the netlists
+    for path in liberty_paths + partition_paths + [netlist_path]:
         if not Path(path).is_file():
             raise CheckError(f'{path} is missing')
     cells = {}
@@ -313,6 +585,14 @@ def run(netlist_path, config_path, liberty_paths):
     if not netlist:
         raise CheckError(f'netlist {netlist_path} has no cells')
     say(f'read {len(netlist)} instances of module {module} from {netlist_path}')
+    partitions = {}
+    for path in partition_paths:
+        partition = read_netlist(path)
+        partitions[partition[0]] = partition
+        say(f'read {len(partition[4])} instances of module {partition[0]} from {path}')
+    netlist, placed = flatten(netlist, partitions)
+    for name, count in placed.items():
+        say(f'{counted(count, "instance")} of {name} read from its netlist, connected through the top\'s nets')
     unknown = sorted({cell for cell, _, _ in netlist if cell not in cells})
     if unknown:
         raise CheckError(f'unknown cells {", ".join(unknown)}')
@@ -328,81 +608,151 @@ def run(netlist_path, config_path, liberty_paths):
         f'{len(constant)} constant nets')
 
     # Sort the storage instances
-    flops, partitions, storage = [], [], []
+    flops, black_boxes, macros = set(), [], []
     for index, (cell, instance, _) in enumerate(instances):
-        if cell.name in partition_resets:
-            partitions.append(index)
-        elif any(pattern.match(cell.name) for pattern in storage_patterns):
-            storage.append(index)
-        elif cell.kind == 'flop':
-            flops.append(index)
+        if cell.kind == 'flop':
+            flops.add(index)
+        elif cell.name in partition_resets:
+            black_boxes.append(index)
+        elif cell.kind == 'macro' and matches_any(storage_patterns, cell.name):
+            macros.append(index)
         elif cell.kind == 'macro':
             raise CheckError(f'{instance} is a {cell.name}, which is neither a partition nor storage')
 
-    # Name the sources: flops, partition outputs and input ports
-    found = [(display(instances[index][1]), net, index) for index in flops
-             for pin in instances[index][0].outputs for net in instances[index][2].get(pin, [])]
-    found += [(source, net, index) for index in partitions for pin in instances[index][0].outputs
-              for source, net in pin_bits(instances[index][1], pin, instances[index][2].get(pin, []))]
+    # Name the sources: flops, black-box outputs and input ports
+    for index in sorted(flops):
+        cell, instance, pins = instances[index]
+        for pin in cell.outputs:
+            for net in pins.get(pin, []):
+                design.add_source(display(instance), net, index, pin in cell.inverted)
+    for index in black_boxes:
+        cell, instance, pins = instances[index]
+        for pin in cell.outputs:
+            for source, net in pin_bits(instance, pin, pins.get(pin, [])):
+                design.add_source(source, net, index)
     port_nets = [net for port in inputs for net in vectors.get(port, [port])]
-    found += [(net, net, None) for net in port_nets]
-    source_owner = {}
-    for source, net, owner in found:
-        if net not in constant:
-            design.sources[net] = source
-            source_owner[source] = owner
+    for net in port_nets:
+        design.add_source(net, net, None)
 
-    # Find the reset domain of each flop and partition
-    reset_of, stuck = {}, []
-    for index in flops:
+    # Find the reset domain of each flop and black box
+    reset_of, reset_value, stuck = {}, {}, []
+    for index in sorted(flops):
         known = design.known_inputs(index)
-        reduced = [function.reduce(known) for function in instances[index][0].resets]
-        stuck += [display(instances[index][1]) for value, _ in reduced if value == 1]
-        reset_pins = [pin for _, used in reduced for pin in used]
+        reduced = [(function.reduce(known), value) for function, value in instances[index][0].resets]
+        stuck += [display(instances[index][1]) for (state, _), _ in reduced if state == 1]
+        reset_pins = [pin for (_, used), _ in reduced for pin in used]
         if reset_pins:
             reset_of[index] = design.cone([design.pin_net(index, pin) for pin in reset_pins])
+            reset_value[index] = [value for (_, used), value in reduced if used][0]
     if stuck:
         raise CheckError(f'flops held in reset in mission mode: {", ".join(stuck[:5])}')
-    for index in partitions:
+    for index in black_boxes:
         reset_of[index] = design.cone([design.pin_net(index, partition_resets[instances[index][0].name])])
     with_reset = sum(index in reset_of for index in flops)
     say(f'{len(flops)} flops, {with_reset} with an asynchronous reset')
-    say(f'note: {len(flops) - with_reset} flops have a constant inactive reset, so they are neither sources '
-        f'nor judged readers')
     for cell_name, reset_pin in partition_resets.items():
-        names = [instances[index][1] for index in partitions if instances[index][0].name == cell_name]
+        names = [instances[index][1] for index in black_boxes if instances[index][0].name == cell_name]
         if names:
             say(f'note: {len(names)} {cell_name} partitions ({", ".join(names)}) are black boxes. Their outputs count '
-                f'as flops cleared by the reset on {reset_pin}, and their data inputs as read by flops of that reset')
-    if storage:
-        names = ', '.join(display(instances[index][1]) for index in storage)
-        say(f'note: {len(storage)} storage macros ({names}) have no reset. They are neither sources '
-            f'that a reset clears nor judged readers')
+                f'as flops cleared by the reset on {reset_pin}, their data inputs as read by flops of that reset, '
+                f'and the storage inside them is not judged')
 
-    # Find the clock root of each flop and partition
-    clock_of = {}
-    for index in flops + partitions:
-        cell, _, pins = instances[index]
-        clock_of[index] = design.clock_root(pins[cell.clock[0]][0])
+    # Find the clock root of each flop, black box and macro pin
+    clock_of = {index: design.clock_root(instances[index][2][instances[index][0].clock[0]][0])
+                for index in sorted(flops) + black_boxes}
+
+    def macro_clock(index, pin):
+        return design.clock_root(design.pin_net(index, instances[index][0].timed[pin]))
+
+    # Derive the sequencers and the edges from their stops to their clears
+    drivers = {design.owner[source] for domain in reset_of.values() for source in domain}
+    members_of = find_sequencers(design, flops, reset_of, clock_of, drivers)
+    sequencers = list({id(sequencer): sequencer for sequencer in members_of.values()}.values())
+    for sequencer in sequencers:
+        sequencer.analyse(sorted(drivers & set(sequencer.members)),
+                          {member: clock_of[member][1] for member in sequencer.members})
+        stop = sequencer.names[sequencer.stop]
+        stop_nets = sequencer.stop_nets = [net for net, name in design.sources.items() if name == stop]
+        named = sorted(net for net in design.driver if not net.startswith('_') and net not in stop_nets
+                       and design.through_wires(net) in stop_nets)
+        say(f'sequencer of {sequencer.pin}: {counted(len(sequencer.members), "flop")} '
+            f'({", ".join(sorted(sequencer.names.values()))}), {sequencer.reached} reachable states after the pin '
+            f'has been low, stop {stop} (net {", ".join(stop_nets)}'
+            + (f', in mission mode also {", ".join(named[:3])}' if named else '') + ')')
+        for clear, edges in sorted(sequencer.clear_leads.items(), key=lambda item: -item[1]):
+            cleared = counted(sum(any(design.owner[source] == clear for source in domain)
+                                  for domain in reset_of.values()), 'reset pin')
+            if clear == sequencer.stop:
+                say(f'  the stop itself drives {cleared}, with no edge between the stop and that clear')
+            else:
+                say(f'  clear {sequencer.names[clear]} falls at least {counted(edges, "edge")} after the stop falls '
+                    f'and drives {cleared}')
+    stops = {sequencer.names[sequencer.stop]: sequencer for sequencer in sequencers}
+
+    # Trace each reset back to its raw pins, through reset pins and sequencers. A flop that a clock
+    # edge drives into a reset pin, other than a sequencer's, is a synchronous assertion, timed as data.
+    def raw_resets(domain, seen):
+        found = {}
+        for source in domain:
+            owner = design.owner[source]
+            if owner is None:
+                found.setdefault(source, set()).add(None)
+            elif owner in members_of:
+                found.setdefault(members_of[owner].pin, set()).add(owner)
+            elif owner not in seen and owner in reset_of:
+                seen.add(owner)
+                for pin, through in raw_resets(reset_of[owner], seen).items():
+                    found.setdefault(pin, set()).update(through)
+        return found
+
+    raw_of = {index: raw_resets(domain, set()) for index, domain in reset_of.items()}
+    timed = [display(instances[index][1]) for index in drivers & flops
+             if index not in reset_of and index not in members_of]
+    if timed:
+        say(f'note: resets asserted on a clock edge by {counted(len(timed), "flop")} without a reset, none of '
+            f'them in a sequencer, are timed as data: {", ".join(sorted(timed)[:4])}{", ..." if len(timed) > 4 else ""}')
+
+    # Count the flops without a reset that read a cleared flop of their own clock
+    unjudged = [index for index in flops if index not in reset_of and index not in members_of]
+    reading = []
+    for index in unjudged:
+        reads = [design.pin_net(index, pin) for pin in design.data_pins(index)]
+        sources = design.cone(reads + design.gate_enables(clock_of[index][1]))
+        if any(design.owner[source] in reset_of and design.owner[source] in clock_of
+               and clock_of[design.owner[source]][0] == clock_of[index][0] for source in sources):
+            reading.append(display(instances[index][1]))
+    say(f'note: {len(unjudged)} flops outside the sequencers have a constant inactive reset, so they are neither '
+        f'sources nor judged readers. {len(reading)} of them read a cleared flop of their own clock'
+        + (f' ({", ".join(sorted(reading)[:3])}, ...)' if reading else '')
+        + '. That their values are rewritten before use after a reset is not proved by this check')
 
     # List the readers with the nets they read, clock gate enables included
     readers = []
-    for index in flops:
-        if index in reset_of:
+    for index in sorted(reset_of):
+        if index in flops:
             data_pins = design.data_pins(index)
             reads = [design.pin_net(index, pin) for pin in data_pins]
-            for gate in clock_of[index][1]:
-                known = design.known_inputs(gate)
-                reads += [design.pin_net(gate, pin) for pin in instances[gate][0].enables if pin not in known]
-            readers.append((display(instances[index][1]), index, reads, data_pins))
-    for index in partitions:
+            readers.append((display(instances[index][1]), index, None, reads + design.gate_enables(clock_of[index][1]),
+                            data_pins))
+        else:
+            cell, instance, pins = instances[index]
+            for pin, nets in pins.items():
+                if cell.direction[pin] == 'input' and pin not in cell.clock and pin != partition_resets[cell.name]:
+                    readers += [(reader, index, None, [net], None) for reader, net in pin_bits(instance, pin, nets)]
+    macro_pins = 0
+    for index in macros:
         cell, instance, pins = instances[index]
-        for pin, nets in pins.items():
-            if cell.direction[pin] == 'input' and pin not in cell.clock and pin != partition_resets[cell.name]:
-                readers += [(reader, index, [net], None) for reader, net in pin_bits(instance, pin, nets)]
-    say(f'{len(readers)} readers, {len(source_owner)} sources')
+        for pin, clock_pin in cell.timed.items():
+            if cell.direction[pin] == 'input' and clock_pin in cell.clock:
+                gates = design.gate_enables(macro_clock(index, pin)[1])
+                bits = [(reader, net) for reader, net in pin_bits(instance, pin, pins.get(pin, []))
+                        if net not in design.constant]
+                readers += [(reader, index, pin, [net] + gates, None) for reader, net in bits]
+                macro_pins += len(bits)
+    say(f'{len(readers)} readers ({macro_pins} of them storage macro inputs, which have no reset), '
+        f'{len(design.owner)} sources')
 
-    # Take a read as a first stage when it comes through wires and feeds only D pins on its own clock
+    # Take a read as a first stage when it comes through wires and feeds one D pin on its own clock
     output_bits = {bit for port in outputs for bit in vectors.get(port, [port])}
 
     def first_stage(index, data_pins, source):
@@ -410,7 +760,7 @@ def run(netlist_path, config_path, liberty_paths):
                 or design.sources.get(design.through_wires(design.pin_net(index, data_pins[0]))) != source:
             return False
         cell, _, pins = instances[index]
-        stack, seen = [net for pin in cell.outputs for net in pins.get(pin, [])], set()
+        stack, seen, stages = [net for pin in cell.outputs for net in pins.get(pin, [])], set(), set()
         while stack:
             net = stack.pop()
             if net in output_bits:
@@ -425,80 +775,316 @@ def run(netlist_path, config_path, liberty_paths):
                             return False
                         elif pin in used:
                             stack += [item for item in load_pins.get(out_pin, []) if item not in seen]
-                elif (load_cell.kind != 'flop' or load not in clock_of or pin not in design.data_pins(load)
+                elif (load_cell.kind != 'flop' or pin not in design.data_pins(load)
                       or clock_of[load][0] != clock_of[index][0]):
                     return False
-        return True
+                else:
+                    stages.add(load)
+        return len(stages) == 1
 
-    # Find the raw resets that clear each domain without a clock edge, through reset pins alone. A
-    # source that a clock edge drives into a reset pin is a synchronous assertion, timed as data.
-    def raw_resets(domain, seen):
-        names = set()
-        for source in domain:
-            owner = source_owner[source]
-            if owner is None:
-                names.add(source)
-            elif owner not in seen and owner in reset_of:
-                seen.add(owner)
-                names |= raw_resets(reset_of[owner], seen)
-        return frozenset(names)
-
-    raw_of = {index: raw_resets(domain, set()) for index, domain in reset_of.items()}
-
-    # Judge every read
-    patterns = [([wildcard(item) for item in entry.get('from', [])], [wildcard(item) for item in entry.get('to', [])])
-                for entry in entries]
-    hits = [0] * len(entries)
-    synchronized = listed = 0
-    violations = []
-    for reader, index, reads, data_pins in readers:
+    # Find the crossings
+    crossings = []
+    synchronized = 0
+    for reader, index, pin, reads, data_pins in readers:
+        own = raw_of[index] if pin is None else {}
         for source in design.cone(reads):
-            owner = source_owner[source]
-            if owner not in reset_of or raw_of[owner] == raw_of[index]:
+            owner = design.owner[source]
+            if owner not in reset_of or raw_of[owner].keys() == own.keys():
                 continue
             if first_stage(index, data_pins, source):
                 synchronized += 1
-                continue
-            matches = [number for number, (sources, targets) in enumerate(patterns)
-                       if any(item.match(source) for item in sources) and any(item.match(reader) for item in targets)]
-            for number in matches:
-                hits[number] += 1
-            if matches:
-                listed += 1
             else:
-                violations.append((reset_of[index], reset_of[owner], reader, source))
+                crossings.append((reader, index, pin, reads, source, owner))
     say(f'{counted(synchronized, "read")} accepted as synchronizer first stages')
-    say(f'{counted(listed, "read")} accepted as listed paths')
 
-    # Check the list against this netlist
-    net_names = set(design.driver) | set(port_nets) | set(source_owner)
-    for number, entry in enumerate(entries, 1):
-        if not hits[number - 1]:
-            errors.append(f'listed path {number} ({", ".join(entry.get("from", []))} -> '
-                          f'{", ".join(entry.get("to", []))}) matches no crossing')
+    # Check the rules' entries against the sequencers
+    rules = {table: config.get(table, []) for table in REQUIRED}
+    hits = {table: [0] * len(entries) for table, entries in rules.items()}
+    for table in ('qualifier', 'idle'):
+        for number, entry in enumerate(rules[table], 1):
+            if entry.get('stop') and entry['stop'] not in stops:
+                errors.append(f'{table} entry {number}: {entry["stop"]} is not the stop of a reset sequencer '
+                              f'in this netlist' + (f' (stops: {", ".join(sorted(stops))})' if stops else ''))
+
+    # Find the pins that a source's reset crosses from, and the clear's lead over its stop for each
+    def crossing_pins(index, pin, owner):
+        own = raw_of[index] if pin is None else {}
+        found = {}
+        for raw_pin, through in raw_of[owner].items():
+            if raw_pin in own:
+                continue
+            sequencer = next((members_of[member] for member in through if member is not None), None)
+            if None in through or sequencer is None or sequencer.pin != raw_pin:
+                found[raw_pin] = (None, None)
+            else:
+                found[raw_pin] = (sequencer, min(sequencer.clear_leads[member] for member in through))
+        return found
+
+    solver = Solver(design, clock_of)
+
+    def source_leaf(net):
+        return None if net not in design.sources else \
+            (f'(not {solver.free(design.sources[net])})' if net in design.inverted else solver.free(design.sources[net]))
+
+    def flipped_leaf(source):
+        def leaf(net):
+            if source not in design.cone([net]):
+                return solver.net(net, None, source_leaf)
+            term = source_leaf(net)
+            return None if term is None else f'(not {term})'
+        return leaf
+
+    def next_term(reader, index, pin, reads, frame, leaf):
+        key = ('next', reader, frame)
+        if key not in solver.memo:
+            own = solver.free(('own', reader))
+            if pin is None and index in flops:
+                solver.memo[key] = solver.next_state(index, frame, leaf, own)
+            else:
+                value, *enables = [solver.net(net, frame, leaf) for net in reads]
+                solver.memo[key] = f'(ite (or false {" ".join(enables)}) {value} {own})' if enables else value
+        return solver.memo[key]
+
+    # Find the flops that a sequencer's members hold in reset, with the least edges from the stop's fall
+    def forced_leads(sequencer):
+        forced, changed = {}, True
+        while changed:
+            changed = False
+            for index in sorted(reset_of.keys() & flops):
+                domain = sorted(reset_of[index])
+                for source in domain:
+                    owner = design.owner[source]
+                    lead = sequencer.clear_leads.get(owner, forced.get(owner))
+                    others = [name for name in domain if name != source]
+                    if lead is None or forced.get(index, lead + 1) <= lead or len(others) > 10:
+                        continue
+                    held = reset_value[owner] if owner in forced else 0
+                    if all(held_in_reset(index, dict(zip(others, values), **{source: held}))
+                           for values in itertools.product((0, 1), repeat=len(others))):
+                        forced[index] = lead
+                        changed = True
+        return forced
+
+    def held_in_reset(index, values):
+        memo, pins = {}, instances[index][2]
+        return any(logic.value({pin: design.value(pins[pin][0], values, memo) for pin in logic.pins})
+                   for logic, _ in instances[index][0].resets)
+
+    # Unroll a macro enable's cone from the stop's fall, with the stop held low until the clears fall
+    # and every other flop free in the first frame. A flop on another clock is free in every frame.
+    # A cleared flop may take its reset value in any frame, and holds it from the frame after the
+    # clear's fall, because the clear reaches the flops within a clock period.
+    def frame_leaf(sequencer, frame):
+        stop_clock = clock_of[sequencer.stop][0]
+        if not hasattr(sequencer, 'forced'):
+            sequencer.forced = forced_leads(sequencer)
+
+        def state(index):
+            key = ('state', index, sequencer.stop, frame)
+            if key in solver.memo:
+                return solver.memo[key]
+            if index == sequencer.stop:
+                term = 'false' if frame <= max(sequencer.clear_leads.values()) else solver.free(key)
+            elif frame > sequencer.forced.get(index, frame):
+                term = smt_bool(reset_value[index])
+            elif frame == 0 or index in members_of or clock_of[index][0] != stop_clock:
+                term = solver.free(key)
+            else:
+                previous = frame_leaf(sequencer, frame - 1)
+                term = solver.next_state(index, ('frame', sequencer.stop, frame - 1), previous, previous.state(index))
+                if index in reset_of:
+                    term = solver.symbol(f'(ite {solver.free(("cleared",) + key)} '
+                                         f'{smt_bool(reset_value[index])} {term})')
+            solver.memo[key] = term
+            return term
+
+        def leaf(net):
+            if net in design.sources:
+                owner = design.owner[design.sources[net]]
+                if owner is None or owner not in flops:
+                    return solver.free(('port', net, sequencer.stop, frame))
+                return f'(not {state(owner)})' if net in design.inverted else state(owner)
+            if net in design.driver and not design.is_logic(design.driver[net][0]):
+                return solver.free(('output', net, sequencer.stop, frame))
+            return None
+        leaf.state = state
+        return leaf
+
+    # Ask whether a macro enable can be high at the clear's edge or the two after it
+    idle_proofs = {}
+
+    def idle_question(index, enable, sequencer, clear_edges):
+        key = (index, enable, sequencer.stop, clear_edges)
+        if key not in idle_proofs:
+            net = design.pin_net(index, enable)
+            reason = None
+            if clear_edges < 1:
+                reason = 'the clear falls with the stop'
+            elif clock_of[sequencer.stop][0] != macro_clock(index, enable)[0]:
+                reason = 'the stop is on another clock'
+            elif net is None:
+                reason = f'{enable} is not connected'
+            depth = reach_depth(net, sequencer, clear_edges) if net is not None else None
+            if reason is None and depth is None:
+                reason = f'{enable} does not reach {sequencer.names[sequencer.stop]} within ' \
+                         f'{counted(clear_edges, "flop")}'
+            question = None
+            if reason is None and net not in design.constant:
+                terms = [solver.net(net, ('frame', sequencer.stop, frame), frame_leaf(sequencer, frame))
+                         for frame in range(clear_edges - 1, clear_edges + 2)]
+                question = solver.ask(f'(or {" ".join(terms)})')
+            elif reason is None and design.constant[net]:
+                reason = f'{enable} is tied high'
+            idle_proofs[key] = {'reason': reason, 'question': question, 'depth': depth}
+        return idle_proofs[key]
+
+    # Find how many flops the enable's sequential fan-in passes before it reaches the stop
+    def reach_depth(net, sequencer, limit):
+        stop = sequencer.names[sequencer.stop]
+        level, seen = design.cone([net]), set()
+        for depth in range(limit + 1):
+            if stop in level:
+                return depth
+            owners = {design.owner[source] for source in level} - seen - {None}
+            seen |= owners
+            reads = [design.pin_net(owner, pin) for owner in owners if owner in flops for pin in design.data_pins(owner)]
+            reads += [net for owner in owners if owner in flops for net in design.gate_enables(clock_of[owner][1])]
+            level = design.cone(reads)
+        return None
+
+    # Match the crossings with the rules
+    judged = []
+    for reader, index, pin, reads, source, owner in crossings:
+        reset_names = reset_of[owner]
+        listed = [number for number, entry in enumerate(rules['listed'])
+                  if matches_any(entry.get('from', []), source) and matches_any(entry.get('to', []), reader)
+                  and (not entry.get('reset') or any(matches_any(entry['reset'], name) for name in reset_names))]
+        if listed:
+            for number in listed:
+                hits['listed'][number] += 1
+            judged.append((reader, index, pin, source, owner, ('listed', listed[0]), []))
+            continue
+        plans = []
+        for raw_pin, (sequencer, clear_edges) in crossing_pins(index, pin, owner).items():
+            stop = sequencer and sequencer.names[sequencer.stop]
+            idle = [number for number, entry in enumerate(rules['idle'])
+                    if pin is not None and entry.get('stop') == stop
+                    and matches_any(entry.get('macros', []), instances[index][1])
+                    and instances[index][0].timed.get(entry.get('enable')) == instances[index][0].timed[pin]]
+            qualifier = [number for number, entry in enumerate(rules['qualifier']) if entry.get('stop') == stop]
+            plans.append((raw_pin, sequencer, clear_edges, idle, qualifier))
+        questions = []
+        for raw_pin, sequencer, clear_edges, idle, qualifier in plans:
+            if sequencer is None or not (idle or qualifier):
+                questions = None
+                break
+            if idle:
+                entry = rules['idle'][idle[0]]
+                questions.append(('idle', idle[0], raw_pin, sequencer, clear_edges,
+                                  idle_question(index, entry['enable'], sequencer, clear_edges)))
+            else:
+                stop_net = next(net for net in sequencer.stop_nets if net not in design.inverted)
+                base = next_term(reader, index, pin, reads, None, source_leaf)
+                flipped = next_term(reader, index, pin, reads, ('flip', source), flipped_leaf(source))
+                refused = 'the clear falls with the stop' if clear_edges < 1 else None
+                question = None if refused else solver.ask(
+                    f'(and (not {solver.net(stop_net, None, source_leaf)}) (distinct {base} {flipped}))')
+                questions.append(('qualifier', qualifier[0], raw_pin, sequencer, clear_edges,
+                                  {'reason': refused, 'question': question}))
+        judged.append((reader, index, pin, source, owner, None, questions or []))
+
+    # Ask the solver, then keep the crossings whose every pin a rule holds
+    answers = solver.run()
+    violations, accepted, refusals = [], {}, {}
+    for reader, index, pin, source, owner, listed, questions in judged:
+        if listed:
+            accepted.setdefault(listed, []).append((reader, index, pin, source, owner))
+            continue
+        held = bool(questions)
+        for table, number, raw_pin, sequencer, clear_edges, proof in questions:
+            answer = None if proof['question'] is None else answers[proof['question']]
+            if answer == 'unknown':
+                errors.append(f'the solver could not decide the {table} rule for {source} -> {reader}')
+            if proof['reason'] or answer != 'unsat':
+                held = False
+                why = proof['reason'] or ('the enable can be high at the edges at which the clear lands'
+                                          if table == 'idle' else 'the next state depends on the source '
+                                          'with the stop low')
+                refusals.setdefault((table, number, why), []).append(f'{source} -> {reader}')
+        if held:
+            for table, number, raw_pin, sequencer, clear_edges, proof in questions:
+                hits[table][number] += 1
+                accepted.setdefault((table, number, sequencer.names[sequencer.stop], clear_edges),
+                                    []).append((reader, index, pin, source, owner))
+        else:
+            violations.append((reader, index, pin, source, owner))
+    for (table, number, why), paths in sorted(refusals.items()):
+        say(f'{table} entry {number + 1} refused for {counted(len(paths), "read")}: {why} '
+            f'(for example {sorted(paths)[0]})')
+    say(f'{counted(sum(len(paths) for key, paths in accepted.items() if key[0] == "listed"), "read")} '
+        f'accepted as listed paths')
+    for table in ('qualifier', 'idle'):
+        say(f'{counted(sum(len(paths) for key, paths in accepted.items() if key[0] == table), "read")} '
+            f'accepted by the {table} rule')
+
+    # Check the entries against this netlist
+    net_names = set(design.driver) | set(port_nets) | set(design.owner)
+    for table, entries in rules.items():
+        for number, entry in enumerate(entries, 1):
+            if not hits[table][number - 1]:
+                errors.append(f'{table} entry {number} ({describe(table, entry)}) matches no crossing')
+    for number, entry in enumerate(rules['listed'], 1):
         qualifier = entry.get('qualifier')
         if isinstance(qualifier, str) and qualifier and not any(map(wildcard(qualifier).match, net_names)):
-            errors.append(f'listed path {number} qualifier {qualifier} names no net or flop')
+            errors.append(f'listed entry {number} qualifier {qualifier} names no net or flop')
 
-    def domain_name(domain):
-        raw = sorted(raw_resets(domain, set()) - domain)
-        return (' & '.join(sorted(domain)) or '(nothing)') + (f' (from {", ".join(raw)})' if raw else '')
+    def domain_name(index, pin):
+        if pin is not None:
+            return 'none (storage macro)'
+        raw = sorted(raw_of[index])
+        return (' & '.join(sorted(reset_of[index])) or '(nothing)') + (f' (from {", ".join(raw)})' if raw else '')
 
-    # Print the violations in groups
-    domains = {domain: domain_name(domain) for violation in violations for domain in violation[:2]}
-    groups = {}
-    for own, other, reader, source in violations:
-        key = (domains[own], domains[other], module_prefix(reader), module_prefix(source))
-        groups.setdefault(key, []).append((source, reader))
-    for number, (key, paths) in enumerate(sorted(groups.items(), key=lambda item: (-len(item[1]), item[0])), 1):
-        print(f'\ngroup {number}: {counted(len(paths), "path")}')
-        for label, text in zip(('reader reset', 'source reset', 'readers in', 'sources in'), key):
-            print(f'  {label:<15}{text}')
-        for label, items in ('sources', {path[0] for path in paths}), ('readers', {path[1] for path in paths}):
-            print(f'  {label:<15}{len(items)}: {", ".join(sorted(items)[:4])}{", ..." if len(items) > 4 else ""}')
-        for source, reader in sorted(paths)[:3]:
-            print(f'  example        {source} -> {reader}')
-    if groups:
+    # Print the accepted crossings and the violations in groups
+    def print_groups(title, paths, details):
+        groups = {}
+        for reader, index, pin, source, owner in paths:
+            key = (domain_name(index, pin), domain_name(owner, None), module_prefix(reader), module_prefix(source))
+            groups.setdefault(key, []).append((source, reader))
+        for key, members in sorted(groups.items(), key=lambda item: (-len(item[1]), item[0])):
+            print(f'\n{title}: {counted(len(members), "path")}')
+            for label, text in zip(('reader reset', 'source reset', 'readers in', 'sources in'), key):
+                print(f'  {label:<15}{text}')
+            for label, text in details:
+                print(f'  {label:<15}{" ".join(text.split())}')
+            for label, items in ('sources', {path[0] for path in members}), ('readers', {path[1] for path in members}):
+                print(f'  {label:<15}{len(items)}: {", ".join(sorted(items)[:4])}{", ..." if len(items) > 4 else ""}')
+            for source, reader in sorted(members)[:3]:
+                print(f'  example        {source} -> {reader}')
+        return len(groups)
+
+    for key, paths in sorted(accepted.items(), key=lambda item: (item[0][0], item[0][1])):
+        table, number = key[0], key[1]
+        entry = rules[table][number]
+        if table == 'listed':
+            details = [('accepted by', f'listed entry {number + 1}, qualifier {entry["qualifier"]}'),
+                       ('evidence', entry.get('evidence', 'none')), ('reason', entry.get('reason', 'none'))]
+        elif table == 'qualifier':
+            details = [('accepted by', f'qualifier entry {number + 1}'),
+                       ('proof', f'cone proof with {key[2]} = 0: the next state does not depend on the source, '
+                                 f'and the clear falls {counted(key[3], "edge")} after the stop'),
+                       ('bench', entry['bench']), ('reason', entry['reason'])]
+        else:
+            depths = sorted({idle_proofs[index, entry['enable'], stops[key[2]].stop, key[3]]['depth']
+                             for _, index, _, _, _ in paths})
+            details = [('accepted by', f'idle entry {number + 1}'),
+                       ('proof', f'bounded proof: {entry["enable"]} is 0 at the clear\'s edge and the two after it '
+                                 f'({key[3]} to {key[3] + 2} edges after the stop falls), with {key[2]} = 0 from its '
+                                 f'fall to the clear and other state free; {entry["enable"]} reaches the stop '
+                                 f'through {" or ".join(map(str, depths))} flops'),
+                       ('bench', entry['bench']), ('reason', entry['reason'])]
+        print_groups('accepted', paths, details)
+    count = print_groups('group', violations, [])
+    if accepted or count:
         print()
     for error in errors:
         say(f'error: {error}')
@@ -506,16 +1092,26 @@ def run(netlist_path, config_path, liberty_paths):
     return len(violations), errors
 
 
+def describe(table, entry):
+    if table == 'listed':
+        return f'{", ".join(entry.get("from", []))} -> {", ".join(entry.get("to", []))}'
+    if table == 'idle':
+        return f'{", ".join(entry.get("macros", []))} {entry.get("enable")}, stop {entry.get("stop")}'
+    return f'stop {entry.get("stop")}'
+
+
 def main():
     parser = argparse.ArgumentParser(description='Check reset-domain crossings in a flat netlist.')
     parser.add_argument('netlist')
     parser.add_argument('--config', default=str(ROOT / 'tests' / 'reset_domains.toml'))
     parser.add_argument('--liberty', action='append', help='Liberty file to read in place of the default views')
+    parser.add_argument('--partition', action='append', default=[],
+                        help='netlist of a module to read in place of its instances')
     arguments = parser.parse_args()
     # Raise the recursion limit, because cones are traced recursively through long carry chains
     sys.setrecursionlimit(100000)
     try:
-        count, errors = run(arguments.netlist, arguments.config, arguments.liberty or LIBERTY)
+        count, errors = run(arguments.netlist, arguments.config, arguments.liberty or LIBERTY, arguments.partition)
     except Exception as error:
         say(f'error: {error}' if isinstance(error, CheckError) else f'error: {type(error).__name__}: {error}')
         say('FAIL (check could not run)')

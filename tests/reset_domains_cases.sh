@@ -3,8 +3,8 @@
 #
 # Each case is tests/cases/reset_domains/NAME.v. Its comment lines give the verdict that the check
 # must reach ("// expect: PASS" or "FAIL"), a line that its output must contain ("// message:"),
-# and optionally a settings file beside it ("// config:", common.toml by default) and a Liberty file
-# in place of the cell library ("// liberty:").
+# and optionally a settings file beside it ("// config:", common.toml by default), Liberty files
+# read besides the cell library ("// liberty:") and partition netlists ("// partition:").
 set -u
 
 root="$(cd "$(dirname "$0")/.." && pwd)"
@@ -32,6 +32,7 @@ for case_file in "${cases[@]}"; do
   message="$(sed -n 's|^// message: *||p' "$case_file")"
   config="$(sed -n 's|^// config: *||p' "$case_file")"
   liberty="$(sed -n 's|^// liberty: *||p' "$case_file")"
+  partition="$(sed -n 's|^// partition: *||p' "$case_file")"
   if [ "$expect" != PASS ] && [ "$expect" != FAIL ] || [ -z "$message" ]; then
     echo "$name: FAIL, the case gives no verdict or message"
     failed=$((failed + 1))
@@ -40,8 +41,10 @@ for case_file in "${cases[@]}"; do
 
   # Run the check with the case's settings
   log="$work/$name.log"
-  python3 tests/reset_domains.py "$case_file" --config "$cases_dir/${config:-common.toml}" \
-    --liberty "${liberty:-$cell_lib}" > "$log" 2>&1
+  options=(--config "$cases_dir/${config:-common.toml}" --liberty "$cell_lib")
+  for file in $liberty; do options+=(--liberty "$file"); done
+  for file in $partition; do options+=(--partition "$file"); done
+  python3 tests/reset_domains.py "$case_file" "${options[@]}" > "$log" 2>&1
   status=$?
   verdict="$(tail -n 1 "$log")"
 

@@ -1,7 +1,7 @@
 // List entry without evidence
 // expect: FAIL
 // config: no_evidence.toml
-// message: listed path 1 has no evidence
+// message: listed entry 1 has no evidence
 module no_evidence(clk, rst_a_n, rst_b_n, scan_mode, scan_en, data_in, data_out);
   input clk;
   input rst_a_n;

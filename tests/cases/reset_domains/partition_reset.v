@@ -1,0 +1,107 @@
+// Partition read from its netlist and cleared through its reset pin
+// expect: FAIL
+// liberty: tests/cases/reset_domains/case_sram.lib
+// partition: tests/cases/reset_domains/mini_lane.vg
+// message: source reset   u_rst.clear_q (from rst_n)
+module partition_reset(clk, rst_n, scan_mode, scan_en, data_in, data_out, spare_out);
+  input clk;
+  input rst_n;
+  input scan_mode;
+  input scan_en;
+  input data_in;
+  output data_out;
+  output spare_out;
+  wire one;
+  wire s_stage1;
+  wire s_stage2;
+  wire s_delay0;
+  wire s_delay1;
+  wire s_clear;
+  wire s_clear_n;
+  wire s_held;
+  wire s_next_run;
+  wire s_delay0_d;
+  wire s_delay1_d;
+  wire s_clear_d;
+  wire s_run;
+  wire s_reset_n;
+  sg13g2_tiehi _0_ (
+    .L_HI(one)
+  );
+  sg13g2_dfrbpq_1 \u_rst.stage1_q$_DFF_P_  (
+    .Q(s_stage1),
+    .CLK(clk),
+    .D(rst_n),
+    .RESET_B(one)
+  );
+  sg13g2_inv_1 _s1_ (
+    .Y(s_clear_n),
+    .A(s_clear)
+  );
+  sg13g2_or2_1 _s2_ (
+    .X(s_held),
+    .A(s_stage2),
+    .B(s_clear_n)
+  );
+  sg13g2_and2_1 _s3_ (
+    .X(s_next_run),
+    .A(s_stage1),
+    .B(s_held)
+  );
+  sg13g2_dfrbpq_1 \u_rst.stage2_q$_DFF_P_  (
+    .Q(s_stage2),
+    .CLK(clk),
+    .D(s_next_run),
+    .RESET_B(one)
+  );
+  sg13g2_or2_1 _s4_ (
+    .X(s_delay0_d),
+    .A(s_next_run),
+    .B(s_stage2)
+  );
+  sg13g2_dfrbpq_1 \u_rst.delay_q[0]$_DFF_P_  (
+    .Q(s_delay0),
+    .CLK(clk),
+    .D(s_delay0_d),
+    .RESET_B(one)
+  );
+  sg13g2_or2_1 _s5_ (
+    .X(s_delay1_d),
+    .A(s_next_run),
+    .B(s_delay0)
+  );
+  sg13g2_dfrbpq_1 \u_rst.delay_q[1]$_DFF_P_  (
+    .Q(s_delay1),
+    .CLK(clk),
+    .D(s_delay1_d),
+    .RESET_B(one)
+  );
+  sg13g2_or2_1 _s6_ (
+    .X(s_clear_d),
+    .A(s_next_run),
+    .B(s_delay1)
+  );
+  sg13g2_dfrbpq_1 \u_rst.clear_q$_DFF_P_  (
+    .Q(s_clear),
+    .CLK(clk),
+    .D(s_clear_d),
+    .RESET_B(one)
+  );
+  sg13g2_or2_1 _s7_ (
+    .X(s_run),
+    .A(s_stage2),
+    .B(scan_mode)
+  );
+  sg13g2_or2_1 _s8_ (
+    .X(s_reset_n),
+    .A(s_clear),
+    .B(scan_mode)
+  );
+  mini_lane u_part (
+    .clk(clk),
+    .rst_n(s_reset_n),
+    .scan_en(scan_en),
+    .addr_in({ data_in, data_in }),
+    .data_out({ data_out, spare_out })
+  );
+endmodule
