@@ -3,7 +3,6 @@
 HANDOFF := $(BUILD)/handoff
 LANE_HANDOFF := $(HANDOFF)/zone_lane
 TOP_HANDOFF := $(HANDOFF)/zone_trigger
-ECO_HANDOFF := $(HANDOFF)/zone_trigger_eco1
 MODES := func shift
 
 # The flow's extraction rules hold one corner, so every timing corner reads the nominal wires. A
@@ -17,10 +16,8 @@ RC_fast ?= nominal
 LANE_SPEFS := $(foreach rc,$(RC_CORNERS),$(LANE_HANDOFF)/zone_lane_$(rc).spef)
 TOP_SPEFS := $(foreach rc,$(RC_CORNERS),$(TOP_HANDOFF)/zone_trigger_$(rc).spef)
 TOP_VIEWS := $(TOP)/zone_trigger.lef $(TOP)/zone_trigger_slow.lib $(TOP)/zone_trigger_typ.lib $(TOP)/zone_trigger_fast.lib
-ECO_SPEFS := $(foreach rc,$(RC_CORNERS),$(ECO_HANDOFF)/zone_trigger_$(rc).spef)
-ECO_VIEWS := $(patsubst $(TOP)/%,$(ECO_LEVEL)/%,$(TOP_VIEWS))
 
-.PHONY: handoff top-views eco-views signoff skew-table hold-report
+.PHONY: handoff top-views eco-views eco2-views signoff skew-table hold-report
 
 # Level settings of the hand-off sessions, as in the stages
 $(LANE_HANDOFF)/%: export DESIGN := zone_lane
@@ -37,14 +34,6 @@ $(TOP_HANDOFF)/%: export MACRO_LEFS := $(TOP_SRAM_LEF) $(LANE)/zone_lane.lef
 $(TOP_HANDOFF)/%: export MACRO_LIBS := $(TOP_SRAM_LIB) $(LANE)/zone_lane_slow.lib
 $(TOP_HANDOFF)/%: export FAST_LIBS := $(CELL_LIB_fast) $(TOP_SRAM_LIB_fast) $(LANE)/zone_lane_fast.lib
 
-# The ECO's views keep the top's file names, in a folder of their own
-$(ECO_HANDOFF)/%: export DESIGN := zone_trigger
-$(ECO_HANDOFF)/%: export LEVEL_DIR := $(ECO_LEVEL)
-$(ECO_HANDOFF)/%: export SDC_FILE := $(TOP_SDC)
-$(ECO_HANDOFF)/%: export MACRO_LEFS := $(TOP_SRAM_LEF) $(LANE)/zone_lane.lef
-$(ECO_HANDOFF)/%: export MACRO_LIBS := $(TOP_SRAM_LIB) $(LANE)/zone_lane_slow.lib
-$(ECO_HANDOFF)/%: export FAST_LIBS := $(CELL_LIB_fast) $(TOP_SRAM_LIB_fast) $(LANE)/zone_lane_fast.lib
-
 # Extract each routed level at each corner of the rules
 $(LANE_HANDOFF)/spef.inputs: $(LANE)/final.odb flow/common.tcl flow/extract.tcl $(foreach rc,$(RC_CORNERS),$(RC_RULES_$(rc))) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(RC_CORNERS))
@@ -58,14 +47,6 @@ $(TOP_HANDOFF)/spef.inputs: $(TOP)/final.odb $(LANE_VIEWS) flow/common.tcl flow/
 	$(call stamp,$(filter-out FORCE,$^),$(RC_CORNERS))
 
 $(TOP_HANDOFF)/zone_trigger_%.spef: $(TOP_HANDOFF)/spef.inputs
-	SPEF_FILE=$@ RC_RULES=$(RC_RULES_$*) $(call pnr_stage,spef_$*,flow/extract.tcl)
-	@grep -h "\] extracted\|\] wrote" $(@D)/logs/spef_$*.log
-
-$(ECO_HANDOFF)/spef.inputs: $(ECO_LEVEL)/final.odb $(LANE_VIEWS) flow/common.tcl flow/extract.tcl \
-  $(foreach rc,$(RC_CORNERS),$(RC_RULES_$(rc))) FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(RC_CORNERS))
-
-$(ECO_HANDOFF)/zone_trigger_%.spef: $(ECO_HANDOFF)/spef.inputs
 	SPEF_FILE=$@ RC_RULES=$(RC_RULES_$*) $(call pnr_stage,spef_$*,flow/extract.tcl)
 	@grep -h "\] extracted\|\] wrote" $(@D)/logs/spef_$*.log
 
@@ -96,21 +77,12 @@ $(TOP_HANDOFF)/zone_trigger_%.sdc: $(TOP_HANDOFF)/sdc.inputs
 $(TOP_HANDOFF)/zone_trigger_%_160.sdc: $(TOP_HANDOFF)/sdc.inputs
 	$(call export_sdc,zone_trigger,$*,$(GRADE_160_PERIOD))
 
-$(ECO_HANDOFF)/sdc.inputs: $(ECO_LEVEL)/final.odb $(ECO_SPEFS) $(LANE_VIEWS) $(TOP_SDC) flow/common.tcl flow/export_sdc.tcl FORCE
-	$(call stamp,$(filter-out FORCE,$^))
-
-$(ECO_HANDOFF)/zone_trigger_%.sdc: $(ECO_HANDOFF)/sdc.inputs
-	$(call export_sdc,zone_trigger,$*,$(GRADE_137_PERIOD))
-
-$(ECO_HANDOFF)/zone_trigger_%_160.sdc: $(ECO_HANDOFF)/sdc.inputs
-	$(call export_sdc,zone_trigger,$*,$(GRADE_160_PERIOD))
-
 # Leave the neighbours' driver out of the top's views too, since the timing model would count it into
 # every arc
-$(TOP)/views_sdc.inputs $(ECO_LEVEL)/views_sdc.inputs: $(TOP_SDC) FORCE
+$(TOP)/views_sdc.inputs $(ECO_LEVEL)/views_sdc.inputs $(ECO2_LEVEL)/views_sdc.inputs: $(TOP_SDC) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
-$(TOP)/views.sdc $(ECO_LEVEL)/views.sdc: %/views.sdc: %/views_sdc.inputs
+$(TOP)/views.sdc $(ECO_LEVEL)/views.sdc $(ECO2_LEVEL)/views.sdc: %/views.sdc: %/views_sdc.inputs
 	grep -v '^set_driving_cell' $(TOP_SDC) > $@
 
 # Write the top's abstract and one timing view a corner, each corner in a session of its own with the
@@ -137,32 +109,10 @@ $(TOP)/zone_trigger_%.lib: $(TOP)/views.inputs
 
 top-views: $(TOP_VIEWS)
 
-# The ECO top's views, written in its build folder as the released top's are, with the level settings
-# of its stages
-$(ECO_VIEWS) $(ECO_LEVEL)/views.inputs: export DESIGN := zone_trigger
-$(ECO_VIEWS) $(ECO_LEVEL)/views.inputs: export LEVEL_DIR := $(ECO_LEVEL)
-$(ECO_VIEWS) $(ECO_LEVEL)/views.inputs: export SDC_FILE := $(TOP_SDC)
-$(ECO_VIEWS) $(ECO_LEVEL)/views.inputs: export MACRO_LEFS := $(TOP_SRAM_LEF) $(LANE)/zone_lane.lef
-$(ECO_VIEWS) $(ECO_LEVEL)/views.inputs: export MACRO_LIBS := $(TOP_SRAM_LIB) $(LANE)/zone_lane_slow.lib
-$(ECO_VIEWS) $(ECO_LEVEL)/views.inputs: export FAST_LIBS := $(CELL_LIB_fast) $(TOP_SRAM_LIB_fast) $(LANE)/zone_lane_fast.lib
-
-$(ECO_LEVEL)/views.inputs: $(ECO_LEVEL)/final.odb $(ECO_SPEFS) $(ECO_LEVEL)/views.sdc $(LANE_VIEWS) flow/common.tcl \
-  flow/zone_trigger/abstract.tcl FORCE
-	$(call stamp,$(filter-out FORCE,$^))
-
-$(ECO_LEVEL)/zone_trigger_slow.lib $(ECO_LEVEL)/zone_trigger.lef &: $(ECO_LEVEL)/views.inputs
-	$(call top_view,slow,$(ECO_HANDOFF))
-
-$(ECO_LEVEL)/zone_trigger_%.lib: $(ECO_LEVEL)/views.inputs
-	$(call top_view,$*,$(ECO_HANDOFF))
-
-eco-views: $(ECO_VIEWS)
-
 # Copy the routed database, layout, netlist and views of each level. The lane's timing views are
 # copied as the lane's flow wrote them, since they hold no clock period and serve both grades.
 LANE_COPIES := $(addprefix $(LANE_HANDOFF)/,final.odb final.gds final.v $(notdir $(LANE_VIEWS)))
 TOP_COPIES := $(addprefix $(TOP_HANDOFF)/,final.odb final.gds final.v $(notdir $(TOP_VIEWS)))
-ECO_COPIES := $(addprefix $(ECO_HANDOFF)/,final.odb final.gds final.v $(notdir $(ECO_VIEWS)))
 
 $(LANE_HANDOFF)/copies.inputs: $(addprefix $(LANE)/,$(notdir $(LANE_COPIES))) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
@@ -176,29 +126,78 @@ $(TOP_HANDOFF)/copies.inputs: $(addprefix $(TOP)/,$(notdir $(TOP_COPIES))) FORCE
 $(TOP_COPIES) &: $(TOP_HANDOFF)/copies.inputs
 	cp $(addprefix $(TOP)/,$(notdir $(TOP_COPIES))) $(TOP_HANDOFF)/
 
-$(ECO_HANDOFF)/copies.inputs: $(addprefix $(ECO_LEVEL)/,$(notdir $(ECO_COPIES))) FORCE
-	$(call stamp,$(filter-out FORCE,$^))
+# The ECOs' views keep the top's file names, each in a hand-off folder of its own and written in its
+# build folder as the released top's are, with the level settings of its stages: the target prefix,
+# hand-off folder and level folder
+define eco_handoff_rules
+$(1)_SPEFS := $$(foreach rc,$$(RC_CORNERS),$(2)/zone_trigger_$$(rc).spef)
+$(1)_VIEWS := $$(patsubst $$(TOP)/%,$(3)/%,$$(TOP_VIEWS))
+$(1)_COPIES := $$(addprefix $(2)/,final.odb final.gds final.v $$(notdir $$($(1)_VIEWS)))
+$(1)_SDCS := $$(foreach mode,$$(MODES),$(2)/zone_trigger_$$(mode).sdc $(2)/zone_trigger_$$(mode)_160.sdc)
 
-$(ECO_COPIES) &: $(ECO_HANDOFF)/copies.inputs
-	cp $(addprefix $(ECO_LEVEL)/,$(notdir $(ECO_COPIES))) $(ECO_HANDOFF)/
+$(2)/% $$($(1)_VIEWS) $(3)/views.inputs: export DESIGN := zone_trigger
+$(2)/% $$($(1)_VIEWS) $(3)/views.inputs: export LEVEL_DIR := $(3)
+$(2)/% $$($(1)_VIEWS) $(3)/views.inputs: export SDC_FILE := $$(TOP_SDC)
+$(2)/% $$($(1)_VIEWS) $(3)/views.inputs: export MACRO_LEFS := $$(TOP_SRAM_LEF) $$(LANE)/zone_lane.lef
+$(2)/% $$($(1)_VIEWS) $(3)/views.inputs: export MACRO_LIBS := $$(TOP_SRAM_LIB) $$(LANE)/zone_lane_slow.lib
+$(2)/% $$($(1)_VIEWS) $(3)/views.inputs: export FAST_LIBS := $$(CELL_LIB_fast) $$(TOP_SRAM_LIB_fast) $$(LANE)/zone_lane_fast.lib
+
+$(2)/spef.inputs: $(3)/final.odb $$(LANE_VIEWS) flow/common.tcl flow/extract.tcl \
+  $$(foreach rc,$$(RC_CORNERS),$$(RC_RULES_$$(rc))) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^),$$(RC_CORNERS))
+
+$(2)/zone_trigger_%.spef: $(2)/spef.inputs
+	SPEF_FILE=$$@ RC_RULES=$$(RC_RULES_$$*) $$(call pnr_stage,spef_$$*,flow/extract.tcl)
+	@grep -h "\] extracted\|\] wrote" $$(@D)/logs/spef_$$*.log
+
+$(2)/sdc.inputs: $(3)/final.odb $$($(1)_SPEFS) $$(LANE_VIEWS) $$(TOP_SDC) flow/common.tcl flow/export_sdc.tcl FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^))
+
+$(2)/zone_trigger_%.sdc: $(2)/sdc.inputs
+	$$(call export_sdc,zone_trigger,$$*,$$(GRADE_137_PERIOD))
+
+$(2)/zone_trigger_%_160.sdc: $(2)/sdc.inputs
+	$$(call export_sdc,zone_trigger,$$*,$$(GRADE_160_PERIOD))
+
+$(3)/views.inputs: $(3)/final.odb $$($(1)_SPEFS) $(3)/views.sdc $$(LANE_VIEWS) flow/common.tcl \
+  flow/zone_trigger/abstract.tcl FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^))
+
+$(3)/zone_trigger_slow.lib $(3)/zone_trigger.lef &: $(3)/views.inputs
+	$$(call top_view,slow,$(2))
+
+$(3)/zone_trigger_%.lib: $(3)/views.inputs
+	$$(call top_view,$$*,$(2))
+
+$(1)-views: $$($(1)_VIEWS)
+
+$(2)/copies.inputs: $$(addprefix $(3)/,$$(notdir $$($(1)_COPIES))) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^))
+
+$$($(1)_COPIES) &: $(2)/copies.inputs
+	cp $$(addprefix $(3)/,$$(notdir $$($(1)_COPIES))) $(2)/
+endef
+
+$(eval $(call eco_handoff_rules,eco,$(HANDOFF)/zone_trigger_eco1,$(ECO_LEVEL)))
+$(eval $(call eco_handoff_rules,eco2,$(HANDOFF)/zone_trigger_eco2,$(ECO2_LEVEL)))
 
 HANDOFF_SDCS := $(foreach mode,$(MODES),$(LANE_HANDOFF)/zone_lane_$(mode).sdc $(LANE_HANDOFF)/zone_lane_$(mode)_160.sdc \
-  $(TOP_HANDOFF)/zone_trigger_$(mode).sdc $(TOP_HANDOFF)/zone_trigger_$(mode)_160.sdc \
-  $(ECO_HANDOFF)/zone_trigger_$(mode).sdc $(ECO_HANDOFF)/zone_trigger_$(mode)_160.sdc)
+  $(TOP_HANDOFF)/zone_trigger_$(mode).sdc $(TOP_HANDOFF)/zone_trigger_$(mode)_160.sdc)
 HANDOFF_FILES := $(LANE_COPIES) $(LANE_SPEFS) $(filter $(LANE_HANDOFF)/%,$(HANDOFF_SDCS)) \
   $(TOP_COPIES) $(TOP_SPEFS) $(filter $(TOP_HANDOFF)/%,$(HANDOFF_SDCS)) \
-  $(ECO_COPIES) $(ECO_SPEFS) $(filter $(ECO_HANDOFF)/%,$(HANDOFF_SDCS))
+  $(eco_COPIES) $(eco_SPEFS) $(eco_SDCS) $(eco2_COPIES) $(eco2_SPEFS) $(eco2_SDCS)
 
 handoff: $(HANDOFF_FILES)
 	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF)"
 	@cd $(HANDOFF) && ls -l $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES)) | awk '{ printf "%14d  %s\n", $$5, $$9 }'
 
-# Build both levels and ECO 1 of the top, sign each configuration off one after the other, run the
-# project's checks on the released and the ECO databases, and list every verdict. A top's levels check
+# Build both levels and the two ECOs of the top, sign each configuration off one after the other, run
+# the project's checks on the released and the ECO databases, and list every verdict. A top's levels check
 # reads its grade's lane run, so the lanes go before the tops. It finds the lane's GDS among the files
 # that the lane's run recorded, and a run records only files inside the checkout, so BUILD must lie
 # there (a link to another folder will do).
-SIGNOFF_CONFIGS := $(GRADE_137_CONFIGS) $(GRADE_160_CONFIGS) zone_trigger_eco1 zone_trigger_eco1_160
+SIGNOFF_CONFIGS := $(GRADE_137_CONFIGS) $(GRADE_160_CONFIGS) zone_trigger_eco1 zone_trigger_eco1_160 zone_trigger_eco2 \
+  zone_trigger_eco2_160
 
 # Flags for every sign-off run, such as --record after a change that moves the recorded figures
 SIGNOFF_FLAGS ?=
@@ -218,8 +217,12 @@ $(BUILD)/signoff/zone_trigger.inputs $(BUILD)/signoff/zone_trigger_160.inputs: $
   $(TOP)/final.gds $(SIGNOFF_LANE_FILES)
 $(BUILD)/signoff/zone_trigger_eco1.inputs $(BUILD)/signoff/zone_trigger_eco1_160.inputs: $(ECO_LEVEL)/synth.v \
   $(ECO_LEVEL)/final.def $(ECO_LEVEL)/final.gds $(ECO_LEVEL)/src.inputs $(TOP)/final.def $(SIGNOFF_LANE_FILES)
-$(BUILD)/signoff/zone_trigger.inputs $(BUILD)/signoff/zone_trigger_eco1.inputs: $(LANE_SIGNOFF)
-$(BUILD)/signoff/zone_trigger_160.inputs $(BUILD)/signoff/zone_trigger_eco1_160.inputs: $(LANE_160_SIGNOFF)
+$(BUILD)/signoff/zone_trigger_eco2.inputs $(BUILD)/signoff/zone_trigger_eco2_160.inputs: $(ECO2_LEVEL)/synth.v \
+  $(ECO2_LEVEL)/final.def $(ECO2_LEVEL)/final.gds $(ECO2_LEVEL)/src.inputs $(ECO_LEVEL)/final.def $(SIGNOFF_LANE_FILES)
+$(BUILD)/signoff/zone_trigger.inputs $(BUILD)/signoff/zone_trigger_eco1.inputs $(BUILD)/signoff/zone_trigger_eco2.inputs: \
+  $(LANE_SIGNOFF)
+$(BUILD)/signoff/zone_trigger_160.inputs $(BUILD)/signoff/zone_trigger_eco1_160.inputs \
+  $(BUILD)/signoff/zone_trigger_eco2_160.inputs: $(LANE_160_SIGNOFF)
 
 $(BUILD)/signoff/%.inputs: signoff/%.toml signoff/%.limits.toml designs/%.json $(SIGNOFF_SOURCES) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(SIGNOFF_FLAGS) $(shell $(SIGNOFF) --version 2>&1 | head -1))
@@ -239,7 +242,8 @@ $(BUILD)/signoff/%/report.json: $(BUILD)/signoff/%.inputs
 # lane's report is not made again for its top once its run has been tried. A configuration whose
 # inputs are unchanged keeps the verdict in its log.
 DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
-signoff: $(LANE)/final.gds $(LANE_VIEWS) $(TOP)/final.gds $(ECO_LEVEL)/final.gds $(ECO_LEVEL)/synth.v
+signoff: $(LANE)/final.gds $(LANE_VIEWS) $(TOP)/final.gds $(ECO_LEVEL)/final.gds $(ECO_LEVEL)/synth.v $(ECO2_LEVEL)/final.gds \
+  $(ECO2_LEVEL)/synth.v
 	@case "$(abspath $(BUILD))" in "$(CURDIR)"/*) ;; \
 	  *) echo "signoff: BUILD ($(BUILD)) lies outside the checkout, where the top cannot find the lane's run"; exit 1;; esac
 	@mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_VERDICTS)
@@ -255,23 +259,28 @@ signoff: $(LANE)/final.gds $(LANE_VIEWS) $(TOP)/final.gds $(ECO_LEVEL)/final.gds
 	  else verdict="not run (make exit $$code)"; echo "signoff: $$config $$verdict"; fi; \
 	  printf '%-24s %s\n' $$config "$$verdict" >> $(SIGNOFF_VERDICTS); \
 	done
-	@$(if $(DRY_RUN),exit 0;) echo "signoff: project checks of the released and ECO 1 databases at $(CHECK_PERIODS) ns," \
-	  "log $(BUILD)/signoff/checks.log"; \
+	@$(if $(DRY_RUN),exit 0;) echo "signoff: project checks of the released, ECO 1 and ECO 2 databases at" \
+	  "$(CHECK_PERIODS) ns, log $(BUILD)/signoff/checks.log"; \
 	$(MAKE) --no-print-directory checks > $(BUILD)/signoff/checks.log 2>&1; \
 	count=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/signoff/checks.log | tail -1); \
 	failures=$$(sed -n 's/^checks: failed://p' $(BUILD)/signoff/checks.log | tail -1); \
-	for check in $(RELEASED_CHECKS) $(ECO_CHECK_TARGETS); do \
-	  case " $(ECO_CHECK_TARGETS) " in *" $$check "*) database=zone_trigger_eco1;; *) database=released;; esac; \
+	for check in $(RELEASED_CHECKS) $(ECO_CHECK_TARGETS) $(ECO2_CHECK_TARGETS); do \
+	  case " $(ECO2_CHECK_TARGETS) " in *" $$check "*) database=zone_trigger_eco2;; \
+	    *) case " $(ECO_CHECK_TARGETS) " in *" $$check "*) database=zone_trigger_eco1;; *) database=released;; esac;; esac; \
 	  if [ -z "$$count" ]; then result="not run to the end"; \
-	  elif echo " $$failures " | grep -q " $$check "; then result=FAIL; else result=pass; fi; \
-	  printf '%-24s %-18s %s\n' $$check $$database "$$result" >> $(SIGNOFF_VERDICTS); \
+	  elif echo " $$failures " | grep -q " $$check "; then \
+	    case " $(PENDING_CHECKS) " in *" $$check "*) result="FAIL, pending";; *) result=FAIL;; esac; \
+	  else result=pass; fi; \
+	  printf '%-30s %-18s %s\n' $$check $$database "$$result" >> $(SIGNOFF_VERDICTS); \
 	done; \
 	echo "signoff: results"; \
 	cat $(SIGNOFF_VERDICTS); \
 	total=$$(wc -l < $(SIGNOFF_VERDICTS)); \
 	passed=$$(grep -c ' SIGNOFF PASS\| pass$$' $(SIGNOFF_VERDICTS)); \
-	echo "$$passed passed, $$((total - passed)) failed"; \
-	[ $$passed -eq $$total ] && [ $$total -eq $(words $(SIGNOFF_CONFIGS) $(RELEASED_CHECKS) $(ECO_CHECK_TARGETS)) ]
+	pending=$$(grep -c ' FAIL, pending$$' $(SIGNOFF_VERDICTS)); \
+	echo "$$passed passed, $$((total - passed)) failed, $$pending of them pending"; \
+	[ $$((passed + pending)) -eq $$total ] && \
+	  [ $$total -eq $(words $(SIGNOFF_CONFIGS) $(RELEASED_CHECKS) $(ECO_CHECK_TARGETS) $(ECO2_CHECK_TARGETS)) ]
 
 # Skew schedule table: each mode, corner and grade of the lane alone and of the top with its four
 # lanes in a session of its own, then the document. The clock figures must agree between the grades,

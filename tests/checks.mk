@@ -28,15 +28,13 @@ CLOCK_CHECK_PERIOD ?= $(GRADE_160_PERIOD)
 # Sign-off reports of configurations, which hold each level's static drop
 signoff_reports = $(foreach config,$(1),$(BUILD)/signoff/$(config)/report.json)
 
-# ECO 1 of the top, checked as the released top is, with the released lanes. Its checks keep their
-# files in a folder of their own.
+# The functional ECOs of the top, each checked as the released top is, with the released lanes. Each
+# keeps its checks' files in a folder of its own.
 ECO_LEVEL := $(BUILD)/zone_trigger_eco1
+ECO2_LEVEL := $(BUILD)/zone_trigger_eco2
 ECO_CHECK_STAGES ?= final route groute
-ECO_CHECK_DATABASES ?= lane-final eco-final
 ECO_CHECKS := $(CHECKS)/eco1
-ECO_EXPORT := $(ECO_CHECKS)/zone_trigger_eco1
-GRADE_137_ECO_CONFIGS := zone_lane zone_trigger_eco1
-GRADE_160_ECO_CONFIGS := zone_lane_160 zone_trigger_eco1_160
+ECO2_CHECKS := $(CHECKS)/eco2
 
 # Kit views of the checks. The cell models take their functions from the kit's Liberty, because the
 # platform's copy writes some of them with postfix negation (RESET_B'), which the model writer does
@@ -51,35 +49,38 @@ CHECK_LANE_ENV = DESIGN=zone_lane LEVEL_DIR=$(LANE) SDC_FILE=$(LANE_SDC) CHECK_S
 CHECK_TOP_ENV = DESIGN=zone_trigger LEVEL_DIR=$(TOP) SDC_FILE=$(TOP_SDC) CHECK_STAGES="$(TOP_CHECK_STAGES)" \
   MACRO_LEFS="$(TOP_SRAM_LEF) $(LANE)/zone_lane.lef" MACRO_LIBS="$(TOP_SRAM_LIB) $(LANE)/zone_lane_slow.lib"
 
-# The checks' lines name the ECO by its folder, while its module stays zone_trigger
-CHECK_ECO_ENV = DESIGN=zone_trigger_eco1 LEVEL_DIR=$(ECO_LEVEL) SDC_FILE=$(TOP_SDC) CHECK_STAGES="$(ECO_CHECK_STAGES)" \
-  MACRO_LEFS="$(TOP_SRAM_LEF) $(LANE)/zone_lane.lef" MACRO_LIBS="$(TOP_SRAM_LIB) $(LANE)/zone_lane_slow.lib"
-
 CHECK_NAMES := scan reset flat-timing insertion skew schedule hold utilization ir
-ECO_CHECK_NAMES := $(CHECK_NAMES)
-RELEASED_CHECKS := $(addprefix check-,$(CHECK_NAMES))
-ECO_CHECK_TARGETS := $(addprefix check-eco-,$(ECO_CHECK_NAMES)) check-reset-domains
+RELEASED_CHECKS := $(addprefix check-,$(CHECK_NAMES)) check-reset-domains-released
+ECO_CHECK_TARGETS := $(addprefix check-eco-,$(CHECK_NAMES)) check-reset-domains-eco1
+ECO2_CHECK_TARGETS := $(addprefix check-eco2-,$(CHECK_NAMES)) check-reset-domains
 CHECK_CASE_NAMES := scan-cut scan-swap reset-lost path-late clock-late write-clock-late hold-heavy utilization-dense \
-  ir-over eco-scan-extra reset-domains-write-full reset-domains-small
+  ir-over eco-scan-extra reset-domains-write-full reset-domains-eco1 reset-domains-small
 
-.PHONY: checks check-cases checks-export checks-export-eco $(RELEASED_CHECKS) $(ECO_CHECK_TARGETS) \
-  $(addprefix case-,$(CHECK_CASE_NAMES))
+# The reset-domain check fails on the released and ECO 1 netlists, whose faults the pending list names.
+# These two are listed with their verdicts but do not fail make checks.
+PENDING_CHECKS := check-reset-domains-released check-reset-domains-eco1
 
-# Run each target even after a failure, and count them
+.PHONY: checks check-cases checks-export checks-export-eco checks-export-eco2 $(RELEASED_CHECKS) $(ECO_CHECK_TARGETS) \
+  $(ECO2_CHECK_TARGETS) $(addprefix case-,$(CHECK_CASE_NAMES))
+
+# Run each target even after a failure, and count them. A failure of a target of the third list is
+# counted and named, and leaves the status alone.
 define run_all
-	@passed=0; failed=0; failures=""; \
+	@passed=0; failed=0; failures=""; pending=""; \
 	for target in $(1); do \
 	  echo "$(2): $$target"; \
 	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); failures="$$failures $$target"; fi; \
+	  else failed=$$((failed + 1)); failures="$$failures $$target"; \
+	    case " $(3) " in *" $$target "*) pending="$$pending $$target";; esac; fi; \
 	done; \
 	[ -z "$$failures" ] || echo "$(2): failed:$$failures"; \
+	[ -z "$$pending" ] || echo "$(2): failed and pending:$$pending"; \
 	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	[ $$failed -eq $$(echo $$pending | wc -w) ]
 endef
 
 checks:
-	$(call run_all,$(RELEASED_CHECKS) $(ECO_CHECK_TARGETS),checks)
+	$(call run_all,$(RELEASED_CHECKS) $(ECO_CHECK_TARGETS) $(ECO2_CHECK_TARGETS),checks,$(PENDING_CHECKS))
 
 check-cases:
 	$(call run_all,$(addprefix case-,$(CHECK_CASE_NAMES)),check-cases)
@@ -101,11 +102,9 @@ EXPORT_INPUTS := tests/export_level.tcl flow/common.tcl $(TECH_LEF) $(CELL_LEF) 
 
 checks-export: $(addprefix $(CHECKS)/zone_lane/,$(EXPORT_FILES)) $(addprefix $(CHECKS)/zone_trigger/,$(EXPORT_FILES))
 
-checks-export-eco: $(addprefix $(CHECKS)/zone_lane/,$(EXPORT_FILES)) $(addprefix $(ECO_EXPORT)/,$(EXPORT_FILES))
-
-$(CHECKS)/zone_lane/export.inputs: $(filter lane-%,$(CHECK_DATABASES) $(ECO_CHECK_DATABASES)) $(EXPORT_INPUTS) \
+$(CHECKS)/zone_lane/export.inputs: $(filter lane-%,$(CHECK_DATABASES)) $(EXPORT_INPUTS) \
   $(LANE_SDC) $(LANE_SRAM_LEF) $(LANE_SRAM_LIB) FORCE
-	$(call stamp,$(filter-out FORCE $(CHECK_DATABASES) $(ECO_CHECK_DATABASES),$^) \
+	$(call stamp,$(filter-out FORCE $(CHECK_DATABASES),$^) \
 	  $(call export_database,$(LANE),$(LANE_CHECK_STAGES)),$(LANE_CHECK_STAGES) fanout $(TREE_FANOUT))
 
 $(CHECKS)/zone_trigger/export.inputs: $(filter top-%,$(CHECK_DATABASES)) $(EXPORT_INPUTS) $(TOP_SDC) $(TOP_SRAM_LEF) \
@@ -113,19 +112,11 @@ $(CHECKS)/zone_trigger/export.inputs: $(filter top-%,$(CHECK_DATABASES)) $(EXPOR
 	$(call stamp,$(filter-out FORCE $(CHECK_DATABASES),$^) \
 	  $(call export_database,$(TOP),$(TOP_CHECK_STAGES)),$(TOP_CHECK_STAGES) fanout $(TREE_FANOUT))
 
-$(ECO_EXPORT)/export.inputs: $(filter eco-%,$(ECO_CHECK_DATABASES)) $(EXPORT_INPUTS) $(TOP_SDC) $(TOP_SRAM_LEF) \
-  $(TOP_SRAM_LIB) $(LANE)/zone_lane.lef $(LANE)/zone_lane_slow.lib FORCE
-	$(call stamp,$(filter-out FORCE $(ECO_CHECK_DATABASES),$^) \
-	  $(call export_database,$(ECO_LEVEL),$(ECO_CHECK_STAGES)),$(ECO_CHECK_STAGES) fanout $(TREE_FANOUT))
-
 $(addprefix $(CHECKS)/zone_lane/,$(EXPORT_FILES)) &: $(CHECKS)/zone_lane/export.inputs
 	$(call export_level,$(CHECK_LANE_ENV),$(CHECKS)/zone_lane)
 
 $(addprefix $(CHECKS)/zone_trigger/,$(EXPORT_FILES)) &: $(CHECKS)/zone_trigger/export.inputs
 	$(call export_level,$(CHECK_TOP_ENV),$(CHECKS)/zone_trigger)
-
-$(addprefix $(ECO_EXPORT)/,$(EXPORT_FILES)) &: $(ECO_EXPORT)/export.inputs
-	$(call export_level,$(CHECK_ECO_ENV),$(ECO_EXPORT))
 
 $(CHECKS)/cell_models.inputs: tests/cell_models.py $(MODEL_LIB) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
@@ -165,18 +156,13 @@ case-scan-swap: checks-export $(CELL_MODELS)
 	  $(SCAN_SHIFT) --top --work $(CHECK_CASES)/scan_swap/scan --lane-netlist $(CHECKS)/zone_lane/netlist.v \
 	  --top-netlist $(CHECK_CASES)/scan_swap/zone_trigger/netlist.v,^scan_shift: chain [0-9]*: FAIL)
 
-# The edit leaves no stitch record of its own, so the ECO's chains are the released chains with each
-# new register on the chain of the flop that the edit log says it follows: edit log and the record to
-# write
+# The edit leaves no stitch record of its own, so an ECO's chains are its start's chains with each new
+# register on the chain of the flop that the edit log says it follows: edit log, the record to write,
+# and the start's netlist and record (the released top's by default)
 define eco_chains
-	$(CHECK_PYTHON) tests/eco_chains.py --netlist $(TOP)/final.v --record $(TOP)/logs/place.log --edit-log $(1) --out $(2)
+	$(CHECK_PYTHON) tests/eco_chains.py --netlist $(or $(3),$(TOP)/final.v) --record $(or $(4),$(TOP)/logs/place.log) \
+	  --edit-log $(1) --out $(2)
 endef
-
-# Shift the four lanes and the edited top. The lane on its own is unchanged, and check-scan shifts it.
-check-eco-scan: checks-export-eco $(CELL_MODELS)
-	@mkdir -p $(ECO_CHECKS) && $(call eco_chains,$(ECO_LEVEL)/logs/edit.log,$(ECO_CHECKS)/chains.log)
-	@$(SCAN_SHIFT_COMMAND) --top --work $(ECO_CHECKS)/scan --lane-netlist $(CHECKS)/zone_lane/netlist.v \
-	  --top-netlist $(ECO_EXPORT)/netlist.v --lane-log $(LANE)/logs/place.log --top-log $(ECO_CHECKS)/chains.log
 
 # A record with one register more than the released top holds must fail the released top's shift
 case-eco-scan-extra: checks-export $(CELL_MODELS)
@@ -199,13 +185,6 @@ endef
 check-reset: $(CELL_MODELS)
 	@mkdir -p $(CHECKS)/reset && $(call reset_outputs,$(CHECK_RTL),$(CHECKS)/reset/simulation.log)
 
-# The ECO's patched copies of the RTL, lanes included
-ECO_SOURCES ?= eco-src
-
-check-eco-reset: $(ECO_SOURCES) $(CELL_MODELS)
-	@mkdir -p $(ECO_CHECKS)/reset && \
-	  $(call reset_outputs,$(addprefix $(ECO_LEVEL)/src/,$(CHECK_RTL)),$(ECO_CHECKS)/reset/simulation.log)
-
 case-reset-lost: $(CELL_MODELS)
 	@mkdir -p $(CHECK_CASES)/reset_lost
 	sed -f tests/cases/checks/reset_lost_control_regs.sed rtl/control_regs.v > $(CHECK_CASES)/reset_lost/control_regs.v
@@ -225,7 +204,7 @@ define flat_session
 	  grep -h '^[a-z_]*: \|^\[ *[0-9.]* s\]\|^Error' $$log; [ $$code -eq 0 ] && grep -q ': PASS' $$log; }
 endef
 
-$(CHECKS)/logs $(CHECKS)/reports $(ECO_CHECKS)/reports:
+$(CHECKS)/logs $(CHECKS)/reports:
 	mkdir -p $@
 
 # Flat timing at each grade's period, since the constraints' clocks, budgets and path limits follow it
@@ -242,23 +221,6 @@ check-skew: checks-export | $(CHECKS)/logs $(CHECKS)/reports
 
 check-schedule: checks-export | $(CHECKS)/logs $(CHECKS)/reports
 	@$(call flat_session,tests/skew_schedule.tcl,func,slow,$(CLOCK_CHECK_PERIOD))
-
-# The same sessions with the edited top in place of the released one
-eco_session = $(call flat_session,$(1),$(2),$(3),$(4),,$(ECO_EXPORT),$(ECO_CHECKS)/reports)
-
-check-eco-flat-timing: checks-export-eco | $(CHECKS)/logs $(ECO_CHECKS)/reports
-	@status=0; $(foreach period,$(CHECK_PERIODS),$(foreach mode,func shift,$(foreach corner,slow fast,\
-	  $(call eco_session,tests/flat_timing.tcl,$(mode),$(corner),$(period)) || status=1;))) exit $$status
-
-check-eco-insertion: checks-export-eco | $(CHECKS)/logs $(ECO_CHECKS)/reports
-	@$(call eco_session,tests/clock_insertion.tcl,func,slow,$(CLOCK_CHECK_PERIOD))
-
-check-eco-skew: checks-export-eco | $(CHECKS)/logs $(ECO_CHECKS)/reports
-	@status=0; $(foreach mode,func shift,$(foreach corner,slow typ fast,\
-	  $(call eco_session,tests/clock_skew.tcl,$(mode),$(corner),$(CLOCK_CHECK_PERIOD)) || status=1;)) exit $$status
-
-check-eco-schedule: checks-export-eco | $(CHECKS)/logs $(ECO_CHECKS)/reports
-	@$(call eco_session,tests/skew_schedule.tcl,func,slow,$(CLOCK_CHECK_PERIOD))
 
 # A late lane result must fail flat timing even at the slower grade
 case-path-late: checks-export | $(CHECKS)/logs $(CHECKS)/reports
@@ -300,11 +262,6 @@ check-hold: checks-export | $(CHECKS)/logs
 	$(call level_session,tests/hold_buffers.tcl,$(CHECK_TOP_ENV),$(CHECKS)/zone_trigger) || status=1; \
 	exit $$status
 
-# The edit keeps every released cell where it was, so the ECO's hold cells are told apart by the
-# released top's placed masters
-check-eco-hold: checks-export-eco | $(CHECKS)/logs
-	@$(call level_session,tests/hold_buffers.tcl,$(CHECK_ECO_ENV),$(ECO_EXPORT),,LEVEL_DIR=$(TOP))
-
 case-hold-heavy: checks-export | $(CHECKS)/logs
 	$(call check_fails,check-hold,hold_heavy_lane,$(CHECK_CASES)/hold_heavy.log,\
 	  $(call level_session,tests/hold_buffers.tcl,$(CHECK_LANE_ENV),$(CHECKS)/zone_lane,_case,\
@@ -323,24 +280,6 @@ check-utilization: checks-export | $(CHECKS)/logs
 	  UTILIZATION_STAGE=floorplan PLANNED_UTILIZATION=54) || status=1; \
 	exit $$status
 
-# The edit keeps the released outline and has no floorplan of its own. Its starting figure is that of
-# the floorplan stage run on its netlist, in a folder of the checks.
-ECO_FLOORPLAN := $(ECO_CHECKS)/floorplan
-ECO_FLOORPLAN_ENV = DESIGN=zone_trigger LEVEL_DIR=$(ECO_FLOORPLAN) SDC_FILE=$(TOP_SDC) \
-  MACRO_LEFS="$(TOP_SRAM_LEF) $(LANE)/zone_lane.lef" MACRO_LIBS="$(TOP_SRAM_LIB) $(LANE)/zone_lane_slow.lib"
-
-check-eco-utilization: checks-export-eco | $(CHECKS)/logs
-	@rm -rf $(ECO_FLOORPLAN) && mkdir -p $(ECO_FLOORPLAN)/logs && cp $(ECO_LEVEL)/synth.v $(ECO_FLOORPLAN)/
-	@$(ECO_FLOORPLAN_ENV) timeout $(CHECK_TIMEOUT) $(PNR) -log $(ECO_FLOORPLAN)/logs/floorplan.log \
-	  flow/zone_trigger/floorplan.tcl > /dev/null || { tail -20 $(ECO_FLOORPLAN)/logs/floorplan.log; exit 1; }
-	@grep "^outline: WARNING\|^utilization" $(ECO_FLOORPLAN)/logs/floorplan.log
-	@status=0; \
-	$(call level_session,tests/utilization.tcl,$(CHECK_ECO_ENV),$(ECO_EXPORT),_latest,\
-	  UTILIZATION_STAGE=latest PLANNED_UTILIZATION=54) || true; \
-	$(call level_session,tests/utilization.tcl,$(CHECK_ECO_ENV),$(ECO_EXPORT),,\
-	  LEVEL_DIR=$(ECO_FLOORPLAN) UTILIZATION_STAGE=floorplan PLANNED_UTILIZATION=54) || status=1; \
-	exit $$status
-
 case-utilization-dense: checks-export | $(CHECKS)/logs
 	$(call check_fails,check-utilization,utilization_dense_lane,$(CHECK_CASES)/utilization_dense.log,\
 	  $(call level_session,tests/utilization.tcl,$(CHECK_LANE_ENV),$(CHECKS)/zone_lane,_case,\
@@ -352,10 +291,6 @@ check-ir:
 	@$(CHECK_PYTHON) tests/ir_drop.py --grade 137.5 $(call signoff_reports,$(GRADE_137_CONFIGS)) \
 	  --grade 160 $(call signoff_reports,$(GRADE_160_CONFIGS))
 
-check-eco-ir:
-	@$(CHECK_PYTHON) tests/ir_drop.py --grade 137.5 $(call signoff_reports,$(GRADE_137_ECO_CONFIGS)) \
-	  --grade 160 $(call signoff_reports,$(GRADE_160_ECO_CONFIGS))
-
 # A grade over the limit fails the check, although the other grade is within it
 case-ir-over:
 	$(call check_fails,check-ir,ir_over,$(CHECK_CASES)/ir_over.log,\
@@ -363,26 +298,44 @@ case-ir-over:
 	  --grade 137.5 $(addprefix tests/cases/checks/ir_within/,zone_lane.json zone_trigger.json) \
 	  --grade 160 $(addprefix tests/cases/checks/ir_over/,zone_lane.json zone_trigger.json),^ir_drop: FAIL 160)
 
-# Reset-domain crossings of a synthesized top in mission mode, with the lanes as black boxes
-RESET_DOMAIN_LIBS = $(CELL_LIB) $(TOP_SRAM_LIB) $(LANE)/zone_lane_slow.lib
-ECO_NETLISTS ?= lane-views eco-synth
-RELEASED_NETLISTS ?= lane-views top-synth
-
-RESET_DOMAINS = $(CHECK_PYTHON) tests/reset_domains.py $(foreach lib,$(RESET_DOMAIN_LIBS),--liberty $(lib))
+# Reset-domain crossings of a synthesized top in mission mode, with the lanes' netlists read through
+# the top's reset pins
+RESET_DOMAIN_LIBS = $(CELL_LIB) $(TOP_SRAM_LIB) $(LANE_SRAM_LIB)
+RESET_DOMAINS = $(CHECK_PYTHON) tests/reset_domains.py $(foreach lib,$(RESET_DOMAIN_LIBS),--liberty $(lib)) \
+  --partition $(LANE)/synth.v
 
 # The group in which the record queue reads the FIFO's write_full across the write side's reset. ECO 1
 # removes it.
 WRITE_FULL_GROUP := u_trigger_back.u_record_fifo.write_full -> u_trigger_back.u_record_queue.
 WRITE_FULL_SOURCE := u_trigger_back.u_record_fifo.write_full
 
-# Judge the ECO's netlist. The crossings between the rst_cfg_n and rst_smp_n domains, which the ECO
-# does not change, still fail it.
-check-reset-domains: $(ECO_NETLISTS)
+# The crossings between the rst_cfg_n and rst_smp_n domains and the lane SRAM inputs that ECO 1 keeps
+# and ECO 2 removes
+ECO1_DOMAIN_GROUP := u_rst_cfg.stage2_q (from rst_cfg_n)
+ECO1_SRAM_GROUP := u_lane0.u_sram_a0.u_macro.A_ADDR
+
+# Judge ECO 2's netlist, which must pass, and the released and ECO 1 netlists, which fail on the
+# faults that the pending list names
+check-reset-domains: lane-synth eco2-synth
+	$(RESET_DOMAINS) $(ECO2_LEVEL)/synth.v
+
+check-reset-domains-released: lane-synth top-synth
+	$(RESET_DOMAINS) $(TOP)/synth.v
+
+check-reset-domains-eco1: lane-synth eco-synth
 	$(RESET_DOMAINS) $(ECO_LEVEL)/synth.v
 
-case-reset-domains-write-full: $(RELEASED_NETLISTS)
+case-reset-domains-write-full: lane-synth top-synth
 	$(call check_fails,check-reset-domains,released_write_full,$(CHECK_CASES)/reset_domains_released.log,\
 	  $(RESET_DOMAINS) $(TOP)/synth.v,$(WRITE_FULL_GROUP))
+
+case-reset-domains-eco1: lane-synth eco-synth
+	$(call check_fails,check-reset-domains,eco1_domains,$(CHECK_CASES)/reset_domains_eco1.log,\
+	  $(RESET_DOMAINS) $(ECO_LEVEL)/synth.v,$(ECO1_DOMAIN_GROUP))
+	@grep -q '$(ECO1_SRAM_GROUP)' $(CHECK_CASES)/reset_domains_eco1.log \
+	  || { echo "check-reset-domains case eco1_domains: the lane SRAM inputs are not among the failures"; exit 1; }
+	@! grep -q '$(WRITE_FULL_SOURCE)' $(CHECK_CASES)/reset_domains_eco1.log \
+	  || { echo "check-reset-domains case eco1_domains: the write_full group, which ECO 1 removes, is back"; exit 1; }
 
 # The check's own small netlists, each with the verdict and the line that it must give
 case-reset-domains-small:
@@ -393,3 +346,87 @@ case-reset-domains-small:
 loop-timing: $(TOP)/place.odb
 	@$(CHECK_TOP_ENV) CLK_SMP_PERIOD=$(FLOW_PERIOD) $(PNR) -log $(TOP)/logs/loops.log tests/loop_timing.tcl > /dev/null; \
 	  status=$$?; grep '^loops\|^Error' $(TOP)/logs/loops.log; exit $$status
+
+# The checks of a functional ECO's database: target prefix, level folder, checks folder, the start's
+# netlist and chain record, the make targets of its patched sources and database, and its sign-off
+# configuration at 137.5 MHz. The checks' lines name the ECO by its folder, while its module stays
+# zone_trigger.
+define eco_check_rules
+$(1)_EXPORT := $(3)/$(notdir $(2))
+$(1)_ENV = DESIGN=$(notdir $(2)) LEVEL_DIR=$(2) SDC_FILE=$$(TOP_SDC) CHECK_STAGES="$$(ECO_CHECK_STAGES)" \
+  MACRO_LEFS="$$(TOP_SRAM_LEF) $$(LANE)/zone_lane.lef" MACRO_LIBS="$$(TOP_SRAM_LIB) $$(LANE)/zone_lane_slow.lib"
+$(1)_FLOORPLAN := $(3)/floorplan
+
+checks-export-$(1): $$(addprefix $$(CHECKS)/zone_lane/,$$(EXPORT_FILES)) $$(addprefix $$($(1)_EXPORT)/,$$(EXPORT_FILES))
+
+$$($(1)_EXPORT)/export.inputs: $(7) $$(EXPORT_INPUTS) $$(TOP_SDC) $$(TOP_SRAM_LEF) $$(TOP_SRAM_LIB) $$(LANE)/zone_lane.lef \
+  $$(LANE)/zone_lane_slow.lib FORCE
+	$$(call stamp,$$(filter-out FORCE $(7),$$^) \
+	  $$(call export_database,$(2),$$(ECO_CHECK_STAGES)),$$(ECO_CHECK_STAGES) fanout $$(TREE_FANOUT))
+
+$$(addprefix $$($(1)_EXPORT)/,$$(EXPORT_FILES)) &: $$($(1)_EXPORT)/export.inputs
+	$$(call export_level,$$($(1)_ENV),$$($(1)_EXPORT))
+
+$(3)/reports:
+	mkdir -p $$@
+
+$(3)/chains.log: $(5) FORCE
+	@mkdir -p $(3) && $$(call eco_chains,$(2)/logs/edit.log,$$@,$(4),$(5))
+
+# Shift the four lanes and the edited top. The lane on its own is unchanged, and check-scan shifts it.
+check-$(1)-scan: checks-export-$(1) $$(CELL_MODELS) $(3)/chains.log
+	@$$(SCAN_SHIFT_COMMAND) --top --work $(3)/scan --lane-netlist $$(CHECKS)/zone_lane/netlist.v \
+	  --top-netlist $$($(1)_EXPORT)/netlist.v --lane-log $$(LANE)/logs/place.log --top-log $(3)/chains.log
+
+# Simulate the patched copies of the RTL, lanes included
+check-$(1)-reset: $(6) $$(CELL_MODELS)
+	@mkdir -p $(3)/reset && \
+	  $$(call reset_outputs,$$(addprefix $(2)/src/,$$(CHECK_RTL) $(8)),$(3)/reset/simulation.log)
+
+check-$(1)-flat-timing: checks-export-$(1) | $$(CHECKS)/logs $(3)/reports
+	@status=0; $$(foreach period,$$(CHECK_PERIODS),$$(foreach mode,func shift,$$(foreach corner,slow fast,\
+	  $$(call flat_session,tests/flat_timing.tcl,$$(mode),$$(corner),$$(period),,$$($(1)_EXPORT),$(3)/reports) \
+	  || status=1;))) exit $$$$status
+
+check-$(1)-insertion: checks-export-$(1) | $$(CHECKS)/logs $(3)/reports
+	@$$(call flat_session,tests/clock_insertion.tcl,func,slow,$$(CLOCK_CHECK_PERIOD),,$$($(1)_EXPORT),$(3)/reports)
+
+check-$(1)-skew: checks-export-$(1) | $$(CHECKS)/logs $(3)/reports
+	@status=0; $$(foreach mode,func shift,$$(foreach corner,slow typ fast,\
+	  $$(call flat_session,tests/clock_skew.tcl,$$(mode),$$(corner),$$(CLOCK_CHECK_PERIOD),,$$($(1)_EXPORT),$(3)/reports) \
+	  || status=1;)) exit $$$$status
+
+check-$(1)-schedule: checks-export-$(1) | $$(CHECKS)/logs $(3)/reports
+	@$$(call flat_session,tests/skew_schedule.tcl,func,slow,$$(CLOCK_CHECK_PERIOD),,$$($(1)_EXPORT),$(3)/reports)
+
+# The edit keeps every released cell where it was, so the ECO's hold cells are told apart by the
+# released top's placed masters
+check-$(1)-hold: checks-export-$(1) | $$(CHECKS)/logs
+	@$$(call level_session,tests/hold_buffers.tcl,$$($(1)_ENV),$$($(1)_EXPORT),,LEVEL_DIR=$$(TOP))
+
+# The edit keeps the released outline and has no floorplan of its own. Its starting figure is that of
+# the floorplan stage run on its netlist, in a folder of the checks.
+check-$(1)-utilization: checks-export-$(1) | $$(CHECKS)/logs
+	@rm -rf $$($(1)_FLOORPLAN) && mkdir -p $$($(1)_FLOORPLAN)/logs && cp $(2)/synth.v $$($(1)_FLOORPLAN)/
+	@DESIGN=zone_trigger LEVEL_DIR=$$($(1)_FLOORPLAN) SDC_FILE=$$(TOP_SDC) MACRO_LEFS="$$(TOP_SRAM_LEF) $$(LANE)/zone_lane.lef" \
+	  MACRO_LIBS="$$(TOP_SRAM_LIB) $$(LANE)/zone_lane_slow.lib" timeout $$(CHECK_TIMEOUT) $$(PNR) \
+	  -log $$($(1)_FLOORPLAN)/logs/floorplan.log flow/zone_trigger/floorplan.tcl > /dev/null \
+	  || { tail -20 $$($(1)_FLOORPLAN)/logs/floorplan.log; exit 1; }
+	@grep "^outline: WARNING\|^utilization" $$($(1)_FLOORPLAN)/logs/floorplan.log
+	@status=0; \
+	$$(call level_session,tests/utilization.tcl,$$($(1)_ENV),$$($(1)_EXPORT),_latest,\
+	  UTILIZATION_STAGE=latest PLANNED_UTILIZATION=54) || true; \
+	$$(call level_session,tests/utilization.tcl,$$($(1)_ENV),$$($(1)_EXPORT),,\
+	  LEVEL_DIR=$$($(1)_FLOORPLAN) UTILIZATION_STAGE=floorplan PLANNED_UTILIZATION=54) || status=1; \
+	exit $$$$status
+
+check-$(1)-ir:
+	@$$(CHECK_PYTHON) tests/ir_drop.py --grade 137.5 $$(call signoff_reports,zone_lane $(notdir $(2))) \
+	  --grade 160 $$(call signoff_reports,zone_lane_160 $(notdir $(2))_160)
+endef
+
+# ECO 1 starts from the released top, and ECO 2 from ECO 1, whose chain record its scan check writes.
+# ECO 2 adds the reset sequencer's file to the RTL.
+$(eval $(call eco_check_rules,eco,$(ECO_LEVEL),$(ECO_CHECKS),,,eco-src,lane-final eco-final,))
+$(eval $(call eco_check_rules,eco2,$(ECO2_LEVEL),$(ECO2_CHECKS),$(ECO_LEVEL)/final.v,$(ECO_CHECKS)/chains.log,eco2-src,\
+  lane-final eco2-final,rtl/reset_sequencer.v))

@@ -3,7 +3,7 @@ CI := $(BUILD)/ci
 include tools/equivalence.mk
 include tests/ci_top.mk
 
-CI_STEPS := lane-function top-function grade-function eco-src eco-function lane-place lane-equivalence lane-early \
+CI_STEPS := lane-function top-function grade-function eco-src eco-function eco2-src eco2-function lane-place lane-equivalence lane-early \
   top-early lane-early-160 top-early-160 lane-floorplan place-cases floorplan-cases top-floorplan top-floorplan-cases \
   top-constraints top-constraints-cases reset-domains own-benches own-bench-mutants
 
@@ -51,26 +51,39 @@ ci-eco-function: eco-src
 	$(SIGNOFF) run signoff/zone_trigger_eco1_160.toml --only lock,design,bench -j $(THREADS) \
 	  --out $(CI)/zone_trigger_eco1_160.function
 
-# Reset-domain crossings of both synthesized tops, which need the lane's views that the early steps
-# build. The check must pass its own cases and fail the released top with the group in which the
-# record queue reads write_full, and ECO 1's output must name write_full nowhere. Its verdict on ECO 1
-# is printed, and the crossings that ECO 1 leaves are judged by make checks.
-ci-reset-domains: lane-views top-synth eco-synth
+# ECO 2 of the top: its patches apply after ECO 1's, and the copies pass the sources and benches of
+# both grades
+ci-eco2-src: eco2-src
+
+ci-eco2-function: eco2-src
+	$(SIGNOFF) run signoff/zone_trigger_eco2.toml --only lock,design,bench -j $(THREADS) --out $(CI)/zone_trigger_eco2.function
+	$(SIGNOFF) run signoff/zone_trigger_eco2_160.toml --only lock,design,bench -j $(THREADS) \
+	  --out $(CI)/zone_trigger_eco2_160.function
+
+# Reset-domain crossings of the three synthesized tops, with the lanes' synthesized netlist. The check must pass its own cases, fail the released top with the
+# group in which the record queue reads write_full, fail ECO 1 with the crossings between the two
+# domains and the lane SRAM inputs and without write_full, and pass ECO 2.
+ci-reset-domains: lane-synth top-synth eco-synth eco2-synth
 	@mkdir -p $(CI)/reset_domains; status=0; \
 	RESET_CASES_BUILD=$(CI)/reset_domains/cases tests/reset_domains_cases.sh || status=1; \
-	released=$(CI)/reset_domains/zone_trigger.log; eco=$(CI)/reset_domains/zone_trigger_eco1.log; \
+	released=$(CI)/reset_domains/zone_trigger.log; eco1=$(CI)/reset_domains/zone_trigger_eco1.log; \
+	eco2=$(CI)/reset_domains/zone_trigger_eco2.log; \
 	$(RESET_DOMAINS) $(TOP)/synth.v > $$released 2>&1; released_status=$$?; \
-	$(RESET_DOMAINS) $(ECO_LEVEL)/synth.v > $$eco 2>&1; eco_status=$$?; \
-	verdict=$$(tail -1 $$released); echo "reset_domains: verdict on the released top: $${verdict#reset_domains: }"; \
-	verdict=$$(tail -1 $$eco); echo "reset_domains: verdict on ECO 1: $${verdict#reset_domains: }"; \
+	$(RESET_DOMAINS) $(ECO_LEVEL)/synth.v > $$eco1 2>&1; eco1_status=$$?; \
+	$(RESET_DOMAINS) $(ECO2_LEVEL)/synth.v > $$eco2 2>&1; eco2_status=$$?; \
+	for log in $$released $$eco1 $$eco2; do \
+	  verdict=$$(tail -1 $$log); echo "reset_domains: verdict on $$(basename $$log .log): $${verdict#reset_domains: }"; \
+	done; \
 	if [ $$released_status -eq 1 ] && grep -q '$(WRITE_FULL_GROUP)' $$released; then \
 	  echo "reset_domains: the released top fails with the write_full group, as it must"; \
 	else echo "reset_domains: the released top does not fail with the write_full group (log $$released)"; status=1; fi; \
-	if [ $$eco_status -gt 1 ] || grep -q 'could not run' $$eco || ! tail -1 $$eco | grep -q '^reset_domains: \(PASS\|FAIL\)'; then \
-	  echo "reset_domains: the check did not run to a verdict on ECO 1 (log $$eco)"; status=1; \
-	elif grep -q '$(WRITE_FULL_SOURCE)' $$eco; then \
-	  grep '$(WRITE_FULL_SOURCE)' $$eco | head -4; echo "reset_domains: ECO 1 still has the write_full group (log $$eco)"; status=1; \
-	else echo "reset_domains: ECO 1 has no write_full group"; fi; \
+	if [ $$eco1_status -eq 1 ] && grep -q '$(ECO1_DOMAIN_GROUP)' $$eco1 && grep -q '$(ECO1_SRAM_GROUP)' $$eco1 \
+	  && ! grep -q '$(WRITE_FULL_SOURCE)' $$eco1; then \
+	  echo "reset_domains: ECO 1 fails with the crossings between the domains and the lane SRAM inputs, as it must"; \
+	else echo "reset_domains: ECO 1 does not fail as recorded (log $$eco1)"; status=1; fi; \
+	if [ $$eco2_status -eq 0 ] && tail -1 $$eco2 | grep -q '^reset_domains: PASS$$'; then \
+	  echo "reset_domains: ECO 2 passes"; \
+	else echo "reset_domains: ECO 2 does not pass (log $$eco2)"; status=1; fi; \
 	exit $$status
 
 # The project's own benches, which reach what the bench that sign-off runs may not or does not:
