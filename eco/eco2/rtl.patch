@@ -119,14 +119,15 @@ diff -ruN a/rtl/request_crossbar.v b/rtl/request_crossbar.v
              blk_start <= column_start;
 diff -ruN a/rtl/reset_sequencer.v b/rtl/reset_sequencer.v
 --- a/rtl/reset_sequencer.v	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/reset_sequencer.v	2026-12-21 05:51:25.051679123 +0000
-@@ -0,0 +1,33 @@
++++ b/rtl/reset_sequencer.v	2026-12-21 07:06:21.050975793 +0000
+@@ -0,0 +1,38 @@
 +// Reset stop and clear sequencer
 +module reset_sequencer (
 +    input  wire clk,
 +    input  wire rst_n_in,
 +    input  wire scan_mode,
 +    output wire stop_n,
++    output wire port_enable,
 +    output wire rst_n_out
 +);
 +
@@ -152,6 +153,10 @@ diff -ruN a/rtl/reset_sequencer.v b/rtl/reset_sequencer.v
 +    // Hold the stop and the clear inactive in scan so that shift reaches every flop
 +    assign stop_n = stage2_q | scan_mode;
 +    assign rst_n_out = clear_q | scan_mode;
++
++    // Close the domain's ports from the first stage's sample, since a pulse that ends before the stop
++    // falls would otherwise leave them open until then
++    assign port_enable = (stage1_q & stage2_q) | scan_mode;
 +
 +endmodule
 diff -ruN a/rtl/sample_front.v b/rtl/sample_front.v
@@ -202,8 +207,8 @@ diff -ruN a/rtl/trigger_back.v b/rtl/trigger_back.v
          .read_clk    (clk_disp),
 diff -ruN a/rtl/zone_trigger.v b/rtl/zone_trigger.v
 --- a/rtl/zone_trigger.v	2026-12-21 05:51:16.027240993 +0000
-+++ b/rtl/zone_trigger.v	2026-12-21 05:58:05.750792473 +0000
-@@ -69,24 +69,31 @@
++++ b/rtl/zone_trigger.v	2026-12-21 07:06:21.052500403 +0000
+@@ -69,25 +69,36 @@
          .clk_out  (clk_disp_tree)
      );
  
@@ -214,32 +219,48 @@ diff -ruN a/rtl/zone_trigger.v b/rtl/zone_trigger.v
      wire rst_fifo_wr_n;
      wire rst_fifo_rd_n;
 -    wire rst_fifo_n = rst_smp_n & rst_disp_n;
+-
+-    reset_sync u_rst_smp (
+-        .clk       (clk_smp_tree),
+-        .rst_n_in  (rst_smp_n),
+-        .scan_mode (scan_mode),
+-        .rst_n_out (rst_smp_sync_n)
+-    );
+-
+-    reset_sync u_rst_cfg (
+-        .clk       (clk_cfg_tree),
+-        .rst_n_in  (rst_cfg_n),
+-        .scan_mode (scan_mode),
+-        .rst_n_out (rst_cfg_sync_n)
 +    wire smp_run;
 +    wire cfg_run;
- 
--    reset_sync u_rst_smp (
++    wire smp_ports_open;
++    wire cfg_ports_open;
++
 +    // Reset the record FIFO from the clk_smp domain's stop, so that a pulse that its sequencer misses
 +    // leaves the FIFO alone
 +    wire rst_fifo_n = smp_run & rst_disp_n;
 +
 +    reset_sequencer u_rst_smp (
-         .clk       (clk_smp_tree),
-         .rst_n_in  (rst_smp_n),
-         .scan_mode (scan_mode),
-+        .stop_n    (smp_run),
-         .rst_n_out (rst_smp_sync_n)
-     );
- 
--    reset_sync u_rst_cfg (
++        .clk         (clk_smp_tree),
++        .rst_n_in    (rst_smp_n),
++        .scan_mode   (scan_mode),
++        .stop_n      (smp_run),
++        .port_enable (smp_ports_open),
++        .rst_n_out   (rst_smp_sync_n)
++    );
++
 +    reset_sequencer u_rst_cfg (
-         .clk       (clk_cfg_tree),
-         .rst_n_in  (rst_cfg_n),
-         .scan_mode (scan_mode),
-+        .stop_n    (cfg_run),
-         .rst_n_out (rst_cfg_sync_n)
++        .clk         (clk_cfg_tree),
++        .rst_n_in    (rst_cfg_n),
++        .scan_mode   (scan_mode),
++        .stop_n      (cfg_run),
++        .port_enable (cfg_ports_open),
++        .rst_n_out   (rst_cfg_sync_n)
      );
  
-@@ -204,6 +211,29 @@
+     reset_sync u_rst_fifo_wr (
+@@ -204,6 +215,29 @@
      wire        back_busy;
      wire        fifo_wr_in_reset;
  
@@ -250,8 +271,8 @@ diff -ruN a/rtl/zone_trigger.v b/rtl/zone_trigger.v
 +    wire control_request_held = control_request & cfg_run & smp_run;
 +    wire zone_request_held = zone_request & cfg_run & smp_run;
 +
-+    // Gate the readies and valids at the ports with the raw reset pins, and keep them low until the
-+    // release after a pulse that ends before the clear
++    // Gate the readies and valids at the ports with the raw reset pins, and keep them low from the
++    // first stage's sample until the release, so that a pulse that ends before the clear closes them
 +    wire s_axi_awready_internal;
 +    wire s_axi_wready_internal;
 +    wire s_axi_arready_internal;
@@ -259,17 +280,17 @@ diff -ruN a/rtl/zone_trigger.v b/rtl/zone_trigger.v
 +    wire s_axi_rvalid_internal;
 +    wire zone_event_internal;
 +
-+    assign s_axi_awready = s_axi_awready_internal & rst_cfg_n & cfg_run;
-+    assign s_axi_wready = s_axi_wready_internal & rst_cfg_n & cfg_run;
-+    assign s_axi_arready = s_axi_arready_internal & rst_cfg_n & cfg_run;
-+    assign s_axi_bvalid = s_axi_bvalid_internal & rst_cfg_n & cfg_run;
-+    assign s_axi_rvalid = s_axi_rvalid_internal & rst_cfg_n & cfg_run;
-+    assign zone_event = zone_event_internal & rst_smp_n & smp_run;
++    assign s_axi_awready = s_axi_awready_internal & rst_cfg_n & cfg_ports_open;
++    assign s_axi_wready = s_axi_wready_internal & rst_cfg_n & cfg_ports_open;
++    assign s_axi_arready = s_axi_arready_internal & rst_cfg_n & cfg_ports_open;
++    assign s_axi_bvalid = s_axi_bvalid_internal & rst_cfg_n & cfg_ports_open;
++    assign s_axi_rvalid = s_axi_rvalid_internal & rst_cfg_n & cfg_ports_open;
++    assign zone_event = zone_event_internal & rst_smp_n & smp_ports_open;
 +
      // Control on clk_cfg
      control_regs #(
          .ROWS (ROWS)
-@@ -213,22 +243,23 @@
+@@ -213,22 +247,23 @@
          .scan_en             (scan_en),
          .s_axi_awaddr        (s_axi_awaddr),
          .s_axi_awvalid       (s_axi_awvalid),
@@ -298,7 +319,7 @@ diff -ruN a/rtl/zone_trigger.v b/rtl/zone_trigger.v
          .fifo_wr_in_reset    (fifo_wr_in_reset),
          .stopped             (stopped),
          .active              (active),
-@@ -285,7 +316,7 @@
+@@ -285,7 +320,7 @@
          .committed_rule      (committed_rule),
          .committed_holdoff_a (committed_holdoff_a),
          .committed_holdoff_b (committed_holdoff_b),
@@ -307,7 +328,7 @@ diff -ruN a/rtl/zone_trigger.v b/rtl/zone_trigger.v
          .control_commit      (control_commit),
          .control_abort       (control_abort),
          .control_acknowledge (control_acknowledge),
-@@ -313,7 +344,7 @@
+@@ -313,7 +348,7 @@
          .clk              (clk_smp_tree),
          .rst_n            (rst_smp_sync_n),
          .scan_en          (scan_en),
@@ -316,7 +337,7 @@ diff -ruN a/rtl/zone_trigger.v b/rtl/zone_trigger.v
          .zone_write       (zone_write),
          .zone_offset      (zone_offset),
          .zone_wdata       (zone_wdata),
-@@ -321,7 +352,7 @@
+@@ -321,7 +356,7 @@
          .zone_acknowledge (zone_acknowledge),
          .zone_failed      (zone_failed),
          .zone_rdata       (zone_rdata),
@@ -325,7 +346,7 @@ diff -ruN a/rtl/zone_trigger.v b/rtl/zone_trigger.v
          .front_busy       (front_busy),
          .back_busy        (back_busy),
          .wave_open        (wave_open),
-@@ -341,7 +372,7 @@
+@@ -341,7 +376,7 @@
          .clk                  (clk_smp_tree),
          .rst_n                (rst_smp_sync_n),
          .scan_en              (scan_en),
@@ -334,7 +355,7 @@ diff -ruN a/rtl/zone_trigger.v b/rtl/zone_trigger.v
          .samples_added        (samples_added),
          .columns_added        (columns_added),
          .wave_ended           (wave_ended),
-@@ -363,10 +394,11 @@
+@@ -363,10 +398,11 @@
          .clk              (clk_smp_tree),
          .rst_n            (rst_smp_sync_n),
          .scan_en          (scan_en),
@@ -347,7 +368,7 @@ diff -ruN a/rtl/zone_trigger.v b/rtl/zone_trigger.v
          .abort            (abort),
          .bank_next        (bank_next),
          .start_gain       (start_gain),
-@@ -502,6 +534,7 @@
+@@ -502,6 +538,7 @@
          .rst_n                (rst_smp_sync_n),
          .scan_mode            (scan_mode),
          .scan_en              (scan_en),
@@ -355,7 +376,7 @@ diff -ruN a/rtl/zone_trigger.v b/rtl/zone_trigger.v
          .lane_req_valid       (lane_req_valid),
          .lane_req_addr        (lane_req_addr),
          .lane_req_late        (lane_req_late),
-@@ -523,7 +556,7 @@
+@@ -523,7 +560,7 @@
          .bank0_holdoff_b      (bank0_holdoff_b),
          .bank1_holdoff_a      (bank1_holdoff_a),
          .bank1_holdoff_b      (bank1_holdoff_b),
