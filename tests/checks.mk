@@ -52,9 +52,9 @@ CHECK_TOP_ENV = DESIGN=zone_trigger LEVEL_DIR=$(TOP) SDC_FILE=$(TOP_SDC) CHECK_S
 CHECK_NAMES := scan reset flat-timing insertion skew schedule hold utilization ir
 RELEASED_CHECKS := $(addprefix check-,$(CHECK_NAMES)) check-reset-domains-released
 ECO_CHECK_TARGETS := $(addprefix check-eco-,$(CHECK_NAMES)) check-reset-domains-eco1
-ECO2_CHECK_TARGETS := $(addprefix check-eco2-,$(CHECK_NAMES)) check-reset-domains
+ECO2_CHECK_TARGETS := $(addprefix check-eco2-,$(CHECK_NAMES)) check-reset-domains check-eco2-assertions
 CHECK_CASE_NAMES := scan-cut scan-swap reset-lost path-late clock-late write-clock-late hold-heavy utilization-dense \
-  ir-over eco-scan-extra reset-domains-write-full reset-domains-eco1 reset-domains-small
+  ir-over eco-scan-extra reset-domains-write-full reset-domains-eco1 reset-domains-small eco2-assertions
 
 # The reset-domain check fails on the released and ECO 1 netlists, whose faults the pending list names.
 # These two are listed with their verdicts but do not fail make checks.
@@ -340,6 +340,33 @@ case-reset-domains-eco1: lane-synth eco-synth
 # The check's own small netlists, each with the verdict and the line that it must give
 case-reset-domains-small:
 	RESET_CASES_BUILD=$(CHECK_CASES)/reset_domains tests/reset_domains_cases.sh
+
+# The bench assertions that the reset-domain check names, bound into ECO 2's patched bench and run in
+# its reset runs at both grades: the folder of the RTL copies, and the runs' folder
+ECO2_ASSERTION_RUNS := +test=reset_smp +test=reset_cfg
+
+define eco2_assertions
+	status=0; for grade in 137 160; do \
+	  BENCH_GRADE=$$([ $$grade = 160 ] && echo 160) BENCH_DESIGN=designs/zone_trigger_eco2.json \
+	  BENCH_MAIN="$(ECO2_LEVEL)/src/tb/zone_trigger_tb.sv $(ECO2_LEVEL)/src/tb/reset_assertions.sv" \
+	  BENCH_BUILD=$(2)/$$grade BENCH_JOBS=$(THREADS) $(if $(1),BENCH_RTL_DIR=$(1)) \
+	  tests/run_bench.sh $(ECO2_ASSERTION_RUNS) || status=1; \
+	done; [ $$status -eq 0 ]
+endef
+
+check-eco2-assertions: eco2-src
+	@$(call eco2_assertions,,$(ECO2_CHECKS)/assertions)
+
+# Lane requests that ignore the clk_smp stop must fail the lane SRAM assertion
+case-eco2-assertions: eco2-src
+	@rm -rf $(CHECK_CASES)/eco2_assertions && mkdir -p $(CHECK_CASES)/eco2_assertions
+	cp -r $(ECO2_LEVEL)/src/rtl $(CHECK_CASES)/eco2_assertions/rtl
+	sed -i -f tests/cases/checks/assertion_request_gate.sed $(CHECK_CASES)/eco2_assertions/rtl/request_crossbar.v
+	@! cmp -s $(ECO2_LEVEL)/src/rtl/request_crossbar.v $(CHECK_CASES)/eco2_assertions/rtl/request_crossbar.v \
+	  || { echo "case-eco2-assertions: the RTL was not changed"; exit 1; }
+	$(call check_fails,check-eco2-assertions,request_gate,$(CHECK_CASES)/eco2_assertions/check.log,\
+	  { $(call eco2_assertions,$(CHECK_CASES)/eco2_assertions/rtl,$(CHECK_CASES)/eco2_assertions); },\
+	  lane_sram_idle_at_smp_clear)
 
 # Time the top's one-cycle loops on its placement at the flow's period
 .PHONY: loop-timing

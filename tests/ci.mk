@@ -3,7 +3,7 @@ CI := $(BUILD)/ci
 include tools/equivalence.mk
 include tests/ci_top.mk
 
-CI_STEPS := lane-function top-function grade-function eco-src eco-function eco2-src eco2-function lane-place lane-equivalence lane-early \
+CI_STEPS := lane-function top-function grade-function eco-src eco-function eco2-src eco2-function eco2-assertions lane-place lane-equivalence lane-early \
   top-early lane-early-160 top-early-160 lane-floorplan place-cases floorplan-cases top-floorplan top-floorplan-cases \
   top-constraints top-constraints-cases reset-domains own-benches own-bench-mutants
 
@@ -59,6 +59,9 @@ ci-eco2-function: eco2-src
 	$(SIGNOFF) run signoff/zone_trigger_eco2.toml --only lock,design,bench -j $(THREADS) --out $(CI)/zone_trigger_eco2.function
 	$(SIGNOFF) run signoff/zone_trigger_eco2_160.toml --only lock,design,bench -j $(THREADS) \
 	  --out $(CI)/zone_trigger_eco2_160.function
+
+# The bench assertions that the reset-domain check names, and their failing case
+ci-eco2-assertions: check-eco2-assertions case-eco2-assertions
 
 # Reset-domain crossings of the three synthesized tops, with the lanes' synthesized netlist. The check must pass its own cases, fail the released top with the
 # group in which the record queue reads write_full, fail ECO 1 with the crossings between the two

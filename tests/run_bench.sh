@@ -76,10 +76,13 @@ if [ -n "$grade" ]; then
   echo "grade $grade, clk_smp at $period ns: ${runs[*]}"
 fi
 
-# Collect the RTL list from the design description
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("designs/zone_trigger.json"))["files"]))')
+# Collect the RTL list from the design description. BENCH_DESIGN names another, such as an ECO's, and
+# BENCH_MAIN the main bench's files, such as an ECO's patched bench with its assertions.
+design="${BENCH_DESIGN:-designs/zone_trigger.json}"
+read -r -a main_bench <<< "${BENCH_MAIN:-tb/zone_trigger_tb.sv}"
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 if [ "${#rtl[@]}" -eq 0 ]; then
-  echo "no RTL files listed in designs/zone_trigger.json"
+  echo "no RTL files listed in $design"
   echo "0 passed, 1 failed"
   exit 1
 fi
@@ -129,11 +132,12 @@ build="$(readlink -m "$build")"
 mkdir -p "$build"
 
 build_bench() {
-  local top="$1" source="$2"
+  local top="$1"
+  shift
   echo "building $top in $build"
   if ! "${BENCH_SIMULATOR[@]}" --binary --timing -Wno-fatal -j "$jobs" --top-module "$top" \
       --Mdir "$build/$top" -o "$top" \
-      tb/models/sram_models.v tb/models/cell_models.v "${rtl[@]}" "$source" \
+      tb/models/sram_models.v tb/models/cell_models.v "${rtl[@]}" "$@" \
       > "$build/$top.build.log" 2>&1; then
     tail -n 30 "$build/$top.build.log"
     echo "0 passed, ${#runs[@]} failed"
@@ -141,7 +145,7 @@ build_bench() {
   fi
 }
 
-[ "$need_main" -eq 0 ] || build_bench zone_trigger_tb tb/zone_trigger_tb.sv
+[ "$need_main" -eq 0 ] || build_bench zone_trigger_tb "${main_bench[@]}"
 [ "$need_wave" -eq 0 ] || build_bench wave_number_tb tests/wave_number_tb.sv
 [ "$need_access" -eq 0 ] || build_bench zone_access_tb tests/zone_access_tb.sv
 
