@@ -274,7 +274,7 @@ two-step entry of the clk_smp and clk_cfg resets answers or has to avoid.
    * - E8
      - medium
      - An AR is taken at clk_cfg edge C0 and ``rst_cfg_n`` falls 2 ns later. At C1 ``s_axi_rvalid`` rises while ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` stay high, so an AW and W offered at C1 would be accepted, and the internal reset falls only after C2 or C3, 27 to 42 ns after the pin. AXI requires a slave's RVALID and BVALID low while ARESETn is low, the interface forbids a port accepting a transfer while its logic is in reset, and the bench already fails a ready or valid high during the clk_cfg reset. ``zone_event`` can pulse in the same way after ``rst_smp_n`` falls.
-     - Each ready and valid output of the two domains is ANDed at the port with its raw reset pin, and with the domain's stop so that it stays low until the release. No register reads the gated copies. The interface states that the master holds its valids low while ``rst_cfg_n`` is low.
+     - Each ready and valid output of the two domains is ANDed at the port with its raw reset pin, and with the sequencer's first stage and stop, so that it stays low from the pin's fall until the release, also after a pulse that ends before the stop falls. No register reads the gated copies. The interface states that the master holds its valids low while ``rst_cfg_n`` is low.
      - The bench's check of the AXI4-Lite outputs during the clk_cfg reset, and its check that ``zone_event`` is low while ``rst_smp_n`` is low, at every phase that the bench places.
    * - E9
      - medium
@@ -291,3 +291,26 @@ two-step entry of the clk_smp and clk_cfg resets answers or has to avoid.
      - A 4 ns ``rst_smp_n`` pulse between two clk_smp edges is never sampled by ``u_rst_smp``, but the FIFO's reset, ``rst_smp_n`` ANDed with ``rst_disp_n``, still clears both sides of the record FIFO. ``rec_valid`` falls, the FIFO empties and its write side is held for about four cycles and counts drops, while the counters and the pipeline run on. That is a third outcome, which the interface did not give.
      - The FIFO's clk_smp side takes its reset from the clk_smp stop, so a missed pulse changes nothing. The interface states the least pulse widths and that ``rec_valid`` falls a few edges after the pin.
      - A bench case of a short ``rst_smp_n`` pulse, checking that it has one of the stated outcomes.
+
+Found while building ECO 2
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 8 30 30 20
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E12
+     - medium
+     - Found by the bench's reset runs. A pulse that the first stage takes at E1 and that ends before E2 leaves the pin high and the stop not yet low, so a port gated by the pin and the stop alone opens between E1 and E2: the slave takes a transfer that the clear then cuts without a response, and ``zone_event`` shows an event of the reset's first cycle.
+     - The port gates also take the first stage, so each gated output is low from the edge that takes the low pin until the release.
+     - The bench's reset runs, whose pulses of half a clk_smp period, one clk_smp period and one clk_cfg period sample the gated outputs every sixteenth of a clk_smp period.
+   * - E13
+     - medium
+     - Found by the bench's reset runs. Both resets are asserted together for 4 clk_smp periods. The clk_smp domain leaves reset and loads setting bank 0 from the committed set before the clk_cfg clear, up to six clk_cfg periods after the fall, resets that set, so the engine starts with the settings committed before the reset. If the clk_smp domain's last load of the bank falls at the edge at which the clk_cfg clear lands, the bank can take a mixed value, a crossing of a register without a reset that the reset-domain check does not judge (E10).
+     - The interface requires ``rst_smp_n`` to stay low until at least 12 clk_smp periods after ``rst_cfg_n`` falls when both are asserted, and the integration notes ask the chip for it. The bench holds both resets low together for 12 or more clk_smp periods.
+     - The interface's requirement and the bench's joint resets. No run places a shorter joint pulse, and no check finds the mixed value.

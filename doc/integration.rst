@@ -915,7 +915,8 @@ routed database. It changes how ``rst_smp_n`` and ``rst_cfg_n`` are
 asserted, as *Zone trigger engine interface*, section *Resets of clk_smp and
 clk_cfg since functional ECO 2*, states. Each domain is stopped on its own
 clock and cleared three edges later, the AXI4-Lite readies and valids and
-``zone_event`` are gated at the port by their reset pin and the stop, and the record FIFO
+``zone_event`` are gated at the port by their reset pin and the sequencer's
+first stage and stop, and the record FIFO
 is reset from the clk_smp stop. Its configurations are ``zone_trigger_eco2``
 and ``zone_trigger_eco2_160``. The figures that the table leaves out are in
 the run record of functional ECO 2.
@@ -959,6 +960,9 @@ The chip must now provide the following:
   is low, and at power-on for at least five edges of each clock with both
   resets low, since the sequencers' flops have no reset of their own. Until
   then every output other than the six gated ones is unknown.
+* Both resets held low together for at least 12 clk_smp periods after
+  ``rst_cfg_n`` falls, at power-on and whenever the chip resets both, so that
+  the clk_cfg clear acts before the clk_smp domain loads its setting bank.
 * Each reset pulse as long as the interface's section *Pulse width* asks,
   one period of the reset's clock plus the first stage's setup and hold for
   a certain reset. A pulse shorter than four periods delays the first edge

@@ -481,7 +481,8 @@ Ports until the clear
        ``s_axi_bvalid``, ``s_axi_rvalid``
      - low from the pin's fall, with the slave cleared
      - low from the pin's fall until the release, gated at the port by
-       ``rst_cfg_n`` and the stop, while the slave runs until the clear
+       ``rst_cfg_n`` and by the sequencer's first stage and stop, while the
+       slave runs until the clear
    * - clk_cfg
      - ``s_axi_bresp``, ``s_axi_rresp``, ``s_axi_rdata``
      - 0 from the pin's fall
@@ -496,7 +497,7 @@ Ports until the clear
      - ``zone_event``
      - low from the pin's fall
      - low from the pin's fall until the release, gated at the port by
-       ``rst_smp_n`` and the stop
+       ``rst_smp_n`` and by the sequencer's first stage and stop
    * - clk_smp
      - ``smp_data``, ``smp_valid``, ``smp_start``
      - ignored from the pin's fall
@@ -591,9 +592,17 @@ The domain leaves reset just after R1+1 or just after E6, whichever is
 later, and it is R1+1 whenever the first stage has taken the low pin at E1
 to E4. The first transfer or sample block that the ports accept is the one
 sampled at the next edge, R1+2 as before, or E7 after a shorter pulse. The
-gated readies and valids stay low until then, so no AXI4-Lite transfer is
-taken at the port between the pin's rise and the release. A sample block
-offered in that time is lost with the clear.
+gated readies and valids stay low from the edge that takes the low pin until
+then, so no AXI4-Lite transfer is taken at the port between the pin's rise
+and the release, even after a pulse that ends before the stop falls. A
+sample block offered in that time is lost with the clear.
+
+When you assert both resets together, keep ``rst_smp_n`` low until at least
+12 clk_smp periods after ``rst_cfg_n`` fell. The clk_smp domain loads its
+setting bank from the committed set in the edges after its release, and the
+clk_cfg clear, up to six clk_cfg periods after the fall, must have reset that
+set before then. After a shorter joint pulse the clk_smp domain can start
+with the committed set from before the reset.
 
 Clocks and inputs during a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
