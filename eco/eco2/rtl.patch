@@ -119,8 +119,8 @@ diff -ruN a/rtl/request_crossbar.v b/rtl/request_crossbar.v
              blk_start <= column_start;
 diff -ruN a/rtl/reset_sequencer.v b/rtl/reset_sequencer.v
 --- a/rtl/reset_sequencer.v	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/reset_sequencer.v	2026-12-21 07:06:21.050975793 +0000
-@@ -0,0 +1,38 @@
++++ b/rtl/reset_sequencer.v	2026-12-21 07:28:32.490715693 +0000
+@@ -0,0 +1,39 @@
 +// Reset stop and clear sequencer
 +module reset_sequencer (
 +    input  wire clk,
@@ -132,31 +132,32 @@ diff -ruN a/rtl/reset_sequencer.v b/rtl/reset_sequencer.v
 +);
 +
 +    reg       stage1_q;
-+    reg       stage2_q;
++    reg       stop_q;
 +    reg [1:0] delay_q;
-+    reg       clear_q;
++    reg       stage2_q;
 +
 +    // Keep the domain stopped until its clear has acted, so that every pulse that the first stage
 +    // takes gives a full clear before the release
-+    wire next_run = stage1_q & (stage2_q | ~clear_q);
++    wire next_run = stage1_q & (stop_q | ~stage2_q);
 +
-+    // Sample the pin, stop the domain, then clear it three edges later. The stop and the clear rise
-+    // together. The flops have no reset of their own: the clock must run while the pin is low.
++    // Sample the pin, stop the domain, then clear it three edges later. The clear keeps the second
++    // stage's register and its release edge, and the stop rises with it. The flops have no reset of
++    // their own: the clock must run while the pin is low.
 +    always @(posedge clk) begin
 +        stage1_q <= rst_n_in;
-+        stage2_q <= next_run;
-+        delay_q[0] <= next_run | stage2_q;
++        stop_q <= next_run;
++        delay_q[0] <= next_run | stop_q;
 +        delay_q[1] <= next_run | delay_q[0];
-+        clear_q <= next_run | delay_q[1];
++        stage2_q <= next_run | delay_q[1];
 +    end
 +
 +    // Hold the stop and the clear inactive in scan so that shift reaches every flop
-+    assign stop_n = stage2_q | scan_mode;
-+    assign rst_n_out = clear_q | scan_mode;
++    assign stop_n = stop_q | scan_mode;
++    assign rst_n_out = stage2_q | scan_mode;
 +
 +    // Close the domain's ports from the first stage's sample, since a pulse that ends before the stop
 +    // falls would otherwise leave them open until then
-+    assign port_enable = (stage1_q & stage2_q) | scan_mode;
++    assign port_enable = (stage1_q & stop_q) | scan_mode;
 +
 +endmodule
 diff -ruN a/rtl/sample_front.v b/rtl/sample_front.v
