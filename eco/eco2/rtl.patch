@@ -119,8 +119,8 @@ diff -ruN a/rtl/request_crossbar.v b/rtl/request_crossbar.v
              blk_start <= column_start;
 diff -ruN a/rtl/reset_sequencer.v b/rtl/reset_sequencer.v
 --- a/rtl/reset_sequencer.v	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/reset_sequencer.v	2026-12-21 07:28:32.490715693 +0000
-@@ -0,0 +1,39 @@
++++ b/rtl/reset_sequencer.v	2026-12-21 08:00:02.606933474 +0000
+@@ -0,0 +1,47 @@
 +// Reset stop and clear sequencer
 +module reset_sequencer (
 +    input  wire clk,
@@ -135,6 +135,7 @@ diff -ruN a/rtl/reset_sequencer.v b/rtl/reset_sequencer.v
 +    reg       stop_q;
 +    reg [1:0] delay_q;
 +    reg       stage2_q;
++    reg       open_q;
 +
 +    // Keep the domain stopped until its clear has acted, so that every pulse that the first stage
 +    // takes gives a full clear before the release
@@ -151,13 +152,20 @@ diff -ruN a/rtl/reset_sequencer.v b/rtl/reset_sequencer.v
 +        stage2_q <= next_run | delay_q[1];
 +    end
 +
++    // Open the domain's ports only while the first stage and the stop both would be high. The pin is
++    // taken here directly, so that the flop can sit beside the ports: a late sample of a falling pin
++    // is masked by the pin itself at the port gate, and at a release the stop holds the flop low.
++    always @(posedge clk) begin
++        open_q <= rst_n_in & next_run;
++    end
++
 +    // Hold the stop and the clear inactive in scan so that shift reaches every flop
 +    assign stop_n = stop_q | scan_mode;
 +    assign rst_n_out = stage2_q | scan_mode;
 +
 +    // Close the domain's ports from the first stage's sample, since a pulse that ends before the stop
 +    // falls would otherwise leave them open until then
-+    assign port_enable = (stage1_q & stop_q) | scan_mode;
++    assign port_enable = open_q | scan_mode;
 +
 +endmodule
 diff -ruN a/rtl/sample_front.v b/rtl/sample_front.v
