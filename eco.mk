@@ -66,7 +66,7 @@ $(ECO)/eco_edits.tcl: $(ECO)/cones.inputs
 
 # Edit the released routed top: fill out, cones in, dead gates out, new cells placed with every start
 # cell locked, clocks and chains joined, and the touched nets routed again globally
-ECO_BACK := $(TOP_FLOW) flow/zone_trigger/corners.tcl $(LANE_VIEWS) $(TOP_SRAM_LIB_fast) flow/zone_trigger/eco.tcl
+ECO_BACK := $(TOP_FLOW) flow/zone_trigger/corners.tcl $(LANE_VIEWS) $(TOP_SRAM_LIB_fast) flow/zone_trigger/eco.tcl flow/eco_edit.tcl
 
 $(ECO)/edit.inputs: $(TOP)/final.odb $(ECO)/eco_edits.tcl $(ECO_BACK) FORCE
 	$(call stamp,$(filter-out FORCE,$^))

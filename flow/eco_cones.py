@@ -4,12 +4,15 @@
 patched synthesized netlists, and write the cells and connections that carry the patched logic
 into the released routed top, as Tcl lists for the ECO stage.
 
-usage: eco_cones.py SCOPE RELEASED.v RELEASED.def PATCHED.v LIBERTY OUT.tcl REPORT.txt LEF...
+usage: eco_cones.py [--prefix NAME] [--substitute] [--register-anchors] SCOPE RELEASED.v RELEASED.def
+                    PATCHED.v LIBERTY OUT.tcl REPORT.txt LEF...
 
-SCOPE lists the instance prefixes of the modules that the patch changes, separated by commas. A pin
-whose logic differs in structure but not over random samples is proved equal or different by the
-solver where it lies in that scope or reads a register of it. Elsewhere, the logic of the same RTL
-over the same registers is taken as unchanged, which the equivalence check of sign-off proves.
+NAME starts the names of the new cells and nets (eco1 by default). With --substitute, one gate is
+put into a released net wherever that gives changed pins their patched logic. SCOPE lists the
+instance prefixes of the modules that the patch changes, separated by commas. A pin whose logic
+differs in structure but not over random samples is proved equal or different by the solver where
+it lies in that scope or reads a register of it. Elsewhere, the logic of the same RTL over the same
+registers is taken as unchanged, which the equivalence check of sign-off proves.
 """
 
 import hashlib
@@ -23,6 +26,8 @@ VECTORS = 256
 MASK = (1 << VECTORS) - 1
 # Chain outputs, which the layout drives from its chains and synthesis ties low
 SCAN_PORTS = ("scan_out",)
+# The library's fanout limit, which a gate put into a released net keeps on that net
+MAX_FANOUT = 8
 
 
 def progress(text):
@@ -140,6 +145,7 @@ class Netlist:
         self.driver = {}
         self.loads = defaultdict(list)
         self.aliases = {}
+        self.virtual = set()
         text = open(path).read()
         module = re.search(r"\bmodule\s+(\w+)\s*\((.*?)\);(.*?)\bendmodule", text, re.S)
         if not module:
@@ -226,10 +232,12 @@ def match_register_names(patched, released):
 class Cones:
     """Evaluates nets of one netlist as vectors over named boundary points."""
 
-    def __init__(self, netlist, functions, sequential):
+    def __init__(self, netlist, functions, sequential, columns=()):
         self.netlist = netlist
         self.functions = functions
         self.sequential = sequential
+        self.columns = columns
+        self.mask = (1 << (VECTORS + len(columns))) - 1
         self.values = {}
         self.shapes = {}
         self.smt_names = {}
@@ -265,7 +273,15 @@ class Cones:
                     self.values[current] = point
                 else:
                     seeded = random.Random("/".join(point))
-                    self.values[current] = seeded.getrandbits(VECTORS)
+                    value = seeded.getrandbits(VECTORS)
+
+                    # Samples that the solver found, random where it left the point free
+                    for index, column in enumerate(self.columns):
+                        bit = column.get(point)
+                        if bit is None:
+                            bit = seeded.getrandbits(1)
+                        value |= bit << (VECTORS + index)
+                    self.values[current] = value
                 stack.pop()
                 continue
             cell, pin = self.netlist.driver[current]
@@ -277,7 +293,7 @@ class Cones:
                 stack.extend(missing)
                 continue
             variables = {name: self.values[pins[name]] for name in inputs}
-            self.values[current] = eval(python_expression(function), {}, {"v": variables}) & MASK
+            self.values[current] = eval(python_expression(function), {}, {"v": variables}) & self.mask
             stack.pop()
         return self.values[net]
 
@@ -333,7 +349,7 @@ class Cones:
             cell, pin = self.netlist.driver[current]
             master, pins = self.netlist.cells[cell]
             function = self.functions[master][pin]
-            inputs = set(re.findall(r"\b([A-Za-z_]\w*)\b", function))
+            inputs = sorted(set(re.findall(r"\b([A-Za-z_]\w*)\b", function)))
             missing = [pins[name] for name in inputs if pins[name] not in names]
             if missing:
                 stack.extend(missing)
@@ -416,6 +432,443 @@ def endpoints(netlist, cones):
     return found
 
 
+def boundary_points(cones, net):
+    """Boundary points behind a net, each with the net that carries it."""
+    found = {}
+    for current in cones.nets(net):
+        point = cones.boundary(current)
+        if point is not None and not isinstance(point, int):
+            found[point] = current
+    return found
+
+
+def changed_ends(patched_ends, released_ends, patched_cones, released_cones, new_cells):
+    """Data, reset and enable pins whose samples differ, other than those of new registers."""
+    found = []
+    for end, net in sorted(patched_ends.items()):
+        if end[0] in new_cells or end[1] == "CLK" or end[1].startswith(SCAN_PORTS) or end not in released_ends:
+            continue
+        if patched_cones.value(net) != released_cones.value(released_ends[end]):
+            found.append(end)
+    return found
+
+
+def rewire(patched, released, patched_ends, released_ends, patched_cones, released_cones, new_cells, functions, sequential):
+    """Find released logic that gives the patched logic of a group of changed pins once the one
+    register or port that it reads in place of another is swapped, such as the gate at the root of
+    a reset tree that now reads a new flop. Move that input of the gate nearest the old source, in
+    the released netlist too, where this leaves fewer pins changed. Return the moves as
+    [(cell, pin, (driver, driver pin))] and the cones of the changed released netlist."""
+    moves = []
+    changed = changed_ends(patched_ends, released_ends, patched_cones, released_cones, new_cells)
+    tried = set()
+    while True:
+        groups = defaultdict(list)
+        for end in changed:
+            groups[patched_cones.value(patched_ends[end])].append(end)
+        accepted = False
+        for ends in sorted(groups.values(), key=lambda group: (-len(group), group[0])):
+            released_points = boundary_points(released_cones, released_ends[ends[0]])
+            patched_points = boundary_points(patched_cones, patched_ends[ends[0]])
+            gone = [point for point in released_points if point not in patched_points]
+            added = [point for point in patched_points if point not in released_points]
+            if len(gone) != 1 or len(added) != 1 or (gone[0], added[0]) in tried:
+                continue
+            tried.add((gone[0], added[0]))
+
+            # The input to move is the one cell of the cone that reads the old source through
+            # buffers alone
+            readers = []
+            for cell in released_cones.cone(released_ends[ends[0]]):
+                master, pins = released.cells[cell]
+                if is_buffer(master):
+                    continue
+                for pin, net in pins.items():
+                    if released.driver.get(net) == (cell, pin):
+                        continue
+                    while released.driver.get(net, ("port",))[0] != "port" and released_cones.is_logic(released.driver[net][0]) \
+                            and is_buffer(released.cells[released.driver[net][0]][0]):
+                        net = released.cells[released.driver[net][0]][1]["A"]
+                    if released_cones.boundary(net) == gone[0]:
+                        readers.append((cell, pin))
+            if len(readers) != 1:
+                continue
+            cell, pin = readers[0]
+            source = added[0]
+            borrowed = False
+            if source[0] == "port":
+                new_net = source[1]
+            elif source[0] in released.cells:
+                new_net = released.cells[source[0]][1][source[1]]
+            else:
+                # A new register stands in the released netlist as its output alone
+                new_net = f"{source[0]}/{source[1]}"
+                released.driver[new_net] = source
+                released.cells[source[0]] = (patched.cells[source[0]][0], {source[1]: new_net})
+                borrowed = True
+            old_net = released.cells[cell][1][pin]
+            released.cells[cell][1][pin] = new_net
+            trial = Cones(released, functions, sequential)
+            now = changed_ends(patched_ends, released_ends, patched_cones, trial, new_cells)
+            if len(now) < len(changed):
+                released.loads[old_net].remove((cell, pin))
+                released.loads[new_net].append((cell, pin))
+                moves.append((cell, pin, source))
+                released_cones = trial
+                progress(f"{cell}/{pin} moved from {gone[0][0]} to {source[0]}, {len(changed) - len(now)} pins fewer changed")
+                changed = now
+                accepted = True
+                break
+            released.cells[cell][1][pin] = old_net
+            if borrowed:
+                del released.cells[source[0]]
+                del released.driver[new_net]
+        if not accepted:
+            return moves, released_cones
+
+
+def is_buffer(master):
+    return master.startswith(("sg13g2_buf", "sg13g2_dlygate"))
+
+
+def borrow(patched, released, patched_cones, net, borrowed):
+    """Copy the patched logic behind a net into the released netlist as cells that the layout does
+    not have, down to registers and ports, and return the released net that carries it."""
+    if net in borrowed:
+        return borrowed[net]
+    point = patched_cones.boundary(net)
+    if point is not None:
+        if point[0] == "port":
+            found = point[1]
+        elif point[0] in released.cells:
+            found = released.cells[point[0]][1][point[1]]
+        else:
+            found = f"{point[0]}/{point[1]}"
+            released.driver[found] = point
+            released.cells[point[0]] = (patched.cells[point[0]][0], {point[1]: found})
+        borrowed[net] = found
+        return found
+    cell, pin = patched.driver[net]
+    master, pins = patched.cells[cell]
+    copy = f"borrowed:{cell}"
+    mapped = {}
+    for name, other in pins.items():
+        if name == pin:
+            mapped[name] = f"borrowed:{net}"
+        else:
+            mapped[name] = borrow(patched, released, patched_cones, other, borrowed)
+    released.cells[copy] = (master, mapped)
+    released.virtual.add(copy)
+    released.driver[mapped[pin]] = (copy, pin)
+    for name, other in mapped.items():
+        if name != pin:
+            released.loads[other].append((copy, name))
+    borrowed[net] = mapped[pin]
+    return mapped[pin]
+
+
+class Trial:
+    """Values of the released netlist with some input pins given other values."""
+
+    def __init__(self, cones, compiled):
+        self.cones = cones
+        self.netlist = cones.netlist
+        self.compiled = compiled
+
+    def function(self, master, pin):
+        key = (master, pin)
+        if key not in self.compiled:
+            function = self.cones.functions[master][pin]
+            self.compiled[key] = (compile(python_expression(function), "function", "eval"),
+                                  set(re.findall(r"\b([A-Za-z_]\w*)\b", function)))
+        return self.compiled[key]
+
+    def ends(self, readers, released_ends):
+        """The nets after the readers up to registers and ports, and the pins that they reach."""
+        nets = set()
+        reached = {reader for reader in readers if reader in released_ends}
+        stack = [cell for cell, pin in readers]
+        seen = set()
+        while stack:
+            cell = stack.pop()
+            if cell in seen or cell not in self.netlist.cells or not self.cones.is_logic(cell):
+                continue
+            seen.add(cell)
+            for pin, net in self.netlist.cells[cell][1].items():
+                if self.netlist.driver.get(net) != (cell, pin):
+                    continue
+                nets.add(net)
+                for load in self.netlist.loads.get(net, []):
+                    if load in released_ends:
+                        reached.add(load)
+                    stack.append(load[0])
+        return nets, reached
+
+    def values(self, readers, value, nets, ends, released_ends):
+        """Each reached pin's value with the readers given the value."""
+        memo = {}
+
+        def evaluate(net):
+            stack = [net]
+            while stack:
+                current = stack[-1]
+                if current in memo or current not in nets:
+                    stack.pop()
+                    continue
+                cell, pin = self.netlist.driver[current]
+                master, pins = self.netlist.cells[cell]
+                code, inputs = self.function(master, pin)
+                missing = [pins[name] for name in inputs
+                           if (cell, name) not in readers and pins[name] in nets and pins[name] not in memo]
+                if missing:
+                    stack.extend(missing)
+                    continue
+                variables = {}
+                for name in inputs:
+                    if (cell, name) in readers:
+                        variables[name] = value
+                    elif pins[name] in nets:
+                        variables[name] = memo[pins[name]]
+                    else:
+                        variables[name] = self.cones.value(pins[name])
+                memo[current] = eval(code, {}, {"v": variables}) & self.cones.mask
+                stack.pop()
+            return memo[net] if net in nets else self.cones.value(net)
+
+        return {end: value if end in readers else evaluate(released_ends[end]) for end in ends}
+
+
+def sample_distance(first, second):
+    return bin(first ^ second).count("1")
+
+
+def substitute(patched, released, patched_ends, released_ends, patched_cones, released_cones, new_cells,
+               functions, sequential, scope):
+    """Put one gate into released nets where that gives changed pins their patched logic and
+    leaves every other pin as it was: the gate combines the net with a function of the sources
+    that the patch added (a run or stop qualifier, say), and takes over the net's readers in the
+    cones of the changed pins. Gates are taken greedily, most pins first, then most samples
+    brought nearer, and one that gives no pin its patched logic only where no other helps. Where
+    the solver finds a pin that a gate made equal on the samples to differ, the gate is taken out
+    and the solver's sample joins the others. A gate that gives no proved pin its patched logic in
+    the end is taken out again. Return the gates as
+    [(gate, released net, patched net of the other input, readers)], the pins that they reach and
+    the changed cones."""
+    applied = {}
+    borrowed = {}
+    compiled = {}
+    serial = 0
+    columns = []
+    first_changed = changed_ends(patched_ends, released_ends, patched_cones, released_cones, new_cells)
+    proved = set()
+
+    # Pins of the patched modules that the samples take as equal start with a sample of the solver
+    # where they differ
+    undecided = []
+    for end, net in sorted(patched_ends.items()):
+        if end[0] in new_cells or end[1] == "CLK" or end[1].startswith(SCAN_PORTS) or end not in released_ends \
+                or end in first_changed:
+            continue
+        if end[0].startswith(scope) or any(point.startswith(scope) for point in patched_cones.support(net)):
+            undecided.append(end)
+    models = counterexamples([(patched_ends[end], released_ends[end]) for end in undecided], patched_cones, released_cones)
+    for index in sorted(models):
+        columns.append(models[index])
+        first_changed.append(undecided[index])
+    progress(f"{len(undecided)} pins of the patched modules with equal samples, {len(models)} of them differ")
+
+    def apply(gate, net, other, readers):
+        nonlocal serial
+        name = f"gate:{serial}"
+        serial += 1
+        output = f"{name}/{gate[3]}"
+        other_net = borrow(patched, released, patched_cones, other, borrowed)
+        released.cells[name] = (gate[0], {gate[1]: net, gate[2]: other_net, gate[3]: output})
+        released.virtual.add(name)
+        released.driver[output] = (name, gate[3])
+        released.loads[net].append((name, gate[1]))
+        released.loads[other_net].append((name, gate[2]))
+        for cell, pin in readers:
+            released.loads[released.cells[cell][1][pin]].remove((cell, pin))
+            released.cells[cell][1][pin] = output
+            released.loads[output].append((cell, pin))
+            if (cell, pin) in released_ends:
+                released_ends[(cell, pin)] = output
+        applied[name] = (gate, net, other, readers)
+
+    def remove(name):
+        gate, net, other, readers = applied.pop(name)
+        output = released.cells[name][1][gate[3]]
+        for cell, pin in readers:
+            released.loads[output].remove((cell, pin))
+            released.cells[cell][1][pin] = net
+            released.loads[net].append((cell, pin))
+            if (cell, pin) in released_ends:
+                released_ends[(cell, pin)] = net
+        released.loads[net].remove((name, gate[1]))
+        released.loads[released.cells[name][1][gate[2]]].remove((name, gate[2]))
+        del released.cells[name]
+        del released.driver[output]
+        released.virtual.discard(name)
+
+    def reached_by(name, cones):
+        gate, net, other, readers = applied[name]
+        return Trial(cones, compiled).ends(set(readers), released_ends)[1]
+
+    def confirm(guided_patched, guided_released):
+        """Prove the pins that the samples take as equal, add a sample for each that is not, and
+        return those."""
+        equal = [end for end in first_changed if end not in proved and guided_patched.value(patched_ends[end])
+                 == guided_released.value(released_ends[end])]
+        pairs = [(patched_ends[end], released_ends[end]) for end in equal]
+        models = counterexamples(pairs, guided_patched, guided_released)
+        for index, end in enumerate(equal):
+            if index in models:
+                columns.append(models[index])
+            else:
+                proved.add(end)
+        return {equal[index] for index in models}
+
+    while True:
+        guided_patched = Cones(patched, functions, sequential, tuple(columns))
+        guided_released = Cones(released, functions, sequential, tuple(columns))
+        mask = guided_patched.mask
+        changed = changed_ends(patched_ends, released_ends, guided_patched, guided_released, new_cells)
+        changed_set = set(changed)
+        cells = set()
+        nets = set()
+        added = set()
+        for end in changed:
+            cells.update(guided_released.cone(released_ends[end]))
+            nets.update(guided_released.nets(released_ends[end]))
+            released_points = boundary_points(guided_released, released_ends[end])
+            added.update(point for point in boundary_points(guided_patched, patched_ends[end]) if point not in released_points)
+
+        # The other input is a function of the added sources alone, one polarity of each
+        others = {}
+        for end in changed:
+            for net in sorted(guided_patched.nets(patched_ends[end])):
+                points = boundary_points(guided_patched, net)
+                value = guided_patched.value(net)
+                if points and set(points) <= added and value not in (0, mask) and value not in others \
+                        and (~value & mask) not in others:
+                    others[value] = net
+
+        def readers_of(net):
+            found_readers = []
+            stack = [net]
+            while stack:
+                current = stack.pop()
+                for cell, pin in released.loads.get(current, []):
+                    if cell == "port" or cell in released.virtual:
+                        continue
+                    if cell in cells and is_buffer(released.cells[cell][0]):
+                        stack.append(released.cells[cell][1]["X"])
+                    elif cell in cells or (cell, pin) in changed_set:
+                        found_readers.append((cell, pin))
+            return sorted(found_readers)
+
+        trial = Trial(guided_released, compiled)
+        scored = []
+        for net in sorted(nets):
+            if released.driver.get(net, ("port",))[0] in released.virtual:
+                continue
+            readers = readers_of(net)
+            loads = released.loads.get(net, [])
+            if not readers or len(loads) - sum(1 for reader in readers if reader in loads) + 1 > MAX_FANOUT:
+                continue
+            reached_nets, reached = trial.ends(set(readers), released_ends)
+            differ = 0
+            for end in reached:
+                if end in changed_set:
+                    differ |= guided_patched.value(patched_ends[end]) ^ guided_released.value(released_ends[end])
+            if not differ:
+                continue
+            old = guided_released.value(net)
+            for other_value, other in others.items():
+                for index, gate in enumerate(RECTIFIERS):
+                    value = gate[4](old, other_value) & mask
+                    if value == old or not (value ^ old) & differ:
+                        continue
+                    values = trial.values(set(readers), value, reached_nets, reached, released_ends)
+                    fixed = []
+                    gain = 0
+                    for end, end_value in values.items():
+                        if end not in patched_ends:
+                            continue
+                        target = guided_patched.value(patched_ends[end])
+                        before = sample_distance(target, guided_released.value(released_ends[end]))
+                        after = sample_distance(target, end_value)
+                        if after > before:
+                            gain = None
+                            break
+                        gain += before - after
+                        if before and not after:
+                            fixed.append(end)
+                    if gain:
+                        scored.append((-len(fixed), -gain, len(readers), net, other, index, readers, reached_nets, fixed))
+        if not scored:
+            if confirm(guided_patched, guided_released):
+                progress(f"{len(columns)} samples from the solver")
+                continue
+            break
+
+        # Take the best gates that give pins their patched logic, whose readers and reached logic do
+        # not meet, or else the one that brings most samples nearer
+        scored.sort(key=lambda entry: entry[:6])
+        if scored[0][0] == 0:
+            scored = scored[:1]
+        taken_nets = set()
+        taken_cells = set()
+        batch = []
+        for entry in scored:
+            net, readers, reached_nets = entry[3], entry[6], entry[7]
+            reader_cells = {cell for cell, pin in readers}
+            if reached_nets & taken_nets or reader_cells & taken_cells or net in taken_nets:
+                continue
+            taken_nets |= reached_nets | {net}
+            taken_cells |= reader_cells
+            apply(RECTIFIERS[entry[5]], net, entry[4], readers)
+            batch.append((f"gate:{serial - 1}", entry))
+
+        # Take a gate out again where the solver finds a pin that it made equal on the samples to
+        # differ, whose sample then joins the others
+        guided_patched = Cones(patched, functions, sequential, tuple(columns))
+        guided_released = Cones(released, functions, sequential, tuple(columns))
+        wrong = confirm(guided_patched, guided_released)
+        kept = 0
+        for name, entry in batch:
+            if wrong & set(entry[8]):
+                proved.difference_update(reached_by(name, guided_released))
+                remove(name)
+                continue
+            kept += 1
+            progress(f"{RECTIFIERS[entry[5]][0]} on {entry[3]} with {entry[4]} for {len(entry[6])} readers: "
+                     f"{-entry[0]} pins equal, {-entry[1]} samples nearer")
+        progress(f"{len(applied)} gates in released nets, {kept} of {len(batch)} kept, {len(proved)} pins proved, "
+                 f"{len(columns)} samples from the solver")
+
+    # Take out the gates that give no proved pin its patched logic
+    released_cones = Cones(released, functions, sequential)
+    while True:
+        equal = {end for end in proved if patched_cones.value(patched_ends[end]) == released_cones.value(released_ends[end])}
+        idle = [name for name in sorted(applied) if not reached_by(name, released_cones) & equal]
+        if not idle:
+            break
+        for name in idle:
+            remove(name)
+        released_cones = Cones(released, functions, sequential)
+        progress(f"{len(idle)} gates taken out again, since they give no pin its patched logic")
+    found = []
+    reached = set()
+    for name in sorted(applied, key=lambda name: int(name.split(":")[1])):
+        found.append(applied[name])
+        reached |= reached_by(name, released_cones)
+    for gate, net, other, readers in found:
+        progress(f"{gate[0]} on {net} with {other} for {len(readers)} readers")
+    return found, reached, released_cones
+
+
 def tcl_word(text):
     return "{" + text + "}"
 
@@ -466,7 +919,8 @@ def rectify(ends, patched_ends, released_ends, patched_cones, released_cones, re
     gives its patched logic. Return {pin: (gate, net)} for those that the solver confirms."""
     candidates = []
     clocks = {released_cones.value(port) for port in released.ports if port.startswith("clk")}
-    nets = [net for net in sorted(released.driver) if released.driver[net][0] != "port" or net in released.ports]
+    nets = [net for net in sorted(released.driver) if (released.driver[net][0] != "port" or net in released.ports)
+            and released.driver[net][0] not in released.virtual]
     values = {}
     for net in nets:
         value = released_cones.value(net)
@@ -474,11 +928,14 @@ def rectify(ends, patched_ends, released_ends, patched_cones, released_cones, re
             values[net] = value
     found = {}
     for end in ends:
-        if end not in released_ends or end[0] not in locations:
+        place = locations.get(end[0])
+        if end[0] == "port":
+            place = locations.get(released.driver.get(end[1], ("port",))[0])
+        if end not in released_ends or place is None:
             continue
         old = released_cones.value(released_ends[end])
         new = patched_cones.value(patched_ends[end])
-        x, y = locations[end[0]]
+        x, y = place
         def distance(net):
             driver = released.driver[net][0]
             if driver == "port" or driver not in locations:
@@ -532,12 +989,67 @@ def prove(pairs, patched_cones, released_cones):
     return [pair for pair, answer in zip(pairs, answers) if answer == "sat"]
 
 
+def counterexamples(pairs, patched_cones, released_cones):
+    """Ask the solver for a sample at which each pair of nets differs. Return {index: {point: bit}}
+    for the pairs that can differ."""
+    lines = ["(set-logic QF_UF)"]
+    declared = set()
+    for cones in (patched_cones, released_cones):
+        cones.smt_names = {}
+        cones.smt_order = []
+    names = []
+    for index, (patched_net, released_net) in enumerate(pairs):
+        patched_term = patched_cones.smt(patched_net, "p", lines, declared)
+        released_term = released_cones.smt(released_net, "r", lines, declared)
+        points = {}
+        for cones, net in ((patched_cones, patched_net), (released_cones, released_net)):
+            for point in boundary_points(cones, net):
+                points["b_" + hashlib.sha1("/".join(point).encode()).hexdigest()[:16]] = point
+        lines.append(f"(define-fun miter_{index} () Bool (not (= {patched_term} {released_term})))")
+        lines.append(f"(check-sat-assuming (miter_{index}))")
+        if points:
+            lines.append(f"(get-value ({' '.join(sorted(points))}))")
+        names.append(points)
+    if not pairs:
+        return {}
+    result = subprocess.run(["z3", "-in", "-T:600"], input="\n".join(lines) + "\n", capture_output=True, text=True)
+    answers = re.findall(r"^(sat|unsat|unknown)$", result.stdout, re.M)
+    if len(answers) != len(pairs) or "unknown" in answers:
+        raise SystemExit(f"eco_cones: FAIL the solver gave {len(answers)} answers for {len(pairs)} pairs: {result.stderr[:200]}")
+    models = {}
+    blocks = re.split(r"^(?:sat|unsat)$", result.stdout, flags=re.M)[1:]
+    for index, (answer, block, points) in enumerate(zip(answers, blocks, names)):
+        if answer != "sat":
+            continue
+        model = {}
+        for name, value in re.findall(r"\((b_[0-9a-f]+) (true|false)\)", block):
+            model[points[name]] = 1 if value == "true" else 0
+        models[index] = model
+    return models
+
+
 def main():
-    if len(sys.argv) < 9:
+    arguments = sys.argv[1:]
+    prefix = "eco1"
+    substitute_gates = False
+    register_anchors = False
+    while arguments and arguments[0].startswith("--"):
+        if arguments[0] == "--prefix":
+            prefix = arguments[1]
+            arguments = arguments[2:]
+        elif arguments[0] == "--substitute":
+            substitute_gates = True
+            arguments = arguments[1:]
+        elif arguments[0] == "--register-anchors":
+            register_anchors = True
+            arguments = arguments[1:]
+        else:
+            raise SystemExit(__doc__)
+    if len(arguments) < 8:
         raise SystemExit(__doc__)
-    scope = tuple(sys.argv[1].split(","))
-    released_path, def_path, patched_path, liberty, out_path, report_path = sys.argv[2:8]
-    directions = read_lef_directions(sys.argv[8:])
+    scope = tuple(arguments[0].split(","))
+    released_path, def_path, patched_path, liberty, out_path, report_path = arguments[1:7]
+    directions = read_lef_directions(arguments[7:])
     locations = read_def_locations(def_path)
     functions, sequential = read_liberty(liberty)
     progress(f"{len(functions)} cells with functions, {len(sequential)} sequential")
@@ -553,12 +1065,31 @@ def main():
     # out, since the tree has copied clock gates that synthesis does not have.
     released_ends = endpoints(released, released_cones)
     patched_ends = endpoints(patched, patched_cones)
+    layout_cells = set(released.cells)
+
+    # Where a gate of the layout needs only another source on one input, such as the root of a
+    # reset tree, move that input and keep the logic behind it
+    added = {end[0] for end in patched_ends if end[0] != "port" and end[0] not in layout_cells}
+    moves, released_cones = rewire(patched, released, patched_ends, released_ends, patched_cones, released_cones,
+                                   added, functions, sequential)
+    progress(f"{len(moves)} inputs of the layout's gates moved to another source")
+
+    # Every pin after a moved input or a put-in gate is proved, in the patched modules or not
+    substitutes = []
+    substituted_ends = Trial(released_cones, {}).ends({(cell, pin) for cell, pin, source in moves}, released_ends)[1]
+    if substitute_gates:
+        substitutes, reached, released_cones = substitute(
+            patched, released, patched_ends, released_ends, patched_cones, released_cones, added, functions, sequential,
+            scope)
+        substituted_ends |= reached
+        progress(f"{len(substitutes)} gates put into released nets")
+
     changed = []
     undecided = []
     outside = 0
     new_cells = []
     for end, net in sorted(patched_ends.items()):
-        if end[0] != "port" and end[0] not in released.cells:
+        if end[0] != "port" and end[0] not in layout_cells:
             if end[0] not in new_cells:
                 new_cells.append(end[0])
             changed.append(end)
@@ -569,7 +1100,7 @@ def main():
             raise SystemExit(f"eco_cones: FAIL pin {end} is not in the released layout")
         if patched_cones.value(net) != released_cones.value(released_ends[end]):
             changed.append(end)
-        elif end[0].startswith(scope) or any(point.startswith(scope) for point in patched_cones.support(net)):
+        elif end in substituted_ends or end[0].startswith(scope) or any(point.startswith(scope) for point in patched_cones.support(net)):
             undecided.append(end)
         else:
             outside += 1
@@ -618,26 +1149,40 @@ def main():
         driver = released.driver[net]
         if driver[0] != "port" and released.cells[driver[0]][0].startswith("sg13g2_slgcp"):
             continue
+        if driver[0] in released.virtual:
+            continue
         value = released_cones.value(net)
         if value not in (0, MASK):
             released_by_value[value].append(net)
 
     def place_of(cell):
         """The layout's place of a cell, or for a new register the place of the first layout cell
-        that its output reaches."""
+        that its output reaches. With --register-anchors only a register, clock gate, macro or
+        port buffer of the layout counts, since the two netlists give the names of logic cells to
+        other gates."""
         seen = set()
         queue = [cell]
         while queue:
             current = queue.pop(0)
-            if current in locations:
+            if current in locations and (not register_anchors or current == cell or current not in patched.cells
+                                         or not patched_cones.is_logic(current)):
                 return locations[current]
             if current in seen or current not in patched.cells:
                 continue
             seen.add(current)
             for pin, net in patched.cells[current][1].items():
                 if patched.driver.get(net) == (current, pin):
-                    queue.extend(load for load, _ in patched.loads[net])
+                    for load, load_pin in patched.loads[net]:
+                        if load == "port" and register_anchors:
+                            load = released.driver.get(load_pin, ("port",))[0]
+                        queue.append(load)
         raise SystemExit(f"eco_cones: FAIL no place near {cell}")
+
+    def anchor_of(end):
+        """Where the logic of a pin is needed: its cell, or for an output port its released driver."""
+        if end[0] == "port" and released.driver.get(end[1], ("port",))[0] in locations:
+            return locations[released.driver[end[1]][0]]
+        return place_of(end[0])
 
     def distance(net, anchor):
         driver = released.driver[net][0]
@@ -653,6 +1198,19 @@ def main():
         if driver[0] == "port":
             return driver[1]
         return released.cells[driver[0]][1].get(driver[1]) if driver[0] in released.cells else None
+
+    # A pin whose logic is copied takes the copy, so a gate keeps only its other readers, and a gate
+    # left without readers is dropped
+    copied_ends = set(data) | set(new_resets) | set(rectified) | set(resets)
+    substitutes = [(gate, net, other, [reader for reader in readers if reader not in copied_ends])
+                   for gate, net, other, readers in substitutes]
+    substitutes = [entry for entry in substitutes if entry[3]]
+
+    # A gate put into a released net stands at the net's driver, or at its first reader
+    substitute_anchors = []
+    for gate, net, other, readers in substitutes:
+        driver = released.driver[net][0]
+        substitute_anchors.append(locations[driver] if driver in locations else locations[readers[0][0]])
 
     # Copy the logic behind each changed data pin, down to nets that the layout already has
     refused = set()
@@ -686,9 +1244,11 @@ def main():
                     if pin != patched.driver[current][1]:
                         stack.append(pin_net)
 
-        anchors = {end: place_of(end[0]) for end in data + new_resets}
+        anchors = {end: anchor_of(end) for end in data + new_resets}
         for end in data + new_resets:
             walk(patched_ends[end], anchors[end])
+        for index, (gate, net, other, readers) in enumerate(substitutes):
+            walk(other, substitute_anchors[index])
         pairs = sorted({(net, other) for (net, anchor), other in chosen.items() if other != own_net(net)})
         wrong = prove(pairs, patched_cones, released_cones)
         if not wrong:
@@ -710,7 +1270,7 @@ def main():
     for cell in copied:
         for pin, net in patched.cells[cell][1].items():
             if patched.driver.get(net) == (cell, pin):
-                net_names[net] = f"eco1_net_{len(net_names)}"
+                net_names[net] = f"{prefix}_net_{len(net_names)}"
 
     def reference_of(net, anchor):
         if net in net_names:
@@ -736,19 +1296,36 @@ def main():
         for index, cell in enumerate(copied_order):
             master, pins = patched.cells[cell]
             connections = " ".join(f"{pin} {{{' '.join(tcl_word(w) for w in reference_of(net, copied[cell]))}}}" for pin, net in sorted(pins.items()))
-            out.write(f"    {{eco1_cell_{index} {master} {{{connections}}}}}\n")
+            out.write(f"    {{{prefix}_cell_{index} {master} {{{connections}}}}}\n")
         for index, (end, (gate, net)) in enumerate(sorted(rectified.items())):
             driver = released.driver[net]
             other = ["port", net] if driver[0] == "port" else ["pin", driver[0], driver[1]]
-            connections = f"{gate[1]} {{{{old}} {{{end[0]}}} {{{end[1]}}}}} {gate[2]} {{{' '.join(tcl_word(w) for w in other)}}} {gate[3]} {{{{new}} {{eco1_rectified_{index}}}}}"
-            out.write(f"    {{eco1_rectify_{index} {gate[0]} {{{connections}}}}}\n")
+            connections = f"{gate[1]} {{{{old}} {{{end[0]}}} {{{end[1]}}}}} {gate[2]} {{{' '.join(tcl_word(w) for w in other)}}} {gate[3]} {{{{new}} {{{prefix}_rectified_{index}}}}}"
+            out.write(f"    {{{prefix}_rectify_{index} {gate[0]} {{{connections}}}}}\n")
+        for index, (gate, net, other, readers) in enumerate(substitutes):
+            driver = released.driver[net]
+            if driver[0] == "port":
+                old = ["port", driver[1]]
+            elif driver[0] in layout_cells:
+                old = ["old", driver[0], driver[1]]
+            else:
+                old = ["pin", driver[0], driver[1]]
+            target = reference_of(other, substitute_anchors[index])
+            connections = f"{gate[1]} {{{' '.join(tcl_word(w) for w in old)}}} {gate[2]} {{{' '.join(tcl_word(w) for w in target)}}} {gate[3]} {{{{new}} {{{prefix}_substituted_{index}}}}}"
+            out.write(f"    {{{prefix}_substitute_{index} {gate[0]} {{{connections}}}}}\n")
         out.write("}\n")
         out.write("set eco_data_pins {\n")
         for index, (end, (gate, net)) in enumerate(sorted(rectified.items())):
-            out.write(f"    {{{tcl_word(end[0])} {end[1]} {{{{new}} {{eco1_rectified_{index}}}}}}}\n")
+            out.write(f"    {{{tcl_word(end[0])} {end[1]} {{{{new}} {{{prefix}_rectified_{index}}}}}}}\n")
         for end in data:
             target = reference_of(patched_ends[end], anchors[end])
             out.write(f"    {{{tcl_word(end[0])} {end[1]} {{{' '.join(tcl_word(w) for w in target)}}}}}\n")
+        for cell, pin, source in moves:
+            target = ["port", source[1]] if source[0] == "port" else ["pin", source[0], source[1]]
+            out.write(f"    {{{tcl_word(cell)} {pin} {{{' '.join(tcl_word(w) for w in target)}}}}}\n")
+        for index, (gate, net, other, readers) in enumerate(substitutes):
+            for cell, pin in readers:
+                out.write(f"    {{{tcl_word(cell)} {pin} {{{{new}} {{{prefix}_substituted_{index}}}}}}}\n")
         out.write("}\n")
         out.write("set eco_reset_pins {\n")
         for end in resets:
@@ -769,6 +1346,14 @@ def main():
         report.write(f"reset pins moved to an existing reset: {len(resets)}\n")
         for end in resets:
             report.write(f"  {end[0]} as {reference.get(end, 'new logic')}\n")
+        if moves:
+            report.write(f"inputs of the layout's gates moved to another source: {len(moves)}\n")
+            for cell, pin, source in moves:
+                report.write(f"  {cell}/{pin} to {source[0]}/{source[1]}\n")
+        if substitutes:
+            report.write(f"gates put into released nets: {len(substitutes)}\n")
+            for gate, net, other, readers in substitutes:
+                report.write(f"  {gate[0]} on {net} with {other} for {len(readers)} readers\n")
         report.write(f"pins rectified with one gate: {len(rectified)}\n")
         for end, (gate, net) in sorted(rectified.items()):
             report.write(f"  {end[0]}/{end[1]} by {gate[0]} with {net}\n")

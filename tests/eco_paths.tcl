@@ -1,4 +1,4 @@
-# Worst paths through ECO 1's new cells
+# Worst paths through an ECO's new cells
 source flow/common.tcl
 source flow/zone_trigger/setup.tcl
 source flow/zone_trigger/corners.tcl
@@ -17,10 +17,10 @@ foreach name $names {
 }
 puts "eco paths: [llength $names] new cells, [llength $pins] pins, clk_smp at $::env(CLK_SMP_PERIOD) ns"
 
-# Report the worst setup and hold path through them at each corner
+# Report the worst setup and hold path through them at each corner, over every path group
 foreach corner {slow fast} {
     foreach {kind delay} {setup max hold min} {
-        set path [find_timing_paths -through $pins -path_delay $delay -scenes $corner -group_path_count 1]
+        set path [find_timing_paths -through $pins -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack]
         if {![llength $path]} {
             error "eco paths: no $kind path through the new cells at the $corner corner"
         }
