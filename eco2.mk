@@ -3,14 +3,13 @@
 ECO2 := $(BUILD)/zone_trigger_eco2
 ECO2_SRC := $(ECO2)/src
 
-# ECO 1's patches first, then ECO 2's over them, each in the order rtl, model, bench, cases. An ECO 2
-# patch that is not there yet is left out, so that the later steps can start on a partial set.
-ECO2_PATCHES := $(foreach part,rtl model bench cases,eco/$(part).patch) \
-  $(foreach part,rtl model bench cases,$(wildcard eco/eco2/$(part).patch))
+# ECO 1's patches first, then ECO 2's over them, each in the order rtl, model, bench, cases
+ECO2_PATCHES := $(foreach part,rtl model bench cases,eco/$(part).patch) $(foreach part,rtl model bench cases,eco/eco2/$(part).patch)
 ECO2_COPIED := $(sort $(wildcard rtl/*.v model/*.py tb/*.sv tb/models/*.v) $(shell find tests/cases -type f))
 
-# The patch may add RTL files, so the list is read from the patched copy when a recipe runs
-ECO2_RTL = $(filter-out %/lane_encoder.v %/sram_1p_256x64.v,$(sort $(wildcard $(ECO2_SRC)/rtl/*.v)))
+# The patch adds the reset sequencer's file to the released RTL list. The list is fixed here rather
+# than read from the copy, which make may not see until the copy exists.
+ECO2_RTL := $(sort $(addprefix $(ECO2_SRC)/,$(TOP_RTL) rtl/reset_sequencer.v))
 
 .PHONY: eco2-src eco2-synth
 
