@@ -79,11 +79,18 @@ $(TOP_HANDOFF)/zone_trigger_%_160.sdc: $(TOP_HANDOFF)/sdc.inputs
 
 # Leave the neighbours' driver out of the top's views too, since the timing model would count it into
 # every arc
-$(TOP)/views_sdc.inputs $(ECO_LEVEL)/views_sdc.inputs $(ECO2_LEVEL)/views_sdc.inputs: $(TOP_SDC) FORCE
+$(TOP)/views_sdc.inputs $(ECO_LEVEL)/views_sdc.inputs: $(TOP_SDC) FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
-$(TOP)/views.sdc $(ECO_LEVEL)/views.sdc $(ECO2_LEVEL)/views.sdc: %/views.sdc: %/views_sdc.inputs
+$(TOP)/views.sdc $(ECO_LEVEL)/views.sdc: %/views.sdc: %/views_sdc.inputs
 	grep -v '^set_driving_cell' $(TOP_SDC) > $@
+
+# ECO 2's views take its own constraints after the released ones, in one file
+$(ECO2_LEVEL)/views_sdc.inputs: $(TOP_SDC) constraints/zone_trigger_eco2_ports.sdc FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(ECO2_LEVEL)/views.sdc: $(ECO2_LEVEL)/views_sdc.inputs
+	cat $(TOP_SDC) constraints/zone_trigger_eco2_ports.sdc | grep -v '^set_driving_cell' > $@
 
 # Write the top's abstract and one timing view a corner, each corner in a session of its own with the
 # lanes' view of that corner. A timing view holds arcs and checks but no clock period, so one set
@@ -128,7 +135,7 @@ $(TOP_COPIES) &: $(TOP_HANDOFF)/copies.inputs
 
 # The ECOs' views keep the top's file names, each in a hand-off folder of its own and written in its
 # build folder as the released top's are, with the level settings of its stages: the target prefix,
-# hand-off folder and level folder
+# hand-off folder, level folder, and constraints where they are not the released ones
 define eco_handoff_rules
 $(1)_SPEFS := $$(foreach rc,$$(RC_CORNERS),$(2)/zone_trigger_$$(rc).spef)
 $(1)_VIEWS := $$(patsubst $$(TOP)/%,$(3)/%,$$(TOP_VIEWS))
@@ -137,7 +144,7 @@ $(1)_SDCS := $$(foreach mode,$$(MODES),$(2)/zone_trigger_$$(mode).sdc $(2)/zone_
 
 $(2)/% $$($(1)_VIEWS) $(3)/views.inputs: export DESIGN := zone_trigger
 $(2)/% $$($(1)_VIEWS) $(3)/views.inputs: export LEVEL_DIR := $(3)
-$(2)/% $$($(1)_VIEWS) $(3)/views.inputs: export SDC_FILE := $$(TOP_SDC)
+$(2)/% $$($(1)_VIEWS) $(3)/views.inputs: export SDC_FILE := $$(or $(4),$$(TOP_SDC))
 $(2)/% $$($(1)_VIEWS) $(3)/views.inputs: export MACRO_LEFS := $$(TOP_SRAM_LEF) $$(LANE)/zone_lane.lef
 $(2)/% $$($(1)_VIEWS) $(3)/views.inputs: export MACRO_LIBS := $$(TOP_SRAM_LIB) $$(LANE)/zone_lane_slow.lib
 $(2)/% $$($(1)_VIEWS) $(3)/views.inputs: export FAST_LIBS := $$(CELL_LIB_fast) $$(TOP_SRAM_LIB_fast) $$(LANE)/zone_lane_fast.lib
@@ -150,7 +157,7 @@ $(2)/zone_trigger_%.spef: $(2)/spef.inputs
 	SPEF_FILE=$$@ RC_RULES=$$(RC_RULES_$$*) $$(call pnr_stage,spef_$$*,flow/extract.tcl)
 	@grep -h "\] extracted\|\] wrote" $$(@D)/logs/spef_$$*.log
 
-$(2)/sdc.inputs: $(3)/final.odb $$($(1)_SPEFS) $$(LANE_VIEWS) $$(TOP_SDC) flow/common.tcl flow/export_sdc.tcl FORCE
+$(2)/sdc.inputs: $(3)/final.odb $$($(1)_SPEFS) $$(LANE_VIEWS) $$(TOP_SDC) $(4) $(5) flow/common.tcl flow/export_sdc.tcl FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^))
 
 $(2)/zone_trigger_%.sdc: $(2)/sdc.inputs
@@ -179,7 +186,8 @@ $$($(1)_COPIES) &: $(2)/copies.inputs
 endef
 
 $(eval $(call eco_handoff_rules,eco,$(HANDOFF)/zone_trigger_eco1,$(ECO_LEVEL)))
-$(eval $(call eco_handoff_rules,eco2,$(HANDOFF)/zone_trigger_eco2,$(ECO2_LEVEL)))
+$(eval $(call eco_handoff_rules,eco2,$(HANDOFF)/zone_trigger_eco2,$(ECO2_LEVEL),constraints/zone_trigger_eco2.sdc,\
+  constraints/zone_trigger_eco2_ports.sdc))
 
 HANDOFF_SDCS := $(foreach mode,$(MODES),$(LANE_HANDOFF)/zone_lane_$(mode).sdc $(LANE_HANDOFF)/zone_lane_$(mode)_160.sdc \
   $(TOP_HANDOFF)/zone_trigger_$(mode).sdc $(TOP_HANDOFF)/zone_trigger_$(mode)_160.sdc)

@@ -9,6 +9,7 @@ namespace eval eco {
     variable touched {}
     variable repairable {}
     variable new_insts {}
+    variable scheduled_leaves {}
 }
 
 # Open a routed top at the slow and fast corners, with its tree built
@@ -300,6 +301,7 @@ proc eco::move_data_pins {pins} {
 # Give a flop the nearest net of a root with fewer than eight loads, the library's fanout limit,
 # among the nets of the given cells' pin
 proc eco::nearest_with_room {inst pin root root_of {masters sg13g2_sdfrbp*}} {
+    variable scheduled_leaves
     lassign [location $inst] x y
     set best ""
     set best_distance 1e30
@@ -308,7 +310,7 @@ proc eco::nearest_with_room {inst pin root root_of {masters sg13g2_sdfrbp*}} {
             continue
         }
         set net [[$other findITerm $pin] getNet]
-        if {$net eq "NULL" || [llength [$net getITerms]] > 8} {
+        if {$net eq "NULL" || [llength [$net getITerms]] > 8 || [$net getName] in $scheduled_leaves} {
             continue
         }
         lassign [location $other] other_x other_y

@@ -193,12 +193,12 @@ case-reset-lost: $(CELL_MODELS)
 	  { $(call reset_outputs,$(filter-out rtl/control_regs.v,$(CHECK_RTL)) $(CHECK_CASES)/reset_lost/control_regs.v,\
 	  $(CHECK_CASES)/reset_lost/simulation.log); },^reset_outputs: s_axi.* unknown)
 
-# Flat sessions of both levels: script, mode, corner, clk_smp period, the folders of the exports, and
-# the folder of the reports
+# Flat sessions of both levels: script, mode, corner, clk_smp period, the folders of the exports, the
+# folder of the reports, and the top's constraints where they are not the released ones
 define flat_session
 	{ log=$(CHECKS)/logs/$(basename $(notdir $(1)))_$(2)_$(3)_$(4)$(if $(6),_$(notdir $(6))).log; \
 	  CLK_SMP_PERIOD=$(4) SIGNOFF_MODE=$(2) CORNER=$(3) LANE_EXPORT=$(or $(5),$(CHECKS)/zone_lane) \
-	  TOP_EXPORT=$(or $(6),$(CHECKS)/zone_trigger) REPORT_DIR=$(or $(7),$(CHECKS)/reports) TOP_SDC=$(TOP_SDC) \
+	  TOP_EXPORT=$(or $(6),$(CHECKS)/zone_trigger) REPORT_DIR=$(or $(7),$(CHECKS)/reports) TOP_SDC=$(or $(8),$(TOP_SDC)) \
 	  CORNER_LIBS="$(CELL_LIB_$(3)) $(LANE_SRAM_LIB_$(3)) $(TOP_SRAM_LIB_$(3))" \
 	  timeout $(CHECK_TIMEOUT) $(PNR) -log $$log $(1) > /dev/null; code=$$?; \
 	  grep -h '^[a-z_]*: \|^\[ *[0-9.]* s\]\|^Error' $$log; [ $$code -eq 0 ] && grep -q ': PASS' $$log; }
@@ -375,18 +375,18 @@ loop-timing: $(TOP)/place.odb
 	  status=$$?; grep '^loops\|^Error' $(TOP)/logs/loops.log; exit $$status
 
 # The checks of a functional ECO's database: target prefix, level folder, checks folder, the start's
-# netlist and chain record, the make targets of its patched sources and database, and its sign-off
-# configuration at 137.5 MHz. The checks' lines name the ECO by its folder, while its module stays
-# zone_trigger.
+# netlist and chain record, the make targets of its patched sources and database, the RTL files that
+# it adds, and its constraints where they are not the released ones. The checks' lines name the ECO by
+# its folder, while its module stays zone_trigger.
 define eco_check_rules
 $(1)_EXPORT := $(3)/$(notdir $(2))
-$(1)_ENV = DESIGN=$(notdir $(2)) LEVEL_DIR=$(2) SDC_FILE=$$(TOP_SDC) CHECK_STAGES="$$(ECO_CHECK_STAGES)" \
+$(1)_ENV = DESIGN=$(notdir $(2)) LEVEL_DIR=$(2) SDC_FILE=$$(or $(9),$$(TOP_SDC)) CHECK_STAGES="$$(ECO_CHECK_STAGES)" \
   MACRO_LEFS="$$(TOP_SRAM_LEF) $$(LANE)/zone_lane.lef" MACRO_LIBS="$$(TOP_SRAM_LIB) $$(LANE)/zone_lane_slow.lib"
 $(1)_FLOORPLAN := $(3)/floorplan
 
 checks-export-$(1): $$(addprefix $$(CHECKS)/zone_lane/,$$(EXPORT_FILES)) $$(addprefix $$($(1)_EXPORT)/,$$(EXPORT_FILES))
 
-$$($(1)_EXPORT)/export.inputs: $(7) $$(EXPORT_INPUTS) $$(TOP_SDC) $$(TOP_SRAM_LEF) $$(TOP_SRAM_LIB) $$(LANE)/zone_lane.lef \
+$$($(1)_EXPORT)/export.inputs: $(7) $$(EXPORT_INPUTS) $$(TOP_SDC) $(9) $$(TOP_SRAM_LEF) $$(TOP_SRAM_LIB) $$(LANE)/zone_lane.lef \
   $$(LANE)/zone_lane_slow.lib FORCE
 	$$(call stamp,$$(filter-out FORCE $(7),$$^) \
 	  $$(call export_database,$(2),$$(ECO_CHECK_STAGES)),$$(ECO_CHECK_STAGES) fanout $$(TREE_FANOUT))
@@ -412,19 +412,19 @@ check-$(1)-reset: $(6) $$(CELL_MODELS)
 
 check-$(1)-flat-timing: checks-export-$(1) | $$(CHECKS)/logs $(3)/reports
 	@status=0; $$(foreach period,$$(CHECK_PERIODS),$$(foreach mode,func shift,$$(foreach corner,slow fast,\
-	  $$(call flat_session,tests/flat_timing.tcl,$$(mode),$$(corner),$$(period),,$$($(1)_EXPORT),$(3)/reports) \
+	  $$(call flat_session,tests/flat_timing.tcl,$$(mode),$$(corner),$$(period),,$$($(1)_EXPORT),$(3)/reports,$(9)) \
 	  || status=1;))) exit $$$$status
 
 check-$(1)-insertion: checks-export-$(1) | $$(CHECKS)/logs $(3)/reports
-	@$$(call flat_session,tests/clock_insertion.tcl,func,slow,$$(CLOCK_CHECK_PERIOD),,$$($(1)_EXPORT),$(3)/reports)
+	@$$(call flat_session,tests/clock_insertion.tcl,func,slow,$$(CLOCK_CHECK_PERIOD),,$$($(1)_EXPORT),$(3)/reports,$(9))
 
 check-$(1)-skew: checks-export-$(1) | $$(CHECKS)/logs $(3)/reports
 	@status=0; $$(foreach mode,func shift,$$(foreach corner,slow typ fast,\
-	  $$(call flat_session,tests/clock_skew.tcl,$$(mode),$$(corner),$$(CLOCK_CHECK_PERIOD),,$$($(1)_EXPORT),$(3)/reports) \
+	  $$(call flat_session,tests/clock_skew.tcl,$$(mode),$$(corner),$$(CLOCK_CHECK_PERIOD),,$$($(1)_EXPORT),$(3)/reports,$(9)) \
 	  || status=1;)) exit $$$$status
 
 check-$(1)-schedule: checks-export-$(1) | $$(CHECKS)/logs $(3)/reports
-	@$$(call flat_session,tests/skew_schedule.tcl,func,slow,$$(CLOCK_CHECK_PERIOD),,$$($(1)_EXPORT),$(3)/reports)
+	@$$(call flat_session,tests/skew_schedule.tcl,func,slow,$$(CLOCK_CHECK_PERIOD),,$$($(1)_EXPORT),$(3)/reports,$(9))
 
 # The edit keeps every released cell where it was, so the ECO's hold cells are told apart by the
 # released top's placed masters
@@ -435,7 +435,7 @@ check-$(1)-hold: checks-export-$(1) | $$(CHECKS)/logs
 # the floorplan stage run on its netlist, in a folder of the checks.
 check-$(1)-utilization: checks-export-$(1) | $$(CHECKS)/logs
 	@rm -rf $$($(1)_FLOORPLAN) && mkdir -p $$($(1)_FLOORPLAN)/logs && cp $(2)/synth.v $$($(1)_FLOORPLAN)/
-	@DESIGN=zone_trigger LEVEL_DIR=$$($(1)_FLOORPLAN) SDC_FILE=$$(TOP_SDC) MACRO_LEFS="$$(TOP_SRAM_LEF) $$(LANE)/zone_lane.lef" \
+	@DESIGN=zone_trigger LEVEL_DIR=$$($(1)_FLOORPLAN) SDC_FILE=$$(or $(9),$$(TOP_SDC)) MACRO_LEFS="$$(TOP_SRAM_LEF) $$(LANE)/zone_lane.lef" \
 	  MACRO_LIBS="$$(TOP_SRAM_LIB) $$(LANE)/zone_lane_slow.lib" timeout $$(CHECK_TIMEOUT) $$(PNR) \
 	  -log $$($(1)_FLOORPLAN)/logs/floorplan.log flow/zone_trigger/floorplan.tcl > /dev/null \
 	  || { tail -20 $$($(1)_FLOORPLAN)/logs/floorplan.log; exit 1; }
@@ -453,7 +453,7 @@ check-$(1)-ir:
 endef
 
 # ECO 1 starts from the released top, and ECO 2 from ECO 1, whose chain record its scan check writes.
-# ECO 2 adds the reset sequencer's file to the RTL.
+# ECO 2 adds the reset sequencer's file to the RTL and its own constraints.
 $(eval $(call eco_check_rules,eco,$(ECO_LEVEL),$(ECO_CHECKS),,,eco-src,lane-final eco-final,))
 $(eval $(call eco_check_rules,eco2,$(ECO2_LEVEL),$(ECO2_CHECKS),$(ECO_LEVEL)/final.v,$(ECO_CHECKS)/chains.log,eco2-src,\
-  lane-final eco2-final,rtl/reset_sequencer.v))
+  lane-final eco2-final,rtl/reset_sequencer.v,constraints/zone_trigger_eco2.sdc))

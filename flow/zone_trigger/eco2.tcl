@@ -27,8 +27,12 @@ if {$stage eq "edit"} {
     eco::remove_dead
     flow_save cones
 
-    # Place the new cells and join the new registers to clocks, resets and chains
+    # Place the new cells and join the new registers to clocks, resets and chains. Keep them off the
+    # early branches of the scheduled reset release, whose offset is meant for their own flops.
     eco::place_new_cells
+    foreach name {u_rst_smp.stage2_q$_DFF_PN0_ u_rst_fifo_wr.stage2_q$_DFF_PN0_} {
+        lappend eco::scheduled_leaves [[eco::pin_net [eco::find_inst $name] CLK] getName]
+    }
     eco::join_registers $eco_new_registers
     eco::clear_macros $macro_halo
     eco::legalize
