@@ -93,3 +93,35 @@ zone_trigger_eco1_160,setup_slack_ns,0.152989
 zone_trigger_eco1_160,synth_cells,12480
 zone_trigger_eco1_160,timed_endpoints,14316
 zone_trigger_eco1_160,wire_length_um,1.47452e+06
+zone_trigger_eco2,bench_columns_per_cycle,4
+zone_trigger_eco2,bench_latency_cycles,14
+zone_trigger_eco2,bench_samples_per_cycle,4
+zone_trigger_eco2,cell_area_um2,357892
+zone_trigger_eco2,core_area_um2,736944
+zone_trigger_eco2,die_area_um2,4.268e+06
+zone_trigger_eco2,excepted_endpoints,120
+zone_trigger_eco2,exceptions,12
+zone_trigger_eco2,hold_slack_ns,0.084031
+zone_trigger_eco2,max_delays_ns,59.588
+zone_trigger_eco2,period_ns,7.272
+zone_trigger_eco2,power_mw,6.33975
+zone_trigger_eco2,setup_slack_ns,1.11535
+zone_trigger_eco2,synth_cells,12502
+zone_trigger_eco2,timed_endpoints,14344
+zone_trigger_eco2,wire_length_um,1.49677e+06
+zone_trigger_eco2_160,bench_columns_per_cycle,4
+zone_trigger_eco2_160,bench_latency_cycles,14
+zone_trigger_eco2_160,bench_samples_per_cycle,4
+zone_trigger_eco2_160,cell_area_um2,357892
+zone_trigger_eco2_160,core_area_um2,736944
+zone_trigger_eco2_160,die_area_um2,4.268e+06
+zone_trigger_eco2_160,excepted_endpoints,120
+zone_trigger_eco2_160,exceptions,12
+zone_trigger_eco2_160,hold_slack_ns,0.084031
+zone_trigger_eco2_160,max_delays_ns,55.5
+zone_trigger_eco2_160,period_ns,6.25
+zone_trigger_eco2_160,power_mw,7.27883
+zone_trigger_eco2_160,setup_slack_ns,0.153527
+zone_trigger_eco2_160,synth_cells,12502
+zone_trigger_eco2_160,timed_endpoints,14344
+zone_trigger_eco2_160,wire_length_um,1.49677e+06
