@@ -104,7 +104,7 @@ zone_trigger_eco2,exceptions,12
 zone_trigger_eco2,hold_slack_ns,0.084031
 zone_trigger_eco2,max_delays_ns,59.588
 zone_trigger_eco2,period_ns,7.272
-zone_trigger_eco2,power_mw,6.33975
+zone_trigger_eco2,power_mw,8.55728
 zone_trigger_eco2,setup_slack_ns,1.11535
 zone_trigger_eco2,synth_cells,12502
 zone_trigger_eco2,timed_endpoints,14344
@@ -120,7 +120,7 @@ zone_trigger_eco2_160,exceptions,12
 zone_trigger_eco2_160,hold_slack_ns,0.084031
 zone_trigger_eco2_160,max_delays_ns,55.5
 zone_trigger_eco2_160,period_ns,6.25
-zone_trigger_eco2_160,power_mw,7.27883
+zone_trigger_eco2_160,power_mw,9.85786
 zone_trigger_eco2_160,setup_slack_ns,0.153527
 zone_trigger_eco2_160,synth_cells,12502
 zone_trigger_eco2_160,timed_endpoints,14344
