@@ -46,6 +46,9 @@ Rows from the 160 MHz grade on give their slack at 6.25 ns.
    "ECO 2, port gates with the first stage", top, final stage of the flow, -0.709, -1.198, 0.103, n/a, 0, n/a, eco2.rst
    "ECO 2, clear in the released register, port flop", top, "sign-off at 160 MHz (FAIL: crossings, and the scratch build's lane run)", 0.123, 0.000, 0.084, n/a, n/a, n/a, eco2.rst
    "ECO 2, new flops off the early branches", top, "sign-off at 137.5 MHz (PASS but for the working build's stale lane run), slack at 160 MHz", 0.154, 0.000, 0.084, n/a, n/a, "357,892", eco2.rst
+   release 1.4 levels, lane and top, "sign-off and release PASS at both grades, layouts of release 1.2", 0.186, 0.000, 0.082, 9 [3], 0, "351,689", release-1.4.rst
+   release 1.4 ECO 1, top, "sign-off and release PASS at both grades, database of release 1.3", 0.153, 0.000, 0.084, n/a, 0, "356,296", release-1.4.rst
+   release 1.4 ECO 2, top, "sign-off and release PASS at both grades", 0.154, 0.000, 0.084, n/a, 0, "357,892", release-1.4.rst
 
 [1] No marker outside the kit macros; the 4,096 ``metal1_pin_Offgrid``
 markers inside them come from the kit's SRAM layout.
