@@ -8,6 +8,7 @@ import subprocess
 import sys
 import time
 import tomllib
+from collections import Counter
 from pathlib import Path
 
 START = time.monotonic()
@@ -566,196 +567,229 @@ def find_sequencers(design, flops, reset_of, clock_of, drivers):
     return members_of
 
 
-# Run the check
+# Run the check: a method for each step and each rule, in the order in which run() takes them
 
-def run(netlist_path, config_path, liberty_paths, partition_paths):
-    config, errors = read_config(config_path)
-    partition_resets = config.get('black_boxes', {}).get('partitions', {})
-    storage_patterns = config.get('black_boxes', {}).get('storage', [])
-    constants = {port: int(value) for port, value in config.get('mission', {}).get('constants', {}).items()}
+class Check:
+    def __init__(self, config_path):
+        self.config, self.errors = read_config(config_path)
+        self.partition_resets = self.config.get('black_boxes', {}).get('partitions', {})
+        self.rules = {table: self.config.get(table, []) for table in REQUIRED}
+        self.hits = {table: [0] * len(entries) for table, entries in self.rules.items()}
+        self.idle_proofs = {}
 
-    # Read the cell views and the netlists
-    for path in liberty_paths + partition_paths + [netlist_path]:
-        if not Path(path).is_file():
-            raise CheckError(f'{path} is missing')
-    cells = {}
-    for path in liberty_paths:
-        say(f'read {counted(read_liberty(path, cells), "cell")} from {path}')
-    module, inputs, outputs, vectors, netlist = read_netlist(netlist_path)
-    if not netlist:
-        raise CheckError(f'netlist {netlist_path} has no cells')
-    say(f'read {len(netlist)} instances of module {module} from {netlist_path}')
-    partitions = {}
-    for path in partition_paths:
-        partition = read_netlist(path)
-        partitions[partition[0]] = partition
-        say(f'read {len(partition[4])} instances of module {partition[0]} from {path}')
-    netlist, placed = flatten(netlist, partitions)
-    for name, count in placed.items():
-        say(f'{counted(count, "instance")} of {name} read from its netlist, connected through the top\'s nets')
-    unknown = sorted({cell for cell, _, _ in netlist if cell not in cells})
-    if unknown:
-        raise CheckError(f'unknown cells {", ".join(unknown)}')
+    # Read the cell views and the netlists, and tie the mission-mode inputs
+    def read(self, netlist_path, liberty_paths, partition_paths):
+        constants = {port: int(value) for port, value in self.config.get('mission', {}).get('constants', {}).items()}
+        for path in liberty_paths + partition_paths + [netlist_path]:
+            if not Path(path).is_file():
+                raise CheckError(f'{path} is missing')
+        cells = {}
+        for path in liberty_paths:
+            say(f'read {counted(read_liberty(path, cells), "cell")} from {path}')
+        module, inputs, outputs, vectors, netlist = read_netlist(netlist_path)
+        if not netlist:
+            raise CheckError(f'netlist {netlist_path} has no cells')
+        say(f'read {len(netlist)} instances of module {module} from {netlist_path}')
+        partitions = {}
+        for path in partition_paths:
+            partition = read_netlist(path)
+            partitions[partition[0]] = partition
+            say(f'read {len(partition[4])} instances of module {partition[0]} from {path}')
+        netlist, placed = flatten(netlist, partitions)
+        for name, count in placed.items():
+            say(f'{counted(count, "instance")} of {name} read from its netlist, connected through the top\'s nets')
+        unknown = sorted({cell for cell, _, _ in netlist if cell not in cells})
+        if unknown:
+            raise CheckError(f'unknown cells {", ".join(unknown)}')
+        missing = [port for port in constants if port not in inputs]
+        if missing:
+            raise CheckError(f'mission-mode input {missing[0]} is not a port of {module}')
+        constant = {bit: value for port, value in constants.items() for bit in vectors.get(port, [port])}
+        self.design = Design(cells, netlist, constant)
+        self.instances = self.design.instances
+        self.port_nets = [net for port in inputs for net in vectors.get(port, [port])]
+        self.output_bits = {bit for port in outputs for bit in vectors.get(port, [port])}
+        say(f'mission mode: {", ".join(f"{port} = {value}" for port, value in constants.items())}, '
+            f'{len(constant)} constant nets')
 
-    # Tie the mission-mode inputs
-    missing = [port for port in constants if port not in inputs]
-    if missing:
-        raise CheckError(f'mission-mode input {missing[0]} is not a port of {module}')
-    constant = {bit: value for port, value in constants.items() for bit in vectors.get(port, [port])}
-    design = Design(cells, netlist, constant)
-    instances = design.instances
-    say(f'mission mode: {", ".join(f"{port} = {value}" for port, value in constants.items())}, '
-        f'{len(constant)} constant nets')
+    # Sort the storage instances, and name the sources: flops, black-box outputs and input ports
+    def sort_storage(self):
+        design, instances = self.design, self.instances
+        storage_patterns = self.config.get('black_boxes', {}).get('storage', [])
+        self.flops, self.black_boxes, self.macros = set(), [], []
+        for index, (cell, instance, _) in enumerate(instances):
+            if cell.kind == 'flop':
+                self.flops.add(index)
+            elif cell.name in self.partition_resets:
+                self.black_boxes.append(index)
+            elif cell.kind == 'macro' and matches_any(storage_patterns, cell.name):
+                self.macros.append(index)
+            elif cell.kind == 'macro':
+                raise CheckError(f'{instance} is a {cell.name}, which is neither a partition nor storage')
+        for index in sorted(self.flops):
+            cell, instance, pins = instances[index]
+            for pin in cell.outputs:
+                for net in pins.get(pin, []):
+                    design.add_source(display(instance), net, index, pin in cell.inverted)
+        for index in self.black_boxes:
+            cell, instance, pins = instances[index]
+            for pin in cell.outputs:
+                for source, net in pin_bits(instance, pin, pins.get(pin, [])):
+                    design.add_source(source, net, index)
+        for net in self.port_nets:
+            design.add_source(net, net, None)
 
-    # Sort the storage instances
-    flops, black_boxes, macros = set(), [], []
-    for index, (cell, instance, _) in enumerate(instances):
-        if cell.kind == 'flop':
-            flops.add(index)
-        elif cell.name in partition_resets:
-            black_boxes.append(index)
-        elif cell.kind == 'macro' and matches_any(storage_patterns, cell.name):
-            macros.append(index)
-        elif cell.kind == 'macro':
-            raise CheckError(f'{instance} is a {cell.name}, which is neither a partition nor storage')
+    # Find the reset domain and the clock root of each flop and black box
+    def find_resets(self):
+        design, instances, flops = self.design, self.instances, self.flops
+        self.reset_of, self.reset_value, stuck = {}, {}, []
+        for index in sorted(flops):
+            known = design.known_inputs(index)
+            reduced = [(function.reduce(known), value) for function, value in instances[index][0].resets]
+            stuck += [display(instances[index][1]) for (state, _), _ in reduced if state == 1]
+            reset_pins = [pin for (_, used), _ in reduced for pin in used]
+            if reset_pins:
+                self.reset_of[index] = design.cone([design.pin_net(index, pin) for pin in reset_pins])
+                self.reset_value[index] = [value for (_, used), value in reduced if used][0]
+        if stuck:
+            raise CheckError(f'flops held in reset in mission mode: {", ".join(stuck[:5])}')
+        for index in self.black_boxes:
+            self.reset_of[index] = design.cone([design.pin_net(index, self.partition_resets[instances[index][0].name])])
+        with_reset = sum(index in self.reset_of for index in flops)
+        say(f'{len(flops)} flops, {with_reset} with an asynchronous reset')
+        for cell_name, reset_pin in self.partition_resets.items():
+            names = [instances[index][1] for index in self.black_boxes if instances[index][0].name == cell_name]
+            if names:
+                say(f'note: {len(names)} {cell_name} partitions ({", ".join(names)}) are black boxes. Their outputs '
+                    f'count as flops cleared by the reset on {reset_pin}, their data inputs as read by flops of that '
+                    f'reset, and the storage inside them is not judged')
+        self.clock_of = {index: design.clock_root(instances[index][2][instances[index][0].clock[0]][0])
+                         for index in sorted(flops) + self.black_boxes}
 
-    # Name the sources: flops, black-box outputs and input ports
-    for index in sorted(flops):
-        cell, instance, pins = instances[index]
-        for pin in cell.outputs:
-            for net in pins.get(pin, []):
-                design.add_source(display(instance), net, index, pin in cell.inverted)
-    for index in black_boxes:
-        cell, instance, pins = instances[index]
-        for pin in cell.outputs:
-            for source, net in pin_bits(instance, pin, pins.get(pin, [])):
-                design.add_source(source, net, index)
-    port_nets = [net for port in inputs for net in vectors.get(port, [port])]
-    for net in port_nets:
-        design.add_source(net, net, None)
-
-    # Find the reset domain of each flop and black box
-    reset_of, reset_value, stuck = {}, {}, []
-    for index in sorted(flops):
-        known = design.known_inputs(index)
-        reduced = [(function.reduce(known), value) for function, value in instances[index][0].resets]
-        stuck += [display(instances[index][1]) for (state, _), _ in reduced if state == 1]
-        reset_pins = [pin for (_, used), _ in reduced for pin in used]
-        if reset_pins:
-            reset_of[index] = design.cone([design.pin_net(index, pin) for pin in reset_pins])
-            reset_value[index] = [value for (_, used), value in reduced if used][0]
-    if stuck:
-        raise CheckError(f'flops held in reset in mission mode: {", ".join(stuck[:5])}')
-    for index in black_boxes:
-        reset_of[index] = design.cone([design.pin_net(index, partition_resets[instances[index][0].name])])
-    with_reset = sum(index in reset_of for index in flops)
-    say(f'{len(flops)} flops, {with_reset} with an asynchronous reset')
-    for cell_name, reset_pin in partition_resets.items():
-        names = [instances[index][1] for index in black_boxes if instances[index][0].name == cell_name]
-        if names:
-            say(f'note: {len(names)} {cell_name} partitions ({", ".join(names)}) are black boxes. Their outputs count '
-                f'as flops cleared by the reset on {reset_pin}, their data inputs as read by flops of that reset, '
-                f'and the storage inside them is not judged')
-
-    # Find the clock root of each flop, black box and macro pin
-    clock_of = {index: design.clock_root(instances[index][2][instances[index][0].clock[0]][0])
-                for index in sorted(flops) + black_boxes}
-
-    def macro_clock(index, pin):
-        return design.clock_root(design.pin_net(index, instances[index][0].timed[pin]))
+    def macro_clock(self, index, pin):
+        return self.design.clock_root(self.design.pin_net(index, self.instances[index][0].timed[pin]))
 
     # Derive the sequencers and the edges from their stops to their clears
-    drivers = {design.owner[source] for domain in reset_of.values() for source in domain}
-    members_of = find_sequencers(design, flops, reset_of, clock_of, drivers)
-    sequencers = list({id(sequencer): sequencer for sequencer in members_of.values()}.values())
-    for sequencer in sequencers:
-        sequencer.analyse(sorted(drivers & set(sequencer.members)),
-                          {member: clock_of[member][1] for member in sequencer.members})
-        stop = sequencer.names[sequencer.stop]
-        stop_nets = sequencer.stop_nets = [net for net, name in design.sources.items() if name == stop]
-        named = sorted(net for net in design.driver if not net.startswith('_') and net not in stop_nets
-                       and design.through_wires(net) in stop_nets)
-        say(f'sequencer of {sequencer.pin}: {counted(len(sequencer.members), "flop")} '
-            f'({", ".join(sorted(sequencer.names.values()))}), {sequencer.reached} reachable states after the pin '
-            f'has been low, stop {stop} (net {", ".join(stop_nets)}'
-            + (f', in mission mode also {", ".join(named[:3])}' if named else '') + ')')
-        for clear, edges in sorted(sequencer.clear_leads.items(), key=lambda item: -item[1]):
-            cleared = counted(sum(any(design.owner[source] == clear for source in domain)
-                                  for domain in reset_of.values()), 'reset pin')
-            if clear == sequencer.stop:
-                say(f'  the stop itself drives {cleared}, with no edge between the stop and that clear')
-            else:
-                say(f'  clear {sequencer.names[clear]} falls at least {counted(edges, "edge")} after the stop falls '
-                    f'and drives {cleared}')
-    stops = {sequencer.names[sequencer.stop]: sequencer for sequencer in sequencers}
+    def derive_sequencers(self):
+        design = self.design
+        self.drivers = {design.owner[source] for domain in self.reset_of.values() for source in domain}
+        self.members_of = find_sequencers(design, self.flops, self.reset_of, self.clock_of, self.drivers)
+        sequencers = list({id(sequencer): sequencer for sequencer in self.members_of.values()}.values())
+        for sequencer in sequencers:
+            sequencer.analyse(sorted(self.drivers & set(sequencer.members)),
+                              {member: self.clock_of[member][1] for member in sequencer.members})
+            stop = sequencer.names[sequencer.stop]
+            stop_nets = sequencer.stop_nets = [net for net, name in design.sources.items() if name == stop]
+            named = sorted(net for net in design.driver if not net.startswith('_') and net not in stop_nets
+                           and design.through_wires(net) in stop_nets)
+            say(f'sequencer of {sequencer.pin}: {counted(len(sequencer.members), "flop")} '
+                f'({", ".join(sorted(sequencer.names.values()))}), {sequencer.reached} reachable states after the '
+                f'pin has been low, stop {stop} (net {", ".join(stop_nets)}'
+                + (f', in mission mode also {", ".join(named[:3])}' if named else '') + ')')
+            for clear, edges in sorted(sequencer.clear_leads.items(), key=lambda item: -item[1]):
+                cleared = counted(sum(any(design.owner[source] == clear for source in domain)
+                                      for domain in self.reset_of.values()), 'reset pin')
+                if clear == sequencer.stop:
+                    say(f'  the stop itself drives {cleared}, with no edge between the stop and that clear')
+                else:
+                    say(f'  clear {sequencer.names[clear]} falls at least {counted(edges, "edge")} after the stop '
+                        f'falls and drives {cleared}')
+        self.stops = {sequencer.names[sequencer.stop]: sequencer for sequencer in sequencers}
 
     # Trace each reset back to its raw pins, through reset pins and sequencers. A flop that a clock
     # edge drives into a reset pin, other than a sequencer's, is a synchronous assertion, timed as data.
-    def raw_resets(domain, seen):
+    def raw_resets(self, domain, seen):
         found = {}
         for source in domain:
-            owner = design.owner[source]
+            owner = self.design.owner[source]
             if owner is None:
                 found.setdefault(source, set()).add(None)
-            elif owner in members_of:
-                found.setdefault(members_of[owner].pin, set()).add(owner)
-            elif owner not in seen and owner in reset_of:
+            elif owner in self.members_of:
+                found.setdefault(self.members_of[owner].pin, set()).add(owner)
+            elif owner not in seen and owner in self.reset_of:
                 seen.add(owner)
-                for pin, through in raw_resets(reset_of[owner], seen).items():
+                for pin, through in self.raw_resets(self.reset_of[owner], seen).items():
                     found.setdefault(pin, set()).update(through)
         return found
 
-    raw_of = {index: raw_resets(domain, set()) for index, domain in reset_of.items()}
-    timed = [display(instances[index][1]) for index in drivers & flops
-             if index not in reset_of and index not in members_of]
-    if timed:
-        say(f'note: resets asserted on a clock edge by {counted(len(timed), "flop")} without a reset, none of '
-            f'them in a sequencer, are timed as data: {", ".join(sorted(timed)[:4])}{", ..." if len(timed) > 4 else ""}')
+    def trace_raw_resets(self):
+        self.raw_of = {index: self.raw_resets(domain, set()) for index, domain in self.reset_of.items()}
+        timed = [display(self.instances[index][1]) for index in self.drivers & self.flops
+                 if index not in self.reset_of and index not in self.members_of]
+        if timed:
+            say(f'note: resets asserted on a clock edge by {counted(len(timed), "flop")} without a reset, none of '
+                f'them in a sequencer, are timed as data: {", ".join(sorted(timed)[:4])}'
+                f'{", ..." if len(timed) > 4 else ""}')
 
-    # Count the flops without a reset that read a cleared flop of their own clock
-    unjudged = [index for index in flops if index not in reset_of and index not in members_of]
-    reading = []
-    for index in unjudged:
-        reads = [design.pin_net(index, pin) for pin in design.data_pins(index)]
-        sources = design.cone(reads + design.gate_enables(clock_of[index][1]))
-        if any(design.owner[source] in reset_of and design.owner[source] in clock_of
-               and clock_of[design.owner[source]][0] == clock_of[index][0] for source in sources):
-            reading.append(display(instances[index][1]))
-    say(f'note: {len(unjudged)} flops outside the sequencers have a constant inactive reset, so they are neither '
-        f'sources nor judged readers. {len(reading)} of them read a cleared flop of their own clock'
-        + (f' ({", ".join(sorted(reading)[:3])}, ...)' if reading else '')
-        + '. That their values are rewritten before use after a reset is not proved by this check')
+    # Give each flop without a reset the raw reset pins that most cleared flops of its clock have. Those
+    # that read a flop that another domain's clear changes are judged as readers. Those that read cleared
+    # flops of their own domain only are counted, since their reload after a reset is not proved (E10).
+    def find_unreset_readers(self):
+        design, clock_of = self.design, self.clock_of
+        counts = {}
+        for index in sorted(self.reset_of.keys() & self.flops):
+            counts.setdefault(clock_of[index][0], Counter())[frozenset(self.raw_of[index])] += 1
+        domains = {clock: min(found.items(), key=lambda item: (-item[1], sorted(item[0])))
+                   for clock, found in sorted(counts.items())}
+        say('note: flops without a reset take the reset pins that most cleared flops of their clock have: '
+            + ', '.join(f'{clock} {" & ".join(sorted(pins)) or "(none)"} ({count} of {sum(counts[clock].values())})'
+                        for clock, (pins, count) in domains.items()))
+        unjudged = [index for index in self.flops if index not in self.reset_of and index not in self.members_of]
+        self.unreset_domain, reading = {}, []
+        for index in unjudged:
+            own = domains.get(clock_of[index][0], (frozenset(), 0))[0]
+            reads = [design.pin_net(index, pin) for pin in design.data_pins(index)]
+            owners = {design.owner[source] for source in design.cone(reads + design.gate_enables(clock_of[index][1]))}
+            if any(not self.raw_of[owner].keys() <= own for owner in owners & self.reset_of.keys()):
+                self.unreset_domain[index] = own
+            elif owners & self.reset_of.keys():
+                reading.append(display(self.instances[index][1]))
+        say(f'note: {len(unjudged)} flops outside the sequencers have a constant inactive reset, so they are not '
+            f'sources. {len(self.unreset_domain)} of them read a flop that another domain\'s clear changes and are '
+            f'judged as readers. {len(reading)} read cleared flops of their own domain only'
+            + (f' ({", ".join(sorted(reading)[:3])}, ...)' if reading else '')
+            + '. That their values are rewritten before use after a reset is not proved by this check')
+
+    # The raw reset pins of a reader's own domain
+    def own_pins(self, index, pin):
+        if pin is not None:
+            return set()
+        return self.unreset_domain[index] if index in self.unreset_domain else self.raw_of[index].keys()
 
     # List the readers with the nets they read, clock gate enables included
-    readers = []
-    for index in sorted(reset_of):
-        if index in flops:
-            data_pins = design.data_pins(index)
-            reads = [design.pin_net(index, pin) for pin in data_pins]
-            readers.append((display(instances[index][1]), index, None, reads + design.gate_enables(clock_of[index][1]),
-                            data_pins))
-        else:
+    def list_readers(self):
+        design, instances = self.design, self.instances
+        self.readers = []
+        for index in sorted(self.reset_of.keys() | self.unreset_domain.keys()):
+            if index in self.flops:
+                data_pins = design.data_pins(index)
+                reads = [design.pin_net(index, pin) for pin in data_pins]
+                self.readers.append((display(instances[index][1]), index, None,
+                                     reads + design.gate_enables(self.clock_of[index][1]), data_pins))
+            else:
+                cell, instance, pins = instances[index]
+                for pin, nets in pins.items():
+                    if cell.direction[pin] == 'input' and pin not in cell.clock \
+                            and pin != self.partition_resets[cell.name]:
+                        self.readers += [(reader, index, None, [net], None)
+                                         for reader, net in pin_bits(instance, pin, nets)]
+        macro_pins = 0
+        for index in self.macros:
             cell, instance, pins = instances[index]
-            for pin, nets in pins.items():
-                if cell.direction[pin] == 'input' and pin not in cell.clock and pin != partition_resets[cell.name]:
-                    readers += [(reader, index, None, [net], None) for reader, net in pin_bits(instance, pin, nets)]
-    macro_pins = 0
-    for index in macros:
-        cell, instance, pins = instances[index]
-        for pin, clock_pin in cell.timed.items():
-            if cell.direction[pin] == 'input' and clock_pin in cell.clock:
-                gates = design.gate_enables(macro_clock(index, pin)[1])
-                bits = [(reader, net) for reader, net in pin_bits(instance, pin, pins.get(pin, []))
-                        if net not in design.constant]
-                readers += [(reader, index, pin, [net] + gates, None) for reader, net in bits]
-                macro_pins += len(bits)
-    say(f'{len(readers)} readers ({macro_pins} of them storage macro inputs, which have no reset), '
-        f'{len(design.owner)} sources')
+            for pin, clock_pin in cell.timed.items():
+                if cell.direction[pin] == 'input' and clock_pin in cell.clock:
+                    gates = design.gate_enables(self.macro_clock(index, pin)[1])
+                    bits = [(reader, net) for reader, net in pin_bits(instance, pin, pins.get(pin, []))
+                            if net not in design.constant]
+                    self.readers += [(reader, index, pin, [net] + gates, None) for reader, net in bits]
+                    macro_pins += len(bits)
+        say(f'{len(self.readers)} readers ({macro_pins} of them storage macro inputs, which have no reset, and '
+            f'{len(self.unreset_domain)} flops without a reset), {len(design.owner)} sources')
 
-    # Take a read as a first stage when it comes through wires and feeds one D pin on its own clock
-    output_bits = {bit for port in outputs for bit in vectors.get(port, [port])}
-
-    def first_stage(index, data_pins, source):
+    # Synchronizer rule: take a read as a first stage when it comes through wires and feeds one D pin on
+    # its own clock
+    def first_stage(self, index, data_pins, source):
+        design, instances = self.design, self.instances
         if data_pins is None or len(data_pins) != 1 \
                 or design.sources.get(design.through_wires(design.pin_net(index, data_pins[0]))) != source:
             return False
@@ -763,7 +797,7 @@ def run(netlist_path, config_path, liberty_paths, partition_paths):
         stack, seen, stages = [net for pin in cell.outputs for net in pins.get(pin, [])], set(), set()
         while stack:
             net = stack.pop()
-            if net in output_bits:
+            if net in self.output_bits:
                 return False
             seen.add(net)
             for load, pin in design.loads.get(net, []):
@@ -776,69 +810,73 @@ def run(netlist_path, config_path, liberty_paths, partition_paths):
                         elif pin in used:
                             stack += [item for item in load_pins.get(out_pin, []) if item not in seen]
                 elif (load_cell.kind != 'flop' or pin not in design.data_pins(load)
-                      or clock_of[load][0] != clock_of[index][0]):
+                      or self.clock_of[load][0] != self.clock_of[index][0]):
                     return False
                 else:
                     stages.add(load)
         return len(stages) == 1
 
-    # Find the crossings
-    crossings = []
-    synchronized = 0
-    for reader, index, pin, reads, data_pins in readers:
-        own = raw_of[index] if pin is None else {}
-        for source in design.cone(reads):
-            owner = design.owner[source]
-            if owner not in reset_of or raw_of[owner].keys() == own.keys():
-                continue
-            if first_stage(index, data_pins, source):
-                synchronized += 1
-            else:
-                crossings.append((reader, index, pin, reads, source, owner))
-    say(f'{counted(synchronized, "read")} accepted as synchronizer first stages')
+    # Find the crossings: reads of a source whose raw resets differ from the reader's, or for a flop without
+    # a reset, of a source that a pin outside its own domain clears
+    def find_crossings(self):
+        self.crossings = []
+        synchronized = 0
+        for reader, index, pin, reads, data_pins in self.readers:
+            own = self.own_pins(index, pin)
+            for source in self.design.cone(reads):
+                owner = self.design.owner[source]
+                if owner not in self.reset_of or self.raw_of[owner].keys() == own \
+                        or index in self.unreset_domain and self.raw_of[owner].keys() <= own:
+                    continue
+                if self.first_stage(index, data_pins, source):
+                    synchronized += 1
+                else:
+                    self.crossings.append((reader, index, pin, reads, source, owner))
+        say(f'{counted(synchronized, "read")} accepted as synchronizer first stages')
 
     # Check the rules' entries against the sequencers
-    rules = {table: config.get(table, []) for table in REQUIRED}
-    hits = {table: [0] * len(entries) for table, entries in rules.items()}
-    for table in ('qualifier', 'idle'):
-        for number, entry in enumerate(rules[table], 1):
-            if entry.get('stop') and entry['stop'] not in stops:
-                errors.append(f'{table} entry {number}: {entry["stop"]} is not the stop of a reset sequencer '
-                              f'in this netlist' + (f' (stops: {", ".join(sorted(stops))})' if stops else ''))
+    def check_stops(self):
+        for table in ('qualifier', 'idle'):
+            for number, entry in enumerate(self.rules[table], 1):
+                if entry.get('stop') and entry['stop'] not in self.stops:
+                    self.errors.append(f'{table} entry {number}: {entry["stop"]} is not the stop of a reset sequencer '
+                                       f'in this netlist' + (f' (stops: {", ".join(sorted(self.stops))})'
+                                                             if self.stops else ''))
 
     # Find the pins that a source's reset crosses from, and the clear's lead over its stop for each
-    def crossing_pins(index, pin, owner):
-        own = raw_of[index] if pin is None else {}
+    def crossing_pins(self, index, pin, owner):
+        own = self.own_pins(index, pin)
         found = {}
-        for raw_pin, through in raw_of[owner].items():
+        for raw_pin, through in self.raw_of[owner].items():
             if raw_pin in own:
                 continue
-            sequencer = next((members_of[member] for member in through if member is not None), None)
+            sequencer = next((self.members_of[member] for member in through if member is not None), None)
             if None in through or sequencer is None or sequencer.pin != raw_pin:
                 found[raw_pin] = (None, None)
             else:
                 found[raw_pin] = (sequencer, min(sequencer.clear_leads[member] for member in through))
         return found
 
-    solver = Solver(design, clock_of)
-
-    def source_leaf(net):
+    # The solver's leaves: each source free, or one source flipped
+    def source_leaf(self, net):
+        design, solver = self.design, self.solver
         return None if net not in design.sources else \
             (f'(not {solver.free(design.sources[net])})' if net in design.inverted else solver.free(design.sources[net]))
 
-    def flipped_leaf(source):
+    def flipped_leaf(self, source):
         def leaf(net):
-            if source not in design.cone([net]):
-                return solver.net(net, None, source_leaf)
-            term = source_leaf(net)
+            if source not in self.design.cone([net]):
+                return self.solver.net(net, None, self.source_leaf)
+            term = self.source_leaf(net)
             return None if term is None else f'(not {term})'
         return leaf
 
-    def next_term(reader, index, pin, reads, frame, leaf):
+    def next_term(self, reader, index, pin, reads, frame, leaf):
+        solver = self.solver
         key = ('next', reader, frame)
         if key not in solver.memo:
             own = solver.free(('own', reader))
-            if pin is None and index in flops:
+            if pin is None and index in self.flops:
                 solver.memo[key] = solver.next_state(index, frame, leaf, own)
             else:
                 value, *enables = [solver.net(net, frame, leaf) for net in reads]
@@ -846,38 +884,39 @@ def run(netlist_path, config_path, liberty_paths, partition_paths):
         return solver.memo[key]
 
     # Find the flops that a sequencer's members hold in reset, with the least edges from the stop's fall
-    def forced_leads(sequencer):
+    def forced_leads(self, sequencer):
         forced, changed = {}, True
         while changed:
             changed = False
-            for index in sorted(reset_of.keys() & flops):
-                domain = sorted(reset_of[index])
+            for index in sorted(self.reset_of.keys() & self.flops):
+                domain = sorted(self.reset_of[index])
                 for source in domain:
-                    owner = design.owner[source]
+                    owner = self.design.owner[source]
                     lead = sequencer.clear_leads.get(owner, forced.get(owner))
                     others = [name for name in domain if name != source]
                     if lead is None or forced.get(index, lead + 1) <= lead or len(others) > 10:
                         continue
-                    held = reset_value[owner] if owner in forced else 0
-                    if all(held_in_reset(index, dict(zip(others, values), **{source: held}))
+                    held = self.reset_value[owner] if owner in forced else 0
+                    if all(self.held_in_reset(index, dict(zip(others, values), **{source: held}))
                            for values in itertools.product((0, 1), repeat=len(others))):
                         forced[index] = lead
                         changed = True
         return forced
 
-    def held_in_reset(index, values):
-        memo, pins = {}, instances[index][2]
-        return any(logic.value({pin: design.value(pins[pin][0], values, memo) for pin in logic.pins})
-                   for logic, _ in instances[index][0].resets)
+    def held_in_reset(self, index, values):
+        memo, pins = {}, self.instances[index][2]
+        return any(logic.value({pin: self.design.value(pins[pin][0], values, memo) for pin in logic.pins})
+                   for logic, _ in self.instances[index][0].resets)
 
     # Unroll a macro enable's cone from the stop's fall, with the stop held low until the clears fall
     # and every other flop free in the first frame. A flop on another clock is free in every frame.
     # A cleared flop may take its reset value in any frame, and holds it from the frame after the
     # clear's fall, because the clear reaches the flops within a clock period.
-    def frame_leaf(sequencer, frame):
+    def frame_leaf(self, sequencer, frame):
+        design, solver, clock_of = self.design, self.solver, self.clock_of
         stop_clock = clock_of[sequencer.stop][0]
         if not hasattr(sequencer, 'forced'):
-            sequencer.forced = forced_leads(sequencer)
+            sequencer.forced = self.forced_leads(sequencer)
 
         def state(index):
             key = ('state', index, sequencer.stop, frame)
@@ -886,22 +925,22 @@ def run(netlist_path, config_path, liberty_paths, partition_paths):
             if index == sequencer.stop:
                 term = 'false' if frame <= max(sequencer.clear_leads.values()) else solver.free(key)
             elif frame > sequencer.forced.get(index, frame):
-                term = smt_bool(reset_value[index])
-            elif frame == 0 or index in members_of or clock_of[index][0] != stop_clock:
+                term = smt_bool(self.reset_value[index])
+            elif frame == 0 or index in self.members_of or clock_of[index][0] != stop_clock:
                 term = solver.free(key)
             else:
-                previous = frame_leaf(sequencer, frame - 1)
+                previous = self.frame_leaf(sequencer, frame - 1)
                 term = solver.next_state(index, ('frame', sequencer.stop, frame - 1), previous, previous.state(index))
-                if index in reset_of:
+                if index in self.reset_of:
                     term = solver.symbol(f'(ite {solver.free(("cleared",) + key)} '
-                                         f'{smt_bool(reset_value[index])} {term})')
+                                         f'{smt_bool(self.reset_value[index])} {term})')
             solver.memo[key] = term
             return term
 
         def leaf(net):
             if net in design.sources:
                 owner = design.owner[design.sources[net]]
-                if owner is None or owner not in flops:
+                if owner is None or owner not in self.flops:
                     return solver.free(('port', net, sequencer.stop, frame))
                 return f'(not {state(owner)})' if net in design.inverted else state(owner)
             if net in design.driver and not design.is_logic(design.driver[net][0]):
@@ -910,36 +949,35 @@ def run(netlist_path, config_path, liberty_paths, partition_paths):
         leaf.state = state
         return leaf
 
-    # Ask whether a macro enable can be high at the clear's edge or the two after it
-    idle_proofs = {}
-
-    def idle_question(index, enable, sequencer, clear_edges):
+    # Idle rule: ask whether a macro enable can be high at the clear's edge or the two after it
+    def idle_question(self, index, enable, sequencer, clear_edges):
         key = (index, enable, sequencer.stop, clear_edges)
-        if key not in idle_proofs:
-            net = design.pin_net(index, enable)
+        if key not in self.idle_proofs:
+            net = self.design.pin_net(index, enable)
             reason = None
             if clear_edges < 1:
                 reason = 'the clear falls with the stop'
-            elif clock_of[sequencer.stop][0] != macro_clock(index, enable)[0]:
+            elif self.clock_of[sequencer.stop][0] != self.macro_clock(index, enable)[0]:
                 reason = 'the stop is on another clock'
             elif net is None:
                 reason = f'{enable} is not connected'
-            depth = reach_depth(net, sequencer, clear_edges) if net is not None else None
+            depth = self.reach_depth(net, sequencer, clear_edges) if net is not None else None
             if reason is None and depth is None:
                 reason = f'{enable} does not reach {sequencer.names[sequencer.stop]} within ' \
                          f'{counted(clear_edges, "flop")}'
             question = None
-            if reason is None and net not in design.constant:
-                terms = [solver.net(net, ('frame', sequencer.stop, frame), frame_leaf(sequencer, frame))
+            if reason is None and net not in self.design.constant:
+                terms = [self.solver.net(net, ('frame', sequencer.stop, frame), self.frame_leaf(sequencer, frame))
                          for frame in range(clear_edges - 1, clear_edges + 2)]
-                question = solver.ask(f'(or {" ".join(terms)})')
-            elif reason is None and design.constant[net]:
+                question = self.solver.ask(f'(or {" ".join(terms)})')
+            elif reason is None and self.design.constant[net]:
                 reason = f'{enable} is tied high'
-            idle_proofs[key] = {'reason': reason, 'question': question, 'depth': depth}
-        return idle_proofs[key]
+            self.idle_proofs[key] = {'reason': reason, 'question': question, 'depth': depth}
+        return self.idle_proofs[key]
 
     # Find how many flops the enable's sequential fan-in passes before it reaches the stop
-    def reach_depth(net, sequencer, limit):
+    def reach_depth(self, net, sequencer, limit):
+        design, flops = self.design, self.flops
         stop = sequencer.names[sequencer.stop]
         level, seen = design.cone([net]), set()
         for depth in range(limit + 1):
@@ -948,107 +986,124 @@ def run(netlist_path, config_path, liberty_paths, partition_paths):
             owners = {design.owner[source] for source in level} - seen - {None}
             seen |= owners
             reads = [design.pin_net(owner, pin) for owner in owners if owner in flops for pin in design.data_pins(owner)]
-            reads += [net for owner in owners if owner in flops for net in design.gate_enables(clock_of[owner][1])]
+            reads += [net for owner in owners if owner in flops for net in design.gate_enables(self.clock_of[owner][1])]
             level = design.cone(reads)
         return None
 
-    # Match the crossings with the rules
-    judged = []
-    for reader, index, pin, reads, source, owner in crossings:
-        reset_names = reset_of[owner]
-        listed = [number for number, entry in enumerate(rules['listed'])
-                  if matches_any(entry.get('from', []), source) and matches_any(entry.get('to', []), reader)
-                  and (not entry.get('reset') or any(matches_any(entry['reset'], name) for name in reset_names))]
-        if listed:
-            for number in listed:
-                hits['listed'][number] += 1
-            judged.append((reader, index, pin, source, owner, ('listed', listed[0]), []))
-            continue
-        plans = []
-        for raw_pin, (sequencer, clear_edges) in crossing_pins(index, pin, owner).items():
-            stop = sequencer and sequencer.names[sequencer.stop]
-            idle = [number for number, entry in enumerate(rules['idle'])
-                    if pin is not None and entry.get('stop') == stop
-                    and matches_any(entry.get('macros', []), instances[index][1])
-                    and instances[index][0].timed.get(entry.get('enable')) == instances[index][0].timed[pin]]
-            qualifier = [number for number, entry in enumerate(rules['qualifier']) if entry.get('stop') == stop]
-            plans.append((raw_pin, sequencer, clear_edges, idle, qualifier))
-        questions = []
-        for raw_pin, sequencer, clear_edges, idle, qualifier in plans:
-            if sequencer is None or not (idle or qualifier):
-                questions = None
-                break
-            if idle:
-                entry = rules['idle'][idle[0]]
-                questions.append(('idle', idle[0], raw_pin, sequencer, clear_edges,
-                                  idle_question(index, entry['enable'], sequencer, clear_edges)))
-            else:
-                stop_net = next(net for net in sequencer.stop_nets if net not in design.inverted)
-                base = next_term(reader, index, pin, reads, None, source_leaf)
-                flipped = next_term(reader, index, pin, reads, ('flip', source), flipped_leaf(source))
-                refused = 'the clear falls with the stop' if clear_edges < 1 else None
-                question = None if refused else solver.ask(
-                    f'(and (not {solver.net(stop_net, None, source_leaf)}) (distinct {base} {flipped}))')
-                questions.append(('qualifier', qualifier[0], raw_pin, sequencer, clear_edges,
-                                  {'reason': refused, 'question': question}))
-        judged.append((reader, index, pin, source, owner, None, questions or []))
+    # Qualifier rule: ask whether the reader's next state can depend on the source with the stop low
+    def qualifier_question(self, reader, index, pin, reads, source, sequencer, clear_edges):
+        solver = self.solver
+        stop_net = next(net for net in sequencer.stop_nets if net not in self.design.inverted)
+        base = self.next_term(reader, index, pin, reads, None, self.source_leaf)
+        flipped = self.next_term(reader, index, pin, reads, ('flip', source), self.flipped_leaf(source))
+        refused = 'the clear falls with the stop' if clear_edges < 1 else None
+        question = None if refused else solver.ask(
+            f'(and (not {solver.net(stop_net, None, self.source_leaf)}) (distinct {base} {flipped}))')
+        return {'reason': refused, 'question': question}
+
+    # Listed rule: the entries that name the source, the reader and the source's reset
+    def listed_entries(self, reader, source, owner):
+        return [number for number, entry in enumerate(self.rules['listed'])
+                if matches_any(entry.get('from', []), source) and matches_any(entry.get('to', []), reader)
+                and (not entry.get('reset') or any(matches_any(entry['reset'], name) for name in self.reset_of[owner]))]
+
+    # Match the crossings with the rules: a listed entry, or for each pin that the source's reset crosses
+    # from, an idle entry (macro inputs) or a qualifier entry of that pin's stop
+    def judge(self):
+        rules, instances = self.rules, self.instances
+        self.solver = Solver(self.design, self.clock_of)
+        self.judged = []
+        for reader, index, pin, reads, source, owner in self.crossings:
+            listed = self.listed_entries(reader, source, owner)
+            if listed:
+                for number in listed:
+                    self.hits['listed'][number] += 1
+                self.judged.append((reader, index, pin, source, owner, ('listed', listed[0]), []))
+                continue
+            plans = []
+            for raw_pin, (sequencer, clear_edges) in self.crossing_pins(index, pin, owner).items():
+                stop = sequencer and sequencer.names[sequencer.stop]
+                idle = [number for number, entry in enumerate(rules['idle'])
+                        if pin is not None and entry.get('stop') == stop
+                        and matches_any(entry.get('macros', []), instances[index][1])
+                        and instances[index][0].timed.get(entry.get('enable')) == instances[index][0].timed[pin]]
+                qualifier = [number for number, entry in enumerate(rules['qualifier']) if entry.get('stop') == stop]
+                plans.append((raw_pin, sequencer, clear_edges, idle, qualifier))
+            questions = []
+            for raw_pin, sequencer, clear_edges, idle, qualifier in plans:
+                if sequencer is None or not (idle or qualifier):
+                    questions = None
+                    break
+                if idle:
+                    proof = self.idle_question(index, rules['idle'][idle[0]]['enable'], sequencer, clear_edges)
+                    questions.append(('idle', idle[0], raw_pin, sequencer, clear_edges, proof))
+                else:
+                    proof = self.qualifier_question(reader, index, pin, reads, source, sequencer, clear_edges)
+                    questions.append(('qualifier', qualifier[0], raw_pin, sequencer, clear_edges, proof))
+            self.judged.append((reader, index, pin, source, owner, None, questions or []))
 
     # Ask the solver, then keep the crossings whose every pin a rule holds
-    answers = solver.run()
-    violations, accepted, refusals = [], {}, {}
-    for reader, index, pin, source, owner, listed, questions in judged:
-        if listed:
-            accepted.setdefault(listed, []).append((reader, index, pin, source, owner))
-            continue
-        held = bool(questions)
-        for table, number, raw_pin, sequencer, clear_edges, proof in questions:
-            answer = None if proof['question'] is None else answers[proof['question']]
-            if answer == 'unknown':
-                errors.append(f'the solver could not decide the {table} rule for {source} -> {reader}')
-            if proof['reason'] or answer != 'unsat':
-                held = False
-                why = proof['reason'] or ('the enable can be high at the edges at which the clear lands'
-                                          if table == 'idle' else 'the next state depends on the source '
-                                          'with the stop low')
-                refusals.setdefault((table, number, why), []).append(f'{source} -> {reader}')
-        if held:
+    def decide(self):
+        answers = self.solver.run()
+        self.violations, self.accepted, refusals = [], {}, {}
+        for reader, index, pin, source, owner, listed, questions in self.judged:
+            if listed:
+                self.accepted.setdefault(listed, []).append((reader, index, pin, source, owner))
+                continue
+            held = bool(questions)
             for table, number, raw_pin, sequencer, clear_edges, proof in questions:
-                hits[table][number] += 1
-                accepted.setdefault((table, number, sequencer.names[sequencer.stop], clear_edges),
-                                    []).append((reader, index, pin, source, owner))
-        else:
-            violations.append((reader, index, pin, source, owner))
-    for (table, number, why), paths in sorted(refusals.items()):
-        say(f'{table} entry {number + 1} refused for {counted(len(paths), "read")}: {why} '
-            f'(for example {sorted(paths)[0]})')
-    say(f'{counted(sum(len(paths) for key, paths in accepted.items() if key[0] == "listed"), "read")} '
-        f'accepted as listed paths')
-    for table in ('qualifier', 'idle'):
-        say(f'{counted(sum(len(paths) for key, paths in accepted.items() if key[0] == table), "read")} '
-            f'accepted by the {table} rule')
+                answer = None if proof['question'] is None else answers[proof['question']]
+                if answer == 'unknown':
+                    self.errors.append(f'the solver could not decide the {table} rule for {source} -> {reader}')
+                if proof['reason'] or answer != 'unsat':
+                    held = False
+                    why = proof['reason'] or ('the enable can be high at the edges at which the clear lands'
+                                              if table == 'idle' else 'the next state depends on the source '
+                                              'with the stop low')
+                    refusals.setdefault((table, number, why), []).append(f'{source} -> {reader}')
+            if held:
+                for table, number, raw_pin, sequencer, clear_edges, proof in questions:
+                    self.hits[table][number] += 1
+                    self.accepted.setdefault((table, number, sequencer.names[sequencer.stop], clear_edges),
+                                             []).append((reader, index, pin, source, owner))
+            else:
+                self.violations.append((reader, index, pin, source, owner))
+        for (table, number, why), paths in sorted(refusals.items()):
+            say(f'{table} entry {number + 1} refused for {counted(len(paths), "read")}: {why} '
+                f'(for example {sorted(paths)[0]})')
+        say(f'{counted(sum(len(paths) for key, paths in self.accepted.items() if key[0] == "listed"), "read")} '
+            f'accepted as listed paths')
+        for table in ('qualifier', 'idle'):
+            say(f'{counted(sum(len(paths) for key, paths in self.accepted.items() if key[0] == table), "read")} '
+                f'accepted by the {table} rule')
 
     # Check the entries against this netlist
-    net_names = set(design.driver) | set(port_nets) | set(design.owner)
-    for table, entries in rules.items():
-        for number, entry in enumerate(entries, 1):
-            if not hits[table][number - 1]:
-                errors.append(f'{table} entry {number} ({describe(table, entry)}) matches no crossing')
-    for number, entry in enumerate(rules['listed'], 1):
-        qualifier = entry.get('qualifier')
-        if isinstance(qualifier, str) and qualifier and not any(map(wildcard(qualifier).match, net_names)):
-            errors.append(f'listed entry {number} qualifier {qualifier} names no net or flop')
+    def check_entries(self):
+        net_names = set(self.design.driver) | set(self.port_nets) | set(self.design.owner)
+        for table, entries in self.rules.items():
+            for number, entry in enumerate(entries, 1):
+                if not self.hits[table][number - 1]:
+                    self.errors.append(f'{table} entry {number} ({describe(table, entry)}) matches no crossing')
+        for number, entry in enumerate(self.rules['listed'], 1):
+            qualifier = entry.get('qualifier')
+            if isinstance(qualifier, str) and qualifier and not any(map(wildcard(qualifier).match, net_names)):
+                self.errors.append(f'listed entry {number} qualifier {qualifier} names no net or flop')
 
-    def domain_name(index, pin):
+    def domain_name(self, index, pin):
         if pin is not None:
             return 'none (storage macro)'
-        raw = sorted(raw_of[index])
-        return (' & '.join(sorted(reset_of[index])) or '(nothing)') + (f' (from {", ".join(raw)})' if raw else '')
+        if index in self.unreset_domain:
+            own = ' & '.join(sorted(self.unreset_domain[index])) or 'no reset'
+            return f'none (clock {self.clock_of[index][0]}, domain of {own})'
+        raw = sorted(self.raw_of[index])
+        return (' & '.join(sorted(self.reset_of[index])) or '(nothing)') + (f' (from {", ".join(raw)})' if raw else '')
 
     # Print the accepted crossings and the violations in groups
-    def print_groups(title, paths, details):
+    def print_groups(self, title, paths, details):
         groups = {}
         for reader, index, pin, source, owner in paths:
-            key = (domain_name(index, pin), domain_name(owner, None), module_prefix(reader), module_prefix(source))
+            key = (self.domain_name(index, pin), self.domain_name(owner, None), module_prefix(reader),
+                   module_prefix(source))
             groups.setdefault(key, []).append((source, reader))
         for key, members in sorted(groups.items(), key=lambda item: (-len(item[1]), item[0])):
             print(f'\n{title}: {counted(len(members), "path")}')
@@ -1062,34 +1117,44 @@ def run(netlist_path, config_path, liberty_paths, partition_paths):
                 print(f'  example        {source} -> {reader}')
         return len(groups)
 
-    for key, paths in sorted(accepted.items(), key=lambda item: (item[0][0], item[0][1])):
-        table, number = key[0], key[1]
-        entry = rules[table][number]
-        if table == 'listed':
-            details = [('accepted by', f'listed entry {number + 1}, qualifier {entry["qualifier"]}'),
-                       ('evidence', entry.get('evidence', 'none')), ('reason', entry.get('reason', 'none'))]
-        elif table == 'qualifier':
-            details = [('accepted by', f'qualifier entry {number + 1}'),
-                       ('proof', f'cone proof with {key[2]} = 0: the next state does not depend on the source, '
-                                 f'and the clear falls {counted(key[3], "edge")} after the stop'),
-                       ('bench', entry['bench']), ('reason', entry['reason'])]
-        else:
-            depths = sorted({idle_proofs[index, entry['enable'], stops[key[2]].stop, key[3]]['depth']
-                             for _, index, _, _, _ in paths})
-            details = [('accepted by', f'idle entry {number + 1}'),
-                       ('proof', f'bounded proof: {entry["enable"]} is 0 at the clear\'s edge and the two after it '
-                                 f'({key[3]} to {key[3] + 2} edges after the stop falls), with {key[2]} = 0 from its '
-                                 f'fall to the clear and other state free; {entry["enable"]} reaches the stop '
-                                 f'through {" or ".join(map(str, depths))} flops'),
-                       ('bench', entry['bench']), ('reason', entry['reason'])]
-        print_groups('accepted', paths, details)
-    count = print_groups('group', violations, [])
-    if accepted or count:
-        print()
-    for error in errors:
-        say(f'error: {error}')
-    say(f'finished in {time.monotonic() - START:.1f} s')
-    return len(violations), errors
+    def report(self):
+        for key, paths in sorted(self.accepted.items(), key=lambda item: (item[0][0], item[0][1])):
+            table, number = key[0], key[1]
+            entry = self.rules[table][number]
+            if table == 'listed':
+                details = [('accepted by', f'listed entry {number + 1}, qualifier {entry["qualifier"]}'),
+                           ('evidence', entry.get('evidence', 'none')), ('reason', entry.get('reason', 'none'))]
+            elif table == 'qualifier':
+                details = [('accepted by', f'qualifier entry {number + 1}'),
+                           ('proof', f'cone proof with {key[2]} = 0: the next state does not depend on the source, '
+                                     f'and the clear falls {counted(key[3], "edge")} after the stop'),
+                           ('bench', entry['bench']), ('reason', entry['reason'])]
+            else:
+                depths = sorted({self.idle_proofs[index, entry['enable'], self.stops[key[2]].stop, key[3]]['depth']
+                                 for _, index, _, _, _ in paths})
+                details = [('accepted by', f'idle entry {number + 1}'),
+                           ('proof', f'bounded proof: {entry["enable"]} is 0 at the clear\'s edge and the two after '
+                                     f'it ({key[3]} to {key[3] + 2} edges after the stop falls), with {key[2]} = 0 '
+                                     f'from its fall to the clear and other state free; {entry["enable"]} reaches '
+                                     f'the stop through {" or ".join(map(str, depths))} flops'),
+                           ('bench', entry['bench']), ('reason', entry['reason'])]
+            self.print_groups('accepted', paths, details)
+        count = self.print_groups('group', self.violations, [])
+        if self.accepted or count:
+            print()
+        for error in self.errors:
+            say(f'error: {error}')
+        say(f'finished in {time.monotonic() - START:.1f} s')
+
+
+def run(netlist_path, config_path, liberty_paths, partition_paths):
+    check = Check(config_path)
+    check.read(netlist_path, liberty_paths, partition_paths)
+    for step in (check.sort_storage, check.find_resets, check.derive_sequencers, check.trace_raw_resets,
+                 check.find_unreset_readers, check.list_readers, check.find_crossings, check.check_stops, check.judge,
+                 check.decide, check.check_entries, check.report):
+        step()
+    return len(check.violations), check.errors
 
 
 def describe(table, entry):

@@ -1,6 +1,6 @@
 // Flop without a reset reading a cleared flop
 // expect: PASS
-// message: 1 of them read a cleared flop of their own clock
+// message: 1 read cleared flops of their own domain only
 module unreset_reader(clk, rst_n, scan_mode, scan_en, data_in, data_out);
   input clk;
   input rst_n;
