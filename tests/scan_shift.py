@@ -8,7 +8,15 @@ import subprocess
 import sys
 
 STITCH = re.compile(r'^chain scan_in\[(\d+)\] -> scan_out\[(\d+)\]: (\d+) flops')
-SCAN_FLOP = re.compile(r'^\s*sg13g2_sdf\w+\s', re.M)
+INSTANCE = re.compile(r'^(\w+)\s+(\\\S+|\S+)\s*\((.*)\)$', re.S)
+CONNECTION = re.compile(r'\.(\w+)\s*\(\s*(\{[^{}]*\}|\\\S+\s|[^()]*?)\s*\)')
+CONSTANT = re.compile(r"^\d*'[bh][01]$")
+ASSIGN = re.compile(r'^assign\s+(\\\S+|\S+)\s*=\s*(\S+)$')
+SCAN_FLOP = re.compile(r'^sg13g2_sdf')
+SCAN_FLOP_LINE = re.compile(r'^\s*sg13g2_sdf\w+\s', re.M)
+BUFFER = re.compile(r'^sg13g2_(buf|dlygate)')
+INVERTER = re.compile(r'^sg13g2_inv')
+TIE_OUTPUTS = {'sg13g2_tielo': 'L_LO', 'sg13g2_tiehi': 'L_HI'}
 
 
 def fail(text):
@@ -32,6 +40,100 @@ def stitched_chains(log):
     return chains
 
 
+# Drop the escapes of names with brackets and dots
+def plain(name):
+    return name.replace('\\', '').strip()
+
+
+# Read each cell's pins, a bus of a partition pin as a list with its highest bit first, and the
+# nets that assignments tie to constants
+def read_netlist(path):
+    if not os.path.exists(path):
+        fail(f'no netlist {path}')
+    text = re.sub(r'//[^\n]*|/\*.*?\*/', '', open(path).read(), flags=re.S)
+    cells = {}
+    constants = set()
+    for statement in text.split(';'):
+        statement = statement.strip()
+        match = ASSIGN.match(statement)
+        if match:
+            if CONSTANT.match(match.group(2)):
+                constants.add(plain(match.group(1)))
+            continue
+        match = INSTANCE.match(statement)
+        if not match or match.group(1) in ('module', 'input', 'output', 'inout', 'wire'):
+            continue
+        master, name, body = match.groups()
+        pins = {}
+        for pin, net in CONNECTION.findall(body):
+            if net.startswith('{'):
+                pins[pin] = [plain(bit) for bit in net[1:-1].split(',')]
+            elif net.strip():
+                pins[pin] = plain(net)
+        cells[plain(name)] = (master, pins)
+    flops = sum(1 for master, _ in cells.values() if SCAN_FLOP.match(master))
+    if flops != len(SCAN_FLOP_LINE.findall(text)):
+        fail(f'{path}: {flops} scan flops read, where {len(SCAN_FLOP_LINE.findall(text))} lines name one')
+    return cells, constants
+
+
+# Find every scan flop that a shift reaches from the scan inputs, through buffers, inverters, the scan
+# data pins and the lanes' chains
+def flops_on_chains(cells):
+    loads = {}
+    for name, (master, pins) in cells.items():
+        for pin, net in pins.items():
+            bits = net if isinstance(net, list) else [net]
+            for bit, bit_net in enumerate(reversed(bits)):
+                loads.setdefault(bit_net, []).append((name, pin, bit))
+    reached = set()
+    nets = [net for net in loads if net.startswith('scan_in[')]
+    seen = set(nets)
+    while nets:
+        net = nets.pop()
+        following = []
+        for name, pin, bit in loads.get(net, []):
+            master, pins = cells[name]
+            if pin == 'SCD' and SCAN_FLOP.match(master):
+                reached.add(name)
+                following += [pins.get('Q'), pins.get('Q_N')]
+            elif pin == 'A' and BUFFER.match(master):
+                following.append(pins.get('X'))
+            elif pin == 'A' and INVERTER.match(master):
+                following.append(pins.get('Y'))
+            elif pin == 'scan_in' and isinstance(pins.get('scan_out'), list):
+                following.append(pins['scan_out'][len(pins['scan_out']) - 1 - bit])
+        for next_net in following:
+            if isinstance(next_net, str) and next_net not in seen:
+                seen.add(next_net)
+                nets.append(next_net)
+    return reached
+
+
+# Count a netlist's scan flops, leaving out spare flops whose clock pin is tied. A spare flop with
+# any other clock is in use and must be on a chain.
+def count_scan_flops(path, prefix):
+    cells, constants = read_netlist(path)
+    for master, pins in cells.values():
+        if master in TIE_OUTPUTS and isinstance(pins.get(TIE_OUTPUTS[master]), str):
+            constants.add(pins[TIE_OUTPUTS[master]])
+    flops = [name for name, (master, _) in cells.items() if SCAN_FLOP.match(master)]
+    spares = [name for name in flops if name.startswith(prefix)]
+    tied = [name for name in spares
+            if cells[name][1].get('CLK') in constants or CONSTANT.match(cells[name][1].get('CLK') or '')]
+    clocked = [name for name in spares if name not in tied]
+    off_chain = []
+    if clocked:
+        reached = flops_on_chains(cells)
+        off_chain = [name for name in clocked if name not in reached]
+    print(f'scan_shift: {path}: {len(flops)} scan flops, {len(tied)} spare flops with a tied clock pin '
+          f'left out, {len(clocked)} spare flops clocked')
+    for name in off_chain:
+        clock = cells[name][1].get('CLK') or 'an open pin'
+        print(f'scan_shift: FAIL spare flop {name} is clocked by {clock} but on no chain')
+    return len(flops) - len(tied), off_chain
+
+
 # Find the lag at which a chain's output repeats its input
 def measure(sent, seen):
     cycles = len(sent)
@@ -53,6 +155,7 @@ def main():
     parser.add_argument('--top-log')
     parser.add_argument('--models', nargs='+', required=True)
     parser.add_argument('--seed', type=int, default=1)
+    parser.add_argument('--spare-prefix', default='spare_', help='the instance name prefix of spare cells')
     parser.add_argument('--timeout', type=int, default=1800, help='seconds that the simulation may take')
     options = parser.parse_args()
     os.makedirs(options.work, exist_ok=True)
@@ -71,13 +174,17 @@ def main():
     if sorted(expected) != list(range(chains)):
         fail(f'chains {sorted(expected)} are not numbered 0 to {chains - 1}')
 
-    # Count the scan flops of the netlists
-    lane_flops = len(SCAN_FLOP.findall(open(options.lane_netlist).read()))
+    # Count the scan flops of the netlists, and stop on a spare flop in use that no chain reaches
+    lane_flops, off_chain = count_scan_flops(options.lane_netlist, options.spare_prefix)
     netlists = [options.lane_netlist]
     flops = lane_flops
     if options.top:
         netlists.append(options.top_netlist)
-        flops = 4 * lane_flops + len(SCAN_FLOP.findall(open(options.top_netlist).read()))
+        top_flops, top_off_chain = count_scan_flops(options.top_netlist, options.spare_prefix)
+        flops = 4 * lane_flops + top_flops
+        off_chain += top_off_chain
+    if off_chain:
+        fail(f'{len(off_chain)} spare flops in use are on no chain, so no shift was simulated')
     print(f'scan_shift: {level}, {chains} chains, {flops} scan flops in the netlists')
 
     # Write a random pattern long enough to fill the longest chain and compare 256 bits past it
