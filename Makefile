@@ -325,3 +325,4 @@ picture: $(TOP)/final.def flow/readme_picture.tcl
 -include handoff.mk
 -include eco.mk
 -include eco2.mk
+-include eco3.mk

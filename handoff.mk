@@ -17,7 +17,7 @@ LANE_SPEFS := $(foreach rc,$(RC_CORNERS),$(LANE_HANDOFF)/zone_lane_$(rc).spef)
 TOP_SPEFS := $(foreach rc,$(RC_CORNERS),$(TOP_HANDOFF)/zone_trigger_$(rc).spef)
 TOP_VIEWS := $(TOP)/zone_trigger.lef $(TOP)/zone_trigger_slow.lib $(TOP)/zone_trigger_typ.lib $(TOP)/zone_trigger_fast.lib
 
-.PHONY: handoff top-views eco-views eco2-views signoff skew-table hold-report
+.PHONY: handoff top-views eco-views eco2-views eco3-views signoff skew-table hold-report
 
 # Level settings of the hand-off sessions, as in the stages
 $(LANE_HANDOFF)/%: export DESIGN := zone_lane
@@ -85,11 +85,11 @@ $(TOP)/views_sdc.inputs $(ECO_LEVEL)/views_sdc.inputs: $(TOP_SDC) FORCE
 $(TOP)/views.sdc $(ECO_LEVEL)/views.sdc: %/views.sdc: %/views_sdc.inputs
 	grep -v '^set_driving_cell' $(TOP_SDC) > $@
 
-# ECO 2's views take its own constraints after the released ones, in one file
-$(ECO2_LEVEL)/views_sdc.inputs: $(TOP_SDC) constraints/zone_trigger_eco2_ports.sdc FORCE
+# ECO 2's views take its own constraints after the released ones, in one file, and ECO 3's the same
+$(ECO2_LEVEL)/views_sdc.inputs $(ECO3_LEVEL)/views_sdc.inputs: $(TOP_SDC) constraints/zone_trigger_eco2_ports.sdc FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
-$(ECO2_LEVEL)/views.sdc: $(ECO2_LEVEL)/views_sdc.inputs
+$(ECO2_LEVEL)/views.sdc $(ECO3_LEVEL)/views.sdc: %/views.sdc: %/views_sdc.inputs
 	cat $(TOP_SDC) constraints/zone_trigger_eco2_ports.sdc | grep -v '^set_driving_cell' > $@
 
 # Write the top's abstract and one timing view a corner, each corner in a session of its own with the
@@ -188,24 +188,37 @@ endef
 $(eval $(call eco_handoff_rules,eco,$(HANDOFF)/zone_trigger_eco1,$(ECO_LEVEL)))
 $(eval $(call eco_handoff_rules,eco2,$(HANDOFF)/zone_trigger_eco2,$(ECO2_LEVEL),constraints/zone_trigger_eco2.sdc,\
   constraints/zone_trigger_eco2_ports.sdc))
+$(eval $(call eco_handoff_rules,eco3,$(HANDOFF)/zone_trigger_eco3,$(ECO3_LEVEL),constraints/zone_trigger_eco2.sdc,\
+  constraints/zone_trigger_eco2_ports.sdc))
 
+# ECO 3's database is the one handed over. The released top's and the earlier ECOs' folders keep the
+# views of their releases.
 HANDOFF_SDCS := $(foreach mode,$(MODES),$(LANE_HANDOFF)/zone_lane_$(mode).sdc $(LANE_HANDOFF)/zone_lane_$(mode)_160.sdc \
   $(TOP_HANDOFF)/zone_trigger_$(mode).sdc $(TOP_HANDOFF)/zone_trigger_$(mode)_160.sdc)
 HANDOFF_FILES := $(LANE_COPIES) $(LANE_SPEFS) $(filter $(LANE_HANDOFF)/%,$(HANDOFF_SDCS)) \
   $(TOP_COPIES) $(TOP_SPEFS) $(filter $(TOP_HANDOFF)/%,$(HANDOFF_SDCS)) \
-  $(eco_COPIES) $(eco_SPEFS) $(eco_SDCS) $(eco2_COPIES) $(eco2_SPEFS) $(eco2_SDCS)
+  $(eco_COPIES) $(eco_SPEFS) $(eco_SDCS) $(eco2_COPIES) $(eco2_SPEFS) $(eco2_SDCS) $(eco3_COPIES) $(eco3_SPEFS) $(eco3_SDCS)
 
 handoff: $(HANDOFF_FILES)
 	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF)"
 	@cd $(HANDOFF) && ls -l $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES)) | awk '{ printf "%14d  %s\n", $$5, $$9 }'
 
-# Build both levels and the two ECOs of the top, sign each configuration off one after the other, run
+# Build both levels and the three ECOs of the top, sign each configuration off one after the other, run
 # the project's checks on the released and the ECO databases, and list every verdict. A top's levels check
 # reads its grade's lane run, so the lanes go before the tops. It finds the lane's GDS among the files
 # that the lane's run recorded, and a run records only files inside the checkout, so BUILD must lie
 # there (a link to another folder will do).
 SIGNOFF_CONFIGS := $(GRADE_137_CONFIGS) $(GRADE_160_CONFIGS) zone_trigger_eco1 zone_trigger_eco1_160 zone_trigger_eco2 \
-  zone_trigger_eco2_160
+  zone_trigger_eco2_160 zone_trigger_eco3 zone_trigger_eco3_160
+
+# The spare base is not handed over, and sign-off judges it by its frozen and goals checks alone, in a
+# partial run. Its verdict stays PARTIAL and counts as a pass only when those checks pass. The goals
+# of the top's limits bound the bench's figures and the die area, so the run takes the bench and
+# placement checks too, which measure them.
+PARTIAL_CONFIGS := zone_trigger_spares
+SPARES_ONLY := frozen,goals,placement,bench
+SPARES_CHECKS := frozen goals placement bench
+ECO3_SPARE_DEF := $(ECO3_LEVEL)/spares/final.def
 
 # Flags for every sign-off run, such as --record after a change that moves the recorded figures
 SIGNOFF_FLAGS ?=
@@ -227,10 +240,27 @@ $(BUILD)/signoff/zone_trigger_eco1.inputs $(BUILD)/signoff/zone_trigger_eco1_160
   $(ECO_LEVEL)/final.def $(ECO_LEVEL)/final.gds $(ECO_LEVEL)/src.inputs $(TOP)/final.def $(SIGNOFF_LANE_FILES)
 $(BUILD)/signoff/zone_trigger_eco2.inputs $(BUILD)/signoff/zone_trigger_eco2_160.inputs: $(ECO2_LEVEL)/synth.v \
   $(ECO2_LEVEL)/final.def $(ECO2_LEVEL)/final.gds $(ECO2_LEVEL)/src.inputs $(ECO_LEVEL)/final.def $(SIGNOFF_LANE_FILES)
-$(BUILD)/signoff/zone_trigger.inputs $(BUILD)/signoff/zone_trigger_eco1.inputs $(BUILD)/signoff/zone_trigger_eco2.inputs: \
-  $(LANE_SIGNOFF)
+$(BUILD)/signoff/zone_trigger_eco3.inputs $(BUILD)/signoff/zone_trigger_eco3_160.inputs: $(ECO3_LEVEL)/synth.v \
+  $(ECO3_LEVEL)/final.def $(ECO3_LEVEL)/final.gds $(ECO3_LEVEL)/src.inputs $(ECO3_SPARE_DEF) $(SIGNOFF_LANE_FILES)
+$(BUILD)/signoff/zone_trigger.inputs $(BUILD)/signoff/zone_trigger_eco1.inputs $(BUILD)/signoff/zone_trigger_eco2.inputs \
+  $(BUILD)/signoff/zone_trigger_eco3.inputs: $(LANE_SIGNOFF)
 $(BUILD)/signoff/zone_trigger_160.inputs $(BUILD)/signoff/zone_trigger_eco1_160.inputs \
-  $(BUILD)/signoff/zone_trigger_eco2_160.inputs: $(LANE_160_SIGNOFF)
+  $(BUILD)/signoff/zone_trigger_eco2_160.inputs $(BUILD)/signoff/zone_trigger_eco3_160.inputs: $(LANE_160_SIGNOFF)
+
+# The spare base's configuration includes the top's limits and reads ECO 2's design and netlist, the
+# spare base's DEF and ECO 2's DEF, which its frozen check starts from
+$(BUILD)/signoff/zone_trigger_spares.inputs: signoff/zone_trigger_spares.toml signoff/zone_trigger.limits.toml \
+  designs/zone_trigger_eco2.json $(ECO2_LEVEL)/synth.v $(ECO3_SPARE_DEF) $(ECO2_LEVEL)/final.def $(SIGNOFF_LANE_FILES) \
+  $(LANE_SIGNOFF) $(ECO2_SRC)/applied FORCE
+	$(call stamp,$(filter-out FORCE,$^),--only $(SPARES_ONLY) $(SIGNOFF_FLAGS) $(shell $(SIGNOFF) --version 2>&1 | head -1))
+
+$(BUILD)/signoff/zone_trigger_spares/report.json: $(BUILD)/signoff/zone_trigger_spares.inputs
+	@echo "signoff: zone_trigger_spares, $(SPARES_ONLY) only, log $(BUILD)/signoff/zone_trigger_spares.log"
+	@$(SIGNOFF) run signoff/zone_trigger_spares.toml --only $(SPARES_ONLY) $(SIGNOFF_FLAGS) \
+	  -D build=$(BUILD) -j $(THREADS) --out $(@D) > $(BUILD)/signoff/zone_trigger_spares.log 2>&1; \
+	code=$$?; grep '^FAIL\|^ERROR' $(BUILD)/signoff/zone_trigger_spares.log; \
+	grep '^SIGNOFF ' $(BUILD)/signoff/zone_trigger_spares.log | tail -1 | grep . || echo "signoff: zone_trigger_spares gave no verdict (exit $$code)"; \
+	[ -f $@ ] && [ $@ -nt $< ]
 
 $(BUILD)/signoff/%.inputs: signoff/%.toml signoff/%.limits.toml designs/%.json $(SIGNOFF_SOURCES) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(SIGNOFF_FLAGS) $(shell $(SIGNOFF) --version 2>&1 | head -1))
@@ -251,13 +281,13 @@ $(BUILD)/signoff/%/report.json: $(BUILD)/signoff/%.inputs
 # inputs are unchanged keeps the verdict in its log.
 DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
 signoff: $(LANE)/final.gds $(LANE_VIEWS) $(TOP)/final.gds $(ECO_LEVEL)/final.gds $(ECO_LEVEL)/synth.v $(ECO2_LEVEL)/final.gds \
-  $(ECO2_LEVEL)/synth.v
+  $(ECO2_LEVEL)/synth.v $(ECO3_SPARE_DEF) $(ECO3_LEVEL)/final.gds $(ECO3_LEVEL)/synth.v
 	@case "$(abspath $(BUILD))" in "$(CURDIR)"/*) ;; \
 	  *) echo "signoff: BUILD ($(BUILD)) lies outside the checkout, where the top cannot find the lane's run"; exit 1;; esac
 	@mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_VERDICTS)
-	@$(if $(DRY_RUN),$(MAKE) --no-print-directory $(call signoff_reports,$(SIGNOFF_CONFIGS)); exit 0;) \
+	@$(if $(DRY_RUN),$(MAKE) --no-print-directory $(call signoff_reports,$(SIGNOFF_CONFIGS) $(PARTIAL_CONFIGS)); exit 0;) \
 	started=$$(date +%s); tried=""; \
-	for config in $(SIGNOFF_CONFIGS); do \
+	for config in $(SIGNOFF_CONFIGS) $(PARTIAL_CONFIGS); do \
 	  log=$(BUILD)/signoff/$$config.log; \
 	  $(MAKE) --no-print-directory $$tried $(BUILD)/signoff/$$config/report.json; code=$$?; \
 	  tried="$$tried -o $(BUILD)/signoff/$$config/report.json"; \
@@ -265,16 +295,23 @@ signoff: $(LANE)/final.gds $(LANE_VIEWS) $(TOP)/final.gds $(ECO_LEVEL)/final.gds
 	  if [ -f $$log ] && [ $$(stat -c %Y $$log) -ge $$started ]; then [ -n "$$verdict" ] || verdict="no verdict"; \
 	  elif [ $$code -eq 0 ]; then echo "signoff: $$config, inputs unchanged since the run in $$log"; echo "$$verdict"; \
 	  else verdict="not run (make exit $$code)"; echo "signoff: $$config $$verdict"; fi; \
+	  case " $(PARTIAL_CONFIGS) " in *" $$config "*) \
+	    missing=""; case "$$verdict" in "SIGNOFF PARTIAL"*) ;; *) missing="no PARTIAL verdict";; esac; \
+	    for check in $(SPARES_CHECKS); do \
+	      grep -qs "^PASS  *$$check " $$log || missing="$$missing$${missing:+, }$$check not passed"; done; \
+	    if [ -z "$$missing" ]; then verdict="$$verdict; $(SPARES_CHECKS): pass"; else verdict="$$verdict; FAIL: $$missing"; fi;; \
+	  esac; \
 	  printf '%-24s %s\n' $$config "$$verdict" >> $(SIGNOFF_VERDICTS); \
 	done
-	@$(if $(DRY_RUN),exit 0;) echo "signoff: project checks of the released, ECO 1 and ECO 2 databases at" \
+	@$(if $(DRY_RUN),exit 0;) echo "signoff: project checks of the released, ECO 1, ECO 2 and ECO 3 databases at" \
 	  "$(CHECK_PERIODS) ns, log $(BUILD)/signoff/checks.log"; \
 	$(MAKE) --no-print-directory checks > $(BUILD)/signoff/checks.log 2>&1; \
 	count=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/signoff/checks.log | tail -1); \
 	failures=$$(sed -n 's/^checks: failed://p' $(BUILD)/signoff/checks.log | tail -1); \
-	for check in $(RELEASED_CHECKS) $(ECO_CHECK_TARGETS) $(ECO2_CHECK_TARGETS); do \
-	  case " $(ECO2_CHECK_TARGETS) " in *" $$check "*) database=zone_trigger_eco2;; \
-	    *) case " $(ECO_CHECK_TARGETS) " in *" $$check "*) database=zone_trigger_eco1;; *) database=released;; esac;; esac; \
+	for check in $(RELEASED_CHECKS) $(ECO_CHECK_TARGETS) $(ECO2_CHECK_TARGETS) $(ECO3_CHECK_TARGETS); do \
+	  case " $(ECO3_CHECK_TARGETS) " in *" $$check "*) database=zone_trigger_eco3;; \
+	    *) case " $(ECO2_CHECK_TARGETS) " in *" $$check "*) database=zone_trigger_eco2;; \
+	    *) case " $(ECO_CHECK_TARGETS) " in *" $$check "*) database=zone_trigger_eco1;; *) database=released;; esac;; esac;; esac; \
 	  if [ -z "$$count" ]; then result="not run to the end"; \
 	  elif echo " $$failures " | grep -q " $$check "; then \
 	    case " $(PENDING_CHECKS) " in *" $$check "*) result="FAIL, pending";; *) result=FAIL;; esac; \
@@ -288,7 +325,8 @@ signoff: $(LANE)/final.gds $(LANE_VIEWS) $(TOP)/final.gds $(ECO_LEVEL)/final.gds
 	pending=$$(grep -c ' FAIL, pending$$' $(SIGNOFF_VERDICTS)); \
 	echo "$$passed passed, $$((total - passed)) failed, $$pending of them pending"; \
 	[ $$((passed + pending)) -eq $$total ] && \
-	  [ $$total -eq $(words $(SIGNOFF_CONFIGS) $(RELEASED_CHECKS) $(ECO_CHECK_TARGETS) $(ECO2_CHECK_TARGETS)) ]
+	  [ $$total -eq $(words $(SIGNOFF_CONFIGS) $(PARTIAL_CONFIGS) $(RELEASED_CHECKS) $(ECO_CHECK_TARGETS) $(ECO2_CHECK_TARGETS) \
+	  $(ECO3_CHECK_TARGETS)) ]
 
 # Skew schedule table: each mode, corner and grade of the lane alone and of the top with its four
 # lanes in a session of its own, then the document. The clock figures must agree between the grades,

@@ -4,14 +4,17 @@
 patched synthesized netlists, and write the cells and connections that carry the patched logic
 into the released routed top, as Tcl lists for the ECO stage.
 
-usage: eco_cones.py [--prefix NAME] [--substitute] [--register-anchors] SCOPE RELEASED.v RELEASED.def
-                    PATCHED.v LIBERTY OUT.tcl REPORT.txt LEF...
+usage: eco_cones.py [--prefix NAME] [--substitute] [--register-anchors] [--scope-cells] [--helper-gates]
+                    SCOPE RELEASED.v RELEASED.def PATCHED.v LIBERTY OUT.tcl REPORT.txt LEF...
 
 NAME starts the names of the new cells and nets (eco1 by default). With --substitute, one gate is
 put into a released net wherever that gives changed pins their patched logic. SCOPE lists the
 instance prefixes of the modules that the patch changes, separated by commas. A pin whose logic
 differs in structure but not over random samples is proved equal or different by the solver where
-it lies in that scope or reads a register of it. Elsewhere, the logic of the same RTL over the same
+it lies in that scope or reads a register of it, or with --scope-cells only where it lies in that
+scope, which keeps the arithmetic that reads the scope's registers from the solver. With
+--helper-gates, a changed pin may also be rectified by one gate whose other input is a new
+two-input gate over released nets that carry functions of the pin's patched logic. Elsewhere, the logic of the same RTL over the same
 registers is taken as unchanged, which the equivalence check of sign-off proves.
 """
 
@@ -26,6 +29,12 @@ VECTORS = 256
 MASK = (1 << VECTORS) - 1
 # Chain outputs, which the layout drives from its chains and synthesis ties low
 SCAN_PORTS = ("scan_out",)
+# Pins outside the scope that read its registers go to the solver too, unless --scope-cells is given
+SCOPE_READERS = True
+# Gates that --helper-gates may put before a rectifier to give it its other input, and how many of
+# the nearest released nets they may read
+HELPER_GATES = ()
+HELPER_INPUTS = 40
 # The library's fanout limit, which a gate put into a released net keeps on that net
 MAX_FANOUT = 8
 
@@ -642,6 +651,13 @@ def sample_distance(first, second):
     return bin(first ^ second).count("1")
 
 
+def in_scope(end, net, cones, scope):
+    """Whether a pin lies in the scope, or reads one of its registers."""
+    if end[0].startswith(scope):
+        return True
+    return SCOPE_READERS and any(point.startswith(scope) for point in cones.support(net))
+
+
 def substitute(patched, released, patched_ends, released_ends, patched_cones, released_cones, new_cells,
                functions, sequential, scope):
     """Put one gate into released nets where that gives changed pins their patched logic and
@@ -669,7 +685,7 @@ def substitute(patched, released, patched_ends, released_ends, patched_cones, re
         if end[0] in new_cells or end[1] == "CLK" or end[1].startswith(SCAN_PORTS) or end not in released_ends \
                 or end in first_changed:
             continue
-        if end[0].startswith(scope) or any(point.startswith(scope) for point in patched_cones.support(net)):
+        if in_scope(end, net, patched_cones, scope):
             undecided.append(end)
     models = counterexamples([(patched_ends[end], released_ends[end]) for end in undecided], patched_cones, released_cones)
     for index in sorted(models):
@@ -926,6 +942,9 @@ def rectify(ends, patched_ends, released_ends, patched_cones, released_cones, re
         value = released_cones.value(net)
         if value not in (0, MASK) and value not in clocks:
             values[net] = value
+    by_value = defaultdict(list)
+    for net, value in values.items():
+        by_value[value].append(net)
     found = {}
     for end in ends:
         place = locations.get(end[0])
@@ -949,6 +968,14 @@ def rectify(ends, patched_ends, released_ends, patched_cones, released_cones, re
             matches = [net for net, value in values.items() if value in used and gate[4](old, value) & MASK == new]
             for net in sorted(matches, key=distance)[:CANDIDATES]:
                 candidates.append((end, gate, net))
+
+        # A copied gate over released nets, nearest first, where no released net will do
+        helpers = 0
+        for helper in helper_gates(patched_ends[end], patched_cones, by_value, values, distance) if HELPER_GATES else []:
+            for gate in RECTIFIERS:
+                if helpers < CANDIDATES and gate[4](old, helper[3]) & MASK == new:
+                    candidates.append((end, gate, helper))
+                    helpers += 1
     for cones in (patched_cones, released_cones):
         cones.smt_names = {}
         cones.smt_order = []
@@ -958,13 +985,43 @@ def rectify(ends, patched_ends, released_ends, patched_cones, released_cones, re
         body = []
         patched_term = patched_cones.smt(patched_ends[end], "p", body, declared)
         old_term = released_cones.smt(released_ends[end], "r", body, declared)
-        net_term = released_cones.smt(net, "r", body, declared)
+        if isinstance(net, tuple):
+            master, output, inputs, value = net
+            function = patched_cones.functions[master][output]
+            net_term = smt_expression(function, {pin: released_cones.smt(other, "r", body, declared) for pin, other in inputs.items()})
+        else:
+            net_term = released_cones.smt(net, "r", body, declared)
         miters.append((f"rectify_{index}", body, f"(not (= {patched_term} {gate[5].format(o=old_term, r=net_term)}))"))
     refuted = solve(miters)
     for index, (end, gate, net) in enumerate(candidates):
         if f"rectify_{index}" not in refuted and end not in found:
             found[end] = (gate, net)
     return found
+
+
+def helper_gates(net, patched_cones, by_value, values, distance):
+    """Two-input gates over released nets that carry a function of the logic behind a patched net or
+    its complement, as (master, output pin, {input pin: released net}, value), nearest first."""
+    inputs = set()
+    for value in {patched_cones.value(current) for current in patched_cones.nets(net)}:
+        for wanted in (value, ~value & MASK):
+            if by_value.get(wanted):
+                inputs.add(min(by_value[wanted], key=distance))
+    inputs = sorted(inputs, key=lambda other: (distance(other), other))[:HELPER_INPUTS]
+    helpers = []
+    for master in HELPER_GATES:
+        functions = patched_cones.functions[master]
+        (output, function), = functions.items()
+        pins = sorted(set(re.findall(r"\b([A-Za-z_]\w*)\b", function)))
+        for first in inputs:
+            for second in inputs:
+                if first == second:
+                    continue
+                samples = {pins[0]: values[first], pins[1]: values[second]}
+                value = eval(python_expression(function), {}, {"v": samples}) & MASK
+                helpers.append((distance(first) + distance(second), master, output, {pins[0]: first, pins[1]: second}, value))
+    helpers.sort(key=lambda helper: helper[0])
+    return [helper[1:] for helper in helpers]
 
 
 def prove(pairs, patched_cones, released_cones):
@@ -1040,6 +1097,14 @@ def main():
         elif arguments[0] == "--substitute":
             substitute_gates = True
             arguments = arguments[1:]
+        elif arguments[0] == "--helper-gates":
+            global HELPER_GATES
+            HELPER_GATES = ("sg13g2_nand2_1", "sg13g2_nor2_1", "sg13g2_and2_1", "sg13g2_or2_1", "sg13g2_nand2b_1", "sg13g2_nor2b_1")
+            arguments = arguments[1:]
+        elif arguments[0] == "--scope-cells":
+            global SCOPE_READERS
+            SCOPE_READERS = False
+            arguments = arguments[1:]
         elif arguments[0] == "--register-anchors":
             register_anchors = True
             arguments = arguments[1:]
@@ -1100,7 +1165,7 @@ def main():
             raise SystemExit(f"eco_cones: FAIL pin {end} is not in the released layout")
         if patched_cones.value(net) != released_cones.value(released_ends[end]):
             changed.append(end)
-        elif end in substituted_ends or end[0].startswith(scope) or any(point.startswith(scope) for point in patched_cones.support(net)):
+        elif end in substituted_ends or in_scope(end, net, patched_cones, scope):
             undecided.append(end)
         else:
             outside += 1
@@ -1298,8 +1363,19 @@ def main():
             connections = " ".join(f"{pin} {{{' '.join(tcl_word(w) for w in reference_of(net, copied[cell]))}}}" for pin, net in sorted(pins.items()))
             out.write(f"    {{{prefix}_cell_{index} {master} {{{connections}}}}}\n")
         for index, (end, (gate, net)) in enumerate(sorted(rectified.items())):
-            driver = released.driver[net]
-            other = ["port", net] if driver[0] == "port" else ["pin", driver[0], driver[1]]
+            if isinstance(net, tuple):
+                master, output, inputs, value = net
+                helper_pins = []
+                for pin, other in sorted(inputs.items()):
+                    driver = released.driver[other]
+                    reference = ["port", other] if driver[0] == "port" else ["pin", driver[0], driver[1]]
+                    helper_pins.append(f"{pin} {{{' '.join(tcl_word(w) for w in reference)}}}")
+                helper_pins.append(f"{output} {{{{new}} {{{prefix}_helper_{index}}}}}")
+                out.write(f"    {{{prefix}_helper_cell_{index} {master} {{{' '.join(helper_pins)}}}}}\n")
+                other = ["new", f"{prefix}_helper_{index}"]
+            else:
+                driver = released.driver[net]
+                other = ["port", net] if driver[0] == "port" else ["pin", driver[0], driver[1]]
             connections = f"{gate[1]} {{{{old}} {{{end[0]}}} {{{end[1]}}}}} {gate[2]} {{{' '.join(tcl_word(w) for w in other)}}} {gate[3]} {{{{new}} {{{prefix}_rectified_{index}}}}}"
             out.write(f"    {{{prefix}_rectify_{index} {gate[0]} {{{connections}}}}}\n")
         for index, (gate, net, other, readers) in enumerate(substitutes):
@@ -1356,6 +1432,8 @@ def main():
                 report.write(f"  {gate[0]} on {net} with {other} for {len(readers)} readers\n")
         report.write(f"pins rectified with one gate: {len(rectified)}\n")
         for end, (gate, net) in sorted(rectified.items()):
+            if isinstance(net, tuple):
+                net = f"{net[0]} of " + ", ".join(f"{pin} {other}" for pin, other in sorted(net[2].items()))
             report.write(f"  {end[0]}/{end[1]} by {gate[0]} with {net}\n")
         report.write(f"logic cells copied: {len(copied)}\n")
         report.write(f"nets of the layout reused, proved equal: {len(reused)}\n")

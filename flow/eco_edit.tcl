@@ -888,3 +888,418 @@ proc eco::route {} {
     set antennas [check_antennas -report_file $::level_dir/reports/route.antenna.rpt]
     puts "route: $antennas antenna violations"
 }
+
+# Spare cells that can stand for a gate of the patch: the master's own function at any drive, then
+# a mux or a gate with tied inputs. Each entry maps the gate's pins onto the spare's, and names the
+# level of each spare input left over.
+namespace eval eco {
+    variable spare_covers {
+        sg13g2_inv {{sg13g2_inv {A A Y Y} {}} {sg13g2_nand2 {A A Y Y} {B 1}} {sg13g2_nor2 {A A Y Y} {B 0}}}
+        sg13g2_buf {{sg13g2_buf {A A X X} {}} {sg13g2_and2 {A A X X} {B 1}} {sg13g2_or2 {A A X X} {B 0}}}
+        sg13g2_and2 {{sg13g2_and2 {A A B B X X} {}} {sg13g2_mux2 {A S B A1 X X} {A0 0}}}
+        sg13g2_or2 {{sg13g2_or2 {A A B B X X} {}} {sg13g2_mux2 {A S B A0 X X} {A1 1}}}
+        sg13g2_nor2b {{sg13g2_nor2b {A A B_N B_N Y Y} {}} {sg13g2_mux2 {A S B_N A0 Y X} {A1 0}}}
+        sg13g2_nand2b {{sg13g2_nand2b {A_N A_N B B Y Y} {}} {sg13g2_mux2 {B S A_N A1 Y X} {A0 1}}}
+        sg13g2_nand2 {{sg13g2_nand2 {A A B B Y Y} {}} {sg13g2_a21oi {A A1 B A2 Y Y} {B1 0}}}
+        sg13g2_nor2 {{sg13g2_nor2 {A A B B Y Y} {}} {sg13g2_o21ai {A A1 B A2 Y Y} {B1 1}}}
+        sg13g2_a21oi {{sg13g2_a21oi {A1 A1 A2 A2 B1 B1 Y Y} {}}}
+        sg13g2_o21ai {{sg13g2_o21ai {A1 A1 A2 A2 B1 B1 Y Y} {}}}
+        sg13g2_xor2 {{sg13g2_xor2 {A A B B X X} {}}}
+        sg13g2_mux2 {{sg13g2_mux2 {A0 A0 A1 A1 S S X X} {}}}
+    }
+    variable used_spares {}
+}
+
+proc eco::is_spare_free {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# The tie net of a spare's cluster for a level, the one with the fewest loads
+proc eco::cluster_tie {inst level} {
+    variable block
+    regexp {^(spare_\d+)_} [$inst getName] -> cluster
+    set best NULL
+    foreach tie [$block getInsts] {
+        if {![string match "${cluster}_tie*" [$tie getName]]
+                || ($level == 1) != ([[$tie getMaster] getName] eq "sg13g2_tiehi")} {
+            continue
+        }
+        foreach iterm [$tie getITerms] {
+            if {[$iterm isOutputSignal] && ($best eq "NULL"
+                    || [llength [[$iterm getNet] getITerms]] < [llength [$best getITerms]])} {
+                set best [$iterm getNet]
+            }
+        }
+    }
+    if {$best eq "NULL"} {
+        error "eco: no tie of level $level in $cluster"
+    }
+    return $best
+}
+
+# Map each gate of the patch onto the nearest free spare that can stand for it, taking out of its
+# ties only the pins that the gate uses. The gate's place is the middle of the placed cells on its
+# nets, and of the spares that earlier gates took.
+proc eco::use_spares {cells} {
+    variable block
+    variable spare_covers
+    variable used_spares
+    variable repairable
+    set dbu [$block getDbUnitsPerMicron]
+    set free {}
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]] && ![string match *_tie* [$inst getName]] && [is_spare_free $inst]} {
+            lappend free $inst
+        }
+    }
+    puts "eco: [llength $free] free spares"
+    set placed_on [dict create]
+    set waiting $cells
+    while {[llength $waiting]} {
+
+        # Take next the first gate with a placed cell or a mapped spare on its nets
+        set found -1
+        foreach entry $waiting {
+            incr found
+            lassign $entry name master connections
+            set xs {}
+            set ys {}
+            foreach {pin reference} $connections {
+                set kind [lindex $reference 0]
+                if {$kind in {pin old} && [lindex $reference 1] ne "port"} {
+                    lassign [location [find_inst [lindex $reference 1]]] x y
+                    lappend xs $x
+                    lappend ys $y
+                } elseif {$kind eq "new" && [dict exists $placed_on [lindex $reference 1]]} {
+                    foreach point [dict get $placed_on [lindex $reference 1]] {
+                        lappend xs [lindex $point 0]
+                        lappend ys [lindex $point 1]
+                    }
+                }
+            }
+            if {[llength $xs]} {
+                break
+            }
+        }
+        if {![llength $xs]} {
+            error "eco: no placed cell on the nets of [lmap entry $waiting {lindex $entry 0}]"
+        }
+        set waiting [lreplace $waiting $found $found]
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+
+        # Take the nearest spare of the first cover that has one free
+        set function [regsub {_\d+$} $master ""]
+        if {![dict exists $spare_covers $function]} {
+            error "eco: no spare can stand for $master ($name)"
+        }
+        set best ""
+        foreach cover [dict get $spare_covers $function] {
+            lassign $cover spare_function pin_map tied
+            set best_distance 1e30
+            foreach inst $free {
+                if {[regsub {_\d+$} [[$inst getMaster] getName] ""] ne $spare_function} {
+                    continue
+                }
+                lassign [location $inst] spare_x spare_y
+                set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+                if {$distance < $best_distance} {
+                    set best $inst
+                    set best_distance $distance
+                }
+            }
+            if {$best ne ""} {
+                break
+            }
+        }
+        if {$best eq ""} {
+            error "eco: no free spare left for $master ($name)"
+        }
+        set free [lsearch -all -inline -not -exact $free $best]
+
+        # Connect the gate's pins and tie what is left over
+        foreach {pin reference} $connections {
+            set spare_pin [dict get $pin_map $pin]
+            set iterm [$best findITerm $spare_pin]
+            set old [$iterm getNet]
+            if {$old ne "NULL"} {
+                mark $old
+                $iterm disconnect
+            }
+            set net [reference_net $reference]
+            $iterm connect $net
+            mark $net
+            if {[$iterm isOutputSignal]} {
+                dict set repairable [$net getName] 1
+            }
+            if {[lindex $reference 0] eq "new"} {
+                dict lappend placed_on [lindex $reference 1] [location $best]
+            }
+        }
+        foreach {spare_pin level} $tied {
+            set iterm [$best findITerm $spare_pin]
+            set tie [cluster_tie $best $level]
+            if {[$iterm getNet] ne $tie} {
+                mark [$iterm getNet]
+                $iterm disconnect
+                $iterm connect $tie
+                mark $tie
+            }
+        }
+        lappend used_spares $best
+        puts [format "eco: %s (%s) on %s, %.1f um from its nets" $name $master [$best getName] \
+            [expr {$best_distance / double($dbu)}]]
+    }
+    set flops [llength [lsearch -all -regexp [lmap inst $used_spares {[$inst getMaster] getName}] {^sg13g2_s?df}]]
+    puts "eco: [expr {[llength $cells] - $flops}] gates and $flops registers of the patch put on spares, none created, [llength $free] spares left"
+}
+
+# Move a pin to another net, on clock nets and clock gates too, which are kept from changes
+proc eco::reconnect {iterm net} {
+    set objects [list $net [$iterm getInst]]
+    if {[$iterm getNet] ne "NULL"} {
+        lappend objects [$iterm getNet]
+    }
+    set kept [lmap object $objects {$object isDoNotTouch}]
+    foreach object $objects {
+        $object setDoNotTouch 0
+    }
+    $iterm disconnect
+    $iterm connect $net
+    foreach object $objects state $kept {
+        $object setDoNotTouch $state
+    }
+}
+
+# Move a register's clock pin to the nearest leaf of its own tree with room whose registers arrive
+# within the middle 90% of the clock group's register arrivals at the slow corner, so that the
+# register takes the group's common edge. Where no leaf has room, a free spare buffer or delay cell
+# on the register's old leaf makes a leaf of its own, the first whose arrival lies in the window.
+proc eco::move_clock_pin {name clocks} {
+    variable block
+    variable used_spares
+    set dbu [$block getDbUnitsPerMicron]
+    set inst [find_inst $name]
+    set iterm [$inst findITerm CLK]
+    set old [$iterm getNet]
+    set root [clock_root $old]
+    set clock [lindex $clocks 0]
+    set before [clock_arrival $iterm $clock slow]
+
+    # Find the group's arrival window from every fifth register, and the leaves of the tree
+    set times {}
+    set leaves [dict create]
+    set index 0
+    foreach other [$block getInsts] {
+        set pin [$other findITerm CLK]
+        if {$other eq $inst || $pin eq "NULL" || [$pin getNet] eq "NULL"
+                || ![regexp {^sg13g2_s?df} [[$other getMaster] getName]] || [string match spare_* [$other getName]]} {
+            continue
+        }
+        set leaf [$pin getNet]
+        if {[clock_root $leaf] eq $root && ![dict exists $leaves [$leaf getName]]} {
+            dict set leaves [$leaf getName] [clock_arrival $pin $clock slow]
+        }
+        if {[incr index] % 5} {
+            continue
+        }
+        foreach group_clock $clocks {
+            if {![catch {clock_arrival $pin $group_clock slow} arrival]} {
+                lappend times $arrival
+                break
+            }
+        }
+    }
+    set times [lsort -real $times]
+    set count [llength $times]
+    set low [lindex $times [expr {$count / 20}]]
+    set high [lindex $times [expr {$count * 19 / 20}]]
+    puts [format "eco: %d registers of %s sampled, %.3f to %.3f ns, middle 90%% %.3f to %.3f ns" $count $clocks \
+        [lindex $times 0] [lindex $times end] $low $high]
+
+    # Take the nearest leaf of the tree inside the window with fewer than eight loads
+    lassign [location $inst] x y
+    set best ""
+    set best_distance 1e30
+    dict for {leaf_name arrival} $leaves {
+        set leaf [$block findNet $leaf_name]
+        if {$leaf eq $old || $arrival < $low || $arrival > $high || [llength [$leaf getITerms]] > 8} {
+            continue
+        }
+        lassign [location [[driver_of $leaf] getInst]] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best ne ""} {
+        mark $old
+        reconnect $iterm $best
+        mark $best
+        puts [format "eco: %s clock moved from %s (%.3f ns) to %s (%.3f ns), driver %.1f um away" $name [$old getName] \
+            $before [$best getName] [clock_arrival $iterm $clock slow] [expr {$best_distance / double($dbu)}]]
+        return
+    }
+
+    # Otherwise drive the pin from a free spare buffer, or else a delay cell, on a net of the tree
+    # with room, nearest nets first, and keep the first that arrives in the window
+    set tree_nets {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        lappend tree_nets $net
+        foreach load [$net getITerms] {
+            set cell [$load getInst]
+            if {[$load isOutputSignal] || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$cell getMaster] getName]]} {
+                continue
+            }
+            foreach output [$cell getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    set choices {}
+    foreach net $tree_nets {
+        if {$net ne $old && [llength [$net getITerms]] > 8} {
+            continue
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        lassign [location [$driver getInst]] net_x net_y
+        lappend choices [list [expr {abs($net_x - $x) + abs($net_y - $y)}] $net]
+    }
+    foreach master {sg13g2_buf_8 sg13g2_buf_2 sg13g2_dlygate4sd3_1} {
+        foreach choice [lsort -real -index 0 $choices] {
+            set source [lindex $choice 1]
+            set spare ""
+            set spare_distance 1e30
+            foreach other [$block getInsts] {
+                if {![string match spare_* [$other getName]] || [[$other getMaster] getName] ne $master
+                        || ![is_spare_free $other]} {
+                    continue
+                }
+                lassign [location $other] spare_x spare_y
+                set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+                if {$distance < $spare_distance} {
+                    set spare $other
+                    set spare_distance $distance
+                }
+            }
+            if {$spare eq ""} {
+                continue
+            }
+            set input [$spare findITerm A]
+            set output [$spare findITerm X]
+            set tie [$input getNet]
+            set net [odb::dbNet_create $block "[$spare getName]_clock"]
+            reconnect $input $source
+            $output connect $net
+            reconnect $iterm $net
+            set arrival [clock_arrival $iterm $clock slow]
+            if {$arrival >= $low && $arrival <= $high} {
+                $net setSigType CLOCK
+                mark $old
+                mark $source
+                mark $net
+                mark $tie
+                lappend used_spares $spare
+                puts [format "eco: %s clock moved from %s (%.3f ns) to %s through %s from %s, %.3f ns" $name \
+                    [$old getName] $before [$net getName] [$spare getName] [$source getName] $arrival]
+                return
+            }
+            puts [format "eco: %s through %s from %s would arrive at %.3f ns, outside the window" $name \
+                [$spare getName] [$source getName] $arrival]
+            reconnect $iterm $old
+            $output disconnect
+            odb::dbNet_destroy $net
+            reconnect $input $tie
+        }
+    }
+    error "eco: no leaf with room and no spare gives $name an arrival between $low and $high ns"
+}
+
+# Drive the loads of each used spare gate with more than two loads through the nearest free spare
+# buffer, a strong one past four loads, since the spare gates are of the weakest drive
+proc eco::buffer_spares {} {
+    variable block
+    variable used_spares
+    variable repairable
+    set dbu [$block getDbUnitsPerMicron]
+    set buffered 0
+    foreach gate $used_spares {
+        if {[is_buffer $gate]} {
+            continue
+        }
+        set output ""
+        foreach iterm [$gate getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set output $iterm
+            }
+        }
+        if {$output eq ""} {
+            continue
+        }
+        set net [$output getNet]
+        set loads [lsearch -all -inline -not -exact [$net getITerms] $output]
+        if {[llength $loads] <= 2} {
+            continue
+        }
+        set master [expr {[llength $loads] > 4 ? "sg13g2_buf_8" : "sg13g2_buf_2"}]
+
+        # Take the free spare buffer nearest to the middle of the loads
+        set xs {}
+        set ys {}
+        foreach load $loads {
+            lassign [location [$load getInst]] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        set buffer ""
+        set buffer_distance 1e30
+        foreach other [$block getInsts] {
+            if {![string match spare_* [$other getName]] || [[$other getMaster] getName] ne $master || ![is_spare_free $other]} {
+                continue
+            }
+            lassign [location $other] other_x other_y
+            set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+            if {$distance < $buffer_distance} {
+                set buffer $other
+                set buffer_distance $distance
+            }
+        }
+        if {$buffer eq ""} {
+            error "eco: no free spare $master left to drive [$net getName]"
+        }
+
+        # Move the loads to the buffer's output, and tie nothing that it no longer needs
+        set tie [[$buffer findITerm A] getNet]
+        mark $tie
+        reconnect [$buffer findITerm A] $net
+        set driven [odb::dbNet_create $block "[$buffer getName]_net"]
+        [$buffer findITerm X] connect $driven
+        foreach load $loads {
+            reconnect $load $driven
+        }
+        mark $net
+        mark $driven
+        dict set repairable [$driven getName] 1
+        lappend used_spares $buffer
+        incr buffered
+        puts [format "eco: %s drives the %d loads of %s from %s, %.1f um from their middle" [$buffer getName] \
+            [llength $loads] [$net getName] [$gate getName] [expr {$buffer_distance / double($dbu)}]]
+    }
+    puts "eco: $buffered spare buffers put after spare gates"
+}

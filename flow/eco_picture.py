@@ -1,6 +1,9 @@
 #!/usr/bin/env python3
 # ECO region picture
-"""usage: eco_picture.py FINAL.def NEW_CELLS.txt OUT.png LEF..."""
+"""usage: eco_picture.py [--spares] FINAL.def NEW_CELLS.txt OUT.png LEF...
+
+With --spares the picture frames every spare cell (named spare_*), draws the unused ones blue and
+the cells of NEW_CELLS.txt red, each at least a few pixels wide."""
 import re
 import struct
 import sys
@@ -32,10 +35,14 @@ def write_png(path, width, height, rows):
 
 
 def main():
-    if len(sys.argv) < 5:
+    arguments = sys.argv[1:]
+    spares = arguments[:1] == ["--spares"]
+    if spares:
+        arguments = arguments[1:]
+    if len(arguments) < 4:
         raise SystemExit(__doc__)
-    def_path, cells_path, out_path = sys.argv[1:4]
-    sizes = read_sizes(sys.argv[4:])
+    def_path, cells_path, out_path = arguments[:3]
+    sizes = read_sizes(arguments[3:])
     new = {line.strip().replace("\\", "") for line in open(cells_path) if line.strip()}
     text = open(def_path).read()
     dbu = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -53,32 +60,42 @@ def main():
     if len(placed) != len(new):
         raise SystemExit(f"eco_picture: {len(new) - len(placed)} new cells are not in {def_path}")
 
-    # Frame the new cells with a margin
+    # Frame the new cells, or every spare, with a margin
+    framed = [cell for cell in cells if cell[0].startswith("spare_")] if spares else placed
+    if not framed:
+        raise SystemExit(f"eco_picture: no cell to frame in {def_path}")
     margin = 30.0
-    left = min(cell[2] for cell in placed) - margin
-    bottom = max(0.0, min(cell[3] for cell in placed) - margin)
-    right = max(cell[2] + cell[4] for cell in placed) + margin
-    top = max(cell[3] + cell[5] for cell in placed) + margin
+    left = min(cell[2] for cell in framed) - margin
+    bottom = max(0.0, min(cell[3] for cell in framed) - margin)
+    right = max(cell[2] + cell[4] for cell in framed) + margin
+    top = max(cell[3] + cell[5] for cell in framed) + margin
     width = 1600
     scale = width / (right - left)
     height = int((top - bottom) * scale) + 1
     rows = [bytearray([255, 255, 255] * width) for _ in range(height)]
 
-    # Draw macros dark, released cells grey and new cells red
-    def fill(cell, colour):
-        x0 = max(0, int((cell[2] - left) * scale))
-        x1 = min(width, int((cell[2] + cell[4] - left) * scale) + 1)
-        y0 = max(0, int((cell[3] - bottom) * scale))
-        y1 = min(height, int((cell[3] + cell[5] - bottom) * scale) + 1)
+    # Draw macros dark, released cells grey, spares blue and new cells red
+    def fill(cell, colour, least=0):
+        x0 = int((cell[2] - left) * scale)
+        x1 = max(int((cell[2] + cell[4] - left) * scale) + 1, x0 + least)
+        y0 = int((cell[3] - bottom) * scale)
+        y1 = max(int((cell[3] + cell[5] - bottom) * scale) + 1, y0 + least)
+        x0, x1 = max(0, x0), min(width, x1)
+        y0, y1 = max(0, y0), min(height, y1)
         if x1 <= x0 or y1 <= y0:
             return
         for y in range(y0, y1):
             rows[height - 1 - y][3 * x0:3 * x1] = bytes(colour) * (x1 - x0)
+    least = 6 if spares else 0
     for cell in cells:
-        if cell[0] not in new:
+        if cell[0] not in new and not (spares and cell[0].startswith("spare_")):
             fill(cell, (90, 90, 90) if cell[1].startswith(("RM_", "zone_lane")) else (190, 190, 190))
+    if spares:
+        for cell in cells:
+            if cell[0].startswith("spare_") and cell[0] not in new and "_tie" not in cell[0]:
+                fill(cell, (40, 90, 220), least)
     for cell in placed:
-        fill(cell, (220, 30, 30))
+        fill(cell, (220, 30, 30), least)
     write_png(out_path, width, height, rows)
     print(f"picture: {out_path}, {len(placed)} new cells in {left:.1f} {bottom:.1f} {right:.1f} {top:.1f} um")
 

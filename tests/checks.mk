@@ -32,9 +32,11 @@ signoff_reports = $(foreach config,$(1),$(BUILD)/signoff/$(config)/report.json)
 # keeps its checks' files in a folder of its own.
 ECO_LEVEL := $(BUILD)/zone_trigger_eco1
 ECO2_LEVEL := $(BUILD)/zone_trigger_eco2
+ECO3_LEVEL := $(BUILD)/zone_trigger_eco3
 ECO_CHECK_STAGES ?= final route groute
 ECO_CHECKS := $(CHECKS)/eco1
 ECO2_CHECKS := $(CHECKS)/eco2
+ECO3_CHECKS := $(CHECKS)/eco3
 
 # Kit views of the checks. The cell models take their functions from the kit's Liberty, because the
 # platform's copy writes some of them with postfix negation (RESET_B'), which the model writer does
@@ -52,16 +54,18 @@ CHECK_TOP_ENV = DESIGN=zone_trigger LEVEL_DIR=$(TOP) SDC_FILE=$(TOP_SDC) CHECK_S
 CHECK_NAMES := scan reset flat-timing insertion skew schedule hold utilization ir
 RELEASED_CHECKS := $(addprefix check-,$(CHECK_NAMES)) check-reset-domains-released
 ECO_CHECK_TARGETS := $(addprefix check-eco-,$(CHECK_NAMES)) check-reset-domains-eco1
-ECO2_CHECK_TARGETS := $(addprefix check-eco2-,$(CHECK_NAMES)) check-reset-domains check-eco2-assertions
+ECO2_CHECK_TARGETS := $(addprefix check-eco2-,$(CHECK_NAMES)) check-reset-domains-eco2 check-eco2-assertions
+ECO3_CHECK_TARGETS += $(addprefix check-eco3-,$(CHECK_NAMES))
+ECO3_CHECK_TARGETS += check-reset-domains
 CHECK_CASE_NAMES := scan-cut scan-swap reset-lost path-late clock-late write-clock-late hold-heavy utilization-dense \
-  ir-over eco-scan-extra reset-domains-write-full reset-domains-eco1 reset-domains-small eco2-assertions
+  ir-over eco-scan-extra reset-domains-write-full reset-domains-eco1 reset-domains-eco2 reset-domains-small eco2-assertions
 
-# The reset-domain check fails on the released and ECO 1 netlists, whose faults the pending list names.
-# These two are listed with their verdicts but do not fail make checks.
-PENDING_CHECKS := check-reset-domains-released check-reset-domains-eco1
+# The reset-domain check fails on the released, ECO 1 and ECO 2 netlists, whose faults the pending list
+# names. These three are listed with their verdicts but do not fail make checks.
+PENDING_CHECKS := check-reset-domains-released check-reset-domains-eco1 check-reset-domains-eco2
 
 .PHONY: checks check-cases checks-export checks-export-eco checks-export-eco2 $(RELEASED_CHECKS) $(ECO_CHECK_TARGETS) \
-  $(ECO2_CHECK_TARGETS) $(addprefix case-,$(CHECK_CASE_NAMES))
+  $(ECO2_CHECK_TARGETS) $(ECO3_CHECK_TARGETS) $(addprefix case-,$(CHECK_CASE_NAMES))
 
 # Run each target even after a failure, and count them. A failure of a target of the third list is
 # counted and named, and leaves the status alone.
@@ -80,7 +84,7 @@ define run_all
 endef
 
 checks:
-	$(call run_all,$(RELEASED_CHECKS) $(ECO_CHECK_TARGETS) $(ECO2_CHECK_TARGETS),checks,$(PENDING_CHECKS))
+	$(call run_all,$(RELEASED_CHECKS) $(ECO_CHECK_TARGETS) $(ECO2_CHECK_TARGETS) $(ECO3_CHECK_TARGETS),checks,$(PENDING_CHECKS))
 
 check-cases:
 	$(call run_all,$(addprefix case-,$(CHECK_CASE_NAMES)),check-cases)
@@ -314,9 +318,16 @@ WRITE_FULL_SOURCE := u_trigger_back.u_record_fifo.write_full
 ECO1_DOMAIN_GROUP := u_rst_cfg.stage2_q (from rst_cfg_n)
 ECO1_SRAM_GROUP := u_lane0.u_sram_a0.u_macro.A_ADDR
 
-# Judge ECO 2's netlist, which must pass, and the released and ECO 1 netlists, which fail on the
+# The setting bank group: bank 0 and the start registers, which have no reset, reload from the committed
+# set at edges at which the clk_cfg clear can land (design review E13). ECO 2 keeps it, ECO 3 removes it.
+SETTING_BANK_GROUP := with the stop low (for example u_control_regs.committed_.* -> u_setting_banks.
+
+# Judge ECO 3's netlist, which must pass, and the released, ECO 1 and ECO 2 netlists, which fail on the
 # faults that the pending list names
-check-reset-domains: lane-synth eco2-synth
+check-reset-domains: lane-synth eco3-synth
+	$(RESET_DOMAINS) $(ECO3_LEVEL)/synth.v
+
+check-reset-domains-eco2: lane-synth eco2-synth
 	$(RESET_DOMAINS) $(ECO2_LEVEL)/synth.v
 
 check-reset-domains-released: lane-synth top-synth
@@ -336,6 +347,12 @@ case-reset-domains-eco1: lane-synth eco-synth
 	  || { echo "check-reset-domains case eco1_domains: the lane SRAM inputs are not among the failures"; exit 1; }
 	@! grep -q '$(WRITE_FULL_SOURCE)' $(CHECK_CASES)/reset_domains_eco1.log \
 	  || { echo "check-reset-domains case eco1_domains: the write_full group, which ECO 1 removes, is back"; exit 1; }
+
+case-reset-domains-eco2: lane-synth eco2-synth
+	$(call check_fails,check-reset-domains,eco2_setting_banks,$(CHECK_CASES)/reset_domains_eco2.log,\
+	  $(RESET_DOMAINS) $(ECO2_LEVEL)/synth.v,$(SETTING_BANK_GROUP))
+	@[ "$$(grep -c '^group:' $(CHECK_CASES)/reset_domains_eco2.log)" = 1 ] \
+	  || { echo "check-reset-domains case eco2_setting_banks: groups other than the setting bank group fail"; exit 1; }
 
 # The check's own small netlists, each with the verdict and the line that it must give
 case-reset-domains-small:
@@ -367,6 +384,41 @@ case-eco2-assertions: eco2-src
 	$(call check_fails,check-eco2-assertions,request_gate,$(CHECK_CASES)/eco2_assertions/check.log,\
 	  { $(call eco2_assertions,$(CHECK_CASES)/eco2_assertions/rtl,$(CHECK_CASES)/eco2_assertions); },\
 	  lane_sram_idle_at_smp_clear)
+
+# The bench assertions of ECO 3, bound into ECO 3's patched bench and run in its reset runs at both
+# grades: ECO 2's, and the setting banks' reload, which must not fall at a clk_smp edge at which the
+# clk_cfg clear can land (design review E13, E14). The runs' joint and staggered resets place the pins
+# at every phase that the bench places. The folder of the RTL copies, and the runs' folder.
+ECO3_ASSERTION_RUNS := +test=reset_smp +test=reset_cfg
+ECO3_CHECK_TARGETS += check-eco3-assertions
+CHECK_CASE_NAMES += eco3-assertions
+.PHONY: check-eco3-assertions case-eco3-assertions
+
+define eco3_assertions
+	status=0; for grade in 137 160; do \
+	  BENCH_GRADE=$$([ $$grade = 160 ] && echo 160) BENCH_DESIGN=designs/zone_trigger_eco3.json \
+	  BENCH_MAIN="$(ECO3_LEVEL)/src/tb/zone_trigger_tb.sv $(ECO3_LEVEL)/src/tb/reset_assertions.sv" \
+	  BENCH_BUILD=$(2)/$$grade BENCH_JOBS=$(THREADS) $(if $(1),BENCH_RTL_DIR=$(1)) \
+	  tests/run_bench.sh $(ECO3_ASSERTION_RUNS) || status=1; \
+	done; [ $$status -eq 0 ]
+endef
+
+check-eco3-assertions: eco3-src
+	@$(call eco3_assertions,,$(ECO3_CHECKS)/assertions)
+
+# A reload of bank 0 and the start registers that ignores the clk_cfg stop must fail the setting
+# banks' assertion
+ECO3_ASSERTION_CASE := s/wire reload = ~loaded & cfg_run;/wire reload = ~loaded;/
+
+case-eco3-assertions: eco3-src
+	@rm -rf $(CHECK_CASES)/eco3_assertions && mkdir -p $(CHECK_CASES)/eco3_assertions
+	cp -r $(ECO3_LEVEL)/src/rtl $(CHECK_CASES)/eco3_assertions/rtl
+	sed -i '$(ECO3_ASSERTION_CASE)' $(CHECK_CASES)/eco3_assertions/rtl/setting_banks.v
+	@! cmp -s $(ECO3_LEVEL)/src/rtl/setting_banks.v $(CHECK_CASES)/eco3_assertions/rtl/setting_banks.v \
+	  || { echo "case-eco3-assertions: the RTL was not changed"; exit 1; }
+	$(call check_fails,check-eco3-assertions,reload_ungated,$(CHECK_CASES)/eco3_assertions/check.log,\
+	  { $(call eco3_assertions,$(CHECK_CASES)/eco3_assertions/rtl,$(CHECK_CASES)/eco3_assertions); },\
+	  bank0_idle_at_cfg_clear)
 
 # Time the top's one-cycle loops on its placement at the flow's period
 .PHONY: loop-timing
@@ -457,3 +509,62 @@ endef
 $(eval $(call eco_check_rules,eco,$(ECO_LEVEL),$(ECO_CHECKS),,,eco-src,lane-final eco-final,))
 $(eval $(call eco_check_rules,eco2,$(ECO2_LEVEL),$(ECO2_CHECKS),$(ECO_LEVEL)/final.v,$(ECO_CHECKS)/chains.log,eco2-src,\
   lane-final eco2-final,rtl/reset_sequencer.v,constraints/zone_trigger_eco2.sdc))
+
+# ECO 3 starts from ECO 2, whose chain record ECO 2's scan check writes, and keeps ECO 2's RTL addition
+# and constraints. Its edit log names each spare flop that joins a chain as ECO 2's names each new flop.
+.PHONY: checks-export-eco3
+$(eval $(call eco_check_rules,eco3,$(ECO3_LEVEL),$(ECO3_CHECKS),$(ECO2_LEVEL)/final.v,$(ECO2_CHECKS)/chains.log,eco3-src,\
+  lane-final eco3-final,rtl/reset_sequencer.v,constraints/zone_trigger_eco2.sdc))
+
+# Spare flops in ECO 2's exported top. A cluster whose flops have their clock pins tied must be left out
+# of the count and pass the shift, and a spare flop of the cluster clocked from clk_smp but on no chain
+# must fail the check.
+SPARE_TIED_CASE := tests/cases/checks/spare_tied.sed
+SPARE_USED_CASE := tests/cases/checks/spare_off_chain.sed
+CHECK_CASE_NAMES += scan-spare scan-spare-tied scan-spare-lane
+.PHONY: case-scan-spare case-scan-spare-tied case-scan-spare-lane
+
+# Write a netlist with the cases' edits: netlist, case folder and sed scripts, applied in turn
+define spare_netlist
+	@rm -rf $(2) && mkdir -p $(2)
+	cat $(1) $(foreach script,$(3),| sed -f $(script)) > $(2)/netlist.v
+	@! cmp -s $(1) $(2)/netlist.v || { echo "$@: the netlist was not changed"; exit 1; }
+endef
+
+# Run the scan check on a netlist with tied spare flops, which must pass and leave them out: check,
+# case folder, the count of tied spare flops that it must print, and the command
+define spare_passes
+	@echo "$(1): tied spares $(notdir $(2))"; \
+	$(4) > $(2)/check.log 2>&1; status=$$?; \
+	grep -h '^scan_shift: .*spare\|^scan_shift: PASS\|^scan_shift: FAIL' $(2)/check.log; \
+	if [ $$status -eq 0 ] && grep -q '^scan_shift: .* $(3) spare flops with a tied clock pin left out' $(2)/check.log; then \
+	  echo "$(1) case $(notdir $(2)): passed as it must"; \
+	else echo "$(1) case $(notdir $(2)): did not pass with $(3) spare flops left out (log $(2)/check.log)"; exit 1; fi
+endef
+
+case-scan-spare: checks-export-eco2 $(CELL_MODELS) $(ECO2_CHECKS)/chains.log
+	$(call spare_netlist,$(eco2_EXPORT)/netlist.v,$(CHECK_CASES)/scan_spare,$(SPARE_TIED_CASE) $(SPARE_USED_CASE))
+	$(call check_fails,check-eco3-scan,spare_off_chain,$(CHECK_CASES)/scan_spare/check.log,\
+	  $(SCAN_SHIFT_COMMAND) --top --work $(CHECK_CASES)/scan_spare/scan --lane-netlist $(CHECKS)/zone_lane/netlist.v \
+	  --top-netlist $(CHECK_CASES)/scan_spare/netlist.v --lane-log $(LANE)/logs/place.log --top-log $(ECO2_CHECKS)/chains.log,\
+	  ^scan_shift: FAIL spare flop spare_case_flop_0 is clocked by clk_smp)
+
+case-scan-spare-tied: checks-export-eco2 $(CELL_MODELS) $(ECO2_CHECKS)/chains.log
+	$(call spare_netlist,$(eco2_EXPORT)/netlist.v,$(CHECK_CASES)/scan_spare_tied,$(SPARE_TIED_CASE))
+	$(call spare_passes,check-eco3-scan,$(CHECK_CASES)/scan_spare_tied,3,\
+	  $(SCAN_SHIFT_COMMAND) --top --work $(CHECK_CASES)/scan_spare_tied/scan --lane-netlist $(CHECKS)/zone_lane/netlist.v \
+	  --top-netlist $(CHECK_CASES)/scan_spare_tied/netlist.v --lane-log $(LANE)/logs/place.log --top-log $(ECO2_CHECKS)/chains.log)
+
+# Both spare cases on the placed lane, which needs no routed top and serves continuous integration
+SPARE_LANE_CASE := $(CHECK_CASES)/scan_spare_lane
+
+case-scan-spare-lane: lane-place $(CELL_MODELS)
+	$(call export_level,$(CHECK_LANE_ENV) CHECK_STAGES=place,$(SPARE_LANE_CASE)/zone_lane)
+	$(call spare_netlist,$(SPARE_LANE_CASE)/zone_lane/netlist.v,$(SPARE_LANE_CASE)/spare_tied,$(SPARE_TIED_CASE))
+	$(call spare_passes,check-scan,$(SPARE_LANE_CASE)/spare_tied,3,\
+	  $(SCAN_SHIFT_COMMAND) --work $(SPARE_LANE_CASE)/spare_tied/scan --lane-netlist $(SPARE_LANE_CASE)/spare_tied/netlist.v \
+	  --lane-log $(LANE)/logs/place.log)
+	$(call spare_netlist,$(SPARE_LANE_CASE)/zone_lane/netlist.v,$(SPARE_LANE_CASE)/spare_off_chain,$(SPARE_TIED_CASE) $(SPARE_USED_CASE))
+	$(call check_fails,check-scan,spare_off_chain_lane,$(SPARE_LANE_CASE)/spare_off_chain/check.log,\
+	  $(SCAN_SHIFT_COMMAND) --work $(SPARE_LANE_CASE)/spare_off_chain/scan --lane-netlist $(SPARE_LANE_CASE)/spare_off_chain/netlist.v \
+	  --lane-log $(LANE)/logs/place.log,^scan_shift: FAIL spare flop spare_case_flop_0 is clocked by clk_smp)

@@ -30,6 +30,19 @@ set hold_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     set master [$inst getMaster]
+
+    # Leave out spare cells whose output is open, which no repair has used
+    if {[string match spare_* $name]} {
+        set used 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set used 1
+            }
+        }
+        if {!$used} {
+            continue
+        }
+    }
     set delay [string match sg13g2_dlygate* [$master getName]]
     set placed_delay [expr {[dict exists $placed $name] && [string match sg13g2_dlygate* [dict get $placed $name]]}]
     if {[regexp {^hold[0-9]+$} $name] || ($delay && !$placed_delay)} {
