@@ -285,7 +285,7 @@ two-step entry of the clk_smp and clk_cfg resets answers or has to avoid.
      - medium
      - Timing the clear through the registers' clear-to-output arcs, to every register that they reach, fails on hundreds of harmless lane paths. The clear reaches ``data_a0`` about 5.3 ns after its edge and the encode stage behind it takes about 5.6 ns, so ``data_a0`` to ``encode_a0_first`` fails by about 4 ns, although ``encode_a0_first`` is cleared in the same cycle. Hundreds of listed exceptions would hide the paths of E7.
      - Only readers whose value outlives the reset count: macro inputs, registers of the other domain, registers that the reset does not clear and the clock-gate enables of those. With the stop and the delayed clear these are held or idle when the clear lands, which the reset-domain check judges by structure, so no timing through the clear arcs is needed.
-     - The reset-domain check's case netlists, each rule seen failing and passing. The check does not judge registers without a reset. It counts those that read a cleared register of their own clock and prints the count as a note, without proving that each is loaded again before it is read.
+     - The reset-domain check's case netlists, each rule seen failing and passing. Until ECO 3 the check judges no register without a reset. Since ECO 3 it judges those that read a register of the other domain with the qualifier rule, and it still counts those that read a cleared register of their own clock and prints the count as a note, without proving that each is loaded again before it is read.
    * - E11
      - low
      - A 4 ns ``rst_smp_n`` pulse between two clk_smp edges is never sampled by ``u_rst_smp``, but the FIFO's reset, ``rst_smp_n`` ANDed with ``rst_disp_n``, still clears both sides of the record FIFO. ``rec_valid`` falls, the FIFO empties and its write side is held for about four cycles and counts drops, while the counters and the pipeline run on. That is a third outcome, which the interface did not give.
@@ -312,5 +312,87 @@ Found while building ECO 2
    * - E13
      - medium
      - Found by the bench's reset runs. Both resets are asserted together for 4 clk_smp periods. The clk_smp domain leaves reset and loads setting bank 0 from the committed set before the clk_cfg clear, up to six clk_cfg periods after the fall, resets that set, so the engine starts with the settings committed before the reset. If the clk_smp domain's last load of the bank falls at the edge at which the clk_cfg clear lands, the bank can take a mixed value, a crossing of a register without a reset that the reset-domain check does not judge (E10).
-     - The interface requires ``rst_smp_n`` to stay low until at least 12 clk_smp periods after ``rst_cfg_n`` falls when both are asserted, and the integration notes ask the chip for it. The bench holds both resets low together for 12 or more clk_smp periods.
+     - The interface requires ``rst_smp_n`` to stay low until at least 12 clk_smp periods after ``rst_cfg_n`` falls when both are asserted, and the integration notes ask the chip for it. The bench holds both resets low together for 12 or more clk_smp periods. ECO 3 fixes it. The reload of bank 0 also follows the clk_cfg domain's stop (E14), and the interface drops the requirement for ECO 3.
      - The interface's requirement and the bench's joint resets. No run places a shorter joint pulse, and no check finds the mixed value.
+
+ECO 3
+-----
+
+ECO 3 puts spare cells into ECO 2's routed top and then makes two fixes by
+a metal-only edit on them. One is E13. The other is the early clock leaf of
+``u_rst_cfg.stop_q``, which in ECO 2 takes the core group's unscheduled skew
+to 0.452 ns and the clk_scan group's to 0.581 ns (release 1.4). Its plan was
+reviewed by a reviewer who had no part in it, given the requirements, the
+whole plan and the released project, against ordinary operation, resets and
+mode changes, and the timing, skew and spare budgets. The reviewer found by
+reading that a reload qualified by ``cfg_run`` takes no mixed value for short
+pulses, late first stages, power-up and each reset alone, that the extended
+reset-domain check's rule as planned fails on ECO 2's netlist and passes on
+ECO 3's, and that moving the clock pin of ``stop_q`` to a later leaf helps
+hold on the design's worst hold path. No shortfall of the spare count or
+mix, and no failure of the spares' placement or of the metal-only route,
+could be shown from the records. The cases below were worked from the RTL,
+the project's scripts and the sign-off command's notes, not from runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 8 30 30 20
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E14
+     - medium
+     - Staggered pins at 160 MHz, with a reload of bank 0 allowed only while ``cfg_run`` is high. ``rst_smp_n`` has been low long enough for ``loaded`` to be 0. ``rst_cfg_n`` falls at 38 ns and ``rst_smp_n`` rises at 49 ns. The clk_smp clear rises just after clk_smp edge 9, and the clk_cfg stop falls just after edge 10. At edge 10 ``cfg_run`` is still high, so bank 0 reloads the set committed before the reset and ``loaded`` rises. The clk_cfg clear lands after edge 16 and returns the committed set and ENABLE to their reset values, but bank 0 is not reloaded again. Software reads the reset values, sets ENABLE, and the engine runs with the old settings. This is E13's symptom in a case that the rule does not cover.
+     - ``loaded`` also falls at the clk_smp edge after ``cfg_run`` falls, and bank 0 and the start registers reload at the first edge at which ``cfg_run`` is high again. After a reset of either domain, alone, together, staggered or overlapping, bank 0 then holds the committed set as it stands once clk_cfg runs. A clk_cfg reset alone now returns the engine's settings to their reset values, which the interface states (Resets of clk_smp and clk_cfg since ECO 3).
+     - The reset runs of ECO 3's bench at both grades, with joint pulses of 1 to 12 clk_smp periods and staggered pins in both orders at every phase that the bench places, each followed by waveform runs with ENABLE set and no commit. A bench assertion that bank 0 never reloads at an edge at which the clk_cfg clear can land.
+   * - E15
+     - medium
+     - The project's scan check counts every scan flop of the netlist and passes only when the chains' lengths add up to that count. Spare scan flops, with their scan input and scan enable tied low and their clock pin tied, are on no chain, so on ECO 3's database the check would compare the 5,040 chained flops with 5,040 plus the spares and fail, although it must pass there.
+     - Every spare's instance name starts with ``spare_``. The scan check leaves out spare flops whose clock pin is tied, and fails on a spare flop with a clocked pin that is on no chain. Each spare flop that a fix uses joins a chain of its own clock by a metal change.
+     - The scan check on ECO 3's database at both grades, and a case with a used spare flop left off its chain, which the check must fail.
+   * - E16
+     - medium
+     - ECO 3 was planned as a metal-only change, but its layout adds about 250 spare and tie cells to release 1.4's, so release 1.5 needs every mask. A frozen check with ``base_layers`` kept against ECO 2's DEF would list every spare as new.
+     - The change is named as spare cells in the base layers followed by a metal-only edit, which is proved against the spare base. *Masham-ZTE zone trigger engine* and *Zone trigger engine integration* must say that release 1.5 differs from release 1.4 in its base layers. A fix that the spares cannot build sends the designers back to the spare plan, never to a new cell in the edit, so that the edit shows what a later metal-only fix can do.
+     - Sign-off's frozen check of both ECO 3 configurations, with ``base_layers`` kept, against the spare base's DEF. The partial run ``zone_trigger_spares`` against ECO 2's final DEF.
+   * - E17
+     - low
+     - Sign-off's ``clock_tree`` item lists every instance with a clock pin, whatever drives the pin, so each spare flop, whose clock pin is on a tie cell, reads as an added sink, and the spare base's frozen run fails with ``clock_tree`` kept and no exception.
+     - The spare flops stand in the spare base's ``clock_tree`` exceptions by their prefix, with that reason.
+     - The partial run of ``zone_trigger_spares`` on frozen and goals, with the spare flops as ``clock_tree`` exceptions by their prefix ``spare_``.
+   * - E18
+     - low
+     - If ``u_rst_cfg.stop_q`` keeps its early leaf as a scheduled offset (about -0.32 ns against the group's mean), its chain passes from it to ``delay_q[1]``, which is clocked later by that offset, and that scan path is already ECO 2's worst hold path (0.092 ns at the fast corner). The spare mix has no latch for a lock-up.
+     - The fallback keeps the scan hold from ``stop_q`` to the next flop of its chain met and recorded, or restitches ``stop_q`` at the end of its chain. Moving the clock pin to a later leaf, the first choice, improves that hold.
+     - The sign-off hold figures of both ECO 3 configurations, and ECO 3's run record of the scan path from ``u_rst_cfg.stop_q`` to the next flop of its chain.
+
+Found while building ECO 3
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 8 30 30 20
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E19
+     - medium
+     - Found by the bench's ``reset_cfg`` run on the first ECO 3 RTL, which reloaded only bank 0 and the start registers. After a commit and the waveform start that takes it, bank 1 is the active bank. A clk_cfg reset alone then reloads the start registers with the reset gain and offset, but the next waveform reads its step, rule and holdoffs from bank 1, which still holds the set committed before the reset.
+     - Bank 1 reloads from the holding set at the same edge as bank 0. After a clk_cfg reset the holding set holds the reset values, so the engine runs on them whichever bank is active. After a clk_smp reset alone bank 1 is inactive, and the next commit writes it before it is used.
+     - The eight clk_cfg-alone trials of ECO 3's ``reset_cfg`` run at both grades, which cover either bank active and a commit taken or waiting.
+   * - E20
+     - medium
+     - Found by the same run. A waveform in progress at a clk_cfg reset alone runs to its end, and its rule and holdoffs are read from its bank at the rule stage. Columns that reach the rule stage after the reload are judged with the reset values, so a violation in them raises no event, against the interface's rule that a whole waveform uses the set in force at its start.
+     - The interface states the outcome as the one exception to that rule: a clk_cfg reset returns the settings to their reset values at once, for the waveform in progress too. A reload that waits for the pipeline to drain, with no waveform started meanwhile, was tried. Its patch changed 19 pins and needed 39 copied gates and 7 rectifying gates, one of them an ``and3`` that the spares do not have, and by its RTL a commit or ABORT is refused until the waveform ends.
+     - The two trials of ECO 3's ``reset_cfg`` run with a waveform on bank 0 across a clk_cfg reset, at both grades.
+   * - E21
+     - low
+     - The first spare base put the cluster meant for the ``zone_event`` port 360 um west of it, inside lane 3's register strip. The ECOs' shared legalization joins every new cell in the strips' band to the nearest strip's region.
+     - The spare stage joins a strip's region only for spares that lie inside the strip, and the others are legalized outside the strips.
+     - The spare stage's log and the picture of the spare clusters in ECO 3's run record.

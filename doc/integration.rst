@@ -973,6 +973,96 @@ The chip must now provide the following:
   run until the clear. A neighbour that clears its output registers
   asynchronously must take its reset through its own synchronizer.
 
+ECO 3
+-----
+
+ECO 3 of the top, ``zone_trigger_eco3``, is built in two steps. The first
+puts spare cells into ECO 2's routed database. The second makes the ECO's
+two fixes in metal and vias alone, on spare cells. Release 1.5 therefore
+differs from release 1.4 in its base layers by the spare cells and their
+ties, and the metal-only edit is proved against the spare base, not against
+release 1.4. The lane has no spare cells, so a fix of the lane still needs a
+change of its base layers. Its configurations are ``zone_trigger_eco3`` and
+``zone_trigger_eco3_160``, and the spare base is judged by
+``zone_trigger_spares``.
+
+The spare cells stand in 26 clusters, one per 500 logic cells of the top (2%
+of its 13,089 logic cells, buffers, delays, ties and antenna diodes left
+out). Each cluster has ten spare cells and three tie cells of its own. The
+clusters lie on three lines across the top's standard-cell strip, 83 um
+apart, at a pitch of 342 um, halved to 171 um over the control registers,
+the setting banks, the reset sequencers and the record queue, where ECOs 1
+and 2 landed. One more cluster stands at the ``zone_event`` port. The two
+kinds of cluster alternate along the lines:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Kind
+     - Cells
+   * - 0
+     - ``nand2_1``, ``nand2b_1``, ``nor2_1``, ``nor2b_1``, ``and2_1``,
+       ``or2_1``, ``a21oi_1``, ``o21ai_1``, ``inv_2``, ``mux2_1``
+   * - 1
+     - ``nor2b_1``, ``nand2_1``, ``and2_1``, ``or2_1``, ``xor2_1``, ``inv_2``,
+       ``buf_2``, ``buf_8``, ``dlygate4sd3_1``, ``sdfrbpq_1``
+
+The mix follows the cells that ECOs 1 and 2 added: mostly two-input gates,
+many of them with one inverted input, AOI and OAI gates, buffers for the
+clock gates' enables and a few flops. Every spare's name starts with
+``spare_`` and gives its cluster, its place in the cluster and its cell (for
+example ``spare_03_7_buf_8``). The tie cells are ``spare_NN_tielo_0``,
+``spare_NN_tielo_1`` and ``spare_NN_tiehi_2``. A flop's reset is tied high
+and its clock, data and scan pins are tied low, so no spare flop loads a
+clock tree. The other inputs fill the two low ties first, and the rest go to
+the high tie, at most eight pins a tie. Every spare output is open.
+
+A later metal-only fix uses the spares as ECO 3 did:
+
+* Map each new gate onto the nearest free spare of its function, or onto a
+  mux or a gate with one input tied, which covers it.
+* Take the spare's used inputs off their ties and connect them, and connect
+  its output. Tie any input left over to the level that the cover needs.
+* Drive a net of more than two loads through a spare buffer, since the
+  spare gates are of the weakest drive.
+* Join a spare flop that a fix uses to a scan chain of its clock, so that the
+  scan check finds it on a chain.
+
+The figures of the spares that ECO 3 used are in its run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - ECO 3 against release 1.4 (ECO 2)
+   * - layout (GDS), database, netlist, SPEF
+     - changed: the spare clusters and their ties in the base layers, and
+       in metal the spares that carry the fixes, the moved clock pin and
+       the rerouted nets
+   * - Liberty timing models of the top
+     - written again from ECO 3's database
+   * - scan chains
+     - unchanged; the spare flops are on no chain and their clock pins are
+       tied
+   * - resets
+     - as after functional ECO 2; the setting banks reload from the reset
+       sets when the clk_cfg domain leaves reset, as *Zone trigger engine
+       interface*, section *Resets of clk_smp and clk_cfg since ECO 3*,
+       states
+   * - constraints (SDC)
+     - those of functional ECO 2
+   * - clock trees
+     - ``u_rst_cfg.stop_q`` takes its clock through a spare buffer from
+       another net of the clk_cfg tree, and arrives with the rest of the
+       core group
+
+The chip's requirements are those of functional ECO 2 but one: ECO 3 needs
+no joint reset pulse. You can assert and release ``rst_smp_n`` and
+``rst_cfg_n`` in either order, apart or overlapping, and each needs only
+the low time of the interface's section *Pulse width*.
+
 Power
 -----
 

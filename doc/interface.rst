@@ -85,7 +85,9 @@ the domain is in reset.
 
 Functional ECO 2 asserts ``rst_smp_n`` and ``rst_cfg_n`` in two steps on the
 domain's own clock, and changes what you must provide during those resets
-(see Resets of clk_smp and clk_cfg since functional ECO 2).
+(see Resets of clk_smp and clk_cfg since functional ECO 2). ECO 3 changes the
+settings that the engine holds after a clk_cfg reset, alone or with a clk_smp
+reset (see Resets of clk_smp and clk_cfg since ECO 3).
 
 Data path
 ---------
@@ -284,7 +286,9 @@ Reset gives the values in the table. After a clk_smp reset, the engine reloads
 the last committed set, so a clk_smp reset keeps the configuration. A clk_cfg
 reset returns the holding and committed sets to their reset values. The banks
 keep what they hold until the next commit, or until a clk_smp reset reloads
-them.
+them. Since ECO 3, both banks are also reloaded when the clk_cfg domain
+leaves reset, so a clk_cfg reset returns the engine's settings to their reset
+values as well, for the waveform in progress too.
 
 Enable and abort
 ~~~~~~~~~~~~~~~~
@@ -361,7 +365,16 @@ rst_cfg_n alone, mid-traffic                 AXI interface and settings reset;
                                              progress runs to its end; a
                                              transaction in flight gets no
                                              response; since ECO 2, ENABLE
-                                             falls at the stop
+                                             falls at the stop; since ECO 3,
+                                             the engine takes the settings'
+                                             reset values once clk_cfg runs
+                                             again (see below)
+rst_smp_n and rst_cfg_n together,            both domains reset; the engine
+staggered or overlapping                     takes the settings' reset values
+                                             only if the clk_smp domain leaves
+                                             reset after the clk_cfg clear;
+                                             since ECO 3, in every order and
+                                             overlap (see below)
 rst_disp_n alone, mid-traffic                the FIFO empties; records are
                                              dropped and counted until the
                                              write side leaves reset; since
@@ -597,12 +610,13 @@ then, so no AXI4-Lite transfer is taken at the port between the pin's rise
 and the release, even after a pulse that ends before the stop falls. A
 sample block offered in that time is lost with the clear.
 
-When you assert both resets together, keep ``rst_smp_n`` low until at least
-12 clk_smp periods after ``rst_cfg_n`` fell. The clk_smp domain loads its
-setting bank from the committed set in the edges after its release, and the
-clk_cfg clear, up to six clk_cfg periods after the fall, must have reset that
-set before then. After a shorter joint pulse the clk_smp domain can start
-with the committed set from before the reset.
+In functional ECO 2, when you assert both resets together, keep
+``rst_smp_n`` low until at least 12 clk_smp periods after ``rst_cfg_n`` fell.
+The clk_smp domain loads its setting bank from the committed set in the edges
+after its release, and the clk_cfg clear, up to six clk_cfg periods after the
+fall, must have reset that set before then. After a shorter joint pulse the
+clk_smp domain can start with the committed set from before the reset. ECO 3
+drops this requirement (see Resets of clk_smp and clk_cfg since ECO 3).
 
 Clocks and inputs during a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -632,6 +646,116 @@ stay low until the domain's sequence has reached the release.
 Nothing else at the ports changes. The ports and their widths, the registers
 and their reset values, the record format, the throughput and the 14-cycle
 latency are those of release 1.3.
+
+Resets of clk_smp and clk_cfg since ECO 3
+-----------------------------------------
+
+The setting banks and the start registers, which hold the gain and offset
+that the front reads for the next waveform, have no reset. In functional ECO 2
+they reload from the committed set at the first clk_smp edge after the
+clk_smp domain leaves reset, whatever the clk_cfg domain is doing. When both resets are
+asserted, that reload can come before the clk_cfg clear has reset the
+committed set, or at the edge at which the clear lands on it. ECO 3 makes
+the reload follow the clk_cfg domain too. The stop, the clear, the release,
+the pulse widths and the ports of both resets are those of functional
+ECO 2.
+
+The reload is controlled by the clk_smp register ``loaded`` and by
+``cfg_run``, the clk_cfg domain's stop as the clk_smp domain reads it.
+``cfg_run`` is high while clk_cfg runs, falls just after E2 of clk_cfg (E3
+when the first stage resolves late) and rises just after R1+1 of clk_cfg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Event
+     - ``loaded``
+     - Banks and start registers
+   * - The clk_smp clear falls
+     - cleared to 0
+     - kept
+   * - The first clk_smp edge after ``cfg_run`` falls
+     - falls to 0
+     - kept
+   * - The first clk_smp edge at which the clk_smp domain is out of reset,
+       ``loaded`` is 0 and ``cfg_run`` is high
+     - rises to 1
+     - bank 0 and the start registers reloaded from the committed set, bank
+       1 from the holding set
+   * - Any other edge
+     - kept
+     - written only by a commit, as Settings gives
+
+``cfg_run`` falls three clk_cfg edges before the clk_cfg clear and rises
+with its release, so no reload falls at an edge at which that clear can land,
+and a reload after a clk_cfg reset takes both sets at their reset values.
+Bank 1 is reloaded from the holding set so that the engine runs on the reset
+values whichever bank is active. After a clk_smp reset alone bank 1 is
+inactive, and the next commit writes it again before it is used.
+
+A waveform in progress at a clk_cfg reset alone runs to its end. It keeps the
+gain, offset and step taken at its start, but its columns that reach the rule
+stage after the reload are judged with the reset values of RULE, HOLDOFF_A
+and HOLDOFF_B, so their violations raise no event. This is the one exception
+to the rule of Settings that a whole waveform uses the set in force at its
+start. While the clk_smp domain runs, a commit that you write at edge R1+2
+of clk_cfg, the first that the slave accepts, reaches the setting banks after
+the reload and is taken or refused as Settings gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Resets
+     - Functional ECO 2
+     - ECO 3
+   * - ``rst_smp_n`` alone
+     - Bank 0 reloads the committed set at the first clk_smp edge after the
+       domain leaves reset (R1+2 after a pulse of four periods or more), so
+       the configuration is kept.
+     - The same.
+   * - ``rst_cfg_n`` alone
+     - The holding set, the committed set and ENABLE take their reset
+       values. The banks keep the set committed before the reset, and the
+       engine uses it once you set ENABLE again.
+     - The holding set, the committed set and ENABLE take their reset
+       values, and both banks reload at the first clk_smp edge after
+       ``cfg_run`` rises. Once you set ENABLE again, the engine uses the
+       reset values.
+   * - Both pins fall together
+     - The reset values, if ``rst_smp_n`` stays low until at least 12
+       clk_smp periods after ``rst_cfg_n`` fell. After a shorter joint
+       pulse, the set committed before the reset, or a mix of that set and
+       the reset values.
+     - The reset values, for every pulse that both sequencers take.
+   * - Staggered or overlapping pins, ``rst_cfg_n`` falls first
+     - The reset values, if the clk_smp domain leaves reset after the
+       clk_cfg clear, as it does when ``rst_smp_n`` rises 12 clk_smp periods
+       or more after ``rst_cfg_n`` fell. Otherwise, as after a short joint
+       pulse.
+     - The reset values.
+   * - Staggered or overlapping pins, ``rst_smp_n`` falls first
+     - The set committed before the reset, if the clk_smp domain leaves
+       reset before the clk_cfg clear, and a mix when its reload falls at
+       the edge at which the clear lands. The reset values, if it leaves
+       reset after the clear.
+     - The reset values.
+
+The reset values are those of GAIN, OFFSET, STEP_FRAC, STEP_INT, RULE,
+HOLDOFF_A and HOLDOFF_B in the register table. In ECO 3, after every reset
+that includes a clk_cfg reset, the reload comes at the first clk_smp edge
+after both domains have left reset. The engine stays disabled until you set
+ENABLE again, because the clk_smp domain reads ENABLE as 0 through
+``cfg_run`` from the stop and the clk_cfg clear then clears ENABLE. The first
+waveform that begins after you set ENABLE uses the reset values, unless you
+have committed another set before it.
+
+ECO 3 needs no joint pulse width. Each reset needs only the least low time
+of Pulse width, and you can assert and release ``rst_smp_n`` and
+``rst_cfg_n`` in either order, apart or overlapping. The other requirements
+of functional ECO 2 stay as they are (see Clocks and inputs during a reset,
+and Power-up).
 
 Lane partition ports
 --------------------

@@ -131,6 +131,105 @@ the second stage of the queue's synchronizer to ``write_gray[4]``, with
 3.187 ns at 7.272 ns and 2.195 ns at 6.25 ns; the worst hold path is the
 removal check of ``dropped_count[2]``, with 0.659 ns at the fast corner.
 
+Targets in release 1.4
+----------------------
+
+The figures come from release 1.4 (commit e68e68b), its sign-off runs and its
+project checks on ECO 1's database, which is release 1.3's (DEF SHA-256
+4b8bcb67...7bae53). Slack is at the slow corner (1.08 V, 125 C) and hold at
+the worst of the slow, typical and fast corners, with 5% derates and the
+specification's uncertainty, on extracted wires. The released layouts'
+figures stand in *Masham-ZTE zone trigger engine*, section *Targets against
+measured results*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 34 20
+
+   * - Target
+     - Required
+     - ECO 1
+     - Run
+   * - Sign-off at 137.5 MHz
+     - SIGNOFF PASS
+     - ``zone_trigger_eco1`` PASS (31 checks, frozen and goals among them)
+     - ``make signoff``
+   * - Sign-off at 160 MHz
+     - SIGNOFF PASS
+     - ``zone_trigger_eco1_160`` PASS (31 checks)
+     - ``make signoff``
+   * - Setup at 7.272 ns, func and shift
+     - slack at least 0
+     - top +1.119 ns (func), flat +1.022 ns
+     - sign-off slack, ``make check-flat-timing``
+   * - Setup at 6.25 ns, func and shift
+     - slack at least 0
+     - top +0.153 ns (func), flat +0.141 ns
+     - sign-off slack, ``make check-flat-timing``
+   * - Hold, func and shift
+     - slack at least 0
+     - top +0.084 ns, flat +0.095 ns
+     - sign-off slack, ``make check-flat-timing``
+   * - clk_smp insertion, offsets included
+     - at most 5.1 ns
+     - 2.394 ns
+     - ``make check-insertion``
+   * - Unscheduled skew within a group
+     - at most 0.6 ns
+     - core 0.210 ns, clk_disp 0.069 ns, clk_scan 0.438 ns
+     - ``make check-skew``
+   * - Scheduled offsets, within 150 ps of plan
+     - lane macros -0.70 ns, record write clock -0.60 ns, reset release
+       -0.50 ns
+     - -0.683 to -0.692 ns, -0.579 ns, -0.561 ns
+     - ``make check-schedule``
+   * - Hold buffers
+     - under 10% of cell area
+     - top 2.43%
+     - ``make check-hold``
+   * - Static IR drop, lane plus top
+     - at most 3% (1.5% each)
+     - 137.5 MHz 0.09%, 160 MHz 0.10%
+     - sign-off ir, ``make check-ir``
+   * - Starting utilization
+     - 54% top, within one point
+     - 54.0% (the flow's floorplan script on the patched netlist)
+     - ``make check-utilization``
+   * - Reset-domain crossings
+     - none unprotected
+     - FAIL, 4,556 paths: the 740 crossings between ``rst_cfg_n`` and
+       ``rst_smp_n`` (E5) and the SRAM inputs (E7)
+     - ``make check-reset-domains-eco1``
+   * - ECO 1's own goals
+     - at most 200 cells added, none moved, at most 24 removed, fill aside
+     - 53 added, 0 moved, 7 removed
+     - sign-off goals and frozen
+   * - Die area (goal)
+     - top 4,185,000 to 4,350,000 um2
+     - the top's
+     - sign-off goals
+   * - Aspect ratio
+     - about 2:1, long edge south (1.8 to 2.2:1 accepted)
+     - the top's
+     - ``make ci-top-floorplan``
+   * - Samples and columns per cycle
+     - 4.0 each
+     - 4.0 each, at both periods
+     - bench, ``test=workload``
+   * - Trigger latency
+     - at most 14 cycles, constant
+     - 14 in every run, at both periods
+     - bench, all twelve runs
+   * - Mutants caught (full and control draws)
+     - the sign-off bars
+     - at both grades 28 of 30 and 20 of 20, the released top's two
+       survivors
+     - sign-off mutants
+   * - Cells
+     - top about 12,000
+     - 12,031 in the patched netlist
+     - sign-off size
+
 Attempts
 --------
 

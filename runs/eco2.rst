@@ -68,8 +68,10 @@ reset pins' paths through the port gates have constraints of their own
 bound of one clk_smp period inside the block, with the receivers' output
 budgets on top, since the outputs fall asynchronously at the pin.
 
-On ECO 2's netlist the reset-domain check passes
-(``make check-reset-domains``)::
+On ECO 2's netlist the reset-domain check of release 1.4 passes
+(``make check-reset-domains``, which ran on ECO 2's netlist then; since ECO 3
+it judges registers without a reset too, fails ECO 2's netlist with the
+setting bank group, and runs on ECO 3's)::
 
     reset_domains: sequencer of rst_smp_n: 5 flops (...), 10 reachable states after the pin has been low
     reset_domains:   clear u_rst_smp.stage2_q falls at least 3 edges after the stop falls and drives 2826 reset pins
@@ -179,6 +181,106 @@ and 0.045 ns at 6.25 ns, and the worst hold path is the scan path from
 it took the first group's; on ECO 1's database it reads 1.771 ns of setup
 at 6.25 ns and 0.225 ns of hold, against 2.195 ns and 0.659 ns in ECO 1's
 record.
+
+Targets in release 1.4
+----------------------
+
+The figures come from release 1.4 (commit e68e68b), its sign-off runs and its
+project checks on ECO 2's database (DEF SHA-256 af723436...294d1b). Slack is
+at the slow corner (1.08 V, 125 C) and hold at the worst of the slow, typical
+and fast corners, with 5% derates and the specification's uncertainty, on
+extracted wires. The released layouts' figures stand in *Masham-ZTE zone
+trigger engine*, section *Targets against measured results*, and ECO 1's in
+the run record *Functional ECO 1*, section *Targets in release 1.4*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 34 20
+
+   * - Target
+     - Required
+     - ECO 2
+     - Run
+   * - Sign-off at 137.5 MHz
+     - SIGNOFF PASS
+     - ``zone_trigger_eco2`` PASS (31 checks, frozen and goals among them)
+     - ``make signoff``
+   * - Sign-off at 160 MHz
+     - SIGNOFF PASS
+     - ``zone_trigger_eco2_160`` PASS (31 checks)
+     - ``make signoff``
+   * - Setup at 7.272 ns, func and shift
+     - slack at least 0
+     - top +1.115 ns (func), flat +1.007 ns
+     - sign-off slack, ``make check-flat-timing``
+   * - Setup at 6.25 ns, func and shift
+     - slack at least 0
+     - top +0.154 ns (func), flat +0.015 ns
+     - sign-off slack, ``make check-flat-timing``
+   * - Hold, func and shift
+     - slack at least 0
+     - top +0.084 ns, flat +0.092 ns
+     - sign-off slack, ``make check-flat-timing``
+   * - clk_smp insertion, offsets included
+     - at most 5.1 ns
+     - 2.402 ns
+     - ``make check-insertion``
+   * - Unscheduled skew within a group
+     - at most 0.6 ns
+     - core 0.452 ns, clk_disp 0.069 ns, clk_scan 0.581 ns
+     - ``make check-skew``
+   * - Scheduled offsets, within 150 ps of plan
+     - lane macros -0.70 ns, record write clock -0.60 ns, reset release
+       -0.50 ns
+     - -0.684 to -0.693 ns, -0.579 ns, -0.562 ns
+     - ``make check-schedule``
+   * - Hold buffers
+     - under 10% of cell area
+     - top 2.42%
+     - ``make check-hold``
+   * - Static IR drop, lane plus top
+     - at most 3% (1.5% each)
+     - 137.5 MHz 0.09%, 160 MHz 0.10%
+     - sign-off ir, ``make check-ir``
+   * - Starting utilization
+     - 54% top, within one point
+     - 54.1% (the flow's floorplan script on the patched netlist)
+     - ``make check-utilization``
+   * - Reset-domain crossings
+     - none unprotected
+     - PASS, with 740 reads held by the stop, 3,816 macro inputs idle at the
+       clear and 96 read-port inputs listed
+     - ``make check-reset-domains``
+   * - ECO 2's own goals
+     - at most 200 cells added, none moved, at most 16 removed, fill aside
+     - 123 added, 0 moved, 8 removed
+     - sign-off goals and frozen
+   * - Die area (goal)
+     - top 4,185,000 to 4,350,000 um2
+     - the top's
+     - sign-off goals
+   * - Aspect ratio
+     - about 2:1, long edge south (1.8 to 2.2:1 accepted)
+     - the top's
+     - ``make ci-top-floorplan``
+   * - Samples and columns per cycle
+     - 4.0 each
+     - 4.0 each, at both periods
+     - bench, ``test=workload``
+   * - Trigger latency
+     - at most 14 cycles, constant
+     - 14 in every run, at both periods
+     - bench, all twelve runs
+   * - Mutants caught (full and control draws)
+     - the sign-off bars
+     - at both grades 27 of 30 and 20 of 20, ECO 1's two survivors and the
+       record queue's FIFO reset synchronizer never reset, which no port
+       shows
+     - sign-off mutants
+   * - Cells
+     - top about 12,000
+     - 11,936 in the patched netlist
+     - sign-off size
 
 Rebuilds by content
 -------------------
