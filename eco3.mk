@@ -103,7 +103,7 @@ $(ECO3)/cones.inputs: $(ECO3_SPARES)/final.v $(ECO3_SPARES)/final.def $(ECO3)/sy
 	$(call stamp,$(filter-out FORCE,$^),$(ECO3_SCOPE))
 
 $(ECO3)/eco_edits.tcl: $(ECO3)/cones.inputs
-	$(PYTHON_EXE) flow/eco_cones.py --prefix eco3 --register-anchors --scope-cells --helper-gates $(ECO3_SCOPE) $(ECO3_SPARES)/final.v \
+	$(PYTHON_EXE) flow/eco_cones.py --prefix eco3 --register-anchors --scope-cells --helper-gates --fanout-room $(ECO3_SCOPE) $(ECO3_SPARES)/final.v \
 	  $(ECO3_SPARES)/final.def $(ECO3)/synth.v $(CELL_LIB) $@ $(ECO3)/eco_cones.txt $(ECO3_LEFS) > $(ECO3)/logs/cones.log 2>&1 \
 	  || { tail -5 $(ECO3)/logs/cones.log; exit 1; }
 	@grep "changed\|copy\|rectified" $(ECO3)/logs/cones.log

@@ -5,7 +5,7 @@ patched synthesized netlists, and write the cells and connections that carry the
 into the released routed top, as Tcl lists for the ECO stage.
 
 usage: eco_cones.py [--prefix NAME] [--substitute] [--register-anchors] [--scope-cells] [--helper-gates]
-                    SCOPE RELEASED.v RELEASED.def PATCHED.v LIBERTY OUT.tcl REPORT.txt LEF...
+                    [--fanout-room] SCOPE RELEASED.v RELEASED.def PATCHED.v LIBERTY OUT.tcl REPORT.txt LEF...
 
 NAME starts the names of the new cells and nets (eco1 by default). With --substitute, one gate is
 put into a released net wherever that gives changed pins their patched logic. SCOPE lists the
@@ -14,7 +14,8 @@ differs in structure but not over random samples is proved equal or different by
 it lies in that scope or reads a register of it, or with --scope-cells only where it lies in that
 scope, which keeps the arithmetic that reads the scope's registers from the solver. With
 --helper-gates, a changed pin may also be rectified by one gate whose other input is a new
-two-input gate over released nets that carry functions of the pin's patched logic. Elsewhere, the logic of the same RTL over the same
+two-input gate over released nets that carry functions of the pin's patched logic. With
+--fanout-room, no released net at the library's fanout limit takes a new load. Elsewhere, the logic of the same RTL over the same
 registers is taken as unchanged, which the equivalence check of sign-off proves.
 """
 
@@ -35,6 +36,8 @@ SCOPE_READERS = True
 # the nearest released nets they may read
 HELPER_GATES = ()
 HELPER_INPUTS = 40
+# With --fanout-room no new load is put on a net of the layout that has the library's fanout limit
+FANOUT_ROOM = False
 # The library's fanout limit, which a gate put into a released net keeps on that net
 MAX_FANOUT = 8
 
@@ -940,7 +943,7 @@ def rectify(ends, patched_ends, released_ends, patched_cones, released_cones, re
     values = {}
     for net in nets:
         value = released_cones.value(net)
-        if value not in (0, MASK) and value not in clocks:
+        if value not in (0, MASK) and value not in clocks and not full(released, net):
             values[net] = value
     by_value = defaultdict(list)
     for net, value in values.items():
@@ -997,6 +1000,11 @@ def rectify(ends, patched_ends, released_ends, patched_cones, released_cones, re
         if f"rectify_{index}" not in refuted and end not in found:
             found[end] = (gate, net)
     return found
+
+
+def full(netlist, net):
+    """Whether a net has no room for another load, with --fanout-room."""
+    return FANOUT_ROOM and len(netlist.loads[net]) >= MAX_FANOUT
 
 
 def helper_gates(net, patched_cones, by_value, values, distance):
@@ -1096,6 +1104,10 @@ def main():
             arguments = arguments[2:]
         elif arguments[0] == "--substitute":
             substitute_gates = True
+            arguments = arguments[1:]
+        elif arguments[0] == "--fanout-room":
+            global FANOUT_ROOM
+            FANOUT_ROOM = True
             arguments = arguments[1:]
         elif arguments[0] == "--helper-gates":
             global HELPER_GATES
@@ -1217,7 +1229,7 @@ def main():
         if driver[0] in released.virtual:
             continue
         value = released_cones.value(net)
-        if value not in (0, MASK):
+        if value not in (0, MASK) and not full(released, net):
             released_by_value[value].append(net)
 
     def place_of(cell):

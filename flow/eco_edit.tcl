@@ -1076,28 +1076,35 @@ proc eco::reconnect {iterm net} {
     }
 }
 
-# Move a register's clock pin to the nearest leaf of its own tree with room whose registers arrive
-# within the middle 90% of the clock group's register arrivals at the slow corner, so that the
-# register takes the group's common edge. Where no leaf has room, a free spare buffer or delay cell
-# on the register's old leaf makes a leaf of its own, the first whose arrival lies in the window.
-proc eco::move_clock_pin {name clocks} {
+# Move the clock pins of registers that share a leaf to the nearest leaf of their own tree with room
+# whose registers arrive within the arrivals of the clock group's other unscheduled registers at the
+# slow corner, so that they take the group's common edge. Where no leaf has room, a free spare buffer, or
+# else a delay cell, on a net of the tree makes a leaf of their own: the nearest that brings them into
+# the window and makes no other register of the tree later than the latest before.
+proc eco::move_clock_pins {names clocks} {
     variable block
     variable used_spares
+    variable scheduled_leaves
     set dbu [$block getDbUnitsPerMicron]
-    set inst [find_inst $name]
-    set iterm [$inst findITerm CLK]
-    set old [$iterm getNet]
+    set insts [lmap name $names {find_inst $name}]
+    set iterms [lmap inst $insts {$inst findITerm CLK}]
+    set old [[lindex $iterms 0] getNet]
+    foreach iterm $iterms {
+        if {[$iterm getNet] ne $old} {
+            error "eco: the registers $names are not on one leaf"
+        }
+    }
     set root [clock_root $old]
     set clock [lindex $clocks 0]
-    set before [clock_arrival $iterm $clock slow]
+    set before [clock_arrival [lindex $iterms 0] $clock slow]
 
-    # Find the group's arrival window from every fifth register, and the leaves of the tree
+    # Find the group's arrival window from its other registers, and the registers that the tree
+    # reaches through its clock gates
     set times {}
     set leaves [dict create]
-    set index 0
     foreach other [$block getInsts] {
         set pin [$other findITerm CLK]
-        if {$other eq $inst || $pin eq "NULL" || [$pin getNet] eq "NULL"
+        if {$other in $insts || $pin eq "NULL" || [$pin getNet] eq "NULL"
                 || ![regexp {^sg13g2_s?df} [[$other getMaster] getName]] || [string match spare_* [$other getName]]} {
             continue
         }
@@ -1105,7 +1112,7 @@ proc eco::move_clock_pin {name clocks} {
         if {[clock_root $leaf] eq $root && ![dict exists $leaves [$leaf getName]]} {
             dict set leaves [$leaf getName] [clock_arrival $pin $clock slow]
         }
-        if {[incr index] % 5} {
+        if {[$leaf getName] in $scheduled_leaves} {
             continue
         }
         foreach group_clock $clocks {
@@ -1115,20 +1122,25 @@ proc eco::move_clock_pin {name clocks} {
             }
         }
     }
-    set times [lsort -real $times]
-    set count [llength $times]
-    set low [lindex $times [expr {$count / 20}]]
-    set high [lindex $times [expr {$count * 19 / 20}]]
-    puts [format "eco: %d registers of %s sampled, %.3f to %.3f ns, middle 90%% %.3f to %.3f ns" $count $clocks \
-        [lindex $times 0] [lindex $times end] $low $high]
+    set tree_pins {}
+    foreach pin [clock_sinks $root] {
+        if {[$pin getInst] ni $insts && ![[[$pin getInst] getMaster] isBlock]} {
+            lappend tree_pins $pin
+        }
+    }
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    set latest [tcl::mathfunc::max {*}[lmap pin $tree_pins {clock_arrival $pin $clock slow}]]
+    puts [format "eco: %d registers of %s, %.3f to %.3f ns; %d registers on the tree of %s, the latest at %.3f ns" \
+        [llength $times] $clocks $low $high [llength $tree_pins] [$root getName] $latest]
 
-    # Take the nearest leaf of the tree inside the window with fewer than eight loads
-    lassign [location $inst] x y
+    # Take the nearest leaf of the tree inside the window with room for the registers
+    lassign [location [lindex $insts 0]] x y
     set best ""
     set best_distance 1e30
     dict for {leaf_name arrival} $leaves {
         set leaf [$block findNet $leaf_name]
-        if {$leaf eq $old || $arrival < $low || $arrival > $high || [llength [$leaf getITerms]] > 8} {
+        if {$leaf eq $old || $arrival < $low || $arrival > $high || [llength [$leaf getITerms]] + [llength $insts] > 9} {
             continue
         }
         lassign [location [[driver_of $leaf] getInst]] leaf_x leaf_y
@@ -1140,15 +1152,16 @@ proc eco::move_clock_pin {name clocks} {
     }
     if {$best ne ""} {
         mark $old
-        reconnect $iterm $best
+        foreach iterm $iterms {
+            reconnect $iterm $best
+        }
         mark $best
-        puts [format "eco: %s clock moved from %s (%.3f ns) to %s (%.3f ns), driver %.1f um away" $name [$old getName] \
-            $before [$best getName] [clock_arrival $iterm $clock slow] [expr {$best_distance / double($dbu)}]]
+        puts [format "eco: %s clock moved from %s (%.3f ns) to %s (%.3f ns), driver %.1f um away" $names [$old getName] \
+            $before [$best getName] [clock_arrival [lindex $iterms 0] $clock slow] [expr {$best_distance / double($dbu)}]]
         return
     }
 
-    # Otherwise drive the pin from a free spare buffer, or else a delay cell, on a net of the tree
-    # with room, nearest nets first, and keep the first that arrives in the window
+    # Otherwise try the free spare buffers, then a delay cell, on each net of the tree with room
     set tree_nets {}
     set queue [list $root]
     while {[llength $queue]} {
@@ -1205,28 +1218,35 @@ proc eco::move_clock_pin {name clocks} {
             set net [odb::dbNet_create $block "[$spare getName]_clock"]
             reconnect $input $source
             $output connect $net
-            reconnect $iterm $net
-            set arrival [clock_arrival $iterm $clock slow]
-            if {$arrival >= $low && $arrival <= $high} {
+            foreach iterm $iterms {
+                reconnect $iterm $net
+            }
+            set arrivals [lmap iterm $iterms {clock_arrival $iterm $clock slow}]
+            set tree_latest [tcl::mathfunc::max {*}[lmap pin $tree_pins {clock_arrival $pin $clock slow}]]
+            set early [tcl::mathfunc::min {*}$arrivals]
+            set late [tcl::mathfunc::max {*}$arrivals]
+            if {$early >= $low && $late <= $high && $tree_latest <= $latest + 0.005} {
                 $net setSigType CLOCK
                 mark $old
                 mark $source
                 mark $net
                 mark $tie
                 lappend used_spares $spare
-                puts [format "eco: %s clock moved from %s (%.3f ns) to %s through %s from %s, %.3f ns" $name \
-                    [$old getName] $before [$net getName] [$spare getName] [$source getName] $arrival]
+                puts [format "eco: %s clock moved from %s (%.3f ns) to %s through %s from %s, %.3f to %.3f ns; latest of the tree %.3f ns" \
+                    $names [$old getName] $before [$net getName] [$spare getName] [$source getName] $early $late $tree_latest]
                 return
             }
-            puts [format "eco: %s through %s from %s would arrive at %.3f ns, outside the window" $name \
-                [$spare getName] [$source getName] $arrival]
-            reconnect $iterm $old
+            puts [format "eco: through %s from %s the registers would arrive at %.3f to %.3f ns and the tree's latest at %.3f ns" \
+                [$spare getName] [$source getName] $early $late $tree_latest]
+            foreach iterm $iterms {
+                reconnect $iterm $old
+            }
             $output disconnect
             odb::dbNet_destroy $net
             reconnect $input $tie
         }
     }
-    error "eco: no leaf with room and no spare gives $name an arrival between $low and $high ns"
+    error "eco: no leaf with room and no spare gives $names an arrival between $low and $high ns"
 }
 
 # Drive the loads of each used spare gate with more than two loads through the nearest free spare
@@ -1302,4 +1322,77 @@ proc eco::buffer_spares {} {
             [llength $loads] [$net getName] [$gate getName] [expr {$buffer_distance / double($dbu)}]]
     }
     puts "eco: $buffered spare buffers put after spare gates"
+}
+
+# Read the spares' loads of a net over the library's fanout limit of eight through a spare buffer
+# of their own, so that the net keeps its loads and one more
+proc eco::tap_full_nets {} {
+    variable block
+    variable used_spares
+    variable touched
+    variable repairable
+    set tapped 0
+    foreach name [lsort [dict keys $touched]] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        set loads {}
+        set spare_loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            lappend loads $iterm
+            if {[$iterm getInst] in $used_spares} {
+                lappend spare_loads $iterm
+            }
+        }
+        if {[llength $loads] <= 8 || [regexp {_tie} $name]} {
+            continue
+        }
+        if {[llength $loads] - [llength $spare_loads] + 1 > 8} {
+            error "eco: [$net getName] has [llength $loads] loads, too many even with the spares' loads behind a buffer"
+        }
+        set xs {}
+        set ys {}
+        foreach load $spare_loads {
+            lassign [location [$load getInst]] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        set buffer ""
+        set buffer_distance 1e30
+        foreach other [$block getInsts] {
+            if {![string match spare_* [$other getName]] || ![regexp {^sg13g2_buf_} [[$other getMaster] getName]]
+                    || ![is_spare_free $other]} {
+                continue
+            }
+            lassign [location $other] other_x other_y
+            set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+            if {$distance < $buffer_distance} {
+                set buffer $other
+                set buffer_distance $distance
+            }
+        }
+        if {$buffer eq ""} {
+            error "eco: no free spare buffer left to read [$net getName]"
+        }
+        mark [[$buffer findITerm A] getNet]
+        reconnect [$buffer findITerm A] $net
+        set driven [odb::dbNet_create $block "[$buffer getName]_net"]
+        [$buffer findITerm X] connect $driven
+        foreach load $spare_loads {
+            reconnect $load $driven
+        }
+        mark $driven
+        dict set repairable [$driven getName] 1
+        lappend used_spares $buffer
+        incr tapped
+        puts [format "eco: %s reads %s for %d spare loads, which had %d loads" [$buffer getName] [$net getName] \
+            [llength $spare_loads] [llength $loads]]
+    }
+    puts "eco: $tapped nets over the fanout limit read through spare buffers"
 }

@@ -100,14 +100,14 @@ lib = { slow = "$build/zone_lane/zone_lane_slow.lib", typical = "$build/zone_lan
 extra_rules = false
 
 # ECO 3 edits the spare base in metal alone: the patch's gates are spare cells, rewired, and no cell is
-# added, removed, moved or resized, fill included. The clk_cfg stop flop's clock pin moves to a leaf of
-# its own, driven by a spare buffer from another net of the clk_cfg tree, so the flop reads as a moved
-# sink and the buffer as a new cell of the tree.
+# added, removed, moved or resized, fill included. The clk_cfg stop flop and the port flop beside it
+# move from their early leaf to a leaf of their own, driven by a spare delay cell from the clk_cfg
+# trunk, so both read as moved sinks and the delay cell as a new cell of the tree.
 [frozen]
 start = "$build/zone_trigger_eco3/spares/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-except = ["u_rst_cfg.stop_q$_DFF_P_", "spare_03_7_buf_8"]
-reason = "ECO 3 gives the clk_cfg stop flop a leaf of its own through spare buffer spare_03_7_buf_8, which arrives with the rest of the core group"
+except = ["u_rst_cfg.stop_q$_DFF_P_", "u_rst_cfg.open_q$_DFF_P_", "spare_03_8_dlygate4sd3_1"]
+reason = "ECO 3 gives the clk_cfg stop and port flops a leaf of their own through the spare delay cell spare_03_8_dlygate4sd3_1, which arrives with the rest of the core group"
 
 # A metal-only edit: no cell added, removed, resized or moved
 [[goal]]

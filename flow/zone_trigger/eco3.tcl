@@ -305,12 +305,19 @@ if {$stage eq "edit"} {
     eco::use_spares $eco_cells
     eco::move_data_pins $eco_data_pins
 
-    # Give the clk_cfg stop flop the group's common edge. Its leaf arrived 0.25 ns ahead of every
-    # other unscheduled sink of the core group in ECO 2, which took most of the group's skew.
-    eco::move_clock_pin {u_rst_cfg.stop_q$_DFF_P_} {clk_cfg clk_smp}
+    # Give the clk_cfg stop flop and the port flop beside it on its leaf the group's common edge. The
+    # leaf arrived 0.25 ns ahead of every other unscheduled sink of the core group in ECO 2, which took
+    # most of the group's skew. The early branches of the scheduled reset release stay out of the
+    # window.
+    foreach name {u_rst_smp.stage2_q$_DFF_PN0_ u_rst_fifo_wr.stage2_q$_DFF_PN0_} {
+        lappend eco::scheduled_leaves [[eco::pin_net [eco::find_inst $name] CLK] getName]
+    }
+    eco::move_clock_pins {{u_rst_cfg.stop_q$_DFF_P_} {u_rst_cfg.open_q$_DFF_P_}} {clk_cfg clk_smp}
 
-    # Buffer the spare gates that drive clock gates and their copies
+    # Buffer the spare gates that drive clock gates and their copies, and the nets that the spares
+    # take over the fanout limit
     eco::buffer_spares
+    eco::tap_full_nets
     flow_save moved
 
     # Route the touched nets again globally
