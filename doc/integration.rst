@@ -1025,7 +1025,10 @@ A later metal-only fix uses the spares as ECO 3 did:
 * Take the spare's used inputs off their ties and connect them, and connect
   its output. Tie any input left over to the level that the cover needs.
 * Drive a net of more than two loads through a spare buffer, since the
-  spare gates are of the weakest drive.
+  spare gates are of the weakest drive, and read a net that would pass
+  eight loads through a spare buffer of its own.
+* Give a register a later clock edge through a spare buffer or delay cell on
+  a net of its tree, one that makes no other register of the tree later.
 * Join a spare flop that a fix uses to a scan chain of its clock, so that the
   scan check finds it on a chain.
 
@@ -1054,9 +1057,9 @@ The figures of the spares that ECO 3 used are in its run record.
    * - constraints (SDC)
      - those of functional ECO 2
    * - clock trees
-     - ``u_rst_cfg.stop_q`` takes its clock through a spare buffer from
-       another net of the clk_cfg tree, and arrives with the rest of the
-       core group
+     - ``u_rst_cfg.stop_q`` and ``u_rst_cfg.open_q`` take their clock
+       through the spare delay cell ``spare_03_8_dlygate4sd3_1`` from the
+       clk_cfg trunk, and arrive with the rest of the core group
 
 The chip's requirements are those of functional ECO 2 but one: ECO 3 needs
 no joint reset pulse. You can assert and release ``rst_smp_n`` and

@@ -125,3 +125,35 @@ zone_trigger_eco2_160,setup_slack_ns,0.153527
 zone_trigger_eco2_160,synth_cells,12502
 zone_trigger_eco2_160,timed_endpoints,14344
 zone_trigger_eco2_160,wire_length_um,1.49677e+06
+zone_trigger_eco3,bench_columns_per_cycle,4
+zone_trigger_eco3,bench_latency_cycles,14
+zone_trigger_eco3,bench_samples_per_cycle,4
+zone_trigger_eco3,cell_area_um2,361878
+zone_trigger_eco3,core_area_um2,736944
+zone_trigger_eco3,die_area_um2,4.268e+06
+zone_trigger_eco3,excepted_endpoints,120
+zone_trigger_eco3,exceptions,12
+zone_trigger_eco3,hold_slack_ns,0.083365
+zone_trigger_eco3,max_delays_ns,59.588
+zone_trigger_eco3,period_ns,7.272
+zone_trigger_eco3,power_mw,8.56169
+zone_trigger_eco3,setup_slack_ns,1.08146
+zone_trigger_eco3,synth_cells,12444
+zone_trigger_eco3,timed_endpoints,14345
+zone_trigger_eco3,wire_length_um,1.51306e+06
+zone_trigger_eco3_160,bench_columns_per_cycle,4
+zone_trigger_eco3_160,bench_latency_cycles,14
+zone_trigger_eco3_160,bench_samples_per_cycle,4
+zone_trigger_eco3_160,cell_area_um2,361878
+zone_trigger_eco3_160,core_area_um2,736944
+zone_trigger_eco3_160,die_area_um2,4.268e+06
+zone_trigger_eco3_160,excepted_endpoints,120
+zone_trigger_eco3_160,exceptions,12
+zone_trigger_eco3_160,hold_slack_ns,0.083365
+zone_trigger_eco3_160,max_delays_ns,55.5
+zone_trigger_eco3_160,period_ns,6.25
+zone_trigger_eco3_160,power_mw,9.86289
+zone_trigger_eco3_160,setup_slack_ns,0.089462
+zone_trigger_eco3_160,synth_cells,12444
+zone_trigger_eco3_160,timed_endpoints,14345
+zone_trigger_eco3_160,wire_length_um,1.51306e+06
