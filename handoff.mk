@@ -251,7 +251,7 @@ $(BUILD)/signoff/zone_trigger_160.inputs $(BUILD)/signoff/zone_trigger_eco1_160.
 # spare base's DEF and ECO 2's DEF, which its frozen check starts from
 $(BUILD)/signoff/zone_trigger_spares.inputs: signoff/zone_trigger_spares.toml signoff/zone_trigger.limits.toml \
   designs/zone_trigger_eco2.json $(ECO2_LEVEL)/synth.v $(ECO3_SPARE_DEF) $(ECO2_LEVEL)/final.def $(SIGNOFF_LANE_FILES) \
-  $(LANE_SIGNOFF) $(ECO2_SRC)/applied FORCE
+  $(LANE_SIGNOFF) $(ECO2_LEVEL)/src/applied FORCE
 	$(call stamp,$(filter-out FORCE,$^),--only $(SPARES_ONLY) $(SIGNOFF_FLAGS) $(shell $(SIGNOFF) --version 2>&1 | head -1))
 
 $(BUILD)/signoff/zone_trigger_spares/report.json: $(BUILD)/signoff/zone_trigger_spares.inputs
