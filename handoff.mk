@@ -217,6 +217,9 @@ SIGNOFF_CONFIGS := $(GRADE_137_CONFIGS) $(GRADE_160_CONFIGS) zone_trigger_eco1 z
 # placement checks too, which measure them.
 PARTIAL_CONFIGS := zone_trigger_spares
 SPARES_ONLY := frozen,goals,placement,bench
+
+# A run with the release bars runs every check, so the partial run takes every flag but that one
+SPARES_FLAGS = $(filter-out --release,$(SIGNOFF_FLAGS))
 SPARES_CHECKS := frozen goals placement bench
 ECO3_SPARE_DEF := $(ECO3_LEVEL)/spares/final.def
 
@@ -252,11 +255,11 @@ $(BUILD)/signoff/zone_trigger_160.inputs $(BUILD)/signoff/zone_trigger_eco1_160.
 $(BUILD)/signoff/zone_trigger_spares.inputs: signoff/zone_trigger_spares.toml signoff/zone_trigger.limits.toml \
   designs/zone_trigger_eco2.json $(ECO2_LEVEL)/synth.v $(ECO3_SPARE_DEF) $(ECO2_LEVEL)/final.def $(SIGNOFF_LANE_FILES) \
   $(LANE_SIGNOFF) $(ECO2_LEVEL)/src/applied FORCE
-	$(call stamp,$(filter-out FORCE,$^),--only $(SPARES_ONLY) $(SIGNOFF_FLAGS) $(shell $(SIGNOFF) --version 2>&1 | head -1))
+	$(call stamp,$(filter-out FORCE,$^),--only $(SPARES_ONLY) $(SPARES_FLAGS) $(shell $(SIGNOFF) --version 2>&1 | head -1))
 
 $(BUILD)/signoff/zone_trigger_spares/report.json: $(BUILD)/signoff/zone_trigger_spares.inputs
 	@echo "signoff: zone_trigger_spares, $(SPARES_ONLY) only, log $(BUILD)/signoff/zone_trigger_spares.log"
-	@$(SIGNOFF) run signoff/zone_trigger_spares.toml --only $(SPARES_ONLY) $(SIGNOFF_FLAGS) \
+	@$(SIGNOFF) run signoff/zone_trigger_spares.toml --only $(SPARES_ONLY) $(SPARES_FLAGS) \
 	  -D build=$(BUILD) -j $(THREADS) --out $(@D) > $(BUILD)/signoff/zone_trigger_spares.log 2>&1; \
 	code=$$?; grep '^FAIL\|^ERROR' $(BUILD)/signoff/zone_trigger_spares.log; \
 	grep '^SIGNOFF ' $(BUILD)/signoff/zone_trigger_spares.log | tail -1 | grep . || echo "signoff: zone_trigger_spares gave no verdict (exit $$code)"; \
