@@ -77,7 +77,9 @@ the strips' regions for the legalization (E21). The partial run of
 The goals of the top's limits bound the bench's figures and the die area, so
 the partial run takes the bench and placement checks too, which measure them.
 With ``--only frozen,goals`` alone the goals check errors on the figures that
-no check of the run measured.
+no check of the run measured. The sign-off command refuses ``--only`` with
+the release bars, so ``make signoff`` runs the spare base without them, and
+its verdict stays PARTIAL.
 
 .. image:: ../doc/zone_trigger_eco3_spares.png
    :width: 640
