@@ -167,3 +167,30 @@ $(ECO3)/spares_picture.inputs: $(ECO3)/final.def flow/eco_picture.py FORCE
 
 $(ECO3)/spares.png: $(ECO3)/spares_picture.inputs
 	$(PYTHON_EXE) flow/eco_picture.py --spares $(ECO3)/final.def $(ECO3)/eco_cells.txt $@ $(CELL_LEF) $(TOP_SRAM_LEF) $(LANE)/zone_lane.lef
+
+# The spare base's slack at each grade, which shows the spare stage's share in ECO 3's slack
+# (runs/eco3.rst): sign-off's timing item alone, on ECO 2's configuration of the grade with the spare
+# base's DEF in place of ECO 2's. These runs are partial, judge nothing else, and sign nothing off.
+ECO3_SPARES_TIMING := $(BUILD)/analysis/spares_eco2 $(BUILD)/analysis/spares_eco2_160
+
+.PHONY: eco3-spares-timing
+
+eco3-spares-timing: $(addsuffix /report.json,$(ECO3_SPARES_TIMING))
+
+# ECO 2's configuration with the spare base's DEF, and no GDS, which the timing item does not read
+$(BUILD)/analysis/spares_%.toml: signoff/zone_trigger_%.toml $(ECO3_SPARES)/final.def
+	@mkdir -p $(@D)
+	sed -e 's|^def = "$$build/zone_trigger_eco2/final.def"$$|def = "$$build/zone_trigger_eco3/spares/final.def"|' \
+	  -e '/^gds = "$$build\/zone_trigger_eco2\/final.gds"$$/d' $< > $@.tmp
+	@[ $$(grep -c '^def = "$$build/zone_trigger_eco3/spares/final.def"$$' $@.tmp) -eq 1 ] \
+	  && ! grep -q 'zone_trigger_eco2/final' $@.tmp || { echo "$@: $< has no single DEF and GDS line of ECO 2"; exit 1; }
+	@mv $@.tmp $@
+
+$(BUILD)/analysis/spares_eco2/report.json: | $(BUILD)/signoff/zone_lane/report.json
+$(BUILD)/analysis/spares_eco2_160/report.json: | $(BUILD)/signoff/zone_lane_160/report.json
+
+$(BUILD)/analysis/spares_%/report.json: $(BUILD)/analysis/spares_%.toml $(ECO3_SPARES)/final.def
+	@rm -f $@
+	-$(SIGNOFF) run $< --only timing -D build=$(BUILD) -j $(THREADS) --out $(@D) > $(@D).log 2>&1
+	@grep '^FAIL\|^ERROR\|^figures\|^SIGNOFF ' $(@D).log
+	@grep -q '^PASS  slack ' $(@D).log && [ -f $@ ] || { echo "$@: the timing item did not pass"; exit 1; }

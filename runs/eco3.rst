@@ -157,9 +157,45 @@ Hold slack (ns)          +0.084       +0.083        +0.084       +0.083
 
 The worst setup path at 160 MHz runs from ``write_full`` to a copy of a
 record queue clock gate, through no changed net and no spare, with
-+0.089 ns against +0.154 ns on ECO 2's database. The spare base was not
-signed off on its own, so the share of its ties and the router's changes
-to neighbours in that 65 ps is not known.
++0.089 ns against +0.154 ns on ECO 2's database.
+
+The spare stage, not the edit, takes those 65 ps, as it takes the 33 ps at
+137.5 MHz. ``make eco3-spares-timing`` runs sign-off's timing item alone on
+ECO 2's configuration of each grade with the spare base's DEF in its place.
+These runs are partial and sign nothing off. In the working build of the
+commit that adds the target, they gave:
+
+========================= ============ ============ ============
+Spare base                Setup (ns)   Hold (ns)    Period (ns)
+========================= ============ ============ ============
+``spares_eco2``           +1.0815      +0.0834      7.272
+``spares_eco2_160``       +0.0895      +0.0834      6.25
+========================= ============ ============ ============
+
+Those are ECO 3's figures to the picosecond. The path is the same one in all
+three databases, with the same cells. ECO 2's path ends on the gate copy
+``u_cell_copy7`` and the spare base's on ``u_cell_copy6``. Both copies are
+on the same net and have the same clock arrival, 7.856 ns.
+
+The data arrives 64 ps later on the spare base: 7.507 ns against
+7.443 ns. The loads on the path grew:
+
+* 73.8 to 77.2 fF at ``_10355_``, which gives 19 ps there and more
+  slew at the next stage;
+* 30.0 to 31.4 fF at ``fanout4606``;
+* 29.9 to 30.9 fF at ``fanout7270``;
+* 102.0 to 104.5 fF at ``write_full``'s output.
+
+Detailed routing of the spare stage destroyed only the wires of the 78 tie
+nets. It still changed the routes of 294 nets that were already routed, as
+it cleared room for the spare cells' pins and the tie wires. A comparison
+of the NETS sections of ECO 2's DEF and the spare base's DEF shows this.
+Five of those nets lie on this path: ``net4604``, ``net3031``,
+``net3032``, ``_00978_`` and ``net5063``. The edit on the spare base
+changes none of them.
+
+A later spare stage could lock the routes of nets near timing-critical
+paths, or place the clusters away from them. That was not tried.
 
 Through the spares (``make eco3-paths``, the flow's extraction scaled as
 sign-off scales it) the worst setup path runs from ``u_rst_cfg.stop_q`` to
