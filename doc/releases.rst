@@ -64,6 +64,15 @@ release gives its commands, times, DEF hashes and verdicts.
        ECO 2's database at both grades, the reset-domain check among them,
        and the reset-domain check failed on the released and ECO 1
        netlists, as recorded (run record *Release 1.4*).
+   * - 1.5
+     - 51bdfa2
+     - 137.5 and 160 MHz, ECO 1, ECO 2 and ECO 3
+     - SIGNOFF PASS and the release bars on all ten configurations, ECO
+       3's goals and frozen check against the spare base among them. The
+       spare base's partial run, frozen and goals, gave PARTIAL with its
+       four checks passing. Every project check passed on ECO 3's database
+       at both grades. The reset-domain check failed on the released, ECO 1
+       and ECO 2 netlists, as recorded (run record *Release 1.5*).
 
 Release 1.2 changes no RTL, constraint or flow file, and its layouts are
 release 1.1's, byte for byte. It takes the corrected bench, which asserts
@@ -88,29 +97,61 @@ edges later (run record *Functional ECO 2*). It is signed off as
 one handed over. The released RTL, scripts and layouts and ECO 1's database
 are unchanged and keep signing off.
 
+Release 1.5 adds ECO 3 (run record *ECO 3*), in two steps on ECO 2's
+routed database, by ``flow/zone_trigger/eco3.tcl`` with its patches in
+``eco/eco3/``:
+
+* A spare stage puts 26 clusters of ten spare cells and three ties into the
+  top, 338 cells in all. Every spare input is tied and every output is
+  open.
+* An edit of that spare base in metal and vias alone:
+
+  * makes setting bank 0, bank 1 and the start registers reload from the
+    committed and holding sets at the first clk_smp edge at which
+    ``cfg_run`` is high again, so that the chip needs no joint reset pulse
+    (*Design review*, E13, E14, E19 and E20);
+  * moves the clk_cfg stop and port flops from their early leaf to a spare
+    delay cell on the clk_cfg trunk.
+
+It is signed off as ``zone_trigger_eco3`` and ``zone_trigger_eco3_160``.
+Their frozen check keeps the base layers against the spare base, and their
+goals allow no cell added, removed, resized or moved. Its database is the
+one handed over. Its base layers differ from release 1.4's by the spare
+cells and their ties.
+
 Sign-off status
 ---------------
 
-In release 1.4, one ``make signoff`` run from a clean checkout, with the
-release bars, gave SIGNOFF PASS for all eight configurations, and every
-project check passed on the released, ECO 1 and ECO 2 databases at both
-grades but the reset-domain check of the released and ECO 1 netlists. That
-check fails there on the crossings between the ``rst_cfg_n`` and
-``rst_smp_n`` domains and the SRAM inputs that a clk_smp reset changes in
-mid-cycle (*Design review*, E5 and E7), which those releases keep, and it
-passes on ECO 2's netlist. ECO 2's database, the one handed over, is
-therefore signed off by the project's definition at both grades. The
-released and ECO 1 configurations keep their rows in ``tb/pending``. The
-global-route rows in ``tb/pending`` are items of the flow, not targets.
+Release 1.5 was one ``make signoff`` run from a clean checkout, with the
+release bars. It gave SIGNOFF PASS for all ten configurations. The spare
+base's partial run of frozen and goals gave PARTIAL, with those checks
+passing, and it signs nothing off.
+
+Every project check passed on the four databases at both grades, but the
+reset-domain check of the released, ECO 1 and ECO 2 netlists. On the
+released and ECO 1 netlists that check fails on three faults, which those
+releases keep (*Design review*, E5, E7 and E13):
+
+* the crossings between the ``rst_cfg_n`` and ``rst_smp_n`` domains;
+* the SRAM inputs that a clk_smp reset changes in mid-cycle;
+* the setting bank group.
+
+On ECO 2's netlist it fails on the setting bank group alone. It passes on
+ECO 3's netlist. ECO 3's database, the one handed over, is therefore
+signed off by the project's definition at both grades.
+
+The released, ECO 1 and ECO 2 configurations keep their rows in
+``tb/pending``. The global-route rows in ``tb/pending`` are items of the
+flow, not targets.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes into ``build/handoff/zone_lane/``,
 ``build/handoff/zone_trigger/`` and, for the ECOs,
-``build/handoff/zone_trigger_eco1/`` and ``build/handoff/zone_trigger_eco2/``
-under the top's file names, and none of it is committed. In release 1.4 the
-chip takes ECO 2's views:
+``build/handoff/zone_trigger_eco1/`` to ``build/handoff/zone_trigger_eco3/``
+under the top's file names, and none of it is committed. From release 1.5
+the chip takes ECO 3's views:
 
 =================================== =========================================
 File                                View
@@ -160,7 +201,7 @@ What is closed
 * Sign-off of both levels at both grades, from one layout a level. SIGNOFF
   PASS for ``zone_lane``, ``zone_trigger``, ``zone_lane_160`` and
   ``zone_trigger_160``, and the release bars on all four (releases 1.2 to
-  1.4).
+  1.5).
 * Every project check at both grades. These are scan shift through all
   twelve chains, the four-state reset check, flat timing with the four
   placements in both modes at the slow and fast corners and both periods,
@@ -187,7 +228,22 @@ What is closed
   ``zone_trigger_eco2`` and ``zone_trigger_eco2_160`` with the release bars
   in release 1.4, and every project check passes on its database, the
   reset-domain check among them (run records *Functional ECO 2* and
-  *Release 1.4*). Its database is the one handed over.
+  *Release 1.4*).
+* ECO 3 (release 1.5). 260 spare cells and 78 ties in 26 clusters over the
+  top, and a metal-only edit on them.
+
+  * The setting banks and the start registers reload when the clk_cfg
+    domain leaves reset, so the chip needs no joint reset pulse (E13, E14,
+    E19 and E20).
+  * The clk_cfg stop and port flops take the clock group's common edge
+    through a spare delay cell. Core skew went from 0.452 to 0.213 ns, and
+    shift skew from 0.581 to 0.447 ns.
+
+  It is signed off at both grades as ``zone_trigger_eco3`` and
+  ``zone_trigger_eco3_160``, with the release bars and with the frozen
+  check of the base layers against the spare base. Every project check
+  passes on its database, the extended reset-domain check among them (run
+  records *ECO 3* and *Release 1.5*). Its database is the one handed over.
 * Every stage's make rule redoes its work only when the content of its
   inputs changes (release 1.4).
 
@@ -219,6 +275,7 @@ What is open
 * ECO 2's draw keeps one more surviving mutant than ECO 1's, the record
   queue's FIFO reset synchronizer never reset, which no port shows, since
   the stop loads its stages with the reset value before the clear lands.
+  ECO 3's draw keeps the same three survivors and adds none.
 * The static drop comes from grids fed at every supply pin of each level,
   not from the chip's bumps.
 * Releases 1.0 to 1.2 have a reset-domain fault at the record FIFO
@@ -243,11 +300,33 @@ What is open
 * Since ECO 2, clk_smp and clk_cfg must run while ``rst_smp_n`` or
   ``rst_cfg_n`` is low, each reset must stay low for one period of its clock
   plus the first stage's setup and hold to be certain, and every input must
-  meet its input delay during a reset. When both resets are asserted
-  together, ``rst_smp_n`` must stay low until 12 clk_smp periods after
-  ``rst_cfg_n`` fell (E13). No bench run places a shorter joint pulse.
-* The reset-domain check does not judge registers without a reset. 1,778 of
-  them read a cleared register of their own clock, and nothing proves that
-  each is loaded again before it is read after a release (E10). Sign-off
+  meet its input delay during a reset. Up to ECO 2, when both resets are
+  asserted together, ``rst_smp_n`` must stay low until 12 clk_smp periods
+  after ``rst_cfg_n`` fell (E13). ECO 3 drops that requirement.
+* Since ECO 3 the reset-domain check judges registers without a reset that
+  read a register that the other domain's clear changes (495 on ECO 3's
+  netlist). The 1,283 that read only cleared registers of their own domain
+  stay unjudged, and nothing proves that each is loaded again before it is
+  read after a release (E10). The check gives each register without a reset
+  to the reset that most reset registers on its clock share, which is a
+  heuristic. Sign-off
   takes the reset pins' crossing scheme on its reason alone, since the first
   stage of each sequencer feeds the stop, the delay flops and the clear.
+* A waveform in progress at a clk_cfg reset alone has its later columns
+  judged with the reset set's rule and holdoffs after ECO 3's reload, a
+  stated exception in the interface (E20).
+* No bench case shows which holdoffs the engine uses after a clk_cfg
+  reload, since the reset set's rules are off. No committed case pins the
+  reload edge to the cycle.
+* A probe mutant in which the start registers' clock gate drops the reload
+  term (the start registers then keep the gain and offset committed before
+  a clk_cfg reset alone) passes all twelve runs of ECO 3's bench at both
+  grades. After such a reset the rules are off until the next commit, which
+  rewrites the start registers, so only CNT_SAMPLES can show the stale gain
+  and offset, and the bench's reset trials read CNT_COLUMNS alone.
+* The hold-cell check counts ECO 3's spare delay cell on the clk_cfg trunk
+  as a hold cell (926 cells, 2.39%).
+* ECO 3's spare stage moved 294 routed nets in detailed routing. Five of
+  them lie on the worst setup path at 160 MHz, which lost 65 ps (+0.154 to
+  +0.089 ns). The worst setup slack at 137.5 MHz fell by 33 ps. The edit
+  changed none of those nets (``make eco3-spares-timing``).

@@ -54,6 +54,12 @@ Rows from the 160 MHz grade on give their slack at 6.25 ns.
    "ECO 3, stop_q and open_q from the rule gate's leaf", top, "final stage of the flow, core skew 0.340 ns", 0.042, 0.000, 0.104, n/a, 0, n/a, eco3.rst
    "ECO 3, spare delay cell on the clk_cfg trunk", top, "sign-off at 160 MHz (FAIL: electrical, fanout)", n/a, n/a, n/a, n/a, 0, n/a, eco3.rst
    "ECO 3, spare buffers for full nets", top, "sign-off PASS at both grades, working build", 0.089, 0.000, 0.083, n/a, 0, "361,880", eco3.rst
+   "ECO 3, spare stage alone", top, "sign-off's timing item on the spare base (PARTIAL)", 0.089, 0.000, 0.083, n/a, n/a, "361,880", eco3.rst
+   release 1.5 levels, lane and top, "sign-off and release PASS at both grades, layouts of release 1.2", 0.186, 0.000, 0.082, 9 [3], 0, "351,689", release-1.5.rst
+   release 1.5 ECO 1, top, "sign-off and release PASS at both grades, database of release 1.3", 0.153, 0.000, 0.084, n/a, 0, "356,296", release-1.5.rst
+   release 1.5 ECO 2, top, "sign-off and release PASS at both grades, database of release 1.4", 0.154, 0.000, 0.084, n/a, 0, "357,892", release-1.5.rst
+   release 1.5 spare base, top, "partial sign-off: frozen, goals, placement and bench (PARTIAL)", n/a, n/a, n/a, n/a, 0, "361,880", release-1.5.rst
+   release 1.5 ECO 3, top, "sign-off and release PASS at both grades", 0.089, 0.000, 0.083, n/a, 0, "361,880", release-1.5.rst
 
 [1] No marker outside the kit macros; the 4,096 ``metal1_pin_Offgrid``
 markers inside them come from the kit's SRAM layout.
