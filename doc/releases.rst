@@ -318,12 +318,12 @@ What is open
 * No bench case shows which holdoffs the engine uses after a clk_cfg
   reload, since the reset set's rules are off. No committed case pins the
   reload edge to the cycle.
-* A probe mutant in which the start registers' clock gate drops the reload
-  term (the start registers then keep the gain and offset committed before
-  a clk_cfg reset alone) passes all twelve runs of ECO 3's bench at both
-  grades. After such a reset the rules are off until the next commit, which
-  rewrites the start registers, so only CNT_SAMPLES can show the stale gain
-  and offset, and the bench's reset trials read CNT_COLUMNS alone.
+* A probe mutant passes all twelve runs of ECO 3's bench at both grades.
+  In it, the start registers' clock gate drops the reload term, so the
+  start registers keep the gain and offset from before a reset. The record
+  *ECO 3*, section *What was not checked*, gives the reasoning for why no
+  port may show it after a clk_cfg reset. That reasoning is not proved by a
+  tool, and the clk_smp-alone case was not analysed.
 * The hold-cell check counts ECO 3's spare delay cell on the clk_cfg trunk
   as a hold cell (926 cells, 2.39%).
 * ECO 3's spare stage moved 294 routed nets in detailed routing. Five of

@@ -335,3 +335,23 @@ to the reset that most reset registers on its clock share, a heuristic.
 Zero-delay simulation cannot show a mixed bank value, and the bench
 assertion ``bank0_idle_at_cfg_clear`` stands for that. The spare plan was
 not tried against a fix other than ECO 3's.
+
+A probe mutant of ECO 3's RTL takes ``reload`` out of the enable of the
+start registers' clock gate (``u_gate_start``). The start registers then
+keep the gain and offset from before a reset. The twelve bench runs at
+both grades all passed on it. They were run with ``tests/run_bench.sh`` and
+``BENCH_RTL_DIR`` on a scratch copy, as ``case-eco3-assertions`` runs its
+case, in the working build of the commit that records this.
+
+The reasoning below is why no port may show the mutant after a clk_cfg
+reset. It is not proved by a tool.
+
+* Gain and offset change only the rows of samples. CNT_SAMPLES counts
+  samples by phase, and rows are clamped to the raster.
+* Rows reach the ports only through hits judged under a rule, as events
+  and records.
+* After a clk_cfg reset, RULE is 0, which is off, until the next commit.
+* A commit's take rewrites the start registers from the holding set.
+
+The case of a clk_smp reset alone was not analysed. The mutant is not
+committed as a case.
