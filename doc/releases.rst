@@ -327,6 +327,6 @@ What is open
 * The hold-cell check counts ECO 3's spare delay cell on the clk_cfg trunk
   as a hold cell (926 cells, 2.39%).
 * ECO 3's spare stage moved 294 routed nets in detailed routing. Five of
-  them lie on the worst setup path at 160 MHz, which lost 65 ps (+0.154 to
-  +0.089 ns). The worst setup slack at 137.5 MHz fell by 33 ps. The edit
+  them lie on the worst setup path at 160 MHz, which lost 64 ps (+0.154 to
+  +0.089 ns). The worst setup slack at 137.5 MHz fell by 34 ps. The edit
   changed none of those nets (``make eco3-spares-timing``).

@@ -151,7 +151,7 @@ corner for hold:
 Figure                   ECO 2        ECO 3        ECO 2        ECO 3
                          137.5 MHz    137.5 MHz    160 MHz      160 MHz
 ======================== ============ ============ ============ ============
-Setup slack (ns)         +1.115       +1.082       +0.154       +0.089
+Setup slack (ns)         +1.115       +1.081       +0.154       +0.089
 Hold slack (ns)          +0.084       +0.083        +0.084       +0.083
 ======================== ============ ============ ============ ============
 
@@ -159,7 +159,7 @@ The worst setup path at 160 MHz runs from ``write_full`` to a copy of a
 record queue clock gate, through no changed net and no spare, with
 +0.089 ns against +0.154 ns on ECO 2's database.
 
-The spare stage, not the edit, takes those 65 ps, as it takes the 33 ps at
+The spare stage, not the edit, takes those 64 ps, as it takes the 34 ps at
 137.5 MHz. ``make eco3-spares-timing`` runs sign-off's timing item alone on
 ECO 2's configuration of each grade with the spare base's DEF in its place.
 These runs are partial and sign nothing off. In the working build of the

@@ -179,8 +179,9 @@ zone_trigger_eco3_160    +0.089    +0.083    9.863   12,444    27/30, 20/20
 
 Cells are sign-off's ``synth_cells``, all cells of the synthesized
 netlist. ECO 3's is the resynthesized patched netlist, which the edit maps
-onto spare cells. ECO 3's setup slack at 137.5 MHz is +1.0815 ns. The
-README and ``runs/eco3.rst`` round it to +1.082 ns and this table to +1.081 ns.
+onto spare cells. ECO 3's setup slack at 137.5 MHz is 1.081462 ns in its
+report.json. The working build's records gave it as +1.082 ns, a rounding
+error, and now give +1.081 ns.
 
 ECO 3's frozen and goals checks, at both grades:
 
