@@ -32,7 +32,7 @@ First review
    * - 3
      - high
      - A zone write issued when the front of the pipeline is idle meets a late column of the ending waveform at the macro; a zone read never returns while waveforms run back to back; rule settings copied at the start change the verdict of the waveform still in the rule stage.
-     - Zone accesses are taken only while the engine is stopped (STOPPED), and otherwise end at once with SLVERR. Settings are committed into one of two banks, and each waveform carries its bank down the pipeline.
+     - Zone accesses are taken only while the engine is stopped (STOPPED), and otherwise end with SLVERR after 1 clk_cfg cycle. Settings are committed into one of two banks, and each waveform carries its bank down the pipeline.
      - ``test=control``: SLVERR while running, stop, edit, restart, a rule change between two waveforms
    * - 4
      - medium
@@ -243,7 +243,7 @@ Found while building ECO 1
    * - E5
      - medium
      - Found by the reset-domain check. Flops of the clk_cfg domain read flops that ``rst_smp_n`` clears, and the reverse, with nothing holding the reader while the other reset acts. For example, with ``rst_smp_n`` alone while a commit waits, ``control_acknowledge`` clears in mid-cycle and the clk_cfg registers that read it, the enable of the committed set's clock gate among them, can take it inconsistently. A counter read started in the cycle of a clk_smp reset captures a changing value, and ``rst_cfg_n`` alone while a zone access is in flight changes the request and address that ``zone_access`` captures. The interface allows either reset alone in mid-traffic. Once the check reads the lanes' netlist and judges the inputs of the storage macros, it also finds the lane SRAMs, whose inputs come from lane registers that the clk_smp reset clears, so a clk_smp reset during a zone write can write a wrong bitmap row (E7). Releases 1.0 to 1.2 have these paths, and ECO 1, whose scope is the display reset, does not change them.
-     - Functional ECO 2. The clk_smp and clk_cfg resets are entered in two steps, a stop on the domain's clock and a clear three edges later. Every register that reads the other domain reads it through a qualifier of that domain's stop, so from the edge after the stop it sees the value that the reset will give: an acknowledge as 0, a refusal and COMMIT_BUSY as 1, the counters as 0. The clk_smp side takes no request, enable or counter clear from the clk_cfg side from the clk_cfg stop. The lane SRAMs are idle at the edges at which the clear can land (E7).
+     - Functional ECO 2. The clk_smp and clk_cfg resets are entered in two steps, a stop on the domain's clock and a clear three edges later. Every register that reads the other domain reads it through a qualifier of that domain's stop, so from the first edge of its own clock after the stop it sees the value that the reset will give: an acknowledge as 0, a refusal and COMMIT_BUSY as 1, the counters as 0. The clk_smp side takes no request, enable or counter clear from the clk_cfg side from the first clk_smp edge after the clk_cfg stop. The lane SRAMs are idle at the edges at which the clear can land (E7).
      - The reset-domain check on both netlists, with 740 paths in ECO 1's netlist: setting banks to control registers, counters to the register read data, control registers to the zone access bridge and back, and a few single paths. On ECO 1's netlist, with the lanes read, it must also fail on the lane SRAM inputs. On ECO 2's netlist its qualifier rule accepts a reader only by a proof on the reader's cone with the source domain's stop at 0, and names the bench's assertions that the clk_cfg readers see the masked values from the clk_smp stop and that the clk_smp readers of clk_cfg registers are held from the clk_cfg stop. The bench's reset runs, at both grades and every phase that the bench can place: a commit waiting at each reset, a counter read in each cycle around the clk_smp stop, and a zone access in flight at each reset.
    * - E6
      - low

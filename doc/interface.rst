@@ -107,12 +107,14 @@ the one before plus the step. The step is STEP_FRAC times 2^-32, or exactly
 A waveform ends with the block after which the phase reaches 1,024, that is,
 the block whose last sample, plus one step, has a phase of 1,024 or more.
 Samples of that block whose own phase is 1,024 or more lie off the raster
-and are dropped. Blocks that follow, up to the next start, are ignored.
+and are dropped, and the segment towards them adds nothing to column 1,023.
+Blocks that follow, up to the next start, are ignored.
 
-A block with smp_start begins a new waveform if ENABLE is 1, and is ignored
-if it is 0. Either way it ends the waveform in progress, if any, which is
-then cut (see below). A block with smp_valid low is no sample. It does not
-advance the phase and leaves the waveform open.
+A block with smp_start begins a new waveform if ENABLE is 1 at the clk_smp
+edge after the one that registers it, and is ignored if it is 0. Either way
+it ends the waveform in progress, if any, which is then cut (see below). A
+block with smp_valid low is no sample. It does not advance the phase and
+leaves the waveform open.
 
 Column extent
 ~~~~~~~~~~~~~
@@ -173,8 +175,9 @@ violation is decided with column 1,023.
 
 A violation raises an event unless the zone is in holdoff. When a zone raises
 an event at rule-stage cycle t, its violations at cycles t+1 to t+HOLDOFF are
-ignored: they raise no event, write no record and are not counted. A
-violation at cycle t+HOLDOFF+1 raises an event. HOLDOFF = 0 ignores nothing.
+ignored, HOLDOFF being that of the waveform that raised the event. They raise
+no event, write no record and are not counted. A violation at cycle
+t+HOLDOFF+1 raises an event. HOLDOFF = 0 ignores nothing.
 Each zone has its own holdoff counter, which runs across waveforms.
 
 ``zone_event`` is high exactly 14 clk_smp cycles after the edge that
@@ -203,8 +206,9 @@ Bits     Field
 
 Records of one rule-stage cycle are queued zone A first. The queue holds four
 records and writes one a cycle into the FIFO. The FIFO holds 258 records:
-256 in its SRAMs and two in its read stage, which fetches ahead so that
-``rec_data`` is ready with ``rec_valid``. A record is
+256 in its SRAMs and two in its read stage, which fetches ahead while
+clk_disp runs so that ``rec_data`` is ready with ``rec_valid``. clk_disp may
+stop at any time, and the records then wait. A record is
 dropped, and counted in CNT_DROPPED, when it falls due with the queue full,
 or when it leaves the queue while the FIFO's write side is held in reset.
 Since functional ECO 1 (release 1.3), a record is also counted when it was
@@ -215,9 +219,11 @@ Records leave ``rec_data`` in the order in which they were queued.
 Registers
 ---------
 
-Registers are 32 bits wide at word addresses. A register write takes all 32
-bits and ignores WSTRB. A read of an unlisted address in 0x0000 to 0x7FFF
-returns 0, and a write there is ignored; both end OKAY.
+Registers are 32 bits wide at word addresses. The two low address bits are
+ignored. A register write takes all 32 bits and ignores WSTRB. A read of an
+unlisted address in 0x0000 to 0x7FFF returns 0, and a write there is
+ignored. A read of CNT_CLEAR returns 0, and a write to a ro register is
+ignored. All of these end with OKAY.
 
 ====== ============ ====== ===================================================
 Offset Name         Access Fields
@@ -253,8 +259,10 @@ stage.
 STATUS bits:
 
 * STOPPED: ENABLE is 0, no waveform is open and no column is in the
-  pipeline, and the clk_smp domain is out of reset. The zone window is open
-  only while STOPPED is 1.
+  pipeline, and the clk_smp domain is out of reset. STOPPED falls at the
+  first clk_smp edge after ENABLE rises, and rises at most 16 clk_smp cycles
+  after the last of these conditions is met. The zone window is open only
+  while STOPPED is 1.
 * ACTIVE: a tested waveform is open.
 * COMMIT_BUSY: a commit would be refused now (see Settings).
 * SMP_RESET: the clk_smp domain is in reset.
@@ -274,10 +282,11 @@ waveform in flight. A commit is taken, or refused, at one clk_smp edge S
 between the W handshake and the rise of BVALID:
 
 * It is refused with SLVERR, and changes nothing (ENABLE included), if the
-  spare bank is still used by a waveform in the pipeline (for 16 clk_smp
-  cycles after a waveform has taken a new set), or if a start marker that
-  was registered at the input stage at edge S-1 takes a committed set that
-  was waiting at edge S. Software can retry.
+  spare bank is still used by a waveform in the pipeline (at edges X+2 to
+  X+17, X being the edge that registered the start marker of a waveform that
+  took a new set), or if a start marker that was registered at the input
+  stage at edge S-1 takes a committed set that was waiting at edge S.
+  Software can retry.
 * Otherwise the set is copied into the spare bank and BRESP is OKAY. Every
   waveform whose start marker is registered at the input stage at edge S or
   later uses it, and every earlier one the set before it.
@@ -310,16 +319,17 @@ part of the zone. Writes honour WSTRB. Bits of rows at or above ROWS are
 stored and never tested. The bitmaps are not reset, and keep their contents
 through every reset.
 
-A zone access while STOPPED is 0 ends at once with SLVERR and no effect. A
-zone access that is under way when the clk_smp domain enters reset ends with
-SLVERR, and its effect on the bitmap is undefined. Since functional ECO 2,
-such an access has either completed or not started, and no other word
-changes.
+With clk_cfg as given above, a zone write's BVALID, or a zone read's RVALID,
+rises 5 clk_cfg cycles after the edge that takes the last of its address and
+data (for a read, its address), or the edge at which the response of the
+transaction before it is taken, whichever is later. A zone access while
+STOPPED is 0 ends with SLVERR 1 clk_cfg cycle after that edge, and has no
+effect. A zone access that is under way when the clk_smp domain enters reset
+ends with SLVERR, and its effect on the bitmap is undefined. Since
+functional ECO 2, such an access has either completed or not started, and no
+other word changes.
 
-A zone write's BVALID rises 5 clk_cfg cycles after the edge that takes the
-last of its address and data, and a zone read's RVALID 5 clk_cfg cycles
-after the edge that takes its address, with clk_cfg as given above. A zone
-write that a clk_cfg reset cuts gets no response, and its effect on the
+A zone write that a clk_cfg reset cuts gets no response, and its effect on the
 bitmap is undefined. A zone access taken at edge R1+2 after that reset's
 release is served with its own data and OKAY, however short the reset.
 Since functional ECO 2, a zone write cut by a clk_cfg reset has either
@@ -337,7 +347,8 @@ the new data. A write's effect is complete before its BVALID rises.
 ============================================ ================================
 Case                                         Outcome
 ============================================ ================================
-Zone access while running                    SLVERR at once, no effect
+Zone access while running                    SLVERR after 1 clk_cfg cycle,
+                                             no effect
 Zone write and read of one word, waiting     write first; read returns new
 together                                     data
 Setting written as a start passes            no effect on any waveform until
@@ -475,8 +486,9 @@ new:
 * At a clk_smp reset, no column request reaches the lanes, no record is
   written into the FIFO, no commit is decided and no zone access is issued.
 * At a clk_cfg reset, the clk_smp domain reads ENABLE, the counter clear and
-  the commit and zone requests as 0. ENABLE therefore falls at the stop, and
-  the waveform in progress runs to its end.
+  the commit and zone requests as 0 from the first clk_smp edge after the
+  stop. ENABLE therefore falls at the stop, and the waveform in progress runs
+  to its end.
 
 Ports until the clear
 ~~~~~~~~~~~~~~~~~~~~~
@@ -701,7 +713,9 @@ and HOLDOFF_B, so their violations raise no event. This is the one exception
 to the rule of Settings that a whole waveform uses the set in force at its
 start. While the clk_smp domain runs, a commit that you write at edge R1+2
 of clk_cfg, the first that the slave accepts, reaches the setting banks after
-the reload and is taken or refused as Settings gives.
+the reload and is taken or refused as Settings gives. A commit that waits for
+a start at a clk_cfg reset still waits after the reload, so the next start
+switches banks and opens the window in which Settings refuses commits.
 
 .. list-table::
    :header-rows: 1

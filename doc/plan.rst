@@ -93,9 +93,10 @@ Each waveform is handled with one set of settings at every stage. Software
 writes a holding set and commits it. The commit copies it into the spare one
 of two banks in the clk_smp domain, and the start marker of the next
 waveform selects that bank and carries the choice down the pipeline. The
-bank that the previous waveform used stays untouched for 16 cycles after the
-switch, which covers the 14-cycle pipeline and the late column 1,023, so a
-commit in that window is refused and software retries.
+switch comes at edge X+1, X being the edge that registers the start marker,
+and the bank that the previous waveform used stays untouched at edges X+2 to
+X+17. That window covers the 14-cycle pipeline and the late column 1,023, so
+a commit in it is refused and software retries.
 
 Clocks
 ------
