@@ -326,3 +326,4 @@ picture: $(TOP)/final.def flow/readme_picture.tcl
 -include eco.mk
 -include eco2.mk
 -include eco3.mk
+-include eco4.mk

@@ -32,7 +32,7 @@ $(ECO2_SRC)/applied: $(ECO2)/src.inputs
 # Synthesize the patched top with the released settings. The layout stages take ECO 2's constraints,
 # which add the reset pins' bound through the port gates.
 ECO2_SDC := constraints/zone_trigger_eco2.sdc
-ECO2_SDC_FILES := $(ECO2_SDC) constraints/zone_trigger_eco2_ports.sdc $(TOP_SDC)
+ECO2_SDC_FILES := $(ECO2_SDC) constraints/zone_trigger_axi_reset.sdc constraints/zone_trigger_eco2_ports.sdc $(TOP_SDC)
 
 $(ECO2)/%: export DESIGN := zone_trigger
 $(ECO2)/%: export LEVEL_DIR := $(ECO2)

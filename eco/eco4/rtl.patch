@@ -1,0 +1,197 @@
+diff -ruN a/rtl/record_queue.v b/rtl/record_queue.v
+--- a/rtl/record_queue.v	2026-12-22 06:08:36.936198917 +0000
++++ b/rtl/record_queue.v	2026-12-22 06:08:36.942881433 +0000
+@@ -7,7 +7,10 @@
+     input  wire [57:0] push_a_data,
+     input  wire        push_b_valid,
+     input  wire [57:0] push_b_data,
++    input  wire        run,
+     input  wire        rst_fifo_wr_n,
++    output wire        fifo_run,
++    output wire        fifo_wr_reset,
+     input  wire        fifo_room,
+     output wire        fifo_write,
+     output wire [57:0] fifo_write_data,
+@@ -20,14 +23,39 @@
+     reg  [2:0]   count;
+     wire [231:0] entry_data;
+ 
+-    // Synchronize the FIFO write-side reset.
+-    // It asserts asynchronously when rst_disp_n falls, so it passes two flops before it steers the queue.
++    // Synchronize the FIFO write-side reset for the write side.
++    // It asserts asynchronously when the read side enters reset, so it passes two flops before it
++    // resets the write side. The clk_smp clear leaves these flops alone, since they follow the read side.
++    wire fifo_write_side_ready;
++
++    sync_bit u_fifo_write_side_sync (
++        .clk   (clk),
++        .rst_n (1'b1),
++        .d     (rst_fifo_wr_n),
++        .q     (fifo_write_side_ready)
++    );
++
++    assign fifo_wr_reset = ~fifo_write_side_ready;
++
++    // Stop the FIFO from the clk_smp stop, and let it run again once the domain runs and the write
++    // side has followed the read side into reset
++    reg fifo_run_q;
++
++    always @(posedge clk) begin
++        fifo_run_q <= run & (fifo_run_q | fifo_wr_reset);
++    end
++
++    assign fifo_run = fifo_run_q;
++
++    // Synchronize the same reset, and the FIFO's stop, for the queue.
++    // The two synchronizers may resolve a display reset one edge apart. A record written at the edge
++    // between them is lost with the FIFO and counted with the last three writes.
+     wire fifo_write_ready;
+ 
+     sync_bit u_fifo_write_reset_sync (
+         .clk   (clk),
+         .rst_n (rst_n),
+-        .d     (rst_fifo_wr_n),
++        .d     (rst_fifo_wr_n & fifo_run_q),
+         .q     (fifo_write_ready)
+     );
+ 
+diff -ruN a/rtl/trigger_back.v b/rtl/trigger_back.v
+--- a/rtl/trigger_back.v	2026-12-22 06:08:36.934858563 +0000
++++ b/rtl/trigger_back.v	2026-12-22 06:08:36.941881848 +0000
+@@ -39,7 +39,8 @@
+     output wire [63:0] rec_data,
+     output wire        rec_valid,
+     input  wire        rec_ready,
+-    output wire        fifo_wr_in_reset
++    output wire        fifo_wr_in_reset,
++    output wire        fifo_run
+ );
+ 
+     // Align the lane results, edges 11 and 12
+@@ -167,6 +168,7 @@
+     wire        fifo_write;
+     wire [57:0] fifo_write_data;
+     wire [2:0]  dropped_count;
++    wire        fifo_wr_reset;
+ 
+     record_queue u_record_queue (
+         .clk              (clk),
+@@ -176,7 +178,10 @@
+         .push_a_data      ({record_a_data[56:24], 1'b0, record_a_data[23:0]}),
+         .push_b_valid     (record_b_valid),
+         .push_b_data      ({record_b_data[56:24], 1'b1, record_b_data[23:0]}),
++        .run              (run),
+         .rst_fifo_wr_n    (rst_fifo_wr_n),
++        .fifo_run         (fifo_run),
++        .fifo_wr_reset    (fifo_wr_reset),
+         .fifo_room        (fifo_room),
+         .fifo_write       (fifo_write),
+         .fifo_write_data  (fifo_write_data),
+@@ -186,10 +191,11 @@
+ 
+     assign record_dropped_count = dropped_count;
+ 
+-    // Reset the FIFO's write side from the queue's synchronized copy of the display reset.
+-    // A display reset then clears it just after the clk_smp edge at which the queue starts to drop,
+-    // and never in mid-cycle under the queue's registers. rst_smp_n still clears it at once.
+-    wire rst_fifo_write_n = rst_n & (~fifo_wr_in_reset | scan_mode);
++    // Reset the FIFO's write side from the queue's synchronized copy of the read side's reset, just
++    // after the clk_smp edge at which the queue starts to drop. The clk_smp clear leaves it alone,
++    // since a write pointer cleared while the read side still runs would reach the read side as a
++    // jump of several Gray bits.
++    wire rst_fifo_write_n = ~fifo_wr_reset | scan_mode;
+ 
+     // Pass the records to clk_disp, writing none from the clk_smp stop
+     wire [57:0] fifo_read_data;
+diff -ruN a/rtl/zone_trigger.v b/rtl/zone_trigger.v
+--- a/rtl/zone_trigger.v	2026-12-22 06:08:36.935610112 +0000
++++ b/rtl/zone_trigger.v	2026-12-22 06:08:36.942284764 +0000
+@@ -76,19 +76,14 @@
+     wire rst_fifo_rd_n;
+     wire smp_run;
+     wire cfg_run;
+-    wire smp_ports_open;
+     wire cfg_ports_open;
+ 
+-    // Reset the record FIFO from the clk_smp domain's stop, so that a pulse that its sequencer misses
+-    // leaves the FIFO alone
+-    wire rst_fifo_n = smp_run & rst_disp_n;
+-
+     reset_sequencer u_rst_smp (
+         .clk         (clk_smp_tree),
+         .rst_n_in    (rst_smp_n),
+         .scan_mode   (scan_mode),
+         .stop_n      (smp_run),
+-        .port_enable (smp_ports_open),
++        .port_enable (),
+         .rst_n_out   (rst_smp_sync_n)
+     );
+ 
+@@ -101,20 +96,28 @@
+         .rst_n_out   (rst_cfg_sync_n)
+     );
+ 
++    // Reset the record FIFO's read side on clk_disp edges when the record queue stops the FIFO, so
++    // that rec_valid falls just after a clk_disp edge. The write side follows the read side into
++    // reset and out of it. rst_disp_n still resets the read side at once.
++    wire fifo_run;
++    wire fifo_read_run;
++
++    sync_bit u_rst_fifo_rd (
++        .clk   (clk_disp_tree),
++        .rst_n (rst_disp_n),
++        .d     (fifo_run),
++        .q     (fifo_read_run)
++    );
++
++    assign rst_fifo_rd_n = fifo_read_run | scan_mode;
++
+     reset_sync u_rst_fifo_wr (
+         .clk       (clk_smp_tree),
+-        .rst_n_in  (rst_fifo_n),
++        .rst_n_in  (rst_fifo_rd_n),
+         .scan_mode (scan_mode),
+         .rst_n_out (rst_fifo_wr_n)
+     );
+ 
+-    reset_sync u_rst_fifo_rd (
+-        .clk       (clk_disp_tree),
+-        .rst_n_in  (rst_fifo_n),
+-        .scan_mode (scan_mode),
+-        .rst_n_out (rst_fifo_rd_n)
+-    );
+-
+     // Top chains are stitched after placement
+     assign scan_out[11:8] = 4'b0000;
+ 
+@@ -222,8 +225,9 @@
+     wire control_request_held = control_request & cfg_run & smp_run;
+     wire zone_request_held = zone_request & cfg_run & smp_run;
+ 
+-    // Gate the readies and valids at the ports with the raw reset pins, and keep them low from the
+-    // first stage's sample until the release, so that a pulse that ends before the clear closes them
++    // Gate the AXI readies and valids at the ports with rst_cfg_n, and keep them low from the first
++    // stage's sample until the release, so that a pulse that ends before the clear closes them.
++    // zone_event is gated by the clk_smp stop alone, so that it changes only after clk_smp edges.
+     wire s_axi_awready_internal;
+     wire s_axi_wready_internal;
+     wire s_axi_arready_internal;
+@@ -236,7 +240,7 @@
+     assign s_axi_arready = s_axi_arready_internal & rst_cfg_n & cfg_ports_open;
+     assign s_axi_bvalid = s_axi_bvalid_internal & rst_cfg_n & cfg_ports_open;
+     assign s_axi_rvalid = s_axi_rvalid_internal & rst_cfg_n & cfg_ports_open;
+-    assign zone_event = zone_event_internal & rst_smp_n & smp_ports_open;
++    assign zone_event = zone_event_internal & smp_run;
+ 
+     // Control on clk_cfg
+     control_regs #(
+@@ -574,7 +578,8 @@
+         .rec_data             (rec_data),
+         .rec_valid            (rec_valid),
+         .rec_ready            (rec_ready),
+-        .fifo_wr_in_reset     (fifo_wr_in_reset)
++        .fifo_wr_in_reset     (fifo_wr_in_reset),
++        .fifo_run             (fifo_run)
+     );
+ 
+ endmodule
