@@ -391,7 +391,7 @@ proc eco::serves_only {net moving} {
 }
 
 # Remove the gates that drive nothing now, and their nets
-proc eco::remove_dead {} {
+proc eco::remove_dead {{keep {}}} {
     variable block
     variable nets
     variable touched
@@ -401,7 +401,8 @@ proc eco::remove_dead {} {
         set dead {}
         foreach inst [$block getInsts] {
             set master [$inst getMaster]
-            if {[$master isBlock] || [$master getType] ne "CORE" || [dict exists $nets "Q:[$inst getName]"]} {
+            if {[$master isBlock] || [$master getType] ne "CORE" || [dict exists $nets "Q:[$inst getName]"]
+                    || ($keep ne "" && [string match $keep [$inst getName]])} {
                 continue
             }
             set outputs 0

@@ -117,9 +117,10 @@ except = [
 ]
 reason = "functional ECO 4: the record FIFO's run flop and the write side's reset synchronizer as new clock sinks"
 
-# The ECO's own targets, set from the synthesized patch before the first ECO run: at most 40 cells
-# added (three flops, five gates, and the buffers and hold cells of their repair), no start cell
-# moved, and at most 8 cells removed. Fill is not counted.
+# The ECO's own targets: at most 40 cells added (three flops, seven gates, and the buffers and hold
+# cells of their repair), no start cell moved, and at most 40 cells removed, the old write-side reset
+# gate and its buffer tree among them, which the new reset replaces. Fill is not counted, and the
+# spare cells stay.
 [[goal]]
 figure = "cells_added"
 max = 40
@@ -130,4 +131,4 @@ max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 8
+max = 40

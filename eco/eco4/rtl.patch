@@ -1,6 +1,6 @@
 diff -ruN a/rtl/record_queue.v b/rtl/record_queue.v
---- a/rtl/record_queue.v	2026-12-22 06:08:36.936198917 +0000
-+++ b/rtl/record_queue.v	2026-12-22 06:08:36.942881433 +0000
+--- a/rtl/record_queue.v	2026-12-22 06:25:21.853576713 +0000
++++ b/rtl/record_queue.v	2026-12-22 06:25:21.858982223 +0000
 @@ -7,7 +7,10 @@
      input  wire [57:0] push_a_data,
      input  wire        push_b_valid,
@@ -55,9 +55,39 @@ diff -ruN a/rtl/record_queue.v b/rtl/record_queue.v
          .q     (fifo_write_ready)
      );
  
+diff -ruN a/rtl/reset_sequencer.v b/rtl/reset_sequencer.v
+--- a/rtl/reset_sequencer.v	2026-12-22 06:25:21.852658941 +0000
++++ b/rtl/reset_sequencer.v	2026-12-22 06:25:21.859116916 +0000
+@@ -1,5 +1,7 @@
+ // Reset stop and clear sequencer
+-module reset_sequencer (
++module reset_sequencer #(
++    parameter SAMPLE_PIN = 1
++) (
+     input  wire clk,
+     input  wire rst_n_in,
+     input  wire scan_mode,
+@@ -29,11 +31,13 @@
+         stage2_q <= next_run | delay_q[1];
+     end
+ 
+-    // Open the domain's ports only while the first stage and the stop both would be high. The pin is
+-    // taken here directly, so that the flop can sit beside the ports: a late sample of a falling pin
+-    // is masked by the pin itself at the port gate, and at a release the stop holds the flop low.
++    // Open the domain's ports only while the first stage and the stop both would be high. With
++    // SAMPLE_PIN the pin is taken here directly, so that the flop can sit beside the ports: a late
++    // sample of a falling pin is masked by the pin itself at the port gate, and at a release the stop
++    // holds the flop low. Without it the flop is a copy of the stop beside the ports, for ports that
++    // the pin does not gate.
+     always @(posedge clk) begin
+-        open_q <= rst_n_in & next_run;
++        open_q <= (rst_n_in | (SAMPLE_PIN == 0)) & next_run;
+     end
+ 
+     // Hold the stop and the clear inactive in scan so that shift reaches every flop
 diff -ruN a/rtl/trigger_back.v b/rtl/trigger_back.v
---- a/rtl/trigger_back.v	2026-12-22 06:08:36.934858563 +0000
-+++ b/rtl/trigger_back.v	2026-12-22 06:08:36.941881848 +0000
+--- a/rtl/trigger_back.v	2026-12-22 06:25:21.852781802 +0000
++++ b/rtl/trigger_back.v	2026-12-22 06:25:21.857917666 +0000
 @@ -39,7 +39,8 @@
      output wire [63:0] rec_data,
      output wire        rec_valid,
@@ -104,30 +134,24 @@ diff -ruN a/rtl/trigger_back.v b/rtl/trigger_back.v
      // Pass the records to clk_disp, writing none from the clk_smp stop
      wire [57:0] fifo_read_data;
 diff -ruN a/rtl/zone_trigger.v b/rtl/zone_trigger.v
---- a/rtl/zone_trigger.v	2026-12-22 06:08:36.935610112 +0000
-+++ b/rtl/zone_trigger.v	2026-12-22 06:08:36.942284764 +0000
-@@ -76,19 +76,14 @@
-     wire rst_fifo_rd_n;
-     wire smp_run;
-     wire cfg_run;
--    wire smp_ports_open;
+--- a/rtl/zone_trigger.v	2026-12-22 06:25:21.852933667 +0000
++++ b/rtl/zone_trigger.v	2026-12-22 06:25:21.858433323 +0000
+@@ -79,11 +79,9 @@
+     wire smp_ports_open;
      wire cfg_ports_open;
  
 -    // Reset the record FIFO from the clk_smp domain's stop, so that a pulse that its sequencer misses
 -    // leaves the FIFO alone
 -    wire rst_fifo_n = smp_run & rst_disp_n;
 -
-     reset_sequencer u_rst_smp (
+-    reset_sequencer u_rst_smp (
++    reset_sequencer #(
++        .SAMPLE_PIN (0)
++    ) u_rst_smp (
          .clk         (clk_smp_tree),
          .rst_n_in    (rst_smp_n),
          .scan_mode   (scan_mode),
-         .stop_n      (smp_run),
--        .port_enable (smp_ports_open),
-+        .port_enable (),
-         .rst_n_out   (rst_smp_sync_n)
-     );
- 
-@@ -101,20 +96,28 @@
+@@ -101,20 +99,28 @@
          .rst_n_out   (rst_cfg_sync_n)
      );
  
@@ -164,7 +188,7 @@ diff -ruN a/rtl/zone_trigger.v b/rtl/zone_trigger.v
      // Top chains are stitched after placement
      assign scan_out[11:8] = 4'b0000;
  
-@@ -222,8 +225,9 @@
+@@ -222,8 +228,10 @@
      wire control_request_held = control_request & cfg_run & smp_run;
      wire zone_request_held = zone_request & cfg_run & smp_run;
  
@@ -172,20 +196,21 @@ diff -ruN a/rtl/zone_trigger.v b/rtl/zone_trigger.v
 -    // first stage's sample until the release, so that a pulse that ends before the clear closes them
 +    // Gate the AXI readies and valids at the ports with rst_cfg_n, and keep them low from the first
 +    // stage's sample until the release, so that a pulse that ends before the clear closes them.
-+    // zone_event is gated by the clk_smp stop alone, so that it changes only after clk_smp edges.
++    // zone_event is gated by a copy of the clk_smp stop beside it, so that it changes only after
++    // clk_smp edges.
      wire s_axi_awready_internal;
      wire s_axi_wready_internal;
      wire s_axi_arready_internal;
-@@ -236,7 +240,7 @@
+@@ -236,7 +244,7 @@
      assign s_axi_arready = s_axi_arready_internal & rst_cfg_n & cfg_ports_open;
      assign s_axi_bvalid = s_axi_bvalid_internal & rst_cfg_n & cfg_ports_open;
      assign s_axi_rvalid = s_axi_rvalid_internal & rst_cfg_n & cfg_ports_open;
 -    assign zone_event = zone_event_internal & rst_smp_n & smp_ports_open;
-+    assign zone_event = zone_event_internal & smp_run;
++    assign zone_event = zone_event_internal & smp_ports_open;
  
      // Control on clk_cfg
      control_regs #(
-@@ -574,7 +578,8 @@
+@@ -574,7 +582,8 @@
          .rec_data             (rec_data),
          .rec_valid            (rec_valid),
          .rec_ready            (rec_ready),
