@@ -15,6 +15,9 @@ LANE_SDC := constraints/zone_lane.sdc
 LANE := $(BUILD)/zone_lane
 LANE_FLOW := flow/common.tcl flow/zone_lane/setup.tcl $(LANE_SDC)
 LANE_VIEWS := $(LANE)/zone_lane.lef $(LANE)/zone_lane_slow.lib $(LANE)/zone_lane_typ.lib $(LANE)/zone_lane_fast.lib
+LANE_LAYOUT := $(LANE)/layout
+LANE_LAYOUT_VIEWS := $(LANE)/zone_lane.lef $(LANE_LAYOUT)/zone_lane_slow.lib $(LANE_LAYOUT)/zone_lane_typ.lib \
+  $(LANE_LAYOUT)/zone_lane_fast.lib
 
 TOP_RTL ?= $(filter-out rtl/lane_encoder.v rtl/sram_1p_256x64.v,$(sort $(wildcard rtl/*.v)))
 TOP_SDC := constraints/zone_trigger.sdc
@@ -38,7 +41,7 @@ lane-picture: $(LANE)/place.png
 lane-drc: $(LANE)/drc/summary.txt
 lane-early: $(LANE)/place.def
 	$(EARLY) signoff/zone_lane.toml --early $(LANE)/place.def
-lane-views: $(LANE_VIEWS)
+lane-views: $(LANE_VIEWS) $(LANE_LAYOUT_VIEWS)
 lane-clock: $(LANE)/clock.odb
 lane-route: $(LANE)/route.odb
 lane-final: $(LANE)/final.odb
@@ -75,9 +78,9 @@ $(TOP)/%: export DESIGN := zone_trigger
 $(TOP)/%: export LEVEL_DIR := $(TOP)
 $(TOP)/%: export SDC_FILE := $(TOP_SDC)
 $(TOP)/%: export MACRO_LEFS := $(TOP_SRAM_LEF) $(LANE)/zone_lane.lef
-$(TOP)/%: export MACRO_LIBS := $(TOP_SRAM_LIB) $(LANE)/zone_lane_slow.lib
+$(TOP)/%: export MACRO_LIBS := $(TOP_SRAM_LIB) $(LANE_LAYOUT)/zone_lane_slow.lib
 $(TOP)/%: export BLACK_BOXES := zone_lane
-$(TOP)/%: export FAST_LIBS := $(CELL_LIB_fast) $(TOP_SRAM_LIB_fast) $(LANE)/zone_lane_fast.lib
+$(TOP)/%: export FAST_LIBS := $(CELL_LIB_fast) $(TOP_SRAM_LIB_fast) $(LANE_LAYOUT)/zone_lane_fast.lib
 
 # Run a stage script of flow/ with its log under the target's build folder
 define pnr_stage
@@ -147,7 +150,8 @@ $(LANE)/route.odb: $(LANE)/route.inputs
 $(LANE)/final.inputs: $(LANE)/route.odb $(LANE_FLOW) flow/zone_lane/corners.tcl flow/zone_lane/finish.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
-$(LANE)/final.odb $(LANE)/final.def $(LANE)/final.v $(LANE)/final.spef &: $(LANE)/final.inputs
+$(LANE)/final.odb $(LANE)/final.def $(LANE)/final.v $(LANE)/final.spef $(LANE)/final_timing.spef \
+  $(LANE)/final_timing_slow.spef $(LANE)/final_timing_fast.spef &: $(LANE)/final.inputs
 	$(call pnr_stage,final,flow/zone_lane/finish.tcl)
 	@grep "^timing final \|^tree\|^offset\|^hold\|^checks\|^area" $(LANE)/logs/final.log
 
@@ -176,23 +180,38 @@ $(LANE)/views_sdc.inputs: $(LANE_SDC) FORCE
 $(LANE)/views.sdc: $(LANE)/views_sdc.inputs
 	grep -v '^set_driving_cell' $(LANE_SDC) > $@
 
-# Write the lane's abstract and one timing view a corner from the routed lane, each corner in a session of its own
-$(LANE)/views.inputs: $(LANE)/final.odb $(LANE)/final.spef $(LANE)/views.sdc flow/common.tcl flow/zone_lane/abstract.tcl FORCE
+# Write the lane's abstract and one timing view a corner from the routed lane, each corner in a session
+# of its own on the final stage's wires of that corner. The typical corner reads the extraction unscaled.
+LANE_SPEF_slow := $(LANE)/final_timing_slow.spef
+LANE_SPEF_typ := $(LANE)/final_timing.spef
+LANE_SPEF_fast := $(LANE)/final_timing_fast.spef
+
+$(LANE)/views.inputs: $(LANE)/final.odb $(LANE)/final_timing.spef $(LANE)/views.sdc flow/common.tcl flow/zone_lane/abstract.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
+# Write one corner's view: corner and SPEF
 define lane_view
-	CORNER=$(1) CELL_LIB=$(CELL_LIB_$(1)) MACRO_LIBS=$(LANE_SRAM_LIB_$(1)) SDC_FILE=$(LANE)/views.sdc \
-	  $(call pnr_stage,views_$(1),flow/zone_lane/abstract.tcl)
+	CORNER=$(1) CELL_LIB=$(CELL_LIB_$(1)) MACRO_LIBS=$(LANE_SRAM_LIB_$(1)) SDC_FILE=$(LANE)/views.sdc SPEF_FILE=$(2) \
+	  VIEW_DIR=$(@D) $(call pnr_stage,views_$(1),flow/zone_lane/abstract.tcl)
 endef
 
 $(LANE)/zone_lane_slow.lib $(LANE)/zone_lane.lef &: $(LANE)/views.inputs
-	$(call lane_view,slow)
+	LEF_FILE=$(LANE)/zone_lane.lef $(call lane_view,slow,$(LANE_SPEF_slow))
 
 $(LANE)/zone_lane_%.lib: $(LANE)/views.inputs
-	$(call lane_view,$*)
+	$(call lane_view,$*,$(LANE_SPEF_$*))
+
+# The top's synthesis and layout stages read these views on the nominal wires, because the released
+# layouts were made against them and must rebuild byte for byte, while sign-off and the hand-off read
+# the scaled views above.
+$(LANE_LAYOUT)/views.inputs: $(LANE)/final.odb $(LANE)/final.spef $(LANE)/views.sdc flow/common.tcl flow/zone_lane/abstract.tcl FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(LANE_LAYOUT)/zone_lane_%.lib: $(LANE_LAYOUT)/views.inputs
+	$(call lane_view,$*,$(LANE)/final.spef)
 
 # Synthesize the top around the lane's slow view and the record SRAMs
-$(TOP)/synth.inputs: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(CELL_LIB) $(TOP_SRAM_LIB) $(LANE)/zone_lane_slow.lib FORCE
+$(TOP)/synth.inputs: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(CELL_LIB) $(TOP_SRAM_LIB) $(LANE_LAYOUT)/zone_lane_slow.lib FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(TOP_RTL) synthesis at $(SYNTH_PERIOD) ns,)
 
 $(TOP)/synth.v: $(TOP)/synth.inputs
@@ -210,7 +229,7 @@ $(TOP)/floorplan.odb: $(TOP)/floorplan.inputs
 
 # Place the top with timing against the lanes' slow view
 $(TOP)/place.inputs: $(TOP)/floorplan.odb $(TOP_FLOW) flow/zone_trigger/place.tcl flow/scan_stitch.tcl \
-  $(LANE)/zone_lane_slow.lib FORCE
+  $(LANE_LAYOUT)/zone_lane_slow.lib FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(TOP)/place.odb $(TOP)/place.def &: $(TOP)/place.inputs
@@ -227,7 +246,7 @@ $(TOP)/place.png: $(TOP)/picture.inputs
 # Build the clk_smp trunk to the lane pins and leaf points, the clk_disp trunk to its sinks, the leaf
 # trees and the clk_cfg and clk_disp trees, each padded to the arrival at the lane registers that the
 # lane's views give
-TOP_BACK := $(TOP_FLOW) flow/zone_trigger/corners.tcl $(LANE_VIEWS) $(TOP_SRAM_LIB_fast)
+TOP_BACK := $(TOP_FLOW) flow/zone_trigger/corners.tcl $(LANE_LAYOUT_VIEWS) $(TOP_SRAM_LIB_fast)
 
 $(TOP)/clock.inputs: $(TOP)/place.odb $(TOP_BACK) flow/zone_trigger/clock.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^))

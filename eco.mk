@@ -31,11 +31,11 @@ $(ECO)/%: export DESIGN := zone_trigger
 $(ECO)/%: export LEVEL_DIR := $(ECO)
 $(ECO)/%: export SDC_FILE := $(TOP_SDC)
 $(ECO)/%: export MACRO_LEFS := $(TOP_SRAM_LEF) $(LANE)/zone_lane.lef
-$(ECO)/%: export MACRO_LIBS := $(TOP_SRAM_LIB) $(LANE)/zone_lane_slow.lib
+$(ECO)/%: export MACRO_LIBS := $(TOP_SRAM_LIB) $(LANE_LAYOUT)/zone_lane_slow.lib
 $(ECO)/%: export BLACK_BOXES := zone_lane
-$(ECO)/%: export FAST_LIBS := $(CELL_LIB_fast) $(TOP_SRAM_LIB_fast) $(LANE)/zone_lane_fast.lib
+$(ECO)/%: export FAST_LIBS := $(CELL_LIB_fast) $(TOP_SRAM_LIB_fast) $(LANE_LAYOUT)/zone_lane_fast.lib
 
-$(ECO)/synth.inputs: $(ECO_SRC)/applied $(ECO_RTL) $(TOP_SDC) tools/synth.tcl $(CELL_LIB) $(TOP_SRAM_LIB) $(LANE)/zone_lane_slow.lib FORCE
+$(ECO)/synth.inputs: $(ECO_SRC)/applied $(ECO_RTL) $(TOP_SDC) tools/synth.tcl $(CELL_LIB) $(TOP_SRAM_LIB) $(LANE_LAYOUT)/zone_lane_slow.lib FORCE
 	$(call stamp,$(filter-out FORCE $(ECO_SRC)/applied,$^),$(TOP_RTL) synthesis at $(SYNTH_PERIOD) ns,)
 
 $(ECO)/synth.v: $(ECO)/synth.inputs
@@ -66,7 +66,7 @@ $(ECO)/eco_edits.tcl: $(ECO)/cones.inputs
 
 # Edit the released routed top: fill out, cones in, dead gates out, new cells placed with every start
 # cell locked, clocks and chains joined, and the touched nets routed again globally
-ECO_BACK := $(TOP_FLOW) flow/zone_trigger/corners.tcl $(LANE_VIEWS) $(TOP_SRAM_LIB_fast) flow/zone_trigger/eco.tcl flow/eco_edit.tcl
+ECO_BACK := $(TOP_FLOW) flow/zone_trigger/corners.tcl $(LANE_LAYOUT_VIEWS) $(TOP_SRAM_LIB_fast) flow/zone_trigger/eco.tcl flow/eco_edit.tcl
 
 $(ECO)/edit.inputs: $(TOP)/final.odb $(ECO)/eco_edits.tcl $(ECO_BACK) FORCE
 	$(call stamp,$(filter-out FORCE,$^))

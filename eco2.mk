@@ -38,11 +38,11 @@ $(ECO2)/%: export DESIGN := zone_trigger
 $(ECO2)/%: export LEVEL_DIR := $(ECO2)
 $(ECO2)/%: export SDC_FILE := $(ECO2_SDC)
 $(ECO2)/%: export MACRO_LEFS := $(TOP_SRAM_LEF) $(LANE)/zone_lane.lef
-$(ECO2)/%: export MACRO_LIBS := $(TOP_SRAM_LIB) $(LANE)/zone_lane_slow.lib
+$(ECO2)/%: export MACRO_LIBS := $(TOP_SRAM_LIB) $(LANE_LAYOUT)/zone_lane_slow.lib
 $(ECO2)/%: export BLACK_BOXES := zone_lane
-$(ECO2)/%: export FAST_LIBS := $(CELL_LIB_fast) $(TOP_SRAM_LIB_fast) $(LANE)/zone_lane_fast.lib
+$(ECO2)/%: export FAST_LIBS := $(CELL_LIB_fast) $(TOP_SRAM_LIB_fast) $(LANE_LAYOUT)/zone_lane_fast.lib
 
-$(ECO2)/synth.inputs: $(ECO2_SRC)/applied $(TOP_SDC) tools/synth.tcl $(CELL_LIB) $(TOP_SRAM_LIB) $(LANE)/zone_lane_slow.lib FORCE
+$(ECO2)/synth.inputs: $(ECO2_SRC)/applied $(TOP_SDC) tools/synth.tcl $(CELL_LIB) $(TOP_SRAM_LIB) $(LANE_LAYOUT)/zone_lane_slow.lib FORCE
 	$(call stamp,$(ECO2_RTL) $(filter-out FORCE $(ECO2_SRC)/applied,$^),$(notdir $(ECO2_RTL)) synthesis at $(SYNTH_PERIOD) ns,)
 
 $(ECO2)/synth.v: $(ECO2)/synth.inputs
@@ -76,7 +76,7 @@ $(ECO2)/eco_edits.tcl: $(ECO2)/cones.inputs
 	@grep "changed\|copy\|gates put\|moved to another" $(ECO2)/logs/cones.log
 
 # Edit ECO 1's routed top as ECO 1 edited the released one
-ECO2_BACK := $(TOP_FLOW) $(ECO2_SDC_FILES) flow/zone_trigger/corners.tcl $(LANE_VIEWS) $(TOP_SRAM_LIB_fast) \
+ECO2_BACK := $(TOP_FLOW) $(ECO2_SDC_FILES) flow/zone_trigger/corners.tcl $(LANE_LAYOUT_VIEWS) $(TOP_SRAM_LIB_fast) \
   flow/eco_edit.tcl flow/zone_trigger/eco2.tcl
 
 $(ECO2)/edit.inputs: $(ECO2_START)/final.odb $(ECO2)/eco_edits.tcl $(ECO2_BACK) FORCE

@@ -35,11 +35,11 @@ $(ECO3)/%: export DESIGN := zone_trigger
 $(ECO3)/%: export LEVEL_DIR := $(ECO3)
 $(ECO3)/%: export SDC_FILE := $(ECO3_SDC)
 $(ECO3)/%: export MACRO_LEFS := $(TOP_SRAM_LEF) $(LANE)/zone_lane.lef
-$(ECO3)/%: export MACRO_LIBS := $(TOP_SRAM_LIB) $(LANE)/zone_lane_slow.lib
+$(ECO3)/%: export MACRO_LIBS := $(TOP_SRAM_LIB) $(LANE_LAYOUT)/zone_lane_slow.lib
 $(ECO3)/%: export BLACK_BOXES := zone_lane
-$(ECO3)/%: export FAST_LIBS := $(CELL_LIB_fast) $(TOP_SRAM_LIB_fast) $(LANE)/zone_lane_fast.lib
+$(ECO3)/%: export FAST_LIBS := $(CELL_LIB_fast) $(TOP_SRAM_LIB_fast) $(LANE_LAYOUT)/zone_lane_fast.lib
 
-$(ECO3)/synth.inputs: $(ECO3_SRC)/applied $(TOP_SDC) tools/synth.tcl $(CELL_LIB) $(TOP_SRAM_LIB) $(LANE)/zone_lane_slow.lib FORCE
+$(ECO3)/synth.inputs: $(ECO3_SRC)/applied $(TOP_SDC) tools/synth.tcl $(CELL_LIB) $(TOP_SRAM_LIB) $(LANE_LAYOUT)/zone_lane_slow.lib FORCE
 	$(call stamp,$(ECO3_RTL) $(filter-out FORCE $(ECO3_SRC)/applied,$^),$(notdir $(ECO3_RTL)) synthesis at $(SYNTH_PERIOD) ns,)
 
 $(ECO3)/synth.v: $(ECO3)/synth.inputs
@@ -49,7 +49,7 @@ $(ECO3)/synth.v: $(ECO3)/synth.inputs
 # The spare base: spare clusters with their ties in ECO 2's routed top, in a folder of its own
 ECO3_SPARES := $(ECO3)/spares
 ECO3_START := $(BUILD)/zone_trigger_eco2
-ECO3_BACK := $(TOP_FLOW) $(ECO3_SDC_FILES) flow/zone_trigger/corners.tcl $(LANE_VIEWS) $(TOP_SRAM_LIB_fast) \
+ECO3_BACK := $(TOP_FLOW) $(ECO3_SDC_FILES) flow/zone_trigger/corners.tcl $(LANE_LAYOUT_VIEWS) $(TOP_SRAM_LIB_fast) \
   flow/eco_edit.tcl flow/zone_trigger/eco3.tcl
 
 $(ECO3_SPARES)/%: export LEVEL_DIR := $(ECO3_SPARES)

@@ -33,7 +33,7 @@ ci-top-floorplan-cases: top-floorplan-cases
 # Hold the top's constraints to each grade in both modes
 CONSTRAINT_GRADES := 7.272 6.25
 CONSTRAINT_CASES := $(wildcard tests/cases/constraints/*.sed)
-CI_CONSTRAINT_ENV = NETLIST=$(TOP)/synth.v MACRO_LIBS="$(TOP_SRAM_LIB) $(LANE)/zone_lane_slow.lib" REPORT_DIR=$(CI)/constraints
+CI_CONSTRAINT_ENV = NETLIST=$(TOP)/synth.v MACRO_LIBS="$(TOP_SRAM_LIB) $(LANE_LAYOUT)/zone_lane_slow.lib" REPORT_DIR=$(CI)/constraints
 
 .PHONY: ci-top-constraints top-constraints-cases ci-top-constraints-cases
 
