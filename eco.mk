@@ -114,10 +114,14 @@ $(ECO)/eco_region.png: $(ECO)/region_picture.inputs
 	$(PYTHON_EXE) flow/eco_picture.py $(ECO)/final.def $(ECO)/eco_cells.txt $@ $(CELL_LEF) $(TOP_SRAM_LEF) $(LANE)/zone_lane.lef
 
 # Time the worst paths through the new cells at each grade's period, on the flow's scaled extraction
+# and the lane's views on scaled wires, as sign-off times them
 .PHONY: eco-paths
 eco-paths: $(ECO)/eco_paths.txt
 
-$(ECO)/paths.inputs: $(ECO)/final.odb tests/eco_paths.tcl $(ECO_BACK) FORCE
+$(ECO)/eco_paths.txt: private export MACRO_LIBS := $(TOP_SRAM_LIB) $(LANE)/zone_lane_slow.lib
+$(ECO)/eco_paths.txt: private export FAST_LIBS := $(CELL_LIB_fast) $(TOP_SRAM_LIB_fast) $(LANE)/zone_lane_fast.lib
+
+$(ECO)/paths.inputs: $(ECO)/final.odb tests/eco_paths.tcl $(ECO_BACK) $(LANE_VIEWS) FORCE
 	$(call stamp,$(filter-out FORCE,$^),7.272 6.25)
 
 $(ECO)/eco_paths.txt: $(ECO)/paths.inputs

@@ -126,7 +126,11 @@ $(ECO2)/eco_region.png: $(ECO2)/region.inputs
 	$(PYTHON_EXE) flow/eco_picture.py $(ECO2)/final.def $(ECO2)/eco_cells.txt $@ $(CELL_LEF) $(TOP_SRAM_LEF) $(LANE)/zone_lane.lef
 
 # Time the worst paths through the new cells at each grade's period, on the flow's scaled extraction
-$(ECO2)/paths.inputs: $(ECO2)/final.odb tests/eco_paths.tcl $(ECO2_SDC_FILES) FORCE
+# and the lane's views on scaled wires, as sign-off times them
+$(ECO2)/eco_paths.txt: private export MACRO_LIBS := $(TOP_SRAM_LIB) $(LANE)/zone_lane_slow.lib
+$(ECO2)/eco_paths.txt: private export FAST_LIBS := $(CELL_LIB_fast) $(TOP_SRAM_LIB_fast) $(LANE)/zone_lane_fast.lib
+
+$(ECO2)/paths.inputs: $(ECO2)/final.odb tests/eco_paths.tcl $(ECO2_SDC_FILES) $(LANE_VIEWS) FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(ECO2)/final.spef $(ECO2)/eco_cells.txt)
 
 $(ECO2)/eco_paths.txt: $(ECO2)/paths.inputs

@@ -148,8 +148,12 @@ $(ECO3)/picture.inputs: $(ECO3)/final.def flow/zone_trigger/picture.tcl FORCE
 $(ECO3)/final.png: $(ECO3)/picture.inputs
 	$(PICTURE) -log $(ECO3)/logs/final_picture.log flow/zone_trigger/picture.tcl > /dev/null
 
-# Time the worst paths through the changed nets at each grade's period
-$(ECO3)/paths.inputs: $(ECO3)/final.odb tests/eco_paths.tcl $(ECO3_SDC_FILES) FORCE
+# Time the worst paths through the changed nets at each grade's period, with the lane's views on
+# scaled wires, as sign-off times them
+$(ECO3)/eco_paths.txt: private export MACRO_LIBS := $(TOP_SRAM_LIB) $(LANE)/zone_lane_slow.lib
+$(ECO3)/eco_paths.txt: private export FAST_LIBS := $(CELL_LIB_fast) $(TOP_SRAM_LIB_fast) $(LANE)/zone_lane_fast.lib
+
+$(ECO3)/paths.inputs: $(ECO3)/final.odb tests/eco_paths.tcl $(ECO3_SDC_FILES) $(LANE_VIEWS) FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(ECO3)/final.spef $(ECO3)/eco_cells.txt)
 
 $(ECO3)/eco_paths.txt: $(ECO3)/paths.inputs
