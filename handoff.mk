@@ -5,16 +5,14 @@ LANE_HANDOFF := $(HANDOFF)/zone_lane
 TOP_HANDOFF := $(HANDOFF)/zone_trigger
 MODES := func shift
 
-# The flow's extraction rules hold one corner, so every timing corner reads the nominal wires. A
-# corner of its own is one more name in RC_CORNERS with its rules, and RC_slow or RC_fast set to it.
-RC_CORNERS ?= nominal
-RC_RULES_nominal ?= $(PLATFORM_DIR)/rcx_patterns.rules
-RC_slow ?= nominal
-RC_typ ?= nominal
-RC_fast ?= nominal
+# The flow's extraction rules are nominal only. Each level is extracted once with the LEF's via
+# resistance, as sign-off extracts it, and each corner's SPEF takes that capacitance scaled as sign-off
+# scales it: 1.12 at the slow corner, 0.88 at the fast one, and as extracted at the typical one.
+RC_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
+SPEF_CORNERS := slow typ fast
 
-LANE_SPEFS := $(foreach rc,$(RC_CORNERS),$(LANE_HANDOFF)/zone_lane_$(rc).spef)
-TOP_SPEFS := $(foreach rc,$(RC_CORNERS),$(TOP_HANDOFF)/zone_trigger_$(rc).spef)
+LANE_SPEFS := $(foreach corner,$(SPEF_CORNERS),$(LANE_HANDOFF)/zone_lane_$(corner).spef)
+TOP_SPEFS := $(foreach corner,$(SPEF_CORNERS),$(TOP_HANDOFF)/zone_trigger_$(corner).spef)
 TOP_VIEWS := $(TOP)/zone_trigger.lef $(TOP)/zone_trigger_slow.lib $(TOP)/zone_trigger_typ.lib $(TOP)/zone_trigger_fast.lib
 
 .PHONY: handoff top-views eco-views eco2-views eco3-views signoff skew-table hold-report
@@ -34,28 +32,30 @@ $(TOP_HANDOFF)/%: export MACRO_LEFS := $(TOP_SRAM_LEF) $(LANE)/zone_lane.lef
 $(TOP_HANDOFF)/%: export MACRO_LIBS := $(TOP_SRAM_LIB) $(LANE)/zone_lane_slow.lib
 $(TOP_HANDOFF)/%: export FAST_LIBS := $(CELL_LIB_fast) $(TOP_SRAM_LIB_fast) $(LANE)/zone_lane_fast.lib
 
-# Extract each routed level at each corner of the rules
-$(LANE_HANDOFF)/spef.inputs: $(LANE)/final.odb flow/common.tcl flow/extract.tcl $(foreach rc,$(RC_CORNERS),$(RC_RULES_$(rc))) FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(RC_CORNERS))
+# Extract a routed level once and write each corner's scaled SPEF into its hand-off folder: level name
+define extract_level
+	SPEF_FILE=$(@D)/$(1).spef SPEF_CORNERS="$(SPEF_CORNERS)" RC_RULES=$(RC_RULES) $(call pnr_stage,spef,flow/extract.tcl)
+	@grep -h "\] extracted\|\] wrote" $(@D)/logs/spef.log
+endef
 
-$(LANE_HANDOFF)/zone_lane_%.spef: $(LANE_HANDOFF)/spef.inputs
-	SPEF_FILE=$@ RC_RULES=$(RC_RULES_$*) $(call pnr_stage,spef_$*,flow/extract.tcl)
-	@grep -h "\] extracted\|\] wrote" $(@D)/logs/spef_$*.log
+$(LANE_HANDOFF)/spef.inputs: $(LANE)/final.odb flow/common.tcl flow/extract.tcl $(RC_RULES) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(SPEF_CORNERS))
 
-$(TOP_HANDOFF)/spef.inputs: $(TOP)/final.odb $(LANE_VIEWS) flow/common.tcl flow/extract.tcl \
-  $(foreach rc,$(RC_CORNERS),$(RC_RULES_$(rc))) FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(RC_CORNERS))
+$(LANE_SPEFS) &: $(LANE_HANDOFF)/spef.inputs
+	$(call extract_level,zone_lane)
 
-$(TOP_HANDOFF)/zone_trigger_%.spef: $(TOP_HANDOFF)/spef.inputs
-	SPEF_FILE=$@ RC_RULES=$(RC_RULES_$*) $(call pnr_stage,spef_$*,flow/extract.tcl)
-	@grep -h "\] extracted\|\] wrote" $(@D)/logs/spef_$*.log
+$(TOP_HANDOFF)/spef.inputs: $(TOP)/final.odb $(LANE_VIEWS) flow/common.tcl flow/extract.tcl $(RC_RULES) FORCE
+	$(call stamp,$(filter-out FORCE,$^),$(SPEF_CORNERS))
 
-# Write each mode's constraints at each grade as read behind the routed tree, at the slow and fast
-# corners' wires: level, mode and clk_smp period. The 137.5 MHz files keep the release's names, and
-# the 160 MHz files end in _160.
+$(TOP_SPEFS) &: $(TOP_HANDOFF)/spef.inputs
+	$(call extract_level,zone_trigger)
+
+# Write each mode's constraints at each grade as read behind the routed tree, on the slow and fast
+# corners' scaled wires: level, mode and clk_smp period. The 137.5 MHz files keep the release's names,
+# and the 160 MHz files end in _160.
 define export_sdc
-	CLK_SMP_PERIOD=$(3) SIGNOFF_MODE=$(2) EXPORT_SDC=$@ SLOW_SPEF=$(@D)/$(1)_$(RC_slow).spef \
-	  FAST_SPEF=$(@D)/$(1)_$(RC_fast).spef $(call pnr_stage,sdc_$(basename $(notdir $@)),flow/export_sdc.tcl)
+	CLK_SMP_PERIOD=$(3) SIGNOFF_MODE=$(2) EXPORT_SDC=$@ SLOW_SPEF=$(@D)/$(1)_slow.spef \
+	  FAST_SPEF=$(@D)/$(1)_fast.spef $(call pnr_stage,sdc_$(basename $(notdir $@)),flow/export_sdc.tcl)
 	@grep -h "\] wrote" $(@D)/logs/sdc_$(basename $(notdir $@)).log
 endef
 
@@ -93,8 +93,8 @@ $(ECO2_LEVEL)/views.sdc $(ECO3_LEVEL)/views.sdc: %/views.sdc: %/views_sdc.inputs
 	cat $(TOP_SDC) constraints/zone_trigger_eco2_ports.sdc | grep -v '^set_driving_cell' > $@
 
 # Write the top's abstract and one timing view a corner, each corner in a session of its own with the
-# lanes' view of that corner. A timing view holds arcs and checks but no clock period, so one set
-# serves both grades, and it is written with the faster grade's constraints.
+# lanes' view and the scaled wires of that corner. A timing view holds arcs and checks but no clock
+# period, so one set serves both grades, and it is written with the faster grade's constraints.
 $(TOP)/views.inputs: $(TOP)/final.odb $(TOP_SPEFS) $(TOP)/views.sdc $(LANE_VIEWS) flow/common.tcl \
   flow/zone_trigger/abstract.tcl FORCE
 	$(call stamp,$(filter-out FORCE,$^))
@@ -103,7 +103,7 @@ $(TOP)/views.inputs: $(TOP)/final.odb $(TOP_SPEFS) $(TOP)/views.sdc $(LANE_VIEWS
 define top_view
 	CLK_SMP_PERIOD=$(GRADE_160_PERIOD) CORNER=$(1) CELL_LIB=$(CELL_LIB_$(1)) \
 	  MACRO_LIBS="$(TOP_SRAM_LIB_$(1)) $(LANE)/zone_lane_$(1).lib" \
-	  SDC_FILE=$(@D)/views.sdc SPEF_FILE=$(2)/zone_trigger_$(RC_$(1)).spef \
+	  SDC_FILE=$(@D)/views.sdc SPEF_FILE=$(2)/zone_trigger_$(1).spef \
 	  $(call pnr_stage,views_$(1),flow/zone_trigger/abstract.tcl)
 	@grep -h "\] wrote" $(@D)/logs/views_$(1).log
 endef
@@ -137,7 +137,7 @@ $(TOP_COPIES) &: $(TOP_HANDOFF)/copies.inputs
 # build folder as the released top's are, with the level settings of its stages: the target prefix,
 # hand-off folder, level folder, and constraints where they are not the released ones
 define eco_handoff_rules
-$(1)_SPEFS := $$(foreach rc,$$(RC_CORNERS),$(2)/zone_trigger_$$(rc).spef)
+$(1)_SPEFS := $$(foreach corner,$$(SPEF_CORNERS),$(2)/zone_trigger_$$(corner).spef)
 $(1)_VIEWS := $$(patsubst $$(TOP)/%,$(3)/%,$$(TOP_VIEWS))
 $(1)_COPIES := $$(addprefix $(2)/,final.odb final.gds final.v $$(notdir $$($(1)_VIEWS)))
 $(1)_SDCS := $$(foreach mode,$$(MODES),$(2)/zone_trigger_$$(mode).sdc $(2)/zone_trigger_$$(mode)_160.sdc)
@@ -149,13 +149,11 @@ $(2)/% $$($(1)_VIEWS) $(3)/views.inputs: export MACRO_LEFS := $$(TOP_SRAM_LEF) $
 $(2)/% $$($(1)_VIEWS) $(3)/views.inputs: export MACRO_LIBS := $$(TOP_SRAM_LIB) $$(LANE)/zone_lane_slow.lib
 $(2)/% $$($(1)_VIEWS) $(3)/views.inputs: export FAST_LIBS := $$(CELL_LIB_fast) $$(TOP_SRAM_LIB_fast) $$(LANE)/zone_lane_fast.lib
 
-$(2)/spef.inputs: $(3)/final.odb $$(LANE_VIEWS) flow/common.tcl flow/extract.tcl \
-  $$(foreach rc,$$(RC_CORNERS),$$(RC_RULES_$$(rc))) FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^),$$(RC_CORNERS))
+$(2)/spef.inputs: $(3)/final.odb $$(LANE_VIEWS) flow/common.tcl flow/extract.tcl $$(RC_RULES) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^),$$(SPEF_CORNERS))
 
-$(2)/zone_trigger_%.spef: $(2)/spef.inputs
-	SPEF_FILE=$$@ RC_RULES=$$(RC_RULES_$$*) $$(call pnr_stage,spef_$$*,flow/extract.tcl)
-	@grep -h "\] extracted\|\] wrote" $$(@D)/logs/spef_$$*.log
+$$($(1)_SPEFS) &: $(2)/spef.inputs
+	$$(call extract_level,zone_trigger)
 
 $(2)/sdc.inputs: $(3)/final.odb $$($(1)_SPEFS) $$(LANE_VIEWS) $$(TOP_SDC) $(4) $(5) flow/common.tcl flow/export_sdc.tcl FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^))
@@ -376,8 +374,8 @@ hold-report: $(LANE)/place.def $(TOP)/place.def $(LANE_VIEWS) $(LANE_SPEFS) $(TO
 	@rm -rf $(HOLD_REPORT) && mkdir -p $(HOLD_REPORT)/logs
 	@$(foreach mode,$(MODES),$(foreach corner,slow fast,\
 	  $(call hold_session,zone_lane,$(HOLD_LANE_ENV),$(mode),$(corner),$(LANE_SRAM_LIB_$(corner)),\
-	    $(LANE_HANDOFF)/zone_lane_$(RC_$(corner)).spef) && \
+	    $(LANE_HANDOFF)/zone_lane_$(corner).spef) && \
 	  $(call hold_session,zone_trigger,$(HOLD_TOP_ENV),$(mode),$(corner),$(TOP_SRAM_LIB_$(corner)) $(LANE)/zone_lane_$(corner).lib,\
-	    $(TOP_HANDOFF)/zone_trigger_$(RC_$(corner)).spef) &&)) true
+	    $(TOP_HANDOFF)/zone_trigger_$(corner).spef) &&)) true
 	$(CHECK_PYTHON) tests/hold_report.py --results $(HOLD_REPORT) --lane-logs $(LANE)/logs --top-logs $(TOP)/logs \
 	  --period $(HOLD_PERIOD) --out doc/hold_buffers.rst
