@@ -33,10 +33,12 @@ signoff_reports = $(foreach config,$(1),$(BUILD)/signoff/$(config)/report.json)
 ECO_LEVEL := $(BUILD)/zone_trigger_eco1
 ECO2_LEVEL := $(BUILD)/zone_trigger_eco2
 ECO3_LEVEL := $(BUILD)/zone_trigger_eco3
+ECO4_LEVEL := $(BUILD)/zone_trigger_eco4
 ECO_CHECK_STAGES ?= final route groute
 ECO_CHECKS := $(CHECKS)/eco1
 ECO2_CHECKS := $(CHECKS)/eco2
 ECO3_CHECKS := $(CHECKS)/eco3
+ECO4_CHECKS := $(CHECKS)/eco4
 
 # Kit views of the checks. The cell models take their functions from the kit's Liberty, because the
 # platform's copy writes some of them with postfix negation (RESET_B'), which the model writer does
@@ -57,6 +59,7 @@ ECO_CHECK_TARGETS := $(addprefix check-eco-,$(CHECK_NAMES)) check-reset-domains-
 ECO2_CHECK_TARGETS := $(addprefix check-eco2-,$(CHECK_NAMES)) check-reset-domains-eco2 check-eco2-assertions
 ECO3_CHECK_TARGETS += $(addprefix check-eco3-,$(CHECK_NAMES))
 ECO3_CHECK_TARGETS += check-reset-domains
+ECO4_CHECK_TARGETS += $(addprefix check-eco4-,$(CHECK_NAMES))
 CHECK_CASE_NAMES := scan-cut scan-swap reset-lost path-late clock-late write-clock-late hold-heavy utilization-dense \
   ir-over eco-scan-extra reset-domains-write-full reset-domains-eco1 reset-domains-eco2 reset-domains-small eco2-assertions
 
@@ -65,7 +68,7 @@ CHECK_CASE_NAMES := scan-cut scan-swap reset-lost path-late clock-late write-clo
 PENDING_CHECKS := check-reset-domains-released check-reset-domains-eco1 check-reset-domains-eco2
 
 .PHONY: checks check-cases checks-export checks-export-eco checks-export-eco2 $(RELEASED_CHECKS) $(ECO_CHECK_TARGETS) \
-  $(ECO2_CHECK_TARGETS) $(ECO3_CHECK_TARGETS) $(addprefix case-,$(CHECK_CASE_NAMES))
+  $(ECO2_CHECK_TARGETS) $(ECO3_CHECK_TARGETS) $(ECO4_CHECK_TARGETS) $(addprefix case-,$(CHECK_CASE_NAMES))
 
 # Run each target even after a failure, and count them. A failure of a target of the third list is
 # counted and named, and leaves the status alone.
@@ -84,7 +87,8 @@ define run_all
 endef
 
 checks:
-	$(call run_all,$(RELEASED_CHECKS) $(ECO_CHECK_TARGETS) $(ECO2_CHECK_TARGETS) $(ECO3_CHECK_TARGETS),checks,$(PENDING_CHECKS))
+	$(call run_all,$(RELEASED_CHECKS) $(ECO_CHECK_TARGETS) $(ECO2_CHECK_TARGETS) $(ECO3_CHECK_TARGETS) \
+	  $(ECO4_CHECK_TARGETS),checks,$(PENDING_CHECKS))
 
 check-cases:
 	$(call run_all,$(addprefix case-,$(CHECK_CASE_NAMES)),check-cases)
@@ -515,6 +519,12 @@ $(eval $(call eco_check_rules,eco2,$(ECO2_LEVEL),$(ECO2_CHECKS),$(ECO_LEVEL)/fin
 .PHONY: checks-export-eco3
 $(eval $(call eco_check_rules,eco3,$(ECO3_LEVEL),$(ECO3_CHECKS),$(ECO2_LEVEL)/final.v,$(ECO2_CHECKS)/chains.log,eco3-src,\
   lane-final eco3-final,rtl/reset_sequencer.v,constraints/zone_trigger_eco2.sdc))
+
+# ECO 4 starts from ECO 3, whose chain record ECO 3's scan check writes, and keeps ECO 2's RTL addition.
+# It keeps ECO 3's spare flops, tied and off the chains, which the scan check leaves out of its count.
+.PHONY: checks-export-eco4
+$(eval $(call eco_check_rules,eco4,$(ECO4_LEVEL),$(ECO4_CHECKS),$(ECO3_LEVEL)/final.v,$(ECO3_CHECKS)/chains.log,eco4-src,\
+  lane-final eco4-final,rtl/reset_sequencer.v,constraints/zone_trigger_eco4.sdc))
 
 # Spare flops in ECO 2's exported top. A cluster whose flops have their clock pins tied must be left out
 # of the count and pass the shift, and a spare flop of the cluster clocked from clk_smp but on no chain
