@@ -58,8 +58,9 @@ RELEASED_CHECKS := $(addprefix check-,$(CHECK_NAMES)) check-reset-domains-releas
 ECO_CHECK_TARGETS := $(addprefix check-eco-,$(CHECK_NAMES)) check-reset-domains-eco1
 ECO2_CHECK_TARGETS := $(addprefix check-eco2-,$(CHECK_NAMES)) check-reset-domains-eco2 check-eco2-assertions
 ECO3_CHECK_TARGETS += $(addprefix check-eco3-,$(CHECK_NAMES))
-ECO3_CHECK_TARGETS += check-reset-domains
+ECO3_CHECK_TARGETS += check-reset-domains-eco3
 ECO4_CHECK_TARGETS += $(addprefix check-eco4-,$(CHECK_NAMES))
+ECO4_CHECK_TARGETS += check-reset-domains
 CHECK_CASE_NAMES := scan-cut scan-swap reset-lost path-late clock-late write-clock-late hold-heavy utilization-dense \
   ir-over eco-scan-extra reset-domains-write-full reset-domains-eco1 reset-domains-eco2 reset-domains-small eco2-assertions
 
@@ -326,9 +327,12 @@ ECO1_SRAM_GROUP := u_lane0.u_sram_a0.u_macro.A_ADDR
 # set at edges at which the clk_cfg clear can land (design review E13). ECO 2 keeps it, ECO 3 removes it.
 SETTING_BANK_GROUP := with the stop low (for example u_control_regs.committed_.* -> u_setting_banks.
 
-# Judge ECO 3's netlist, which must pass, and the released, ECO 1 and ECO 2 netlists, which fail on the
-# faults that the pending list names
-check-reset-domains: lane-synth eco3-synth
+# Judge ECO 4's netlist, the one handed over, and ECO 3's, which must both pass, and the released, ECO 1
+# and ECO 2 netlists, which fail on the faults that the pending list names
+check-reset-domains: lane-synth eco4-synth
+	$(RESET_DOMAINS) $(ECO4_LEVEL)/synth.v
+
+check-reset-domains-eco3: lane-synth eco3-synth
 	$(RESET_DOMAINS) $(ECO3_LEVEL)/synth.v
 
 check-reset-domains-eco2: lane-synth eco2-synth
