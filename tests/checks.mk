@@ -428,6 +428,49 @@ case-eco3-assertions: eco3-src
 	  { $(call eco3_assertions,$(CHECK_CASES)/eco3_assertions/rtl,$(CHECK_CASES)/eco3_assertions); },\
 	  bank0_idle_at_cfg_clear)
 
+# The bench assertions of ECO 4, bound into ECO 4's patched bench and run in its three reset runs at
+# both grades: ECO 3's, and those of the record port and zone_event, which may change only at a rising
+# edge of their own clocks. The folder of the RTL copies, the runs' folder, and the runs where they are
+# not all three.
+ECO4_ASSERTION_RUNS := +test=reset_smp +test=reset_cfg +test=reset_disp
+ECO4_CHECK_TARGETS += check-eco4-assertions
+CHECK_CASE_NAMES += eco4-assertions
+.PHONY: check-eco4-assertions case-eco4-assertions
+
+define eco4_assertions
+	status=0; for grade in 137 160; do \
+	  BENCH_GRADE=$$([ $$grade = 160 ] && echo 160) BENCH_DESIGN=designs/zone_trigger_eco4.json \
+	  BENCH_MAIN="$(ECO4_LEVEL)/src/tb/zone_trigger_tb.sv $(ECO4_LEVEL)/src/tb/reset_assertions.sv" \
+	  BENCH_BUILD=$(2)/$$grade BENCH_JOBS=$(THREADS) $(if $(1),BENCH_RTL_DIR=$(1)) \
+	  tests/run_bench.sh $(or $(3),$(ECO4_ASSERTION_RUNS)) || status=1; \
+	done; [ $$status -eq 0 ]
+endef
+
+check-eco4-assertions: eco4-src
+	@$(call eco4_assertions,,$(ECO4_CHECKS)/assertions)
+
+# Two bad inputs, each run in the clk_smp reset alone, since the bench stops at the first failing
+# assertion. ECO 3's RTL must fail the record port's assertion, and ECO 4's RTL with zone_event gated
+# by the raw pin again must fail zone_event's.
+ECO4_ASSERTION_CASES := $(CHECK_CASES)/eco4_assertions
+ECO4_ZONE_EVENT_CASE := s/assign zone_event = zone_event_internal & smp_run;/assign zone_event = zone_event_internal \& rst_smp_n \& smp_run;/
+
+case-eco4-assertions: eco3-src eco4-src
+	@rm -rf $(ECO4_ASSERTION_CASES) && mkdir -p $(ECO4_ASSERTION_CASES)/eco3 $(ECO4_ASSERTION_CASES)/zone_event_pin
+	cp -r $(ECO3_LEVEL)/src/rtl $(ECO4_ASSERTION_CASES)/eco3/rtl
+	@! diff -rq $(ECO4_LEVEL)/src/rtl $(ECO4_ASSERTION_CASES)/eco3/rtl > /dev/null \
+	  || { echo "case-eco4-assertions: ECO 3's RTL does not differ from ECO 4's"; exit 1; }
+	$(call check_fails,check-eco4-assertions,eco3_rtl,$(ECO4_ASSERTION_CASES)/eco3/check.log,\
+	  { $(call eco4_assertions,$(ECO4_ASSERTION_CASES)/eco3/rtl,$(ECO4_ASSERTION_CASES)/eco3,+test=reset_smp); },\
+	  rec_valid_at_disp_edge)
+	cp -r $(ECO4_LEVEL)/src/rtl $(ECO4_ASSERTION_CASES)/zone_event_pin/rtl
+	sed -i '$(ECO4_ZONE_EVENT_CASE)' $(ECO4_ASSERTION_CASES)/zone_event_pin/rtl/zone_trigger.v
+	@! cmp -s $(ECO4_LEVEL)/src/rtl/zone_trigger.v $(ECO4_ASSERTION_CASES)/zone_event_pin/rtl/zone_trigger.v \
+	  || { echo "case-eco4-assertions: the RTL was not changed"; exit 1; }
+	$(call check_fails,check-eco4-assertions,zone_event_pin,$(ECO4_ASSERTION_CASES)/zone_event_pin/check.log,\
+	  { $(call eco4_assertions,$(ECO4_ASSERTION_CASES)/zone_event_pin/rtl,$(ECO4_ASSERTION_CASES)/zone_event_pin,\
+	  +test=reset_smp); },zone_event_at_smp_edge)
+
 # Time the top's one-cycle loops on its placement at the flow's period
 .PHONY: loop-timing
 loop-timing: $(TOP)/place.odb
