@@ -4,8 +4,8 @@ include tools/equivalence.mk
 include tests/ci_top.mk
 
 CI_STEPS := lane-function top-function grade-function eco-src eco-function eco2-src eco2-function eco2-assertions eco3-src \
-  eco3-function eco3-assertions lane-place lane-equivalence lane-early top-early lane-early-160 top-early-160 lane-floorplan place-cases \
-  floorplan-cases scan-spare top-floorplan top-floorplan-cases \
+  eco3-function eco3-assertions eco4-src eco4-function eco4-assertions lane-place lane-equivalence lane-early top-early \
+  lane-early-160 top-early-160 lane-floorplan place-cases floorplan-cases scan-spare top-floorplan top-floorplan-cases \
   top-constraints top-constraints-cases reset-domains own-benches own-bench-mutants
 
 # Lane settings for the checks, which read the placed lane from outside its build folder
@@ -76,24 +76,38 @@ ci-eco3-function: eco3-src
 # ECO 3's bench assertions at both grades, and their failing case
 ci-eco3-assertions: check-eco3-assertions case-eco3-assertions
 
+# ECO 4 of the top: its patches apply after ECO 3's, and the copies pass the sources and benches of
+# both grades
+ci-eco4-src: eco4-src
+
+ci-eco4-function: eco4-src
+	$(SIGNOFF) run signoff/zone_trigger_eco4.toml --only lock,design,bench -j $(THREADS) --out $(CI)/zone_trigger_eco4.function
+	$(SIGNOFF) run signoff/zone_trigger_eco4_160.toml --only lock,design,bench -j $(THREADS) \
+	  --out $(CI)/zone_trigger_eco4_160.function
+
+# ECO 4's bench assertions at both grades, and their failing cases
+ci-eco4-assertions: check-eco4-assertions case-eco4-assertions
+
 # The scan check's spare cases on the placed lane: tied spare flops pass, and a spare flop that is
 # clocked but on no chain fails
 ci-scan-spare: case-scan-spare-lane
 
-# Reset-domain crossings of the four synthesized tops, with the lanes' synthesized netlist. The check must pass its own cases, fail the released top with the
-# group in which the record queue reads write_full, fail ECO 1 with the crossings between the two
-# domains and the lane SRAM inputs and without write_full, fail ECO 2 with the setting bank group alone,
-# and pass ECO 3.
-ci-reset-domains: lane-synth top-synth eco-synth eco2-synth eco3-synth
+# Reset-domain crossings of the five synthesized tops, with the lanes' synthesized netlist. The check
+# must pass its own cases, fail the released top with the group in which the record queue reads
+# write_full, fail ECO 1 with the crossings between the two domains and the lane SRAM inputs and without
+# write_full, fail ECO 2 with the setting bank group alone, and pass ECO 3 and ECO 4.
+ci-reset-domains: lane-synth top-synth eco-synth eco2-synth eco3-synth eco4-synth
 	@mkdir -p $(CI)/reset_domains; status=0; \
 	RESET_CASES_BUILD=$(CI)/reset_domains/cases tests/reset_domains_cases.sh || status=1; \
 	released=$(CI)/reset_domains/zone_trigger.log; eco1=$(CI)/reset_domains/zone_trigger_eco1.log; \
 	eco2=$(CI)/reset_domains/zone_trigger_eco2.log; eco3=$(CI)/reset_domains/zone_trigger_eco3.log; \
+	eco4=$(CI)/reset_domains/zone_trigger_eco4.log; \
 	$(RESET_DOMAINS) $(TOP)/synth.v > $$released 2>&1; released_status=$$?; \
 	$(RESET_DOMAINS) $(ECO_LEVEL)/synth.v > $$eco1 2>&1; eco1_status=$$?; \
 	$(RESET_DOMAINS) $(ECO2_LEVEL)/synth.v > $$eco2 2>&1; eco2_status=$$?; \
 	$(RESET_DOMAINS) $(ECO3_LEVEL)/synth.v > $$eco3 2>&1; eco3_status=$$?; \
-	for log in $$released $$eco1 $$eco2 $$eco3; do \
+	$(RESET_DOMAINS) $(ECO4_LEVEL)/synth.v > $$eco4 2>&1; eco4_status=$$?; \
+	for log in $$released $$eco1 $$eco2 $$eco3 $$eco4; do \
 	  verdict=$$(tail -1 $$log); echo "reset_domains: verdict on $$(basename $$log .log): $${verdict#reset_domains: }"; \
 	done; \
 	if [ $$released_status -eq 1 ] && grep -q '$(WRITE_FULL_GROUP)' $$released; then \
@@ -109,6 +123,9 @@ ci-reset-domains: lane-synth top-synth eco-synth eco2-synth eco3-synth
 	if [ $$eco3_status -eq 0 ] && tail -1 $$eco3 | grep -q '^reset_domains: PASS$$'; then \
 	  echo "reset_domains: ECO 3 passes"; \
 	else echo "reset_domains: ECO 3 does not pass (log $$eco3)"; status=1; fi; \
+	if [ $$eco4_status -eq 0 ] && tail -1 $$eco4 | grep -q '^reset_domains: PASS$$'; then \
+	  echo "reset_domains: ECO 4 passes"; \
+	else echo "reset_domains: ECO 4 does not pass (log $$eco4)"; status=1; fi; \
 	exit $$status
 
 # The project's own benches, which reach what the bench that sign-off runs may not or does not:
