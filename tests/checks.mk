@@ -33,10 +33,12 @@ signoff_reports = $(foreach config,$(1),$(BUILD)/signoff/$(config)/report.json)
 ECO_LEVEL := $(BUILD)/zone_trigger_eco1
 ECO2_LEVEL := $(BUILD)/zone_trigger_eco2
 ECO3_LEVEL := $(BUILD)/zone_trigger_eco3
+ECO4_LEVEL := $(BUILD)/zone_trigger_eco4
 ECO_CHECK_STAGES ?= final route groute
 ECO_CHECKS := $(CHECKS)/eco1
 ECO2_CHECKS := $(CHECKS)/eco2
 ECO3_CHECKS := $(CHECKS)/eco3
+ECO4_CHECKS := $(CHECKS)/eco4
 
 # Kit views of the checks. The cell models take their functions from the kit's Liberty, because the
 # platform's copy writes some of them with postfix negation (RESET_B'), which the model writer does
@@ -56,7 +58,9 @@ RELEASED_CHECKS := $(addprefix check-,$(CHECK_NAMES)) check-reset-domains-releas
 ECO_CHECK_TARGETS := $(addprefix check-eco-,$(CHECK_NAMES)) check-reset-domains-eco1
 ECO2_CHECK_TARGETS := $(addprefix check-eco2-,$(CHECK_NAMES)) check-reset-domains-eco2 check-eco2-assertions
 ECO3_CHECK_TARGETS += $(addprefix check-eco3-,$(CHECK_NAMES))
-ECO3_CHECK_TARGETS += check-reset-domains
+ECO3_CHECK_TARGETS += check-reset-domains-eco3
+ECO4_CHECK_TARGETS += $(addprefix check-eco4-,$(CHECK_NAMES))
+ECO4_CHECK_TARGETS += check-reset-domains
 CHECK_CASE_NAMES := scan-cut scan-swap reset-lost path-late clock-late write-clock-late hold-heavy utilization-dense \
   ir-over eco-scan-extra reset-domains-write-full reset-domains-eco1 reset-domains-eco2 reset-domains-small eco2-assertions
 
@@ -65,7 +69,7 @@ CHECK_CASE_NAMES := scan-cut scan-swap reset-lost path-late clock-late write-clo
 PENDING_CHECKS := check-reset-domains-released check-reset-domains-eco1 check-reset-domains-eco2
 
 .PHONY: checks check-cases checks-export checks-export-eco checks-export-eco2 $(RELEASED_CHECKS) $(ECO_CHECK_TARGETS) \
-  $(ECO2_CHECK_TARGETS) $(ECO3_CHECK_TARGETS) $(addprefix case-,$(CHECK_CASE_NAMES))
+  $(ECO2_CHECK_TARGETS) $(ECO3_CHECK_TARGETS) $(ECO4_CHECK_TARGETS) $(addprefix case-,$(CHECK_CASE_NAMES))
 
 # Run each target even after a failure, and count them. A failure of a target of the third list is
 # counted and named, and leaves the status alone.
@@ -84,7 +88,8 @@ define run_all
 endef
 
 checks:
-	$(call run_all,$(RELEASED_CHECKS) $(ECO_CHECK_TARGETS) $(ECO2_CHECK_TARGETS) $(ECO3_CHECK_TARGETS),checks,$(PENDING_CHECKS))
+	$(call run_all,$(RELEASED_CHECKS) $(ECO_CHECK_TARGETS) $(ECO2_CHECK_TARGETS) $(ECO3_CHECK_TARGETS) \
+	  $(ECO4_CHECK_TARGETS),checks,$(PENDING_CHECKS))
 
 check-cases:
 	$(call run_all,$(addprefix case-,$(CHECK_CASE_NAMES)),check-cases)
@@ -322,9 +327,12 @@ ECO1_SRAM_GROUP := u_lane0.u_sram_a0.u_macro.A_ADDR
 # set at edges at which the clk_cfg clear can land (design review E13). ECO 2 keeps it, ECO 3 removes it.
 SETTING_BANK_GROUP := with the stop low (for example u_control_regs.committed_.* -> u_setting_banks.
 
-# Judge ECO 3's netlist, which must pass, and the released, ECO 1 and ECO 2 netlists, which fail on the
-# faults that the pending list names
-check-reset-domains: lane-synth eco3-synth
+# Judge ECO 4's netlist, the one handed over, and ECO 3's, which must both pass, and the released, ECO 1
+# and ECO 2 netlists, which fail on the faults that the pending list names
+check-reset-domains: lane-synth eco4-synth
+	$(RESET_DOMAINS) $(ECO4_LEVEL)/synth.v
+
+check-reset-domains-eco3: lane-synth eco3-synth
 	$(RESET_DOMAINS) $(ECO3_LEVEL)/synth.v
 
 check-reset-domains-eco2: lane-synth eco2-synth
@@ -419,6 +427,49 @@ case-eco3-assertions: eco3-src
 	$(call check_fails,check-eco3-assertions,reload_ungated,$(CHECK_CASES)/eco3_assertions/check.log,\
 	  { $(call eco3_assertions,$(CHECK_CASES)/eco3_assertions/rtl,$(CHECK_CASES)/eco3_assertions); },\
 	  bank0_idle_at_cfg_clear)
+
+# The bench assertions of ECO 4, bound into ECO 4's patched bench and run in its three reset runs at
+# both grades: ECO 3's, and those of the record port and zone_event, which may change only at a rising
+# edge of their own clocks. The folder of the RTL copies, the runs' folder, and the runs where they are
+# not all three.
+ECO4_ASSERTION_RUNS := +test=reset_smp +test=reset_cfg +test=reset_disp
+ECO4_CHECK_TARGETS += check-eco4-assertions
+CHECK_CASE_NAMES += eco4-assertions
+.PHONY: check-eco4-assertions case-eco4-assertions
+
+define eco4_assertions
+	status=0; for grade in 137 160; do \
+	  BENCH_GRADE=$$([ $$grade = 160 ] && echo 160) BENCH_DESIGN=designs/zone_trigger_eco4.json \
+	  BENCH_MAIN="$(ECO4_LEVEL)/src/tb/zone_trigger_tb.sv $(ECO4_LEVEL)/src/tb/reset_assertions.sv" \
+	  BENCH_BUILD=$(2)/$$grade BENCH_JOBS=$(THREADS) $(if $(1),BENCH_RTL_DIR=$(1)) \
+	  tests/run_bench.sh $(or $(3),$(ECO4_ASSERTION_RUNS)) || status=1; \
+	done; [ $$status -eq 0 ]
+endef
+
+check-eco4-assertions: eco4-src
+	@$(call eco4_assertions,,$(ECO4_CHECKS)/assertions)
+
+# Two bad inputs, each run in the clk_smp reset alone, since the bench stops at the first failing
+# assertion. ECO 3's RTL must fail the record port's assertion, and ECO 4's RTL with zone_event gated
+# by the raw pin again must fail zone_event's.
+ECO4_ASSERTION_CASES := $(CHECK_CASES)/eco4_assertions
+ECO4_ZONE_EVENT_CASE := s/assign zone_event = zone_event_internal & smp_run;/assign zone_event = zone_event_internal \& rst_smp_n \& smp_run;/
+
+case-eco4-assertions: eco3-src eco4-src
+	@rm -rf $(ECO4_ASSERTION_CASES) && mkdir -p $(ECO4_ASSERTION_CASES)/eco3 $(ECO4_ASSERTION_CASES)/zone_event_pin
+	cp -r $(ECO3_LEVEL)/src/rtl $(ECO4_ASSERTION_CASES)/eco3/rtl
+	@! diff -rq $(ECO4_LEVEL)/src/rtl $(ECO4_ASSERTION_CASES)/eco3/rtl > /dev/null \
+	  || { echo "case-eco4-assertions: ECO 3's RTL does not differ from ECO 4's"; exit 1; }
+	$(call check_fails,check-eco4-assertions,eco3_rtl,$(ECO4_ASSERTION_CASES)/eco3/check.log,\
+	  { $(call eco4_assertions,$(ECO4_ASSERTION_CASES)/eco3/rtl,$(ECO4_ASSERTION_CASES)/eco3,+test=reset_smp); },\
+	  rec_valid_at_disp_edge)
+	cp -r $(ECO4_LEVEL)/src/rtl $(ECO4_ASSERTION_CASES)/zone_event_pin/rtl
+	sed -i '$(ECO4_ZONE_EVENT_CASE)' $(ECO4_ASSERTION_CASES)/zone_event_pin/rtl/zone_trigger.v
+	@! cmp -s $(ECO4_LEVEL)/src/rtl/zone_trigger.v $(ECO4_ASSERTION_CASES)/zone_event_pin/rtl/zone_trigger.v \
+	  || { echo "case-eco4-assertions: the RTL was not changed"; exit 1; }
+	$(call check_fails,check-eco4-assertions,zone_event_pin,$(ECO4_ASSERTION_CASES)/zone_event_pin/check.log,\
+	  { $(call eco4_assertions,$(ECO4_ASSERTION_CASES)/zone_event_pin/rtl,$(ECO4_ASSERTION_CASES)/zone_event_pin,\
+	  +test=reset_smp); },zone_event_at_smp_edge)
 
 # Time the top's one-cycle loops on its placement at the flow's period
 .PHONY: loop-timing
@@ -515,6 +566,12 @@ $(eval $(call eco_check_rules,eco2,$(ECO2_LEVEL),$(ECO2_CHECKS),$(ECO_LEVEL)/fin
 .PHONY: checks-export-eco3
 $(eval $(call eco_check_rules,eco3,$(ECO3_LEVEL),$(ECO3_CHECKS),$(ECO2_LEVEL)/final.v,$(ECO2_CHECKS)/chains.log,eco3-src,\
   lane-final eco3-final,rtl/reset_sequencer.v,constraints/zone_trigger_eco2.sdc))
+
+# ECO 4 starts from ECO 3, whose chain record ECO 3's scan check writes, and keeps ECO 2's RTL addition.
+# It keeps ECO 3's spare flops, tied and off the chains, which the scan check leaves out of its count.
+.PHONY: checks-export-eco4
+$(eval $(call eco_check_rules,eco4,$(ECO4_LEVEL),$(ECO4_CHECKS),$(ECO3_LEVEL)/final.v,$(ECO3_CHECKS)/chains.log,eco4-src,\
+  lane-final eco4-final,rtl/reset_sequencer.v,constraints/zone_trigger_eco4.sdc))
 
 # Spare flops in ECO 2's exported top. A cluster whose flops have their clock pins tied must be left out
 # of the count and pass the shift, and a spare flop of the cluster clocked from clk_smp but on no chain
