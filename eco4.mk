@@ -36,11 +36,11 @@ $(ECO4)/%: export DESIGN := zone_trigger
 $(ECO4)/%: export LEVEL_DIR := $(ECO4)
 $(ECO4)/%: export SDC_FILE := $(ECO4_SDC)
 $(ECO4)/%: export MACRO_LEFS := $(TOP_SRAM_LEF) $(LANE)/zone_lane.lef
-$(ECO4)/%: export MACRO_LIBS := $(TOP_SRAM_LIB) $(LANE)/zone_lane_slow.lib
+$(ECO4)/%: export MACRO_LIBS := $(TOP_SRAM_LIB) $(LANE_LAYOUT)/zone_lane_slow.lib
 $(ECO4)/%: export BLACK_BOXES := zone_lane
-$(ECO4)/%: export FAST_LIBS := $(CELL_LIB_fast) $(TOP_SRAM_LIB_fast) $(LANE)/zone_lane_fast.lib
+$(ECO4)/%: export FAST_LIBS := $(CELL_LIB_fast) $(TOP_SRAM_LIB_fast) $(LANE_LAYOUT)/zone_lane_fast.lib
 
-$(ECO4)/synth.inputs: $(ECO4_SRC)/applied $(TOP_SDC) tools/synth.tcl $(CELL_LIB) $(TOP_SRAM_LIB) $(LANE)/zone_lane_slow.lib FORCE
+$(ECO4)/synth.inputs: $(ECO4_SRC)/applied $(TOP_SDC) tools/synth.tcl $(CELL_LIB) $(TOP_SRAM_LIB) $(LANE_LAYOUT)/zone_lane_slow.lib FORCE
 	$(call stamp,$(ECO4_RTL) $(filter-out FORCE $(ECO4_SRC)/applied,$^),$(notdir $(ECO4_RTL)) synthesis at $(SYNTH_PERIOD) ns,)
 
 $(ECO4)/synth.v: $(ECO4)/synth.inputs
@@ -73,7 +73,7 @@ $(ECO4)/eco_edits.tcl: $(ECO4)/cones.inputs
 	@grep "changed\|copy\|gates put\|moved to another" $(ECO4)/logs/cones.log
 
 # Edit ECO 3's routed top as ECO 2 edited ECO 1's
-ECO4_BACK := $(TOP_FLOW) $(ECO4_SDC_FILES) flow/zone_trigger/corners.tcl $(LANE_VIEWS) $(TOP_SRAM_LIB_fast) \
+ECO4_BACK := $(TOP_FLOW) $(ECO4_SDC_FILES) flow/zone_trigger/corners.tcl $(LANE_LAYOUT_VIEWS) $(TOP_SRAM_LIB_fast) \
   flow/eco_edit.tcl flow/zone_trigger/eco4.tcl
 
 $(ECO4)/edit.inputs: $(ECO4_START)/final.odb $(ECO4)/eco_edits.tcl $(ECO4_BACK) FORCE
@@ -122,8 +122,12 @@ $(ECO4)/region.inputs: $(ECO4)/final.def flow/eco_picture.py FORCE
 $(ECO4)/eco_region.png: $(ECO4)/region.inputs
 	$(PYTHON_EXE) flow/eco_picture.py $(ECO4)/final.def $(ECO4)/eco_cells.txt $@ $(CELL_LEF) $(TOP_SRAM_LEF) $(LANE)/zone_lane.lef
 
-# Time the worst paths through the new cells at each grade's period, on the flow's scaled extraction
-$(ECO4)/paths.inputs: $(ECO4)/final.odb tests/eco_paths.tcl $(ECO4_SDC_FILES) FORCE
+# Time the worst paths through the new cells at each grade's period, on the flow's scaled extraction,
+# with the lane's views on scaled wires, as sign-off times them
+$(ECO4)/eco_paths.txt: private export MACRO_LIBS := $(TOP_SRAM_LIB) $(LANE)/zone_lane_slow.lib
+$(ECO4)/eco_paths.txt: private export FAST_LIBS := $(CELL_LIB_fast) $(TOP_SRAM_LIB_fast) $(LANE)/zone_lane_fast.lib
+
+$(ECO4)/paths.inputs: $(ECO4)/final.odb tests/eco_paths.tcl $(ECO4_SDC_FILES) $(LANE_VIEWS) FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(ECO4)/final.spef $(ECO4)/eco_cells.txt)
 
 $(ECO4)/eco_paths.txt: $(ECO4)/paths.inputs

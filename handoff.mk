@@ -15,7 +15,7 @@ LANE_SPEFS := $(foreach corner,$(SPEF_CORNERS),$(LANE_HANDOFF)/zone_lane_$(corne
 TOP_SPEFS := $(foreach corner,$(SPEF_CORNERS),$(TOP_HANDOFF)/zone_trigger_$(corner).spef)
 TOP_VIEWS := $(TOP)/zone_trigger.lef $(TOP)/zone_trigger_slow.lib $(TOP)/zone_trigger_typ.lib $(TOP)/zone_trigger_fast.lib
 
-.PHONY: handoff top-views eco-views eco2-views eco3-views signoff skew-table hold-report
+.PHONY: handoff top-views eco-views eco2-views eco3-views eco4-views signoff skew-table hold-report
 
 # Level settings of the hand-off sessions, as in the stages
 $(LANE_HANDOFF)/%: export DESIGN := zone_lane
@@ -85,12 +85,20 @@ $(TOP)/views_sdc.inputs $(ECO_LEVEL)/views_sdc.inputs: $(TOP_SDC) FORCE
 $(TOP)/views.sdc $(ECO_LEVEL)/views.sdc: %/views.sdc: %/views_sdc.inputs
 	grep -v '^set_driving_cell' $(TOP_SDC) > $@
 
-# ECO 2's views take its own constraints after the released ones, in one file, and ECO 3's the same
-$(ECO2_LEVEL)/views_sdc.inputs $(ECO3_LEVEL)/views_sdc.inputs: $(TOP_SDC) constraints/zone_trigger_eco2_ports.sdc FORCE
+# ECO 2's views take its own constraints after the released ones, in one file, and ECO 3's the same.
+# ECO 4's take the AXI4-Lite bound alone.
+$(ECO2_LEVEL)/views_sdc.inputs $(ECO3_LEVEL)/views_sdc.inputs: $(TOP_SDC) constraints/zone_trigger_axi_reset.sdc \
+  constraints/zone_trigger_eco2_ports.sdc FORCE
 	$(call stamp,$(filter-out FORCE,$^))
 
 $(ECO2_LEVEL)/views.sdc $(ECO3_LEVEL)/views.sdc: %/views.sdc: %/views_sdc.inputs
-	cat $(TOP_SDC) constraints/zone_trigger_eco2_ports.sdc | grep -v '^set_driving_cell' > $@
+	cat $(TOP_SDC) constraints/zone_trigger_axi_reset.sdc constraints/zone_trigger_eco2_ports.sdc | grep -v '^set_driving_cell' > $@
+
+$(ECO4_LEVEL)/views_sdc.inputs: $(TOP_SDC) constraints/zone_trigger_axi_reset.sdc FORCE
+	$(call stamp,$(filter-out FORCE,$^))
+
+$(ECO4_LEVEL)/views.sdc: $(ECO4_LEVEL)/views_sdc.inputs
+	cat $(TOP_SDC) constraints/zone_trigger_axi_reset.sdc | grep -v '^set_driving_cell' > $@
 
 # Write the top's abstract and one timing view a corner, each corner in a session of its own with the
 # lanes' view and the scaled wires of that corner. A timing view holds arcs and checks but no clock
@@ -187,27 +195,30 @@ $(eval $(call eco_handoff_rules,eco,$(HANDOFF)/zone_trigger_eco1,$(ECO_LEVEL)))
 $(eval $(call eco_handoff_rules,eco2,$(HANDOFF)/zone_trigger_eco2,$(ECO2_LEVEL),constraints/zone_trigger_eco2.sdc,\
   constraints/zone_trigger_eco2_ports.sdc))
 $(eval $(call eco_handoff_rules,eco3,$(HANDOFF)/zone_trigger_eco3,$(ECO3_LEVEL),constraints/zone_trigger_eco2.sdc,\
-  constraints/zone_trigger_eco2_ports.sdc))
+  constraints/zone_trigger_axi_reset.sdc constraints/zone_trigger_eco2_ports.sdc))
+$(eval $(call eco_handoff_rules,eco4,$(HANDOFF)/zone_trigger_eco4,$(ECO4_LEVEL),constraints/zone_trigger_eco4.sdc,\
+  constraints/zone_trigger_axi_reset.sdc))
 
-# ECO 3's database is the one handed over. The released top's and the earlier ECOs' folders keep the
-# views of their releases.
+# ECO 4's database is the one handed over. The released top's and the earlier ECOs' folders keep their
+# layouts, with views written on sign-off's wires.
 HANDOFF_SDCS := $(foreach mode,$(MODES),$(LANE_HANDOFF)/zone_lane_$(mode).sdc $(LANE_HANDOFF)/zone_lane_$(mode)_160.sdc \
   $(TOP_HANDOFF)/zone_trigger_$(mode).sdc $(TOP_HANDOFF)/zone_trigger_$(mode)_160.sdc)
 HANDOFF_FILES := $(LANE_COPIES) $(LANE_SPEFS) $(filter $(LANE_HANDOFF)/%,$(HANDOFF_SDCS)) \
   $(TOP_COPIES) $(TOP_SPEFS) $(filter $(TOP_HANDOFF)/%,$(HANDOFF_SDCS)) \
-  $(eco_COPIES) $(eco_SPEFS) $(eco_SDCS) $(eco2_COPIES) $(eco2_SPEFS) $(eco2_SDCS) $(eco3_COPIES) $(eco3_SPEFS) $(eco3_SDCS)
+  $(eco_COPIES) $(eco_SPEFS) $(eco_SDCS) $(eco2_COPIES) $(eco2_SPEFS) $(eco2_SDCS) $(eco3_COPIES) $(eco3_SPEFS) $(eco3_SDCS) \
+  $(eco4_COPIES) $(eco4_SPEFS) $(eco4_SDCS)
 
 handoff: $(HANDOFF_FILES)
 	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF)"
 	@cd $(HANDOFF) && ls -l $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES)) | awk '{ printf "%14d  %s\n", $$5, $$9 }'
 
-# Build both levels and the three ECOs of the top, sign each configuration off one after the other, run
+# Build both levels and the four ECOs of the top, sign each configuration off one after the other, run
 # the project's checks on the released and the ECO databases, and list every verdict. A top's levels check
 # reads its grade's lane run, so the lanes go before the tops. It finds the lane's GDS among the files
 # that the lane's run recorded, and a run records only files inside the checkout, so BUILD must lie
 # there (a link to another folder will do).
 SIGNOFF_CONFIGS := $(GRADE_137_CONFIGS) $(GRADE_160_CONFIGS) zone_trigger_eco1 zone_trigger_eco1_160 zone_trigger_eco2 \
-  zone_trigger_eco2_160 zone_trigger_eco3 zone_trigger_eco3_160
+  zone_trigger_eco2_160 zone_trigger_eco3 zone_trigger_eco3_160 zone_trigger_eco4 zone_trigger_eco4_160
 
 # The spare base is not handed over, and sign-off judges it by its frozen and goals checks alone, in a
 # partial run. Its verdict stays PARTIAL and counts as a pass only when those checks pass. The goals
@@ -243,10 +254,13 @@ $(BUILD)/signoff/zone_trigger_eco2.inputs $(BUILD)/signoff/zone_trigger_eco2_160
   $(ECO2_LEVEL)/final.def $(ECO2_LEVEL)/final.gds $(ECO2_LEVEL)/src.inputs $(ECO_LEVEL)/final.def $(SIGNOFF_LANE_FILES)
 $(BUILD)/signoff/zone_trigger_eco3.inputs $(BUILD)/signoff/zone_trigger_eco3_160.inputs: $(ECO3_LEVEL)/synth.v \
   $(ECO3_LEVEL)/final.def $(ECO3_LEVEL)/final.gds $(ECO3_LEVEL)/src.inputs $(ECO3_SPARE_DEF) $(SIGNOFF_LANE_FILES)
+$(BUILD)/signoff/zone_trigger_eco4.inputs $(BUILD)/signoff/zone_trigger_eco4_160.inputs: $(ECO4_LEVEL)/synth.v \
+  $(ECO4_LEVEL)/final.def $(ECO4_LEVEL)/final.gds $(ECO4_LEVEL)/src.inputs $(ECO3_LEVEL)/final.def $(SIGNOFF_LANE_FILES)
 $(BUILD)/signoff/zone_trigger.inputs $(BUILD)/signoff/zone_trigger_eco1.inputs $(BUILD)/signoff/zone_trigger_eco2.inputs \
-  $(BUILD)/signoff/zone_trigger_eco3.inputs: $(LANE_SIGNOFF)
+  $(BUILD)/signoff/zone_trigger_eco3.inputs $(BUILD)/signoff/zone_trigger_eco4.inputs: $(LANE_SIGNOFF)
 $(BUILD)/signoff/zone_trigger_160.inputs $(BUILD)/signoff/zone_trigger_eco1_160.inputs \
-  $(BUILD)/signoff/zone_trigger_eco2_160.inputs $(BUILD)/signoff/zone_trigger_eco3_160.inputs: $(LANE_160_SIGNOFF)
+  $(BUILD)/signoff/zone_trigger_eco2_160.inputs $(BUILD)/signoff/zone_trigger_eco3_160.inputs \
+  $(BUILD)/signoff/zone_trigger_eco4_160.inputs: $(LANE_160_SIGNOFF)
 
 # The spare base's configuration includes the top's limits and reads ECO 2's design and netlist, the
 # spare base's DEF and ECO 2's DEF, which its frozen check starts from
@@ -282,7 +296,8 @@ $(BUILD)/signoff/%/report.json: $(BUILD)/signoff/%.inputs
 # inputs are unchanged keeps the verdict in its log.
 DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
 signoff: $(LANE)/final.gds $(LANE_VIEWS) $(TOP)/final.gds $(ECO_LEVEL)/final.gds $(ECO_LEVEL)/synth.v $(ECO2_LEVEL)/final.gds \
-  $(ECO2_LEVEL)/synth.v $(ECO3_SPARE_DEF) $(ECO3_LEVEL)/final.gds $(ECO3_LEVEL)/synth.v
+  $(ECO2_LEVEL)/synth.v $(ECO3_SPARE_DEF) $(ECO3_LEVEL)/final.gds $(ECO3_LEVEL)/synth.v $(ECO4_LEVEL)/final.gds \
+  $(ECO4_LEVEL)/synth.v
 	@case "$(abspath $(BUILD))" in "$(CURDIR)"/*) ;; \
 	  *) echo "signoff: BUILD ($(BUILD)) lies outside the checkout, where the top cannot find the lane's run"; exit 1;; esac
 	@mkdir -p $(BUILD)/signoff && rm -f $(SIGNOFF_VERDICTS)
@@ -304,15 +319,16 @@ signoff: $(LANE)/final.gds $(LANE_VIEWS) $(TOP)/final.gds $(ECO_LEVEL)/final.gds
 	  esac; \
 	  printf '%-24s %s\n' $$config "$$verdict" >> $(SIGNOFF_VERDICTS); \
 	done
-	@$(if $(DRY_RUN),exit 0;) echo "signoff: project checks of the released, ECO 1, ECO 2 and ECO 3 databases at" \
+	@$(if $(DRY_RUN),exit 0;) echo "signoff: project checks of the released and the four ECO databases at" \
 	  "$(CHECK_PERIODS) ns, log $(BUILD)/signoff/checks.log"; \
 	$(MAKE) --no-print-directory checks > $(BUILD)/signoff/checks.log 2>&1; \
 	count=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(BUILD)/signoff/checks.log | tail -1); \
 	failures=$$(sed -n 's/^checks: failed://p' $(BUILD)/signoff/checks.log | tail -1); \
-	for check in $(RELEASED_CHECKS) $(ECO_CHECK_TARGETS) $(ECO2_CHECK_TARGETS) $(ECO3_CHECK_TARGETS); do \
-	  case " $(ECO3_CHECK_TARGETS) " in *" $$check "*) database=zone_trigger_eco3;; \
+	for check in $(RELEASED_CHECKS) $(ECO_CHECK_TARGETS) $(ECO2_CHECK_TARGETS) $(ECO3_CHECK_TARGETS) $(ECO4_CHECK_TARGETS); do \
+	  case " $(ECO4_CHECK_TARGETS) " in *" $$check "*) database=zone_trigger_eco4;; \
+	    *) case " $(ECO3_CHECK_TARGETS) " in *" $$check "*) database=zone_trigger_eco3;; \
 	    *) case " $(ECO2_CHECK_TARGETS) " in *" $$check "*) database=zone_trigger_eco2;; \
-	    *) case " $(ECO_CHECK_TARGETS) " in *" $$check "*) database=zone_trigger_eco1;; *) database=released;; esac;; esac;; esac; \
+	    *) case " $(ECO_CHECK_TARGETS) " in *" $$check "*) database=zone_trigger_eco1;; *) database=released;; esac;; esac;; esac;; esac; \
 	  if [ -z "$$count" ]; then result="not run to the end"; \
 	  elif echo " $$failures " | grep -q " $$check "; then \
 	    case " $(PENDING_CHECKS) " in *" $$check "*) result="FAIL, pending";; *) result=FAIL;; esac; \
@@ -327,7 +343,7 @@ signoff: $(LANE)/final.gds $(LANE_VIEWS) $(TOP)/final.gds $(ECO_LEVEL)/final.gds
 	echo "$$passed passed, $$((total - passed)) failed, $$pending of them pending"; \
 	[ $$((passed + pending)) -eq $$total ] && \
 	  [ $$total -eq $(words $(SIGNOFF_CONFIGS) $(PARTIAL_CONFIGS) $(RELEASED_CHECKS) $(ECO_CHECK_TARGETS) $(ECO2_CHECK_TARGETS) \
-	  $(ECO3_CHECK_TARGETS)) ]
+	  $(ECO3_CHECK_TARGETS) $(ECO4_CHECK_TARGETS)) ]
 
 # Skew schedule table: each mode, corner and grade of the lane alone and of the top with its four
 # lanes in a session of its own, then the document. The clock figures must agree between the grades,
