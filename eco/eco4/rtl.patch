@@ -1,6 +1,6 @@
 diff -ruN a/rtl/record_queue.v b/rtl/record_queue.v
---- a/rtl/record_queue.v	2026-12-22 06:25:21.853576713 +0000
-+++ b/rtl/record_queue.v	2026-12-22 06:25:21.858982223 +0000
+--- a/rtl/record_queue.v	2026-12-22 07:00:19.814988100 +0000
++++ b/rtl/record_queue.v	2026-12-22 07:00:19.827920681 +0000
 @@ -7,7 +7,10 @@
      input  wire [57:0] push_a_data,
      input  wire        push_b_valid,
@@ -12,7 +12,7 @@ diff -ruN a/rtl/record_queue.v b/rtl/record_queue.v
      input  wire        fifo_room,
      output wire        fifo_write,
      output wire [57:0] fifo_write_data,
-@@ -20,14 +23,39 @@
+@@ -20,13 +23,38 @@
      reg  [2:0]   count;
      wire [231:0] entry_data;
  
@@ -42,22 +42,21 @@ diff -ruN a/rtl/record_queue.v b/rtl/record_queue.v
 +
 +    assign fifo_run = fifo_run_q;
 +
-+    // Synchronize the same reset, and the FIFO's stop, for the queue.
++    // Synchronize the same reset for the queue, and clear it while the FIFO is stopped.
 +    // The two synchronizers may resolve a display reset one edge apart. A record written at the edge
 +    // between them is lost with the FIFO and counted with the last three writes.
      wire fifo_write_ready;
  
      sync_bit u_fifo_write_reset_sync (
          .clk   (clk),
-         .rst_n (rst_n),
--        .d     (rst_fifo_wr_n),
-+        .d     (rst_fifo_wr_n & fifo_run_q),
+-        .rst_n (rst_n),
++        .rst_n (rst_n & fifo_run_q),
+         .d     (rst_fifo_wr_n),
          .q     (fifo_write_ready)
      );
- 
 diff -ruN a/rtl/reset_sequencer.v b/rtl/reset_sequencer.v
---- a/rtl/reset_sequencer.v	2026-12-22 06:25:21.852658941 +0000
-+++ b/rtl/reset_sequencer.v	2026-12-22 06:25:21.859116916 +0000
+--- a/rtl/reset_sequencer.v	2026-12-22 07:00:19.810052672 +0000
++++ b/rtl/reset_sequencer.v	2026-12-22 07:00:19.831776805 +0000
 @@ -1,5 +1,7 @@
  // Reset stop and clear sequencer
 -module reset_sequencer (
@@ -86,8 +85,8 @@ diff -ruN a/rtl/reset_sequencer.v b/rtl/reset_sequencer.v
  
      // Hold the stop and the clear inactive in scan so that shift reaches every flop
 diff -ruN a/rtl/trigger_back.v b/rtl/trigger_back.v
---- a/rtl/trigger_back.v	2026-12-22 06:25:21.852781802 +0000
-+++ b/rtl/trigger_back.v	2026-12-22 06:25:21.857917666 +0000
+--- a/rtl/trigger_back.v	2026-12-22 07:00:19.810566155 +0000
++++ b/rtl/trigger_back.v	2026-12-22 07:00:19.825644982 +0000
 @@ -39,7 +39,8 @@
      output wire [63:0] rec_data,
      output wire        rec_valid,
@@ -134,8 +133,8 @@ diff -ruN a/rtl/trigger_back.v b/rtl/trigger_back.v
      // Pass the records to clk_disp, writing none from the clk_smp stop
      wire [57:0] fifo_read_data;
 diff -ruN a/rtl/zone_trigger.v b/rtl/zone_trigger.v
---- a/rtl/zone_trigger.v	2026-12-22 06:25:21.852933667 +0000
-+++ b/rtl/zone_trigger.v	2026-12-22 06:25:21.858433323 +0000
+--- a/rtl/zone_trigger.v	2026-12-22 07:00:19.811483436 +0000
++++ b/rtl/zone_trigger.v	2026-12-22 07:00:19.826376294 +0000
 @@ -79,11 +79,9 @@
      wire smp_ports_open;
      wire cfg_ports_open;
