@@ -820,19 +820,34 @@ class Check:
     # a reset, of a source that a pin outside its own domain clears
     def find_crossings(self):
         self.crossings = []
-        synchronized = 0
+        synchronized = clocked = 0
         for reader, index, pin, reads, data_pins in self.readers:
             own = self.own_pins(index, pin)
+            clock = self.clock_of[index][0] if pin is None else self.macro_clock(index, pin)[0]
             for source in self.design.cone(reads):
                 owner = self.design.owner[source]
                 if owner not in self.reset_of or self.raw_of[owner].keys() == own \
                         or index in self.unreset_domain and self.raw_of[owner].keys() <= own:
                     continue
-                if self.first_stage(index, data_pins, source):
+                if not self.raw_of[owner] and self.asserted_on(owner) == {clock}:
+                    clocked += 1
+                elif self.first_stage(index, data_pins, source):
                     synchronized += 1
                 else:
                     self.crossings.append((reader, index, pin, reads, source, owner))
         say(f'{counted(synchronized, "read")} accepted as synchronizer first stages')
+        say(f'{counted(clocked, "read")} of sources that only flops on the reader\'s clock reset, timed as data')
+
+    # The clocks of the flops whose outputs reach a source's reset pins, or None where another driver
+    # does. A source that only flops reset, each on a clock edge, changes only after those edges.
+    def asserted_on(self, owner):
+        clocks = set()
+        for net in self.reset_of[owner]:
+            driver = self.design.owner[net]
+            if driver is None or driver not in self.clock_of:
+                return None
+            clocks.add(self.clock_of[driver][0])
+        return clocks
 
     # Check the rules' entries against the sequencers
     def check_stops(self):
