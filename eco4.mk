@@ -67,7 +67,7 @@ $(ECO4)/cones.inputs: $(ECO4_START)/final.v $(ECO4_START)/final.def $(ECO4)/synt
 	$(call stamp,$(filter-out FORCE,$^),$(ECO4_SCOPE))
 
 $(ECO4)/eco_edits.tcl: $(ECO4)/cones.inputs
-	$(PYTHON_EXE) flow/eco_cones.py --prefix eco4 --substitute --register-anchors $(ECO4_SCOPE) $(ECO4_START)/final.v $(ECO4_START)/final.def \
+	$(PYTHON_EXE) flow/eco_cones.py --prefix eco4 --substitute --register-anchors --ports-copied $(ECO4_SCOPE) $(ECO4_START)/final.v $(ECO4_START)/final.def \
 	  $(ECO4)/synth.v $(CELL_LIB) $@ $(ECO4)/eco_cones.txt $(ECO4_LEFS) > $(ECO4)/logs/cones.log 2>&1 \
 	  || { tail -5 $(ECO4)/logs/cones.log; exit 1; }
 	@grep "changed\|copy\|gates put\|moved to another" $(ECO4)/logs/cones.log

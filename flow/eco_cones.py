@@ -5,7 +5,8 @@ patched synthesized netlists, and write the cells and connections that carry the
 into the released routed top, as Tcl lists for the ECO stage.
 
 usage: eco_cones.py [--prefix NAME] [--substitute] [--register-anchors] [--scope-cells] [--helper-gates]
-                    [--fanout-room] SCOPE RELEASED.v RELEASED.def PATCHED.v LIBERTY OUT.tcl REPORT.txt LEF...
+                    [--fanout-room] [--ports-copied] SCOPE RELEASED.v RELEASED.def PATCHED.v LIBERTY OUT.tcl
+                    REPORT.txt LEF...
 
 NAME starts the names of the new cells and nets (eco1 by default). With --substitute, one gate is
 put into a released net wherever that gives changed pins their patched logic. SCOPE lists the
@@ -15,7 +16,9 @@ it lies in that scope or reads a register of it, or with --scope-cells only wher
 scope, which keeps the arithmetic that reads the scope's registers from the solver. With
 --helper-gates, a changed pin may also be rectified by one gate whose other input is a new
 two-input gate over released nets that carry functions of the pin's patched logic. With
---fanout-room, no released net at the library's fanout limit takes a new load. Elsewhere, the logic of the same RTL over the same
+--fanout-room, no released net at the library's fanout limit takes a new load. With --ports-copied, an
+output port takes its patched logic whole, never a gate over its released logic, so that no input that
+the patch takes out of a port's logic keeps a path to it. Elsewhere, the logic of the same RTL over the same
 registers is taken as unchanged, which the equivalence check of sign-off proves.
 """
 
@@ -1098,6 +1101,7 @@ def main():
     prefix = "eco1"
     substitute_gates = False
     register_anchors = False
+    ports_copied = False
     while arguments and arguments[0].startswith("--"):
         if arguments[0] == "--prefix":
             prefix = arguments[1]
@@ -1119,6 +1123,9 @@ def main():
             arguments = arguments[1:]
         elif arguments[0] == "--register-anchors":
             register_anchors = True
+            arguments = arguments[1:]
+        elif arguments[0] == "--ports-copied":
+            ports_copied = True
             arguments = arguments[1:]
         else:
             raise SystemExit(__doc__)
@@ -1215,7 +1222,8 @@ def main():
     new_resets = [end for end in resets if end not in reference]
 
     # Rectify each changed pin with one gate on its released logic where one will do
-    rectified = rectify(data, patched_ends, released_ends, patched_cones, released_cones, released, locations)
+    rectified = rectify([end for end in data if not (ports_copied and end[0] == "port")], patched_ends,
+                        released_ends, patched_cones, released_cones, released, locations)
     data = [end for end in data if end not in rectified]
     progress(f"{len(rectified)} pins rectified with one gate on their released logic")
 

@@ -453,7 +453,7 @@ check-eco4-assertions: eco4-src
 # assertion. ECO 3's RTL must fail the record port's assertion, and ECO 4's RTL with zone_event gated
 # by the raw pin again must fail zone_event's.
 ECO4_ASSERTION_CASES := $(CHECK_CASES)/eco4_assertions
-ECO4_ZONE_EVENT_CASE := s/assign zone_event = zone_event_internal & smp_run;/assign zone_event = zone_event_internal \& rst_smp_n \& smp_run;/
+ECO4_ZONE_EVENT_CASE := s/assign zone_event = zone_event_internal;/assign zone_event = zone_event_internal \& rst_smp_n;/
 
 case-eco4-assertions: eco3-src eco4-src
 	@rm -rf $(ECO4_ASSERTION_CASES) && mkdir -p $(ECO4_ASSERTION_CASES)/eco3 $(ECO4_ASSERTION_CASES)/zone_event_pin

@@ -1,6 +1,6 @@
 diff -ruN a/tb/reset_assertions.sv b/tb/reset_assertions.sv
---- a/tb/reset_assertions.sv	2026-12-22 06:00:19.103237756 +0000
-+++ b/tb/reset_assertions.sv	2026-12-22 06:00:19.110228560 +0000
+--- a/tb/reset_assertions.sv	2026-12-22 07:08:00.244083144 +0000
++++ b/tb/reset_assertions.sv	2026-12-22 07:08:00.248167696 +0000
 @@ -100,6 +100,42 @@
                    cfg_clear_edges, bank0_reload, start_reload);
    end
@@ -45,8 +45,8 @@ diff -ruN a/tb/reset_assertions.sv b/tb/reset_assertions.sv
    // SRAM output, while u_rst_fifo_rd is asserted must never be delivered.
    bit fetched_in_reset = 1'b0;
 diff -ruN a/tb/zone_trigger_tb.sv b/tb/zone_trigger_tb.sv
---- a/tb/zone_trigger_tb.sv	2026-12-22 06:00:19.103529543 +0000
-+++ b/tb/zone_trigger_tb.sv	2026-12-22 06:00:19.110868040 +0000
+--- a/tb/zone_trigger_tb.sv	2026-12-22 07:08:00.244368549 +0000
++++ b/tb/zone_trigger_tb.sv	2026-12-22 07:08:00.254570127 +0000
 @@ -221,8 +221,8 @@
      int seed;
      if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 7.272;
@@ -68,8 +68,8 @@ diff -ruN a/tb/zone_trigger_tb.sv b/tb/zone_trigger_tb.sv
 +  // Sample the outputs that each reset pin gates, every 16th of a clk_smp period until edge R1+1 of a
 +  // reset that an edge of the domain's clock has taken, or until the pin rises after a pulse that no
 +  // edge has taken. The AXI readies and valids are sampled from 1 ps after rst_cfg_n falls, and
-+  // zone_event from 1 ps after the second clk_smp edge after rst_smp_n falls, the edge after which
-+  // the stop falls.
++  // zone_event from 1 ps after the third clk_smp edge after rst_smp_n falls, the first that sees the
++  // stop.
    /* verilator lint_off ZERODLY */
    initial begin
      wait (loaded);
@@ -77,7 +77,7 @@ diff -ruN a/tb/zone_trigger_tb.sv b/tb/zone_trigger_tb.sv
      forever begin
        @(negedge rst_smp_n);
        smp_fall_ns = $realtime;
-+      repeat (2) @(posedge clk_smp);
++      repeat (3) @(posedge clk_smp);
        #0.001;
        while (!rst_smp_n || smp_edges < 2) begin
          if (zone_event !== 1'b0)

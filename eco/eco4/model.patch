@@ -1,6 +1,6 @@
 diff -ruN a/model/make_cases.py b/model/make_cases.py
---- a/model/make_cases.py	2026-12-22 06:00:19.065539958 +0000
-+++ b/model/make_cases.py	2026-12-22 06:00:19.069729767 +0000
+--- a/model/make_cases.py	2026-12-22 07:08:00.209804319 +0000
++++ b/model/make_cases.py	2026-12-22 07:08:00.216675880 +0000
 @@ -849,7 +849,7 @@
      # Reset in mid-waveform, start again at edge R1+2
      reset_at = 6 * 256 + 200
@@ -20,8 +20,8 @@ diff -ruN a/model/make_cases.py b/model/make_cases.py
          first = exact(b, reset_at + 2 * MARGIN, "read", CNT_EVENTS)
          cycle = b.stream(release + 1, pack(HIT_SAMPLES))
 diff -ruN a/model/zone_model.py b/model/zone_model.py
---- a/model/zone_model.py	2026-12-22 06:00:19.066097654 +0000
-+++ b/model/zone_model.py	2026-12-22 06:00:19.069928039 +0000
+--- a/model/zone_model.py	2026-12-22 07:08:00.212154688 +0000
++++ b/model/zone_model.py	2026-12-22 07:08:00.217213879 +0000
 @@ -31,7 +31,9 @@
  # Margins around anything whose exact cycle the design may place freely
  MARGIN = 24
@@ -33,24 +33,23 @@ diff -ruN a/model/zone_model.py b/model/zone_model.py
  
  # The bench asserts rst_disp_n a quarter period after a falling clk_smp edge, or up to three
  # sixteenths of a period later, so the write side's synchronizer always takes the low level at the
-@@ -1097,13 +1099,16 @@
+@@ -1097,14 +1099,15 @@
              self.pending_set = None
  
      def smp_fall(self, time, episode):
 -        # zone_event stays low from the fall of the pin until the release, as every output of a domain
 -        # in reset. Counts up to the stop stay readable, and every counter reads 0 from the first edge
 -        # that sees the stop. Records after the fall are lost with the FIFO.
-+        # Since ECO 4 the clk_smp stop gates zone_event, so an event raised before the edge after
-+        # which the stop falls reaches the port, and later ones are only counted. Counts up to the
-+        # stop stay readable, and every counter reads 0 from the first edge that sees the stop.
++        # Since ECO 4 zone_event's register takes no event from the first edge that sees the clk_smp
++        # stop, so an event up to the edge after which the stop falls reaches the port. Counts up to
++        # the stop stay readable, and every counter reads 0 from the first edge that sees the stop.
 +        # Records after the fall are lost with the FIFO.
          self.settle(time)
          kept = []
          for when, _, kind, payload in self.future:
--            if kind == "event" and when <= episode.stop:
-+            if kind == "event" and when < episode.stop:
+             if kind == "event" and when <= episode.stop:
+-                kept.append((when, "count", ("events", 1)))
 +                kept.append((when, kind, payload))
-+            elif kind == "event" and when == episode.stop:
-                 kept.append((when, "count", ("events", 1)))
              elif kind == "count" and when <= episode.stop:
                  kept.append((when, kind, payload))
+         self.future = []

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/record_queue.v b/rtl/record_queue.v
---- a/rtl/record_queue.v	2026-12-22 07:00:19.814988100 +0000
-+++ b/rtl/record_queue.v	2026-12-22 07:00:19.827920681 +0000
+--- a/rtl/record_queue.v	2026-12-22 07:08:00.166775831 +0000
++++ b/rtl/record_queue.v	2026-12-22 07:08:00.172076575 +0000
 @@ -7,7 +7,10 @@
      input  wire [57:0] push_a_data,
      input  wire        push_b_valid,
@@ -54,39 +54,9 @@ diff -ruN a/rtl/record_queue.v b/rtl/record_queue.v
          .d     (rst_fifo_wr_n),
          .q     (fifo_write_ready)
      );
-diff -ruN a/rtl/reset_sequencer.v b/rtl/reset_sequencer.v
---- a/rtl/reset_sequencer.v	2026-12-22 07:00:19.810052672 +0000
-+++ b/rtl/reset_sequencer.v	2026-12-22 07:00:19.831776805 +0000
-@@ -1,5 +1,7 @@
- // Reset stop and clear sequencer
--module reset_sequencer (
-+module reset_sequencer #(
-+    parameter SAMPLE_PIN = 1
-+) (
-     input  wire clk,
-     input  wire rst_n_in,
-     input  wire scan_mode,
-@@ -29,11 +31,13 @@
-         stage2_q <= next_run | delay_q[1];
-     end
- 
--    // Open the domain's ports only while the first stage and the stop both would be high. The pin is
--    // taken here directly, so that the flop can sit beside the ports: a late sample of a falling pin
--    // is masked by the pin itself at the port gate, and at a release the stop holds the flop low.
-+    // Open the domain's ports only while the first stage and the stop both would be high. With
-+    // SAMPLE_PIN the pin is taken here directly, so that the flop can sit beside the ports: a late
-+    // sample of a falling pin is masked by the pin itself at the port gate, and at a release the stop
-+    // holds the flop low. Without it the flop is a copy of the stop beside the ports, for ports that
-+    // the pin does not gate.
-     always @(posedge clk) begin
--        open_q <= rst_n_in & next_run;
-+        open_q <= (rst_n_in | (SAMPLE_PIN == 0)) & next_run;
-     end
- 
-     // Hold the stop and the clear inactive in scan so that shift reaches every flop
 diff -ruN a/rtl/trigger_back.v b/rtl/trigger_back.v
---- a/rtl/trigger_back.v	2026-12-22 07:00:19.810566155 +0000
-+++ b/rtl/trigger_back.v	2026-12-22 07:00:19.825644982 +0000
+--- a/rtl/trigger_back.v	2026-12-22 07:08:00.165731893 +0000
++++ b/rtl/trigger_back.v	2026-12-22 07:08:00.170532228 +0000
 @@ -39,7 +39,8 @@
      output wire [63:0] rec_data,
      output wire        rec_valid,
@@ -97,7 +67,15 @@ diff -ruN a/rtl/trigger_back.v b/rtl/trigger_back.v
  );
  
      // Align the lane results, edges 11 and 12
-@@ -167,6 +168,7 @@
+@@ -120,6 +121,7 @@
+     zone_rule u_zone_rule (
+         .clk             (clk),
+         .rst_n           (rst_n),
++        .run             (run),
+         .scan_en         (scan_en),
+         .align_valid     (align_valid),
+         .align_start     (align_start),
+@@ -167,6 +169,7 @@
      wire        fifo_write;
      wire [57:0] fifo_write_data;
      wire [2:0]  dropped_count;
@@ -105,7 +83,7 @@ diff -ruN a/rtl/trigger_back.v b/rtl/trigger_back.v
  
      record_queue u_record_queue (
          .clk              (clk),
-@@ -176,7 +178,10 @@
+@@ -176,7 +179,10 @@
          .push_a_data      ({record_a_data[56:24], 1'b0, record_a_data[23:0]}),
          .push_b_valid     (record_b_valid),
          .push_b_data      ({record_b_data[56:24], 1'b1, record_b_data[23:0]}),
@@ -116,7 +94,7 @@ diff -ruN a/rtl/trigger_back.v b/rtl/trigger_back.v
          .fifo_room        (fifo_room),
          .fifo_write       (fifo_write),
          .fifo_write_data  (fifo_write_data),
-@@ -186,10 +191,11 @@
+@@ -186,10 +192,11 @@
  
      assign record_dropped_count = dropped_count;
  
@@ -132,25 +110,61 @@ diff -ruN a/rtl/trigger_back.v b/rtl/trigger_back.v
  
      // Pass the records to clk_disp, writing none from the clk_smp stop
      wire [57:0] fifo_read_data;
+diff -ruN a/rtl/zone_rule.v b/rtl/zone_rule.v
+--- a/rtl/zone_rule.v	2026-12-22 07:08:00.166479194 +0000
++++ b/rtl/zone_rule.v	2026-12-22 07:08:00.171400336 +0000
+@@ -2,6 +2,7 @@
+ module zone_rule (
+     input  wire        clk,
+     input  wire        rst_n,
++    input  wire        run,
+     input  wire        scan_en,
+     input  wire        align_valid,
+     input  wire        align_start,
+@@ -151,7 +152,8 @@
+         end
+     end
+ 
+-    // Register the rule stage at edge 13 and zone_event at edge 14
++    // Register the rule stage at edge 13 and zone_event at edge 14. From the clk_smp stop zone_event
++    // raises nothing, so that the port falls just after a clk_smp edge.
+     reg rule_stage_valid;
+     reg event_stage_valid;
+ 
+@@ -178,7 +180,7 @@
+             wave_ended <= align_last;
+             wave_cut <= align_cut;
+             rule_stage_valid <= align_valid | late_valid;
+-            zone_event <= event_raised;
++            zone_event <= event_raised & run;
+             event_stage_valid <= rule_stage_valid;
+         end
+     end
 diff -ruN a/rtl/zone_trigger.v b/rtl/zone_trigger.v
---- a/rtl/zone_trigger.v	2026-12-22 07:00:19.811483436 +0000
-+++ b/rtl/zone_trigger.v	2026-12-22 07:00:19.826376294 +0000
-@@ -79,11 +79,9 @@
-     wire smp_ports_open;
+--- a/rtl/zone_trigger.v	2026-12-22 07:08:00.166044248 +0000
++++ b/rtl/zone_trigger.v	2026-12-22 07:08:00.170960271 +0000
+@@ -76,19 +76,14 @@
+     wire rst_fifo_rd_n;
+     wire smp_run;
+     wire cfg_run;
+-    wire smp_ports_open;
      wire cfg_ports_open;
  
 -    // Reset the record FIFO from the clk_smp domain's stop, so that a pulse that its sequencer misses
 -    // leaves the FIFO alone
 -    wire rst_fifo_n = smp_run & rst_disp_n;
 -
--    reset_sequencer u_rst_smp (
-+    reset_sequencer #(
-+        .SAMPLE_PIN (0)
-+    ) u_rst_smp (
+     reset_sequencer u_rst_smp (
          .clk         (clk_smp_tree),
          .rst_n_in    (rst_smp_n),
          .scan_mode   (scan_mode),
-@@ -101,20 +99,28 @@
+         .stop_n      (smp_run),
+-        .port_enable (smp_ports_open),
++        .port_enable (),
+         .rst_n_out   (rst_smp_sync_n)
+     );
+ 
+@@ -101,20 +96,28 @@
          .rst_n_out   (rst_cfg_sync_n)
      );
  
@@ -187,29 +201,27 @@ diff -ruN a/rtl/zone_trigger.v b/rtl/zone_trigger.v
      // Top chains are stitched after placement
      assign scan_out[11:8] = 4'b0000;
  
-@@ -222,8 +228,10 @@
+@@ -222,8 +225,8 @@
      wire control_request_held = control_request & cfg_run & smp_run;
      wire zone_request_held = zone_request & cfg_run & smp_run;
  
 -    // Gate the readies and valids at the ports with the raw reset pins, and keep them low from the
 -    // first stage's sample until the release, so that a pulse that ends before the clear closes them
 +    // Gate the AXI readies and valids at the ports with rst_cfg_n, and keep them low from the first
-+    // stage's sample until the release, so that a pulse that ends before the clear closes them.
-+    // zone_event is gated by a copy of the clk_smp stop beside it, so that it changes only after
-+    // clk_smp edges.
++    // stage's sample until the release, so that a pulse that ends before the clear closes them
      wire s_axi_awready_internal;
      wire s_axi_wready_internal;
      wire s_axi_arready_internal;
-@@ -236,7 +244,7 @@
+@@ -236,7 +239,7 @@
      assign s_axi_arready = s_axi_arready_internal & rst_cfg_n & cfg_ports_open;
      assign s_axi_bvalid = s_axi_bvalid_internal & rst_cfg_n & cfg_ports_open;
      assign s_axi_rvalid = s_axi_rvalid_internal & rst_cfg_n & cfg_ports_open;
 -    assign zone_event = zone_event_internal & rst_smp_n & smp_ports_open;
-+    assign zone_event = zone_event_internal & smp_ports_open;
++    assign zone_event = zone_event_internal;
  
      // Control on clk_cfg
      control_regs #(
-@@ -574,7 +582,8 @@
+@@ -574,7 +577,8 @@
          .rec_data             (rec_data),
          .rec_valid            (rec_valid),
          .rec_ready            (rec_ready),

@@ -124,6 +124,13 @@ if {$stage eq "edit"} {
     # leaf taken before would carry a long wire. Keep them off the early branches of the scheduled
     # reset release, whose offset is meant for their own flops.
     eco::place_new_cells
+
+    # Put zone_event's port buffer halfway along the 860 um from its register to the port, which the
+    # register then drives over half that wire
+    set buffer [eco::find_inst ${eco::prefix}_port_buffer_zone_event]
+    lassign [eco::location [[eco::driver_of [eco::pin_net $buffer A]] getInst]] from_x from_y
+    lassign [[lindex [[eco::pin_net $buffer X] getBTerms] 0] getFirstPinLocation] found to_x to_y
+    $buffer setLocation [expr {($from_x + $to_x) / 2}] [expr {($from_y + $to_y) / 2}]
     eco::clear_macros $macro_halo
     legalize_outside_strips
     foreach name {u_rst_smp.stage2_q$_DFF_PN0_ u_rst_fifo_wr.stage2_q$_DFF_PN0_} {
