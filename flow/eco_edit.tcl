@@ -354,7 +354,7 @@ proc eco::move_reset_pins {pins} {
         set point $iterm
         while 1 {
             set driver [driver_of [$point getNet]]
-            if {$driver eq "NULL" || ![is_buffer [$driver getInst]] || ![serves_only [$point getNet] $moving]} {
+            if {$driver eq "NULL" || ![is_buffer [$driver getInst]] || ![serves_only [$point getNet] $moving $target]} {
                 break
             }
             set point [[$driver getInst] findITerm A]
@@ -373,17 +373,19 @@ proc eco::move_reset_pins {pins} {
     }
 }
 
-proc eco::serves_only {net moving} {
+# Whether a net serves only moving pins, through buffers, and all of them bound for one target, so
+# that the buffer tree can move with them
+proc eco::serves_only {net moving target} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             continue
         }
         set inst [$iterm getInst]
         if {[is_buffer $inst]} {
-            if {![serves_only [pin_net $inst X] $moving]} {
+            if {![serves_only [pin_net $inst X] $moving $target]} {
                 return 0
             }
-        } elseif {![dict exists $moving $iterm]} {
+        } elseif {![dict exists $moving $iterm] || [dict get $moving $iterm] ne $target} {
             return 0
         }
     }
