@@ -820,26 +820,23 @@ class Check:
     # a reset, of a source that a pin outside its own domain clears
     def find_crossings(self):
         self.crossings = []
-        synchronized = clocked = 0
+        synchronized = 0
         for reader, index, pin, reads, data_pins in self.readers:
             own = self.own_pins(index, pin)
-            clock = self.clock_of[index][0] if pin is None else self.macro_clock(index, pin)[0]
             for source in self.design.cone(reads):
                 owner = self.design.owner[source]
                 if owner not in self.reset_of or self.raw_of[owner].keys() == own \
                         or index in self.unreset_domain and self.raw_of[owner].keys() <= own:
                     continue
-                if not self.raw_of[owner] and self.asserted_on(owner) == {clock}:
-                    clocked += 1
-                elif self.first_stage(index, data_pins, source):
+                if self.first_stage(index, data_pins, source):
                     synchronized += 1
                 else:
                     self.crossings.append((reader, index, pin, reads, source, owner))
         say(f'{counted(synchronized, "read")} accepted as synchronizer first stages')
-        say(f'{counted(clocked, "read")} of sources that only flops on the reader\'s clock reset, timed as data')
 
     # The clocks of the flops whose outputs reach a source's reset pins, or None where another driver
-    # does. A source that only flops reset, each on a clock edge, changes only after those edges.
+    # does. A source that only flops reset, each just after an edge of their clock, changes through its
+    # clear-to-output arc, which timing does not cover.
     def asserted_on(self, owner):
         clocks = set()
         for net in self.reset_of[owner]:
@@ -1006,6 +1003,16 @@ class Check:
         return None
 
     # Qualifier rule: ask whether the reader's next state can depend on the source with the stop low
+    # Masked rule: a source that only flops on the reader's clock reset may change in mid-cycle after
+    # such an edge, so the reader's next state must not depend on it while the source's reset is active
+    def masked_question(self, reader, index, pin, reads, source, owner):
+        solver, cell = self.solver, self.instances[owner][0]
+        active = [logic.smt({name: solver.net(self.design.pin_net(owner, name), None, self.source_leaf)
+                             for name in logic.pins}) for logic, _ in cell.resets]
+        base = self.next_term(reader, index, pin, reads, None, self.source_leaf)
+        flipped = self.next_term(reader, index, pin, reads, ('flip', source), self.flipped_leaf(source))
+        return {'reason': None, 'question': solver.ask(f'(and (or {" ".join(active)}) (distinct {base} {flipped}))')}
+
     def qualifier_question(self, reader, index, pin, reads, source, sequencer, clear_edges):
         solver = self.solver
         stop_net = next(net for net in sequencer.stop_nets if net not in self.design.inverted)
@@ -1029,6 +1036,11 @@ class Check:
         self.solver = Solver(self.design, self.clock_of)
         self.judged = []
         for reader, index, pin, reads, source, owner in self.crossings:
+            clock = self.clock_of[index][0] if pin is None else self.macro_clock(index, pin)[0]
+            if not self.raw_of[owner] and self.asserted_on(owner) == {clock}:
+                proof = self.masked_question(reader, index, pin, reads, source, owner)
+                self.judged.append((reader, index, pin, source, owner, None, [('masked', 0, None, None, None, proof)]))
+                continue
             listed = self.listed_entries(reader, source, owner)
             if listed:
                 for number in listed:
@@ -1074,10 +1086,15 @@ class Check:
                     held = False
                     why = proof['reason'] or ('the enable can be high at the edges at which the clear lands'
                                               if table == 'idle' else 'the next state depends on the source '
-                                              'with the stop low')
+                                              'while its reset is active' if table == 'masked' else
+                                              'the next state depends on the source with the stop low')
                     refusals.setdefault((table, number, why), []).append(f'{source} -> {reader}')
             if held:
                 for table, number, raw_pin, sequencer, clear_edges, proof in questions:
+                    if table == 'masked':
+                        self.accepted.setdefault((table, number, None, None), []).append(
+                            (reader, index, pin, source, owner))
+                        continue
                     self.hits[table][number] += 1
                     self.accepted.setdefault((table, number, sequencer.names[sequencer.stop], clear_edges),
                                              []).append((reader, index, pin, source, owner))
@@ -1088,7 +1105,7 @@ class Check:
                 f'(for example {sorted(paths)[0]})')
         say(f'{counted(sum(len(paths) for key, paths in self.accepted.items() if key[0] == "listed"), "read")} '
             f'accepted as listed paths')
-        for table in ('qualifier', 'idle'):
+        for table in ('qualifier', 'idle', 'masked'):
             say(f'{counted(sum(len(paths) for key, paths in self.accepted.items() if key[0] == table), "read")} '
                 f'accepted by the {table} rule')
 
@@ -1135,8 +1152,12 @@ class Check:
     def report(self):
         for key, paths in sorted(self.accepted.items(), key=lambda item: (item[0][0], item[0][1])):
             table, number = key[0], key[1]
-            entry = self.rules[table][number]
-            if table == 'listed':
+            entry = self.rules[table][number] if table in self.rules else {}
+            if table == 'masked':
+                details = [('accepted by', 'masked rule'),
+                           ('proof', 'cone proof: while the source\'s reset is active, the next state does not '
+                                     'depend on the source, whose reset only flops on the reader\'s clock assert')]
+            elif table == 'listed':
                 details = [('accepted by', f'listed entry {number + 1}, qualifier {entry["qualifier"]}'),
                            ('evidence', entry.get('evidence', 'none')), ('reason', entry.get('reason', 'none'))]
             elif table == 'qualifier':

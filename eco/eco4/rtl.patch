@@ -1,6 +1,32 @@
+diff -ruN a/rtl/record_fifo.v b/rtl/record_fifo.v
+--- a/rtl/record_fifo.v	2026-12-22 09:48:18.839202875 +0000
++++ b/rtl/record_fifo.v	2026-12-22 09:48:18.850927239 +0000
+@@ -3,6 +3,7 @@
+     input  wire        write_clk,
+     input  wire        write_rst_n,
+     input  wire        write_valid,
++    input  wire        write_run,
+     input  wire [57:0] write_data,
+     output wire        write_room,
+     input  wire        read_clk,
+@@ -65,12 +66,12 @@
+         end
+     end
+ 
+-    // Flag full when the write pointer leads by 256
++    // Flag full when the write pointer leads by 256, and while the FIFO is stopped
+     always @(posedge write_clk or negedge write_rst_n) begin
+         if (!write_rst_n) begin
+             write_full <= 1'b0;
+         end else begin
+-            write_full <= write_gray_after == {~read_gray_at_write[8:7], read_gray_at_write[6:0]};
++            write_full <= (write_gray_after == {~read_gray_at_write[8:7], read_gray_at_write[6:0]}) | ~write_run;
+         end
+     end
+ 
 diff -ruN a/rtl/record_queue.v b/rtl/record_queue.v
---- a/rtl/record_queue.v	2026-12-22 07:08:00.166775831 +0000
-+++ b/rtl/record_queue.v	2026-12-22 07:08:00.172076575 +0000
+--- a/rtl/record_queue.v	2026-12-22 09:48:18.844009362 +0000
++++ b/rtl/record_queue.v	2026-12-22 09:48:18.853588672 +0000
 @@ -7,7 +7,10 @@
      input  wire [57:0] push_a_data,
      input  wire        push_b_valid,
@@ -8,61 +34,54 @@ diff -ruN a/rtl/record_queue.v b/rtl/record_queue.v
 +    input  wire        run,
      input  wire        rst_fifo_wr_n,
 +    output wire        fifo_run,
-+    output wire        fifo_wr_reset,
++    output wire        fifo_held,
      input  wire        fifo_room,
      output wire        fifo_write,
      output wire [57:0] fifo_write_data,
-@@ -20,13 +23,38 @@
-     reg  [2:0]   count;
+@@ -21,18 +24,32 @@
      wire [231:0] entry_data;
  
--    // Synchronize the FIFO write-side reset.
+     // Synchronize the FIFO write-side reset.
 -    // It asserts asynchronously when rst_disp_n falls, so it passes two flops before it steers the queue.
-+    // Synchronize the FIFO write-side reset for the write side.
 +    // It asserts asynchronously when the read side enters reset, so it passes two flops before it
-+    // resets the write side. The clk_smp clear leaves these flops alone, since they follow the read side.
-+    wire fifo_write_side_ready;
-+
-+    sync_bit u_fifo_write_side_sync (
-+        .clk   (clk),
-+        .rst_n (1'b1),
-+        .d     (rst_fifo_wr_n),
-+        .q     (fifo_write_side_ready)
-+    );
-+
-+    assign fifo_wr_reset = ~fifo_write_side_ready;
-+
-+    // Stop the FIFO from the clk_smp stop, and let it run again once the domain runs and the write
-+    // side has followed the read side into reset
-+    reg fifo_run_q;
-+
-+    always @(posedge clk) begin
-+        fifo_run_q <= run & (fifo_run_q | fifo_wr_reset);
-+    end
-+
-+    assign fifo_run = fifo_run_q;
-+
-+    // Synchronize the same reset for the queue, and clear it while the FIFO is stopped.
-+    // The two synchronizers may resolve a display reset one edge apart. A record written at the edge
-+    // between them is lost with the FIFO and counted with the last three writes.
++    // steers the queue and resets the write side at the same edge. The clk_smp clear leaves these
++    // flops alone, since they follow the read side, which only clk_disp edges and rst_disp_n change.
      wire fifo_write_ready;
  
      sync_bit u_fifo_write_reset_sync (
          .clk   (clk),
 -        .rst_n (rst_n),
-+        .rst_n (rst_n & fifo_run_q),
++        .rst_n (1'b1),
          .d     (rst_fifo_wr_n),
          .q     (fifo_write_ready)
      );
+ 
+     assign fifo_wr_in_reset = ~fifo_write_ready;
+ 
++    // Stop the FIFO from the clk_smp stop, and let it run again once the domain runs and the write
++    // side has followed the read side into reset. While it is stopped the FIFO shows itself full, so
++    // the queue keeps its records and drops the ones that find it full.
++    reg fifo_run_q;
++
++    always @(posedge clk) begin
++        fifo_run_q <= run & (fifo_run_q | fifo_wr_in_reset);
++    end
++
++    assign fifo_run = fifo_run_q;
++    assign fifo_held = fifo_wr_in_reset | ~fifo_run_q;
++
+     // Pop into the FIFO, or drop while the FIFO is in reset
+     wire occupied = count != 3'd0;
+     wire pop = occupied & (fifo_room | fifo_wr_in_reset);
 diff -ruN a/rtl/trigger_back.v b/rtl/trigger_back.v
---- a/rtl/trigger_back.v	2026-12-22 07:08:00.165731893 +0000
-+++ b/rtl/trigger_back.v	2026-12-22 07:08:00.170532228 +0000
+--- a/rtl/trigger_back.v	2026-12-22 09:48:18.840293140 +0000
++++ b/rtl/trigger_back.v	2026-12-22 09:48:18.851289008 +0000
 @@ -39,7 +39,8 @@
      output wire [63:0] rec_data,
      output wire        rec_valid,
      input  wire        rec_ready,
 -    output wire        fifo_wr_in_reset
-+    output wire        fifo_wr_in_reset,
++    output wire        fifo_held,
 +    output wire        fifo_run
  );
  
@@ -79,7 +98,7 @@ diff -ruN a/rtl/trigger_back.v b/rtl/trigger_back.v
      wire        fifo_write;
      wire [57:0] fifo_write_data;
      wire [2:0]  dropped_count;
-+    wire        fifo_wr_reset;
++    wire        fifo_wr_in_reset;
  
      record_queue u_record_queue (
          .clk              (clk),
@@ -90,7 +109,7 @@ diff -ruN a/rtl/trigger_back.v b/rtl/trigger_back.v
 +        .run              (run),
          .rst_fifo_wr_n    (rst_fifo_wr_n),
 +        .fifo_run         (fifo_run),
-+        .fifo_wr_reset    (fifo_wr_reset),
++        .fifo_held        (fifo_held),
          .fifo_room        (fifo_room),
          .fifo_write       (fifo_write),
          .fifo_write_data  (fifo_write_data),
@@ -106,13 +125,21 @@ diff -ruN a/rtl/trigger_back.v b/rtl/trigger_back.v
 +    // after the clk_smp edge at which the queue starts to drop. The clk_smp clear leaves it alone,
 +    // since a write pointer cleared while the read side still runs would reach the read side as a
 +    // jump of several Gray bits.
-+    wire rst_fifo_write_n = ~fifo_wr_reset | scan_mode;
++    wire rst_fifo_write_n = ~fifo_wr_in_reset | scan_mode;
  
      // Pass the records to clk_disp, writing none from the clk_smp stop
      wire [57:0] fifo_read_data;
+@@ -198,6 +205,7 @@
+         .write_clk   (clk),
+         .write_rst_n (rst_fifo_write_n),
+         .write_valid (fifo_write & run),
++        .write_run   (fifo_run),
+         .write_data  (fifo_write_data),
+         .write_room  (fifo_room),
+         .read_clk    (clk_disp),
 diff -ruN a/rtl/zone_rule.v b/rtl/zone_rule.v
---- a/rtl/zone_rule.v	2026-12-22 07:08:00.166479194 +0000
-+++ b/rtl/zone_rule.v	2026-12-22 07:08:00.171400336 +0000
+--- a/rtl/zone_rule.v	2026-12-22 09:48:18.842987054 +0000
++++ b/rtl/zone_rule.v	2026-12-22 09:48:18.853074638 +0000
 @@ -2,6 +2,7 @@
  module zone_rule (
      input  wire        clk,
@@ -141,8 +168,8 @@ diff -ruN a/rtl/zone_rule.v b/rtl/zone_rule.v
          end
      end
 diff -ruN a/rtl/zone_trigger.v b/rtl/zone_trigger.v
---- a/rtl/zone_trigger.v	2026-12-22 07:08:00.166044248 +0000
-+++ b/rtl/zone_trigger.v	2026-12-22 07:08:00.170960271 +0000
+--- a/rtl/zone_trigger.v	2026-12-22 09:48:18.841162732 +0000
++++ b/rtl/zone_trigger.v	2026-12-22 09:48:18.852034837 +0000
 @@ -76,19 +76,14 @@
      wire rst_fifo_rd_n;
      wire smp_run;
@@ -201,6 +228,15 @@ diff -ruN a/rtl/zone_trigger.v b/rtl/zone_trigger.v
      // Top chains are stitched after placement
      assign scan_out[11:8] = 4'b0000;
  
+@@ -213,7 +216,7 @@
+     wire        event_raised;
+     wire [2:0]  record_dropped_count;
+     wire        back_busy;
+-    wire        fifo_wr_in_reset;
++    wire        fifo_held;
+ 
+     // Hold the clk_smp readers of clk_cfg registers from the clk_cfg stop, and start no commit or zone
+     // access from either stop
 @@ -222,8 +225,8 @@
      wire control_request_held = control_request & cfg_run & smp_run;
      wire zone_request_held = zone_request & cfg_run & smp_run;
@@ -221,12 +257,21 @@ diff -ruN a/rtl/zone_trigger.v b/rtl/zone_trigger.v
  
      // Control on clk_cfg
      control_regs #(
+@@ -264,7 +267,7 @@
+         .s_axi_rready        (s_axi_rready),
+         .smp_rst_n           (rst_smp_sync_n),
+         .smp_run             (smp_run),
+-        .fifo_wr_in_reset    (fifo_wr_in_reset),
++        .fifo_wr_in_reset    (fifo_held),
+         .stopped             (stopped),
+         .active              (active),
+         .commit_busy         (commit_busy),
 @@ -574,7 +577,8 @@
          .rec_data             (rec_data),
          .rec_valid            (rec_valid),
          .rec_ready            (rec_ready),
 -        .fifo_wr_in_reset     (fifo_wr_in_reset)
-+        .fifo_wr_in_reset     (fifo_wr_in_reset),
++        .fifo_held            (fifo_held),
 +        .fifo_run             (fifo_run)
      );
  

@@ -1,6 +1,6 @@
-// Source reset only by a flop on the reader's clock
-// expect: PASS
-// message: 1 read of sources that only flops on the reader's clock reset, timed as data
+// Source reset only by a flop on the reader's clock, read while that reset acts
+// expect: FAIL
+// message: the next state depends on the source while its reset is active
 module clocked_reset(clk, rst_n, scan_mode, scan_en, data_in, hold_in, data_out);
   input clk;
   input rst_n;
