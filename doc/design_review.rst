@@ -396,3 +396,39 @@ Found while building ECO 3
      - The first spare base put the cluster meant for the ``zone_event`` port 360 um west of it, inside lane 3's register strip. The ECOs' shared legalization joins every new cell in the strips' band to the nearest strip's region.
      - The spare stage joins a strip's region only for spares that lie inside the strip, and the others are legalized outside the strips.
      - The spare stage's log and the picture of the spare clusters in ECO 3's run record.
+
+Functional ECO 4
+----------------
+
+Functional ECO 4 edits ECO 3's routed top. It fixes two faults of the ports
+at a clk_smp reset alone and one of the hand-off views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 8 30 30 20
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E22
+     - high
+     - In ECO 2 and ECO 3 the clk_smp stop clears the record FIFO's clk_disp reset synchronizer asynchronously, and its output clears ``output_valid`` at once. At 160 MHz, with ``rec_ready`` low and a record waiting, ``rec_valid`` falls 3.70 ns after a clk_disp edge and 6.30 ns before the next, and with another clk_disp phase anywhere in the cycle. The display processor, which ``rst_smp_n`` does not reset, can take the record in its count but not in its data register. The constraints bound the path only by one clk_smp period.
+     - The record queue stops the FIFO from the stop with a run flop, and the read side takes it through its two-stage synchronizer on clk_disp, so it enters reset just after a clk_disp edge. The write side keeps its pointer until the read side is in reset and follows it, with the queue at the same edge, through the queue's two-stage clk_smp synchronizer, which the clk_smp clear no longer resets. The run flop rises again only once the write side has followed. While the FIFO is stopped it shows itself full, so the queue keeps its records and drops and counts those that find it full.
+     - The assertion ``rec_valid_at_disp_edge`` of ECO 4's bench in its reset runs at both grades, which fails on ECO 3's RTL (``make case-eco4-assertions``). The bench's twelve runs with the model's read of ``rec_valid`` 12 edges after the pin's fall.
+   * - E23
+     - high
+     - In ECO 2 and ECO 3 ``zone_event`` is gated at the port by the raw ``rst_smp_n``. A must-not violation raises it for a cycle, and the pin falls 2.32 ns before the clk_smp edge at which the trigger block samples it, leaving a short pulse at that register. The constraints' reason, that no receiver samples the fall, does not hold for the trigger block, which ``rst_smp_n`` does not reset.
+     - The port gate is removed, and the register of ``zone_event`` takes no event from the first edge that sees the clk_smp stop, so the port falls just after that edge. The AXI4-Lite readies and valids keep their pin gate, since ``rst_cfg_n`` resets the master too.
+     - The assertion ``zone_event_at_smp_edge``, which fails on ECO 4's RTL with the pin gate put back. The bench's check that ``zone_event`` is low from the first edge that sees the stop to the release, and the model's events up to the stop's edge.
+   * - E24
+     - medium
+     - The hand-off's Liberty views and SPEF of both levels were written from an extraction without the LEF's via resistance and without the slow and fast capacitance scaling that sign-off uses. The lane's slow views were up to 58 ps optimistic in clock-to-output, and the fast views slower than the layout, which hides chip-level hold misses.
+     - Every view of both levels and of each handed-over database is written from the extraction with via resistance, each corner from its own scaled wires, and the SPEFs go out one per corner. The layout stages keep the nominal views that the released layouts were made with, so that those rebuild byte for byte.
+     - Sign-off's timing of ECO 3 with the corrected lane views, which gives the same figures as before. The DEF hashes of the rebuilt layouts.
+   * - E25
+     - medium
+     - Found by the first layout run of ECO 4. The shared ECO edit removed the 322 spare cells and ties as dead logic, legalized the new port buffer 730 um from ``zone_event`` in the nearest lane strip's region (as in E21), and stitched a new flop after the record queue's read pointer 200 um away, which put -0.784 ns on the path into the record SRAM at 6.25 ns.
+     - The edit keeps every cell named ``spare_``, legalizes new cells outside the strips unless they lie in one, joins new registers where the legalizer put them, stitches each after the nearest chain flop of its tree with 1 ns of setup slack, and clocks both stages of the write side's synchronizer from one leaf.
+     - The sign-off of both ECO 4 configurations, its frozen check against ECO 3's DEF with the spare count, and ECO 4's run record.

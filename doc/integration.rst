@@ -601,7 +601,7 @@ which the sign-off of both grades ran.
      - slow, typical, fast
    * - zone_trigger
      - SPEF
-     - nominal, the kit's one set of extraction rules
+     - slow, typical, fast
    * - zone_trigger
      - constraints (SDC)
      - func and shift at 137.5 MHz, func_160 and shift_160 at 160 MHz
@@ -610,7 +610,8 @@ which the sign-off of both grades ran.
      - one abstract; slow, typical, fast
    * - zone_lane
      - SPEF, constraints (SDC)
-     - nominal; func and shift at 137.5 MHz, func_160 and shift_160 at 160 MHz
+     - slow, typical, fast; func and shift at 137.5 MHz, func_160 and
+       shift_160 at 160 MHz
 
 The constraints of each level and mode are written once for each grade, as
 ``zone_trigger_func.sdc`` and ``zone_trigger_shift.sdc`` at 137.5 MHz and
@@ -628,11 +629,19 @@ The corners are the kit's: slow at 1.08 V and 125 C, typical at 1.20 V and
 25 C, fast at 1.32 V and -40 C. The SRAMs' fast views are at -55 C, because
 the kit has none at -40 C. The kit's extraction rules are nominal only, so
 the slow and fast parasitics take their capacitance 1.12 and 0.88 times.
+Every timing view and SPEF of both levels, and of each ECO's database, is
+written as sign-off times the layout: from one extraction with the via
+resistance of the LEF, scaled to each corner, and each Liberty view from
+its own corner's wires (``LEVEL_slow.spef``, ``_typ.spef``, ``_fast.spef``).
 
 Each lane view was written in a session of its own corner, from
 constraints without the neighbours' driving cell, which the timing model
-would otherwise count into every arc. The top was placed, clocked and
-repaired against the lane's slow and fast views, and signed off with all
+would otherwise count into every arc. The top's synthesis and layout
+stages, and those of every ECO, read the lane's views written on the
+nominal wires, which the released layouts were made with and which keep
+them rebuilding byte for byte (``build/zone_lane/layout/``). Against the
+scaled views their clock-to-output at the slow corner is 33 to 58 ps
+shorter. The top is signed off with the scaled views of all
 three. Setup below is at the slow corner and hold at the worst corner. Hold
 does not depend on the period, and each hold figure is the same at both
 grades.
@@ -1065,6 +1074,51 @@ The chip's requirements are those of functional ECO 2 but one: ECO 3 needs
 no joint reset pulse. You can assert and release ``rst_smp_n`` and
 ``rst_cfg_n`` in either order, apart or overlapping, and each needs only
 the low time of the interface's section *Pulse width*.
+
+Functional ECO 4
+----------------
+
+Functional ECO 4 of the top, ``zone_trigger_eco4``, edits ECO 3's routed
+database and is the one handed over. At a clk_smp reset alone the record
+FIFO's read side enters reset on clk_disp edges, so that ``rec_valid``
+changes only just after a clk_disp edge, and the register of ``zone_event``
+takes no event from the first edge that sees the clk_smp stop, with no gate
+at the port, so that it changes only just after a clk_smp edge. *Zone trigger engine interface*, section *Resets of
+clk_smp and clk_cfg since functional ECO 2*, gives the edges. Its
+configurations are ``zone_trigger_eco4`` and ``zone_trigger_eco4_160``.
+
+The edit adds one flop (the FIFO's run flop) and a few gates, which the rows
+beside the record queue had no room for, so they stand about 200 um west
+of it. The spare cells of ECO 3 are kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - ECO 4 against release 1.5 (ECO 3)
+   * - layout (GDS), database, netlist, SPEF
+     - changed: the new cells in the base layers, the old write-side reset
+       gate and its buffers removed, and the touched nets rerouted
+   * - Liberty timing models of the top
+     - written again from ECO 4's database, on sign-off's wires
+   * - scan chains
+     - the three new flops join the clk_smp chains, each after a flop with
+       setup slack to spare
+   * - resets
+     - as after ECO 3, but for the record FIFO and ``zone_event`` at a
+       clk_smp reset; ``rst_disp_n`` and ``rst_cfg_n`` are unchanged at the
+       ports
+   * - constraints (SDC)
+     - those of functional ECO 2 without the bound from ``rst_smp_n`` to
+       ``zone_event``, whose path is gone
+   * - clock trees
+     - the three new flops are new sinks of the clk_smp tree
+
+The chip's requirements are those of ECO 3, and one more: clk_disp must run
+at a clk_smp reset for the record FIFO to be emptied and to run again
+afterwards. While it stands still, the queue keeps four records and drops
+and counts the rest.
 
 Power
 -----

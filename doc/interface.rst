@@ -266,7 +266,8 @@ STATUS bits:
 * ACTIVE: a tested waveform is open.
 * COMMIT_BUSY: a commit would be refused now (see Settings).
 * SMP_RESET: the clk_smp domain is in reset.
-* FIFO_RESET: the record FIFO's write side is held in reset.
+* FIFO_RESET: the record FIFO's write side is held in reset or, since ECO 4,
+  the FIFO is stopped at a clk_smp reset.
 
 Settings
 ~~~~~~~~
@@ -366,11 +367,13 @@ FIFO full                                    queue fills, then drops
 FIFO empty                                   rec_valid low
 rst_smp_n alone, mid-traffic                 pipeline, open waveform, holdoff,
                                              queue and counters are cleared;
-                                             the FIFO empties and rec_valid
-                                             falls at once; configuration
-                                             and bitmaps kept; since ECO 2,
-                                             rec_valid falls at the stop, a
-                                             few clk_smp edges after the pin
+                                             the FIFO empties; configuration
+                                             and bitmaps kept; rec_valid
+                                             falls just after a clk_disp
+                                             edge and zone_event just after
+                                             a clk_smp edge (see Resets of
+                                             clk_smp and clk_cfg since
+                                             functional ECO 2)
 rst_cfg_n alone, mid-traffic                 AXI interface and settings reset;
                                              ENABLE falls, so the waveform in
                                              progress runs to its end; a
@@ -500,7 +503,7 @@ Ports until the clear
    * - Reset
      - Port
      - Release 1.3
-     - Functional ECO 2
+     - Functional ECO 2 and later
    * - clk_cfg
      - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
        ``s_axi_bvalid``, ``s_axi_rvalid``
@@ -521,8 +524,11 @@ Ports until the clear
    * - clk_smp
      - ``zone_event``
      - low from the pin's fall
-     - low from the pin's fall until the release, gated at the port by
-       ``rst_smp_n`` and by the sequencer's first stage and stop
+     - low from just after the first edge that sees the stop (E3, or E4 when
+       the first stage resolves late) until the release, since its register
+       takes no event from that edge, so that it changes only just after
+       clk_smp edges; in ECO 2 and ECO 3 gated at the port by ``rst_smp_n``
+       and a sample of it, so that it falls with the pin
    * - clk_smp
      - ``smp_data``, ``smp_valid``, ``smp_start``
      - ignored from the pin's fall
@@ -531,12 +537,15 @@ Ports until the clear
    * - clk_smp
      - ``rec_valid``
      - low from the pin's fall, since the FIFO's read side is reset at once
-     - low from the stop, just after E2 of clk_smp, when the read side is
-       reset
+     - low from just after the second clk_disp edge after E3 of clk_smp (the
+       third when the read side's first stage resolves late), when the read
+       side enters reset (see The record FIFO); in ECO 2 and ECO 3 low from
+       the stop, just after E2 of clk_smp
    * - clk_smp
      - ``rec_ready``
      - no effect from the pin's fall
-     - takes records until the stop
+     - takes records until the read side enters reset; in ECO 2 and ECO 3
+       until the stop
    * - clk_smp
      - the AXI4-Lite responses
      - a commit or zone access that waits ends with SLVERR once the slave
@@ -545,7 +554,8 @@ Ports until the clear
      - from the stop, a commit or zone access that waits ends with SLVERR,
        and the counters read 0
 
-``rec_valid`` falls asynchronously to clk_disp in both. The slave keeps its
+``rec_valid`` falls asynchronously to clk_disp in release 1.3, ECO 2 and
+ECO 3, and just after a clk_disp edge since ECO 4. The slave keeps its
 own readies until the clear, so a transfer that is offered after
 ``rst_cfg_n`` falls can be taken inside the block although the port shows no
 handshake. What it writes into clk_cfg registers is lost with the clear. It
@@ -583,12 +593,41 @@ still follows the clear through its synchronizer.
 The record FIFO
 ~~~~~~~~~~~~~~~
 
-A clk_smp reset now resets the record FIFO from the stop rather than from the
-pin. The FIFO empties as before, but ``rec_valid`` falls just after E2 of
-clk_smp, a few clk_smp edges after the pin, rather than at once. A
-``rst_smp_n`` pulse that the first stage misses leaves the FIFO alone. The
-display reset is unchanged, and ``rst_disp_n`` still resets the read side at
-once.
+A clk_smp reset resets the record FIFO from the stop rather than from the
+pin, and the FIFO empties as before. A ``rst_smp_n`` pulse that the first
+stage misses leaves the FIFO alone.
+
+Since ECO 4 the record queue stops the FIFO just after E3 of clk_smp, and the
+read side takes that request through its two-stage synchronizer on clk_disp.
+It enters reset just after the second clk_disp edge that follows E3, or the
+third when its first stage resolves late, and ``rec_valid`` falls there.
+Until then the read side can deliver the records that it holds. The write
+side writes nothing from E3, keeps its pointer, and follows the read side
+into reset through the queue's two-stage clk_smp synchronizer, so that the
+read side never sees the write pointer cleared while it runs. Once the domain runs
+again and the write side is in reset, the queue lets the FIFO run. The read
+side leaves reset two clk_disp edges later and the write side two or three
+clk_smp edges after that, at most 13 clk_smp edges after the release with
+clk_disp at 100 MHz, before the first record of a waveform started at R1+2
+can reach the queue. While the FIFO is stopped it shows itself full, so the
+queue keeps up to four records and drops the ones that find it full, and
+while the write side is in reset the queue drops every record. Each drop is
+counted in CNT_DROPPED.
+
+The read side enters and leaves reset only on clk_disp edges. If clk_disp
+stands still at a clk_smp reset, the FIFO keeps its records, and from the
+release the queue keeps four records and drops and counts the rest until
+clk_disp runs again. The read side then enters reset at its second edge, and
+the FIFO runs again as above.
+
+The display reset is unchanged at the ports. ``rst_disp_n`` still resets the
+read side at once, and the write side and the queue follow it at one edge
+through the queue's synchronizer, as since functional ECO 1. That
+synchronizer no longer takes the clk_smp clear.
+
+In ECO 2 and ECO 3 the stop clears the read side's synchronizer
+asynchronously, so ``rec_valid`` falls just after E2 of clk_smp and
+asynchronously to clk_disp.
 
 Pulse width
 ~~~~~~~~~~~
@@ -604,7 +643,8 @@ Reset            Least low time for a certain reset      Least low time that kee
 ================ ======================================= =========================
 
 A shorter pulse can be missed by the first stage, and then resets nothing.
-The gated outputs still fall while the pin is low.
+The gated AXI4-Lite outputs still fall while the pin is low, and so does
+``zone_event`` in ECO 2 and ECO 3.
 
 Every pulse that the first stage catches gives the whole sequence. The stop
 stays low until the clear has been low at one edge, and the two then rise
@@ -649,11 +689,15 @@ Power-up
 ~~~~~~~~
 
 The sequencers' registers have no reset. From power-up, every output except
-the six gated ones is unknown until clk_smp and clk_cfg have run with
+the gated ones is unknown until clk_smp and clk_cfg have run with
 ``rst_smp_n`` and ``rst_cfg_n`` low for at least five edges of each clock,
 the edges that the sequence needs to reach the clear. The five AXI4-Lite
-readies and valids and ``zone_event`` are low while their pin is low, and
-stay low until the domain's sequence has reached the release.
+readies and valids are low while ``rst_cfg_n`` is low, and ``zone_event``
+from the first clk_smp edge that sees the stop (in ECO 2 and ECO 3 while
+``rst_smp_n`` is low). Each
+stays low until the domain's sequence has reached the release. Since ECO 4
+the FIFO's write side is reset only once the read side is, so clk_disp must
+run, or ``rst_disp_n`` be low, for two clk_disp edges within that time.
 
 Nothing else at the ports changes. The ports and their widths, the registers
 and their reset values, the record format, the throughput and the 14-cycle

@@ -149,9 +149,10 @@ Hand-off views
 
 ``make handoff`` writes into ``build/handoff/zone_lane/``,
 ``build/handoff/zone_trigger/`` and, for the ECOs,
-``build/handoff/zone_trigger_eco1/`` to ``build/handoff/zone_trigger_eco3/``
-under the top's file names, and none of it is committed. From release 1.5
-the chip takes ECO 3's views:
+``build/handoff/zone_trigger_eco1/`` to ``build/handoff/zone_trigger_eco4/``
+under the top's file names, and none of it is committed. The chip takes ECO
+4's views. Each timing view and SPEF is written on the wires that sign-off
+times:
 
 =================================== =========================================
 File                                View
@@ -163,9 +164,10 @@ LEVEL.lef                           abstract
 LEVEL_slow.lib, _typ.lib, _fast.lib timing views, each written alone, which
                                     hold no period and serve both grades
 final.v                             final netlist
-LEVEL_nominal.spef                  wires, extracted with the kit's one set
-                                    of rules (sign-off scales its capacitance
-                                    by 1.12 and 0.88 for its max and min)
+LEVEL_slow.spef, _typ.spef,         wires, extracted with the LEF's via
+_fast.spef                          resistance and scaled to each corner as
+                                    sign-off scales them (capacitance 1.12,
+                                    1.0 and 0.88 times)
 LEVEL_func.sdc, LEVEL_shift.sdc     constraints of each mode at 137.5 MHz
 LEVEL_func_160.sdc,                 constraints of each mode at 160 MHz
 LEVEL_shift_160.sdc
