@@ -105,30 +105,28 @@ lib = { slow = "$build/zone_lane/zone_lane_slow.lib", typical = "$build/zone_lan
 extra_rules = false
 
 # ECO 4 starts from ECO 3's routed top. The ECO takes the fill out before its edit and fills again
-# after routing, and the check reads no filler cell as a change. It removes the 30 cells that drive
+# after routing, and the check reads no filler cell as a change. It removes the 28 cells that drive
 # nothing once the patched logic is in: zone_event's old port gate, its chain from rst_smp_n and its
-# output buffer, and the old write-side reset gate with its buffer tree. Its three new flops, the
-# FIFO's run flop and the write side's two-stage reset synchronizer, are new sinks of the clk_smp tree.
+# output buffer, the old write-side reset gate with its buffer tree, and the AND of three that ended
+# write_full's compare, whose site takes the AND-OR that adds the FIFO's stop. Its one new flop, the
+# FIFO's run flop, is a new sink of the clk_smp tree.
 [frozen]
 start = "$build/zone_trigger_eco3/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-    "eco1_cell_25", "eco1_cell_26", "eco1_tap_12", "eco2_cell_28", "eco2_cell_29",
-    "eco2_substitute_5", "eco2_substitute_9", "eco2_tap_14", "load_slew5252", "load_slew5253",
-    "load_slew7241", "load_slew8444", "load_slew8446", "load_slew8467", "load_slew8567",
-    "load_slew8568", "load_slew8569", "load_slew8570", "output233", "rebuffer5546", "rebuffer5549",
-    "rebuffer5550", "rebuffer5552", "rebuffer6206", "rebuffer8540", "rebuffer8550", "rebuffer8551",
-    "rebuffer8552", "rebuffer8553", "rebuffer8562",
-    "u_trigger_back.u_record_queue.fifo_run_q$_DFF_P_",
-    "u_trigger_back.u_record_queue.u_fifo_write_side_sync.stage1_q$_SDFF_PP1_",
-    "u_trigger_back.u_record_queue.u_fifo_write_side_sync.stage2_q$_DFF_P_",
+    "_19172_", "eco2_cell_28", "eco2_cell_29", "eco2_substitute_5", "eco2_substitute_9",
+    "eco2_tap_14", "load_slew5252", "load_slew5253", "load_slew7241", "load_slew8444",
+    "load_slew8446", "load_slew8467", "load_slew8567", "load_slew8568", "load_slew8569",
+    "load_slew8570", "output233", "rebuffer5546", "rebuffer5549", "rebuffer5550", "rebuffer5552",
+    "rebuffer6206", "rebuffer8540", "rebuffer8550", "rebuffer8551", "rebuffer8552", "rebuffer8553",
+    "rebuffer8562", "u_trigger_back.u_record_queue.fifo_run_q$_DFF_P_",
 ]
-reason = "functional ECO 4: removed cells of the replaced cones, and the record FIFO's run flop and the write side's reset synchronizer as new clock sinks"
+reason = "functional ECO 4: removed cells of the replaced cones, and the record FIFO's run flop as a new clock sink"
 
-# The ECO's own targets: at most 40 cells added (three flops, seven gates, and the buffers and hold
-# cells of their repair), no start cell moved, and at most 40 cells removed, the old write-side reset
-# gate and its buffer tree among them, which the new reset replaces. Fill is not counted, and the
-# spare cells stay.
+# The ECO's own targets: at most 40 cells added (one flop, eight gates, and the tap, port and repair
+# buffers), no start cell moved, and at most 40 cells removed, the old write-side reset gate and its
+# buffer tree among them, which the new reset replaces. Fill is not counted, and the spare cells
+# stay.
 [[goal]]
 figure = "cells_added"
 max = 40
