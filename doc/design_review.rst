@@ -401,7 +401,8 @@ Functional ECO 4
 ----------------
 
 Functional ECO 4 edits ECO 3's routed top. It fixes two faults of the ports
-at a clk_smp reset alone and one of the hand-off views.
+at a clk_smp reset alone and one of the hand-off views, and E25 and E26 are
+faults of its own edit.
 
 .. list-table::
    :header-rows: 1
@@ -430,5 +431,10 @@ at a clk_smp reset alone and one of the hand-off views.
    * - E25
      - medium
      - Found by the first layout run of ECO 4. The shared ECO edit removed the 322 spare cells and ties as dead logic, legalized the new port buffer 730 um from ``zone_event`` in the nearest lane strip's region (as in E21), and stitched a new flop after the record queue's read pointer 200 um away, which put -0.784 ns on the path into the record SRAM at 6.25 ns.
-     - The edit keeps every cell named ``spare_``, legalizes new cells outside the strips unless they lie in one, joins new registers where the legalizer put them, stitches each after the nearest chain flop of its tree with 1 ns of setup slack, and clocks both stages of the write side's synchronizer from one leaf.
-     - The sign-off of both ECO 4 configurations, its frozen check against ECO 3's DEF with the spare count, and ECO 4's run record.
+     - The edit keeps every cell named ``spare_``, legalizes new cells outside the strips unless they lie in one, joins new registers where the legalizer put them, and stitches each after the nearest chain flop of its tree with 1 ns of setup slack.
+     - The sign-off of both ECO 4 configurations, its frozen check against ECO 3's DEF, and ECO 4's run record.
+   * - E26
+     - medium
+     - Found by the layout runs of ECO 4. The patched netlist adds the FIFO's stop to ``write_full``'s D in a gate of its own after the compare's last AND, one more stage on the record queue's path into ``write_full``. The rows beside that AND have no free site, so the legalizer put the gate 280 um west of ``write_full``, and the path missed 6.25 ns by 0.472 ns in the flow's final timing.
+     - The edit takes the AND of three out and puts an AND-OR of the same width on its site: its AND takes the latest input and an AND of the two early ones, and its OR the stop. The path keeps ECO 3's number of stages and meets 6.25 ns with 0.234 ns to spare. The new gate and its output net are kept from the repairs, which would move a larger gate off the site.
+     - Sign-off's equivalence of ECO 4's layout netlist with its synthesized netlist, its timing at both grades, and the worst paths through the new cells (``make eco4-paths``).

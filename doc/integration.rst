@@ -1087,9 +1087,13 @@ at the port, so that it changes only just after a clk_smp edge. *Zone trigger en
 clk_smp and clk_cfg since functional ECO 2*, gives the edges. Its
 configurations are ``zone_trigger_eco4`` and ``zone_trigger_eco4_160``.
 
-The edit adds one flop (the FIFO's run flop) and a few gates, which the rows
-beside the record queue had no room for, so they stand about 200 um west
-of it. The spare cells of ECO 3 are kept.
+The edit adds one flop, the FIFO's run flop, and eight gates. Five gates
+stand in the west of the standard-cell strip, among the reset
+synchronizers, the control registers and the register of ``zone_event``
+that they serve. The stop reaches
+``write_full`` through an AND-OR on the site of the compare's AND that it
+replaces, and the other two gates stand at the nearest free sites. The
+spare cells of ECO 3 are kept.
 
 .. list-table::
    :header-rows: 1
@@ -1099,12 +1103,13 @@ of it. The spare cells of ECO 3 are kept.
      - ECO 4 against release 1.5 (ECO 3)
    * - layout (GDS), database, netlist, SPEF
      - changed: the new cells in the base layers, the old write-side reset
-       gate and its buffers removed, and the touched nets rerouted
+       gate and its buffers and the compare's last AND removed, and the
+       touched nets rerouted
    * - Liberty timing models of the top
      - written again from ECO 4's database, on sign-off's wires
    * - scan chains
-     - the three new flops join the clk_smp chains, each after a flop with
-       setup slack to spare
+     - the new flop joins a clk_smp chain after a flop with setup slack to
+       spare
    * - resets
      - as after ECO 3, but for the record FIFO and ``zone_event`` at a
        clk_smp reset; ``rst_disp_n`` and ``rst_cfg_n`` are unchanged at the
@@ -1113,7 +1118,7 @@ of it. The spare cells of ECO 3 are kept.
      - those of functional ECO 2 without the bound from ``rst_smp_n`` to
        ``zone_event``, whose path is gone
    * - clock trees
-     - the three new flops are new sinks of the clk_smp tree
+     - the new flop is a new sink of the clk_smp tree
 
 The chip's requirements are those of ECO 3, and one more: clk_disp must run
 at a clk_smp reset for the record FIFO to be emptied and to run again

@@ -93,8 +93,8 @@ Release 1.4 adds functional ECO 2, an edit of ECO 1's routed database by
 ``flow/zone_trigger/eco2.tcl`` with its patches in ``eco/eco2/``, which
 enters the clk_smp and clk_cfg resets in two steps, a stop and a clear three
 edges later (run record *Functional ECO 2*). It is signed off as
-``zone_trigger_eco2`` and ``zone_trigger_eco2_160``, and its database is the
-one handed over. The released RTL, scripts and layouts and ECO 1's database
+``zone_trigger_eco2`` and ``zone_trigger_eco2_160``, and release 1.4 handed
+over its database. The released RTL, scripts and layouts and ECO 1's database
 are unchanged and keep signing off.
 
 Release 1.5 adds ECO 3 (run record *ECO 3*), in two steps on ECO 2's
@@ -115,8 +115,8 @@ routed database, by ``flow/zone_trigger/eco3.tcl`` with its patches in
 
 It is signed off as ``zone_trigger_eco3`` and ``zone_trigger_eco3_160``.
 Their frozen check keeps the base layers against the spare base, and their
-goals allow no cell added, removed, resized or moved. Its database is the
-one handed over. Its base layers differ from release 1.4's by the spare
+goals allow no cell added, removed, resized or moved. Release 1.5 handed
+over its database. Its base layers differ from release 1.4's by the spare
 cells and their ties.
 
 Sign-off status
@@ -137,8 +137,15 @@ releases keep (*Design review*, E5, E7 and E13):
 * the setting bank group.
 
 On ECO 2's netlist it fails on the setting bank group alone. It passes on
-ECO 3's netlist. ECO 3's database, the one handed over, is therefore
+ECO 3's netlist, so ECO 3's database, which release 1.5 handed over, was
 signed off by the project's definition at both grades.
+
+After release 1.5, functional ECO 4 was signed off on the working build of
+commit e848a16, not in a release: SIGNOFF PASS with the release bars for
+``zone_trigger_eco4`` and ``zone_trigger_eco4_160``, after the run that
+wrote their rows of ``runs/signoff.csv``, and every project check of its
+database passed at both grades, the reset-domain check among them (run
+record *Functional ECO 4*). Its database is the one handed over.
 
 The released, ECO 1 and ECO 2 configurations keep their rows in
 ``tb/pending``. The global-route rows in ``tb/pending`` are items of the
@@ -245,7 +252,16 @@ What is closed
   ``zone_trigger_eco3_160``, with the release bars and with the frozen
   check of the base layers against the spare base. Every project check
   passes on its database, the extended reset-domain check among them (run
-  records *ECO 3* and *Release 1.5*). Its database is the one handed over.
+  records *ECO 3* and *Release 1.5*).
+* Functional ECO 4, an edit of ECO 3's routed database after release 1.5.
+  At a clk_smp reset alone ``rec_valid`` changes only just after clk_disp
+  edges and ``zone_event`` only just after clk_smp edges (*Design review*,
+  E22 and E23), and the hand-off views are written on sign-off's wires
+  (E24). It adds 16 cells, removes 28 and moves none, and is signed off at
+  both grades as ``zone_trigger_eco4`` and ``zone_trigger_eco4_160`` with
+  the release bars on the working build of commit e848a16, where every
+  project check passes on its database (run record *Functional ECO 4*). Its
+  database is the one handed over.
 * Every stage's make rule redoes its work only when the content of its
   inputs changes (release 1.4).
 
@@ -277,7 +293,10 @@ What is open
 * ECO 2's draw keeps one more surviving mutant than ECO 1's, the record
   queue's FIFO reset synchronizer never reset, which no port shows, since
   the stop loads its stages with the reset value before the clear lands.
-  ECO 3's draw keeps the same three survivors and adds none.
+  ECO 3's draw keeps the same three survivors and adds none. ECO 4's
+  draws keep the first two, and its control draw one more, ``column_split``'s
+  ``extent_cut`` never reset, which no bench catches (run record
+  *Functional ECO 4*).
 * The static drop comes from grids fed at every supply pin of each level,
   not from the chip's bumps.
 * Releases 1.0 to 1.2 have a reset-domain fault at the record FIFO

@@ -60,6 +60,9 @@ Rows from the 160 MHz grade on give their slack at 6.25 ns.
    release 1.5 ECO 2, top, "sign-off and release PASS at both grades, database of release 1.4", 0.154, 0.000, 0.084, n/a, 0, "357,892", release-1.5.rst
    release 1.5 spare base, top, "partial sign-off: frozen, goals, placement and bench (PARTIAL)", n/a, n/a, n/a, n/a, 0, "361,880", release-1.5.rst
    release 1.5 ECO 3, top, "sign-off and release PASS at both grades", 0.089, 0.000, 0.083, n/a, 0, "361,880", release-1.5.rst
+   "ECO 4, two synchronizers", top, "sign-off at both grades (PASS but record), since replaced", 0.088, 0.000, 0.084, n/a, 0, n/a, eco4.rst
+   "ECO 4, one synchronizer, OR at write_full's D", top, final stage of the flow, -0.472, -0.472, 0.104, n/a, 0, n/a, eco4.rst
+   "ECO 4, AND-OR on the compare's site", top, "sign-off and release PASS at both grades, working build", 0.093, 0.000, 0.085, n/a, 0, "361,777", eco4.rst
 
 [1] No marker outside the kit macros; the 4,096 ``metal1_pin_Offgrid``
 markers inside them come from the kit's SRAM layout.

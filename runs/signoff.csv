@@ -157,3 +157,35 @@ zone_trigger_eco3_160,setup_slack_ns,0.089462
 zone_trigger_eco3_160,synth_cells,12444
 zone_trigger_eco3_160,timed_endpoints,14345
 zone_trigger_eco3_160,wire_length_um,1.51306e+06
+zone_trigger_eco4,bench_columns_per_cycle,4
+zone_trigger_eco4,bench_latency_cycles,14
+zone_trigger_eco4,bench_samples_per_cycle,4
+zone_trigger_eco4,cell_area_um2,361777
+zone_trigger_eco4,core_area_um2,736944
+zone_trigger_eco4,die_area_um2,4.268e+06
+zone_trigger_eco4,excepted_endpoints,108
+zone_trigger_eco4,exceptions,11
+zone_trigger_eco4,hold_slack_ns,0.084802
+zone_trigger_eco4,max_delays_ns,48.316
+zone_trigger_eco4,period_ns,7.272
+zone_trigger_eco4,power_mw,8.57374
+zone_trigger_eco4,setup_slack_ns,1.08547
+zone_trigger_eco4,synth_cells,12436
+zone_trigger_eco4,timed_endpoints,14347
+zone_trigger_eco4,wire_length_um,1.51521e+06
+zone_trigger_eco4_160,bench_columns_per_cycle,4
+zone_trigger_eco4_160,bench_latency_cycles,14
+zone_trigger_eco4_160,bench_samples_per_cycle,4
+zone_trigger_eco4_160,cell_area_um2,361777
+zone_trigger_eco4_160,core_area_um2,736944
+zone_trigger_eco4_160,die_area_um2,4.268e+06
+zone_trigger_eco4_160,excepted_endpoints,108
+zone_trigger_eco4_160,exceptions,11
+zone_trigger_eco4_160,hold_slack_ns,0.084802
+zone_trigger_eco4_160,max_delays_ns,45.25
+zone_trigger_eco4_160,period_ns,6.25
+zone_trigger_eco4_160,power_mw,9.87687
+zone_trigger_eco4_160,setup_slack_ns,0.09347
+zone_trigger_eco4_160,synth_cells,12436
+zone_trigger_eco4_160,timed_endpoints,14347
+zone_trigger_eco4_160,wire_length_um,1.51521e+06
