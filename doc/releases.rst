@@ -297,6 +297,12 @@ What is open
   draws keep the first two, and its control draw one more, ``column_split``'s
   ``extent_cut`` never reset, which no bench catches (run record
   *Functional ECO 4*).
+* The project's ``zone_access`` bench fails on ECO 2's, ECO 3's and ECO 4's
+  RTL: after a clk_cfg reset cut into a zone write it expects the next read
+  to be taken at edge R1+2, where since ECO 2 a short pulse moves the first
+  transfer to E7. The mismatches were not analysed one by one, and the
+  bench was not brought to the ECO 2 rule, so on those RTLs it catches no
+  mutant.
 * The static drop comes from grids fed at every supply pin of each level,
   not from the chip's bumps.
 * Releases 1.0 to 1.2 have a reset-domain fault at the record FIFO

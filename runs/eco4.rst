@@ -70,8 +70,8 @@ long wire (0.50 ns) and the new gate the wire back (0.49 ns)::
     8.30 ^ eco4_substitute_1/Y (sg13g2_nand2b_2)
     -0.47   slack (VIOLATED)
 
-In ECO 3 this path had +0.261 ns at 6.25 ns, with the AND's two other
-inputs 1.2 ns earlier than the first. The edit (``merge_full_gate`` in
+In ECO 3 this path had +0.261 ns at 6.25 ns through the AND's first
+input, and +1.19 and +1.22 ns through its other two. The edit (``merge_full_gate`` in
 ``flow/zone_trigger/eco4.tcl``) therefore takes the AND out and puts an
 AND-OR of the same width (``sg13g2_a21o_1``, 3.36 um) on its site: its AND
 takes the latest input and a new AND of the two early ones, and its OR the
@@ -170,8 +170,19 @@ The frozen check against ECO 3's DEF::
 The full draw's two survivors are a bit of the waveform number stuck at 0
 (``record_fifo.v``, ``output_data[52]``) and a zone write that ends one
 cycle late (``zone_access.v``, line 50), the mutations that the project's
-own benches catch on the released RTL; those benches were not run on ECO
-4's RTL. The control draw's survivor, ``column_split``'s ``extent_cut``
+own benches catch on the released RTL. On ECO 4's RTL
+(``BENCH_DESIGN=designs/zone_trigger_eco4.json tests/run_bench.sh
+wave_number zone_access``) ``wave_number`` passes, and was not run with
+its mutant, and ``zone_access`` fails unmutated, as it does on ECO 2's and
+ECO 3's RTL, with 12 mismatches, two a clk_cfg reset offset::
+
+    [cycle 3239] MISMATCH no response to the read of 8038 after a clk_cfg reset at offset 0
+    [cycle 3266] MISMATCH read of 8038 not accepted at edge R1+2 after a clk_cfg reset at offset 1
+
+The bench expects the read after a clk_cfg reset cut into a zone write to
+be taken at edge R1+2; since ECO 2 a short pulse moves the first transfer
+to E7, which is the likely cause, but the mismatches were not analysed one
+by one. The control draw's survivor, ``column_split``'s ``extent_cut``
 never reset, is caught by no bench. With clk_smp running through the reset,
 as the chip must, that register takes 0 at the first clk_smp edge after the
 clear, as it would by its reset. That no port shows the difference is
@@ -218,7 +229,8 @@ corner's delays.
 What is open
 ------------
 
-* The control draw's survivor ``extent_cut`` never reset (above).
+* The control draw's survivor ``extent_cut`` never reset, and the
+  ``zone_access`` bench failing on ECO 2's to ECO 4's RTL (above).
 * The edit's AND-OR is a hand change of the patched netlist's cone, proved
   by sign-off's equivalence check of the layout against the synthesized
   netlist, which compares with ``scan_en`` and ``scan_mode`` low only.
