@@ -1,5 +1,5 @@
 # Functional ECO 4 of the top: the record FIFO's read side enters a clk_smp reset on clk_disp edges,
-# and zone_event is gated by the clk_smp stop
+# and zone_event's register takes no event from the clk_smp stop
 
 ECO4 := $(BUILD)/zone_trigger_eco4
 ECO4_SRC := $(ECO4)/src
