@@ -172,8 +172,14 @@ The full draw's two survivors are a bit of the waveform number stuck at 0
 cycle late (``zone_access.v``, line 50), the mutations that the project's
 own benches catch on the released RTL. On ECO 4's RTL
 (``BENCH_DESIGN=designs/zone_trigger_eco4.json tests/run_bench.sh
-wave_number zone_access``) ``wave_number`` passes, and was not run with
-its mutant, and ``zone_access`` fails unmutated, as it does on ECO 2's and
+wave_number zone_access``) ``wave_number`` passes, and it fails at both
+grades on ECO 4's RTL with the case ``tests/cases/mutants/record_fifo_output_52.sed``
+applied to its ``record_fifo.v`` (``BENCH_RTL_DIR``, a run by hand that
+``make own-bench-mutants`` does not repeat)::
+
+    [cycle 648] MISMATCH record 2 is 0000000000f12c00, expected 0400000000f12c00
+
+``zone_access`` fails unmutated, as it does on ECO 2's and
 ECO 3's RTL, with 12 mismatches, two a clk_cfg reset offset::
 
     [cycle 3239] MISMATCH no response to the read of 8038 after a clk_cfg reset at offset 0
