@@ -144,8 +144,11 @@ After release 1.5, functional ECO 4 was signed off on the working build of
 commit e848a16, not in a release: SIGNOFF PASS with the release bars for
 ``zone_trigger_eco4`` and ``zone_trigger_eco4_160``, after the run that
 wrote their rows of ``runs/signoff.csv``, and every project check of its
-database passed at both grades, the reset-domain check among them (run
-record *Functional ECO 4*). Its database is the one handed over.
+database passed at both grades, the reset-domain check among them. A
+whole ``make signoff`` with the release bars on that build then gave SIGNOFF
+PASS for all twelve configurations and the same project-check verdicts as
+release 1.5 plus ECO 4's (run record *Functional ECO 4*). Its database is
+the one handed over.
 
 The released, ECO 1 and ECO 2 configurations keep their rows in
 ``tb/pending``. The global-route rows in ``tb/pending`` are items of the

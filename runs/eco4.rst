@@ -221,6 +221,18 @@ check-reset-domains      PASS, 4,851 reads by the qualifier rule, 3,792 idle, 96
 check-eco4-assertions    PASS, the reset runs with the port-edge assertions
 ======================== ===============================================================
 
+Whole sign-off
+--------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` on the same build, at
+commit 0eec756, ran all twelve configurations with the release bars and
+the spare base's partial run, then ``make checks`` (95 minutes): SIGNOFF
+PASS for the twelve, PARTIAL with frozen, goals, placement and bench
+passing for the spare base, and 63 of 66 project checks passing, the three
+failures being the reset-domain checks of the released, ECO 1 and ECO 2
+netlists, which ``tb/pending`` lists. The verdicts are in
+``runs/reports/signoff_working_eco4.txt``.
+
 Hand-off
 --------
 
